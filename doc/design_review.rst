@@ -1,0 +1,88 @@
+=========================
+Oruro-RDC design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and again after the architecture changed.
+Each finding below was shown with a failing case, and the plan, *Oruro-RDC receive delay-and-sum slice*, carries
+its fix. Findings DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second. Severity is high when
+the slice would compute wrong beam samples or lose configuration in normal use, and medium when it would fail in a
+corner case or miss a target.
+
+=====  ========  ==============================================  ==================================  ==========================
+ID     Severity  Failing case                                    Fix                                 Covered by
+=====  ========  ==============================================  ==================================  ==========================
+DR-1   high      seq_start sat on the north edge. Abutted        seq_start moves to the east edge    pin-side check, ``signoff
+                 slices see only psum_out and pat_out from       and the top broadcasts it to every  run --early`` in CI,
+                 above, so slices 1 to 3 never start. Piped      slice in the same cycle.            test=head, test=workload
+                 through the pattern stages it starts slice k
+                 2k cycles late and pairs the wrong frames.
+DR-2   high      An idle slice passed the last partial sums of   Pairing by time (R2-2), drain in    test=sequences
+                 a sequence on without its own part, and own     RUN, reset empties the FIFO.
+                 sums left in the FIFO were added to the next
+                 sequence.
+DR-3   medium    With sequences repeated back to back, the next  A seq_start in the last frame of    test=sequences
+                 seq_start came while the slice still ran and    the last event starts the next
+                 was ignored, so every second sequence was       sequence at that boundary.
+                 lost.
+DR-4   high      A seq_start 20 cycles into the 32-cycle         Four states with writes allowed by  test=write_table
+                 prefetch started lines 17 to 31 from old        state, READY only after the
+                 shadows. A rewrite of event 0 between           prefetch, event 0 writes in READY
+                 sequences missed the shadows.                   also go to the shadow.
+DR-5   high      After an ARM write both toggles stood at 1.     Each side clears its half of the    test=reset_smp,
+                 rst_smp_n alone cleared only the clk_smp half,  handshake while it sees the other   test=reset_ahb
+                 which then saw a new request and replayed the   side in reset.
+                 write.
+DR-6   medium    rst_smp_n falling 50 ps before an edge in a     No reset on macro address, data     test=table_reset
+                 table write moved csb0, web0 and addr0 inside   and write enable flops. Chip
+                 the 0.103 ns setup window.                      selects cleared by a retimed
+                                                                 reset.
+DR-7   high      The macro allows 40 ps of transition on         wmask0 tied high, a strong driver   ``signoff run --early`` in
+                 address and control pins. Only inv_8 and        at each pin, [[timing.macro_pin]]   CI, pin-side check, timing
+                 inv_16 meet it at 8.4 fF, so about 220 pins     entries with the reason, pin edges  group of the full sign-off
+                 failed.                                         named.                              at ss
+DR-8   medium    Two abutted slices that each use the 6.0 ns     psum registers at the north and     report of routed psum_in
+                 psum budget need 6.93 + 6.93 + 0.4 = 14.27 ns   south pins, 6.46 ns internal rule   and psum_out paths at ss
+                 in a 13.333 ns period, yet each passes its own  in the integration notes.           against 6.46 ns
+                 sign-off.
+DR-9   medium    With A repaired only to 1.5 ns, B needs about   A repairs the long buses to 1.0     count of instances B would
+                 340 net repairs and 305 hold fixes, about 800   ns. B's changes are counted on      add, resize and move on
+                 changes against the 760 allowed.                routed A before A is frozen.        routed A
+DR-10  medium    A beam sample from the last frames of an event  The role travels with every beat    test=workload
+                 reached the multiplier after the switch and     down the pipeline.
+                 took the other role's weights.
+R2-1   high      hresetn asserted while clk_smp captured a       Crossing registers never reset, a   test=reset_smp,
+                 latched table write. A reset address or data    2-flop view of the other reset      test=reset_ahb,
+                 register could write a mixed word, and the      ahead of the 4-flop toggle          test=reset_both,
+                 toggle moved by the reset could pose as a new   synchronizers, 160 ns minimum       test=table_reset
+                 request.                                        reset.
+R2-2   high      Slice 3 started while slice 2 still sent the    Pairing by time with                test=sequences,
+                 last partial sums of the previous sequence.     CTRL.PSUM_DELAY, pass-through       test=workload
+                 Pairing by order added frame 0 to an old        whenever no own sum is due.
+                 partial sum, so every beam sample was off by a
+                 frame.
+R2-3   medium    The slice left RUN with own sums still in       Stay in RUN until the pipeline and  test=sequences,
+                 flight, so a weight written in READY changed    the FIFO are empty.                 test=write_table
+                 beam samples of the old sequence.
+R2-4   medium    ARM cleared in a run and seq_start in the last  A cleared ARM wins. The seq_start   test=sequences
+                 frame. The plan allowed both a return to IDLE   is ignored and sets START_IGNORED.
+                 and a back-to-back start.
+=====  ========  ==============================================  ==================================  ==========================
+
+Coverage
+========
+
+These covering items exist now:
+
+* the testbench runs test=workload, test=head, test=sequences, test=write_table, test=reset_smp, test=reset_ahb,
+  test=reset_both, test=table_reset and test=errors, selected with ``+test=NAME`` and checked against the
+  reference model
+* the pin-side check of the pin placement script, which stops the flow when a port has no edge
+
+These are still to come:
+
+* ``signoff run --early`` in CI and the CI check of the placed design's pin sides (DR-1, DR-7)
+* the timing group of a full sign-off run at ss (DR-7), with the first routed database
+* our own report of the routed ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8),
+  with routing
+* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9), with
+  routing

@@ -1,0 +1,278 @@
+=============================
+Oruro-RDC ports and registers
+=============================
+
+The slice takes samples on its west edge, passes the partial sum and the pattern bus from north to south, and is
+configured over AHB-Lite on its east edge. Every clk_smp port is registered at its pin. The formats, the pipeline
+and the sequencer are specified in *Oruro-RDC receive delay-and-sum slice*, which this document calls the plan.
+
+Ports
+=====
+
+Budgets apply in func mode and count from the mean clock arrival at the registers. Minimum delays are 0 ns, every
+input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF. A port with no budget below is held
+to the default of 6.7 ns, and in shift mode every port is held to 20 ns.
+
+==================  ===  =====  =======  =====  ======================
+Port                Dir  Width  Clock    Edge   Budget
+==================  ===  =====  =======  =====  ======================
+``clk_smp``         in   1               east
+``hclk``            in   1               east
+``rst_smp_n``       in   1      async    east   low for 160 ns or more
+``hresetn``         in   1      async    east   low for 160 ns or more
+``smp_valid``       in   1      clk_smp  west   5.3 ns in
+``smp_first``       in   1      clk_smp  west   5.3 ns in
+``smp_data``        in   96     clk_smp  west   5.3 ns in
+``psum_in_valid``   in   1      clk_smp  north  6.0 ns in
+``psum_in_data``    in   24     clk_smp  north  6.0 ns in
+``pat_in``          in   128    clk_smp  north  6.7 ns in
+``psum_out_valid``  out  1      clk_smp  south  6.0 ns out
+``psum_out_data``   out  24     clk_smp  south  6.0 ns out
+``pat_out``         out  128    clk_smp  south  6.7 ns out
+``seq_start``       in   1      clk_smp  east   6.7 ns in
+``hsel``            in   1      hclk     east   8 ns in
+``hwrite``          in   1      hclk     east   8 ns in
+``hready``          in   1      hclk     east   8 ns in
+``haddr``           in   13     hclk     east   8 ns in
+``htrans``          in   2      hclk     east   8 ns in
+``hsize``           in   3      hclk     east   8 ns in
+``hwdata``          in   32     hclk     east   8 ns in
+``hreadyout``       out  1      hclk     east   8 ns out
+``hresp``           out  1      hclk     east   8 ns out
+``hrdata``          out  32     hclk     east   8 ns out
+``scan_en``         in   1               east   static in func
+``test_mode``       in   1               east   static in func
+``scan_in``         in   8      shift    east   20 ns in
+``scan_out``        out  8      shift    east   20 ns out
+==================  ===  =====  =======  =====  ======================
+
+``smp_data`` is ``LINES*3`` bits wide, 96 at 32 lines. ``scan_out`` is tied low in RTL and driven by the chains
+once the flow has stitched them.
+
+At the ports the slice behaves as follows:
+
+* The own sum of sequence frame ``f`` is due at edge ``k3(f) + 10 + PSUM_DELAY``. The slice above must present its
+  partial sum for that frame so that it is sampled at that edge.
+* A partial sum sampled at edge ``a`` leaves on ``psum_out_*`` from the register loaded at ``a+2``, so the slice
+  below samples it at ``a+3``. ``psum_out_data`` is 0 whenever ``psum_out_valid`` is 0.
+* ``pat_out`` is ``pat_in`` delayed by exactly 2 clk_smp cycles.
+* One beam sample leaves every 4 cycles while frames arrive back to back.
+
+Registers
+=========
+
+All registers live in the clk_smp domain. Addresses are byte addresses on ``haddr[12:0]``, and only word accesses
+are accepted. Bits not listed read 0 and are ignored on write.
+
+==========  =============  ======  ====================================  ======================
+Address     Name           Access  Contents                              Reset
+==========  =============  ======  ====================================  ======================
+0x000       ID             RO      0x5244 in [31:16], LINES in [15:8],   0x5244_2001 at 32 lines
+                                   0x01 in [7:0]
+0x004       CTRL           RW      see below                             0
+0x008       STATUS         RW      see below                             0
+0x040+4e    EVENT[e]       RW      e = 0 to 15, see below                LENGTH 16, ROLE 0
+0x100+4l    WEIGHT0[l]     RW      [7:0] weight of line l, role 0        0
+0x180+4l    WEIGHT1[l]     RW      [7:0] weight of line l, role 1        0
+0x800+4a    TABLE0[a]      RW      delay table word, role 0              none (SRAM)
+0x1000+4a   TABLE1[a]      RW      delay table word, role 1              none (SRAM)
+==========  =============  ======  ====================================  ======================
+
+A table index is ``a = {event[3:0], line[4:0]}``. For example, the role 1 word of event 2 and line 5 is at
+0x1000 + 4 x (2 x 32 + 5) = 0x1114. Words of a line at or above ``LINES`` are unmapped, for weights and tables
+alike.
+
+========  =============  ====  ===============================================================
+Register  Field          Bits  Meaning
+========  =============  ====  ===============================================================
+CTRL      ARM            0     Arms the sequencer. Written to 1 in IDLE it starts the prefetch
+CTRL      CHAIN_HEAD     1     The slice uses zero in place of ``psum_in``
+CTRL      EVENTS         7:4   Index of the last event of a sequence (0 to 15)
+CTRL      PSUM_DELAY     12:8  The slice's chain delay in clk_smp cycles (0 to 31)
+STATUS    STATE          1:0   Read only. IDLE 0, PREFETCH 1, READY 2, RUN 3
+STATUS    CLAMP          8     Sticky, a read pointer was clamped
+STATUS    START_IGNORED  9     Sticky, a ``seq_start`` was ignored
+STATUS    PSUM_MISS      10    Sticky, an own sum was due with no valid ``psum_in``
+EVENT[e]  LENGTH         15:0  Frames in the event, 16 to 65535
+EVENT[e]  ROLE           16    Role of the event, which selects its table and weights
+========  =============  ====  ===============================================================
+
+Sticky bits are cleared by writing 1 to them. If an event sets a bit in the same cycle as a write clears it, the
+bit stays set.
+
+AHB-Lite
+========
+
+The slave accepts a transfer in its address phase when ``hsel``, ``htrans[1]`` and ``hready`` are all 1. It latches
+address, direction and size, takes ``hwdata`` in the first data-phase cycle, and holds ``hreadyout`` low until the
+clk_smp side has answered through the crossing. A transfer with ``htrans[1]`` = 0 (IDLE or BUSY) gets a zero-wait
+OKAY. When idle the slave drives ``hreadyout`` = 1 and ``hresp`` = 0.
+
+The number of wait states depends on the phase of the two clocks and on the register. A register access takes about
+7 to 10 hclk wait states and a table read about 2 more. The testbench must not count on an exact number, and it
+may treat more than 20 wait states as a fault.
+
+An OKAY read puts its data on ``hrdata`` in the last cycle of its data phase, the one with ``hreadyout`` = 1.
+``hrdata`` is 0 in every other cycle, including wait states, write responses and ERROR responses. An ERROR takes
+the usual two cycles, first ``hresp`` = 1 with ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1. A
+transfer that ends in ERROR changes nothing. These transfers end in ERROR:
+
+* ``hsize`` other than 3'b010, or ``haddr[1:0]`` other than 0
+* an unmapped address, which is any address not in the register table (for example 0x00C to 0x03C, 0x080 to 0x0FF,
+  0x200 to 0x7FF and 0x1800 to 0x1FFF), and weights and table words of lines at or above ``LINES``
+* a write to ID
+* a write to EVENT[e] with LENGTH below 16
+* a write that the sequencer state does not allow (see below)
+* every transfer while the hclk side sees the clk_smp logic in reset
+
+Writes by state
+---------------
+
+The clk_smp side carries out one transfer at a time, in one cycle, and judges a write by the sequencer state in
+that cycle. Reads of any mapped address are allowed in every state.
+
+==============================================  ======  ========  ========================  ========================
+Write                                           IDLE    PREFETCH  READY                     RUN
+==============================================  ======  ========  ========================  ========================
+CTRL with ARM = 0 and the other fields          ok      ok        ok, goes to IDLE at once  ok, takes effect at the
+unchanged (clears ARM)                                                                      end of the sequence
+any other CTRL write                            ok      ERROR     ERROR                     ERROR
+EVENT[e]                                        ok      ERROR     ERROR                     ERROR
+WEIGHT                                          ok      ERROR     ok, applies at once       ERROR
+TABLE                                           ok      ERROR     ok, see below             ERROR
+STATUS (write 1 to clear)                       ok      ok        ok                        ok
+==============================================  ======  ========  ========================  ========================
+
+A CTRL write with ARM = 1 in IDLE moves to PREFETCH, and the prefetch uses the EVENTS and ROLE values in force
+after that write. Setting ARM again in any other state is refused, so once ARM is cleared during a run the slice
+must return to IDLE before it can be armed. A TABLE write in READY to a word of event 0 in the table of
+``EVENT[0].ROLE`` also writes that line's shadow, because event 0 has already been fetched.
+
+Where requests meet
+===================
+
+Table ports
+-----------
+
+AHB uses port 0 of a table macro and the prefetch uses port 1. Table writes are refused in PREFETCH and RUN, the
+only states in which the prefetch runs, so a write on port 0 never meets a prefetch read. An AHB read on port 0
+may meet a prefetch read of the same word on port 1, and both return the stored word. In a sample memory the read
+address is 1 to 126 frames behind the write address, so a read never meets the write of the same word.
+
+seq_start
+---------
+
+Let ``ks`` be the edge that samples ``seq_start`` = 1. Each sampled 1 counts as one request, so a level held for
+several cycles is several requests.
+
+==================================================  ===========================================  ===============
+State in the cycle after ``ks``                     Outcome                                      START_IGNORED
+==================================================  ===========================================  ===============
+IDLE or PREFETCH                                    ignored                                      set
+READY with ARM = 1                                  starts a sequence. Frame 0 is the first      unchanged
+                                                    frame whose beat 0 is sampled at or after
+                                                    ``ks``
+READY with ARM = 0 (cleared at ``ks`` or before)    ignored, the state goes to IDLE              set
+RUN, before the last frame of the last event        ignored                                      set
+RUN, at beat 0, 1, 2 or 3 of the last frame of      next sequence starts at the next frame,      unchanged
+the last event, or between two of them              back to back
+same, ARM cleared at or before ``k3(last)``         ignored, the sequence drains and ends        set
+RUN, after beat 3 of the last frame (drain)         ignored                                      set
+during a clk_smp reset and its first two edges      ignored                                      unchanged
+==================================================  ===========================================  ===============
+
+A second request in the cycles after a start in READY falls in RUN and is ignored and flagged.
+
+ARM cleared near the last frame
+-------------------------------
+
+The sequencer decides a back-to-back start at the edge that samples beat 3 of the last frame, ``k3(last)``. A clear
+of ARM carried out at or before ``k3(last)`` wins over a ``seq_start`` of the last frame. The ``seq_start`` is
+ignored, START_IGNORED is set, and after the drain the state goes to IDLE. A clear carried out after ``k3(last)``
+belongs to the next sequence if one starts back to back, and that sequence then ends in IDLE. Without a
+back-to-back start it ends the drain in IDLE. Because the AHB crossing is not cycle
+exact in clk_smp, the testbench tells the two cases apart from the outcome. It must see one of them whole, never a
+restart together with START_IGNORED, and never a missing restart without it.
+
+Writes close to seq_start
+-------------------------
+
+A WEIGHT or TABLE write whose OKAY response the master has seen before it asserts ``seq_start`` applies to the whole
+sequence. A write still in flight when ``seq_start`` is sampled is judged by the state in the cycle it is carried
+out, so it either ends in ERROR (RUN) or is applied (READY). An applied weight reaches every beam sample of the
+sequence. An applied shadow write reaches its line's event 0 in this sequence or only from the next one, and the
+table always holds the new word.
+
+Partial sums
+------------
+
+The outcome depends on whether an own sum is due at the edge where the partial sum from above is sampled (due
+edges are defined in the plan under Partial sums).
+
+===============================================  ===============================================
+At the edge where the partial sum is sampled     Result
+===============================================  ===============================================
+own sum due, ``psum_in_valid`` = 1               ``psum_out = psum_in + own sum``, valid
+own sum due, ``CHAIN_HEAD`` = 1                  ``psum_out = own sum``, valid, ``psum_in`` ignored
+own sum due, ``psum_in_valid`` = 0, not head     own sum discarded, ``STATUS.PSUM_MISS`` set, nothing sent
+no own sum due, ``psum_in_valid`` = 1, not head  ``psum_in`` passed on unchanged
+no own sum due, ``psum_in_valid`` = 0            nothing sent
+===============================================  ===============================================
+
+These rules hold in every state, so the tail of a previous sequence crosses a slice that has just started
+unchanged. With CHAIN_HEAD set, ``psum_in_valid`` is ignored entirely. The own-sum FIFO holds 8 entries and can't
+overflow, because an entry waits at most 31 cycles and own sums are at least 4 cycles apart. An empty FIFO simply
+means that no own sum is due, so a valid ``psum_in`` passes through. Only an own sum that finds no partial sum sets
+PSUM_MISS.
+
+Pointer clamp
+-------------
+
+A pointer outside 1 to 126 reads at 1 or 126 with ``frac`` = 0 and sets CLAMP. The beam sample is still computed
+and sent.
+
+Resets
+======
+
+What each reset does alone is given in the plan under Resets. Both pins must stay low for at least 160 ns with both
+clocks running. Edge numbers below count rising edges after the pin rises, for a pin that rises at least a setup
+time before an edge.
+
+==============================  ===========================================================================
+Situation                       Outcome
+==============================  ===========================================================================
+``rst_smp_n`` low               Sample bus, ``psum_in``, ``pat_in`` and ``seq_start`` ignored.
+                                ``psum_out_*`` and ``pat_out`` are 0. Every AHB transfer ends in ERROR
+``rst_smp_n`` rises             clk_smp edges 1 and 2 still ignore the pins. From edge 3 they are sampled,
+                                and the first valid beat counts as beat 0. ``pat_out`` shows the
+                                ``pat_in`` sampled at edge 3 after edge 4
+AHB after ``rst_smp_n`` rises   A transfer accepted at the first hclk edge ends in ERROR. The hclk side
+                                sees clk_smp out of reset at most 2 clk_smp and 2 hclk periods (66.7 ns)
+                                after the pin rises, and a transfer accepted after that is served
+``hresetn`` low                 No transfer accepted, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0.
+                                The clk_smp logic runs on, and its registers and sequence are untouched
+AHB after ``hresetn`` rises     hclk edges 1 and 2 accept nothing. A transfer accepted at edge 3 ends in
+                                ERROR, because the slave's view of the clk_smp reset starts from reset
+                                and needs two edges to clear. From edge 4 transfers are served normally
+both low                        Each as above. The order in which they rise is free
+==============================  ===========================================================================
+
+After a clk_smp reset the registers hold their reset values and STATE is IDLE. The sample memories keep their
+contents against a sample index that restarts at 0, so the testbench streams 128 frames before the next sequence.
+
+Transfers cut by a reset
+------------------------
+
+A transfer in flight when a reset is asserted completes whole or not at all, and it is never replayed after the
+reset. The address, write data and response registers of the crossing are never reset, so a reset can't change
+them under a capture.
+
+* ``rst_smp_n`` asserted: the transfer ends in ERROR once the hclk side sees the reset, unless its acknowledge
+  arrived first, in which case it ends normally. A register write is then undone by the reset anyway.
+* ``hresetn`` asserted: the bus is reset with the slave and no response is given. A request that had already
+  reached the clk_smp side is carried out, and one still in the synchronizer is dropped.
+
+A table write cut by either reset leaves the word with either its old or its new value, never a mix, and no other
+word changes. The response does not tell which, so the testbench reads the word back. The flops that drive the
+macro's address, data and write enable are never reset, and the chip selects are cleared only at a clock edge, so
+a reset never moves a macro input inside its setup window.

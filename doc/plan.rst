@@ -1,0 +1,454 @@
+=============================================
+Oruro-RDC receive delay-and-sum slice
+=============================================
+
+Oruro-RDC is one receive slice of the row-column probe ASIC. It captures 32 receive lines of 12-bit samples,
+keeps the last 128 samples of every line in SRAM, reads each line back at a delay that moves a little with every
+sample, interpolates between the two samples around that delay, weights the result and adds the 32 contributions
+to the partial sum that arrives from the slice above. One beam sample leaves every 4 clk_smp cycles.
+
+The chip carries four slices for its 128 receive lines, stacked north to south so that the partial sum runs down
+the chain from slice 0 (the chain head) to slice 3. Rows and columns of the probe trade the transmit and receive
+roles between transmit events, so every line has two sets of delay tables and weights, one per role (role 0 and
+role 1). The transmit sequencer's 128-bit pulse pattern bus crosses every slice north to south in exactly two
+register stages, because the top has no room beside the slices.
+
+The block is one flat level, ``oruro_rdc``, in sky130hd with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It
+is planned at ``LINES`` = 32. The parameter can be set from 16 to 32 in steps of 4, in which case the sample bus
+carries ``LINES/4`` lines a beat and there are ``LINES/4`` sample macros, while both table macros stay. At 16 lines
+the chip carries eight slices. Every figure below is for 32 lines. The ports and registers are given in the
+document *Oruro-RDC ports and registers*.
+
+Units
+=====
+
+==========================  =======  ==========================================================================
+Unit                        Clock    Contents
+==========================  =======  ==========================================================================
+``rdc_capture``             clk_smp  Capture registers at the west pins, beat counter, sample index, previous samples
+``rdc_lane`` (x8)           clk_smp  One sample memory, write port registers, read capture, interpolation, multiplier
+``rdc_delay_engine`` (x8)   clk_smp  Live and shadow state of 4 lines, recurrence step, pointer clamp, read address
+``rdc_sum``                 clk_smp  Adder tree, accumulation, own-sum FIFO with due times, psum registers and add
+``rdc_sequencer``           clk_smp  States, event counter, role, table prefetch, event boundary flag
+``rdc_table`` (x2)          clk_smp  Delay table memory of one role, port 0 for AHB and port 1 for the prefetch
+``rdc_regs``                clk_smp  Configuration and status registers, receiving half of the register crossing
+``rdc_ahb``                 hclk     AHB-Lite slave, sending half of the register crossing
+``rdc_pattern``             clk_smp  Two register stages from ``pat_in`` to ``pat_out``, cleared by reset
+wrappers                             ``rdc_sram_512x32``, ``rdc_clock_gate``, ``rdc_sync``, ``rdc_reset_sync``
+==========================  =======  ==========================================================================
+
+Formats and arithmetic
+======================
+
+All arithmetic is exact and bit for bit the same in the reference model and the RTL.
+
+Samples and frames
+------------------
+
+A sample is 12-bit two's complement. A frame is 4 valid beats of the sample bus, and beat ``p`` (0 to 3) carries
+lines ``8p`` to ``8p+7``, with line ``8p+m`` in ``smp_data[12m+11:12m]``. Beat 0 has ``smp_first`` = 1. The beat
+counter is set to 0 by a valid beat with ``smp_first`` = 1 and otherwise counts valid beats, wrapping from 3 to 0,
+so a valid beat after beat 3 without ``smp_first`` starts a new frame. Frames normally arrive back to back at 75 MHz.
+Gaps of ``smp_valid`` = 0 are allowed anywhere and only delay the pipeline. The sample index ``n`` is a 7-bit frame
+counter, reset to 0 and incremented after beat 3.
+
+Sample memories
+---------------
+
+Lane ``m`` (0 to 7) owns one sample memory and the lines ``8p+m``. In beat ``p`` of frame ``n`` it writes the word
+``{8'b0, prev, cur}`` at address ``{p[1:0], n[6:0]}``, where ``cur`` is this frame's sample of line ``8p+m`` and
+``prev`` is that line's sample of the previous frame (0 after reset). A read therefore returns two adjacent
+samples of one line. Each line holds 128 samples, which is 6.8 us at 18.75 MS/s. Sample writes, beat counting and
+the previous-sample registers run in every sequencer state, so history exists when a sequence starts. Words not
+written since power-up read as undefined, and the testbench streams at least 128 frames before its first
+sequence.
+
+Delay tables
+------------
+
+Each table macro holds one role, and its word for event ``e`` and line ``l`` is at address ``{e[3:0], l[4:0]}``.
+
+======  =======  ===============  ==========================================
+Field   Bits     Type             Unit
+======  =======  ===============  ==========================================
+seed    [31:19]  13-bit unsigned  2^-6 sample (7 integer, 6 fraction bits)
+slope   [18:7]   12-bit signed    2^-12 sample per sample
+step    [6:0]    7-bit signed     2^-18 sample per sample per sample
+======  =======  ===============  ==========================================
+
+Delay engine
+------------
+
+Every line has a delay ``D`` (27 bits, unit 2^-18 sample, ``D[26:18]`` the signed integer part), a slope ``S``
+(18 bits signed, unit 2^-18) and a step ``T`` (7 bits signed, unit 2^-18). A table word loads them as
+``D = {2'b00, seed, 12'b0}``, ``S = {slope, 6'b0}`` and ``T = step``. In every frame of a sequence a line uses
+its current ``D`` and then updates ``D <= D + sext27(S)`` and ``S <= S + sext18(T)``, both modulo their width.
+In the first frame of each event the current values come from the line's shadow registers, which hold that
+event's table word, and the update is computed from them.
+
+The pointer is ``i = D[26:18]``. When ``1 <= i <= 126`` the read uses ``ptr = i`` and ``frac = D[17:14]``.
+Otherwise the pointer is clamped to 1 or 126 with ``frac`` = 0, and the sticky bit ``STATUS.CLAMP`` is set. In
+frame ``n`` the line reads the word at ``{p, (n - ptr) mod 128}``. Since ``ptr`` is never 0, the read never meets
+the write of the same cycle.
+
+For example, seed 40.5, slope 0.25 and step 0 encode as the word ``0x51020000``. The line then reads with
+``ptr`` = 40 and ``frac`` = 8 in the first frame of the event, ``ptr`` = 40 and ``frac`` = 12 in the second, and
+``ptr`` = 41 and ``frac`` = 0 in the third.
+
+Interpolation, weight and sums
+------------------------------
+
+With ``s_new = word[11:0]`` and ``s_old = word[23:12]``, both signed, the interpolated value is
+``v = s_new*(16 - frac) + s_old*frac``, exact in 16 bits signed (12.4 format). The contribution is
+``c = (v*w + 128) >>> 8``, where ``w`` is the 8-bit unsigned weight of the line for the role of the event and
+``>>>`` is an arithmetic shift (floor). It fits 16 bits signed. With ``s_new`` = 100, ``s_old`` = 120,
+``frac`` = 8 and ``w`` = 200 we get ``v`` = 1760 and ``c`` = 1375.
+
+The own sum of a frame is the sum of ``c`` over all 32 lines, 21 bits signed, sign extended to 24 bits. The slice
+sends ``psum_out = psum_in + own sum`` modulo 2^24, and the chain head uses zero in place of ``psum_in``. The
+128 lines of the chip add up to less than 2^23 in magnitude, so the sum can't wrap.
+
+Pipeline
+========
+
+Edge ``k`` is a rising clk_smp edge at which a value on a pin is sampled, and ``k3(f)`` is the edge that samples
+beat 3 of frame ``f``. Every beat moves through the stages below, counted from the edge that samples it. The
+testbench relies on these numbers.
+
+=====  ====  ===================================================================================================
+Stage  Edge  Registered at that edge
+=====  ====  ===================================================================================================
+C      +0    Capture registers at the west pins (``smp_valid``, ``smp_first``, ``smp_data``)
+E      +1    Beat count, write data, address and enable of every sample memory. Engine step with the read address
+             ``{p, n-ptr}``, ``frac``, the role and the weight select, and the live state written back
+M      +2    The macros sample their write and read inputs, and dout1 is valid after the falling edge
+R      +3    Read capture registers at the dout1 pins, which drive nothing else
+I      +4    Interpolated value ``v``
+X1     +5    Multiplier, first stage
+X2     +6    Multiplier, second stage and rounding, contribution ``c``
+T1     +7    Adder tree, first half
+T2     +8    Adder tree, second half
+A      +9    Accumulation over the 4 beats
+F      +10   Own sum of frame ``f`` written into the own-sum FIFO at ``k3(f)+10``
+=====  ====  ===================================================================================================
+
+The role travels with every beat down the pipeline, and the weight used is that of the beat's own event, so a
+beam sample computed just before an event boundary keeps its own weights.
+
+The psum path has its own registers. ``psum_in_valid`` and ``psum_in_data`` are sampled at edge ``a`` into
+registers at the north pins, the add is registered at ``a+1`` in the middle of the spine, and ``psum_out_valid``
+and ``psum_out_data`` leave a register loaded at ``a+2`` at the south pins. The slice below samples them at
+``a+3``. The latency is 3 cycles in every case, pass-through included, and ``psum_out_data`` is 0 whenever
+``psum_out_valid`` is 0.
+
+Sequencer
+=========
+
+The sequencer has four states, reported in ``STATUS.STATE``: IDLE (0), PREFETCH (1), READY (2) and RUN (3).
+A sequence is the events 0 to ``CTRL.EVENTS`` in order, and event ``e`` lasts ``EVENT[e].LENGTH`` frames and
+uses the table and the weights of role ``EVENT[e].ROLE``.
+
+========  ==================================================  ===================================================
+State     Leaves on                                           Goes to
+========  ==================================================  ===================================================
+IDLE      CTRL write with ARM = 1                             PREFETCH
+PREFETCH  the last shadow of event 0 written                  READY, or IDLE if ARM was cleared meanwhile
+READY     ``seq_start`` sampled                               RUN
+READY     ARM cleared                                         IDLE at once
+RUN       last own sum added or discarded, no back-to-back    READY, or IDLE if ARM was cleared during the run
+any       clk_smp reset                                       IDLE
+========  ==================================================  ===================================================
+
+In PREFETCH the sequencer reads event 0's 32 words from the table of ``EVENT[0].ROLE`` on port 1, one a cycle,
+into the shadows. ``STATUS.STATE`` reads READY only after every shadow is written. In IDLE all configuration can
+be written, and in READY the weights and the tables can be written, as listed in the write table of
+*Oruro-RDC ports and registers*.
+
+A ``seq_start`` sampled at edge ``ks`` in READY starts a sequence whose frame 0 is the first frame whose beat 0 is
+sampled at an edge at or after ``ks``. In the first frame of every event each line takes its state from its
+shadow. After all 4 beats of that first frame have passed the engine, the sequencer prefetches the next event
+(event 0 again after the last event) from the table of its role into the shadows, one word a cycle on port 1.
+The prefetch takes 32 cycles, which is 8 frames, so an event must last at least 16 frames to leave room for the
+pipeline, and a shorter LENGTH is refused.
+
+The boundary flag ("this frame is the first frame of an event") is computed one frame early, registered, and
+copied once per lane. Each copy drives only its own lane's engine, so no single flop has to reach all 32 lines in
+one cycle. The flow must keep the copies from being merged.
+
+The ``seq_start`` rules are these:
+
+* In READY it starts a sequence as above.
+* Sampled at an edge that samples one of beats 0 to 3 of the last frame of the last event, or lies between two
+  of them, it starts the next sequence back to back at the next frame. If ARM was cleared during the run the
+  cleared ARM wins, the ``seq_start`` is ignored and ``STATUS.START_IGNORED`` is set.
+* Any other ``seq_start`` is ignored and sets ``STATUS.START_IGNORED``. This covers IDLE, PREFETCH, RUN outside the
+  last frame of the last event, and the drain after it.
+
+After the last frame of the last event, with no back-to-back start, the state stays RUN until the own-sum
+pipeline and the FIFO are empty. Only then does it go to READY or IDLE, so a weight written in READY never meets a
+beam sample of the previous sequence.
+
+Partial sums
+============
+
+We pair the own sum of a frame with the partial sum from above by time. ``CTRL.PSUM_DELAY`` (0 to 31) is the
+slice's delay in the chain, and the own sum of frame ``f`` is due at edge ``k3(f) + 10 + PSUM_DELAY``. Slices that
+receive samples in lockstep and sit at chain position ``k`` use ``PSUM_DELAY`` = 3k, since every slice adds 3
+cycles. The head (``k`` = 0) sets ``CHAIN_HEAD`` and ``PSUM_DELAY`` = 0.
+
+The own sum is added to the partial sum sampled at its due edge, or discarded with ``STATUS.PSUM_MISS`` when no
+valid partial sum comes then. A partial sum with no own sum due is passed on unchanged in every state, so a slice
+that has just started still passes the tail of the previous sequence from above. The outcome for every case is
+tabled in *Oruro-RDC ports and registers*, section Partial sums.
+
+The own-sum FIFO holds 8 entries, each an own sum with its due edge. An entry waits at most 31 cycles, from
+``k3(f)+10`` to its due edge, and own sums are written at least 4 cycles apart, so at most 8 wait at once (for
+example those written at ``t``, ``t-4`` up to ``t-28``). The FIFO can't overflow and has no overflow bit.
+
+Clocks, resets and modes
+========================
+
+=======  ==================  ==============  =============  =========================================
+Clock    func                shift           Reset pin      Contents
+=======  ==================  ==============  =============  =========================================
+clk_smp  13.333 ns (75 MHz)  40 ns (25 MHz)  ``rst_smp_n``  everything except the AHB slave
+hclk     20 ns (50 MHz)      40 ns (25 MHz)  ``hresetn``    AHB slave, sending half of the crossing
+=======  ==================  ==============  =============  =========================================
+
+The two clocks are asynchronous. Setup uncertainty is 0.4 ns, and hold uncertainty 40 ps in the A stepping and
+60 ps in the B stepping. The modes are func (``scan_en`` = 0, ``test_mode`` = 0) and shift (``scan_en`` = 1,
+``test_mode`` = 1). In ``test_mode`` the reset pins drive the internal resets directly and the chip selects of
+every macro are held inactive.
+
+All configuration lives in clk_smp. The only crossings are the request and acknowledge toggles, each through a
+4-flop ``rdc_sync``, and each domain's 2-flop view of the other domain's internal reset. The latched address,
+write data, response and read data are held still while a toggle crosses and are never reset, so they are sampled
+at least three destination periods after they settle. The constraints therefore bound every path between the two
+clocks to one period of the destination clock and drop hold checks on them.
+
+clk_smp enters at the east edge at mid height and is balanced over the whole core, macros included. hclk enters
+at the east edge beside the AHB pins and stays within the east margin.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``rdc_reset_sync`` (two flops) in its own domain.
+Each domain sees the other domain's internal reset through a 2-flop synchronizer that asserts and releases
+synchronously. Because that view has two flops and the toggle synchronizers four, the view of a reset arrives two
+cycles before any toggle change that the reset causes. While the other domain is seen in reset, each side holds
+its half of the handshake cleared (its toggle, its last-seen toggle and its toggle synchronizer stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - clk_smp logic
+     - hclk logic
+   * - ``rst_smp_n`` alone
+     - Sequencer to IDLE, registers to their reset values, FIFO emptied, pipeline valid bits cleared, beat
+       counter, sample index and previous samples to 0, pattern stages cleared. Sample bus, ``psum_in`` and
+       ``seq_start`` ignored, ``psum_out_*`` and ``pat_out`` held 0. Memory contents kept
+     - Sees the reset within two hclk cycles, clears its half of the handshake and answers every pending or new
+       transfer with ERROR
+   * - ``hresetn`` alone
+     - Keeps running. Clears its half of the handshake while it sees hclk in reset. A request that has already
+       crossed completes whole
+     - Slave reset, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0, no transfer accepted
+
+A reset never replays a latched transfer. After a clk_smp reset the memories still hold old samples against a
+sample index that restarts at 0, so the testbench streams 128 frames again before it starts a sequence.
+
+Reset length
+------------
+
+Each reset pin must stay low for at least 160 ns, with both clocks running. We ask the pin alone to cover every
+step that the reset sets off, so that the outcome never depends on how the edges of the two clocks fall:
+
+1. The resetting domain's own synchronizer needs 2 of its cycles to release.
+2. The other domain's 2-flop view needs 2 of that domain's cycles to see the reset.
+3. The toggle change that the reset causes needs 4 of the other domain's cycles to pass the 4-flop synchronizer,
+   and the clear must be held over that whole path.
+
+=======================  ======  ========  ===========  ===============
+Step                     Cycles  all hclk  all clk_smp  ``rst_smp_n``
+=======================  ======  ========  ===========  ===============
+own synchronizer         2       40 ns     26.7 ns      26.7 ns
+other domain's view      2       40 ns     26.7 ns      40 ns
+toggle synchronizer      4       80 ns     53.3 ns      80 ns
+total                    8       160 ns    106.7 ns     146.7 ns
+=======================  ======  ========  ===========  ===============
+
+For ``rst_smp_n`` the first step runs in clk_smp and the other two in hclk, which gives 146.7 ns. For
+``hresetn`` it is the other way round, 2 x 20 + 6 x 13.333 = 120 ns. Counting all 8 steps in the slower clock
+gives 8 x 20 ns = 160 ns, which covers both pins. In clk_smp the same 160 ns is 12 x 13.333 ns, four cycles
+more than the 8 steps need there. So the specification's minimum is 160 ns for both pins, 8 hclk periods or
+12 clk_smp periods.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is a scan flop. The flow stitches eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``), each on
+one clock, so no lockup latch is needed. One chain holds every hclk flop, which is only the AHB side and therefore
+a short chain of about 100 flops. The other seven are on clk_smp and share the rest evenly, about 800 flops each.
+Chains are ordered by placement. In RTL ``scan_out`` is tied low.
+
+Clock gates are ``rdc_clock_gate`` instances of ``sky130_fd_sc_hd__sdlclkp_4``, with ``scan_en`` on the test
+enable so that every gated flop shifts. They gate each line's engine state, each line's shadow registers, the
+previous-sample registers and the configuration registers. The pattern stages and the capture registers are not
+gated, because they load every cycle.
+
+Timing budget
+=============
+
+The port budgets are the specification's and count from the mean clock arrival at the registers. Inside the
+slice a path has the period less the outside budget and the 0.4 ns uncertainty.
+
+==========================  ==================  ================================  ====================================
+Path                        Budget              Inside the slice                  Plan
+==========================  ==================  ================================  ====================================
+``smp_*`` to capture        5.3 ns in           13.333 - 5.3 - 0.4 = 7.63 ns      registers at the west pins
+``psum_in_*``               6.0 ns in           6.93 ns, held to 6.46 ns          registers at the north pins
+``psum_out_*``              6.0 ns out          6.93 ns, held to 6.46 ns          registers at the south pins
+``pat_in``, ``pat_out``     6.7 ns in and out   6.23 ns each                      stages at the north and south pins
+``seq_start``               6.7 ns in           6.23 ns                           register at its east pin
+AHB on hclk                 8 ns in and out     20 - 8 - 0.4 = 11.6 ns            slave in the east margin
+pattern stage to stage      one period          12.93 ns for about 2.4 mm         buffered down the margins
+dout1 to read capture       half a period       6.67 ns less the macro delay      register at the dout1 pins
+boundary flag to engines    one period          12.93 ns                          one copy per lane
+==========================  ==================  ================================  ====================================
+
+Two abutted slices share one period on the psum link. The output path of the upper slice, the input path of the
+lower one and the uncertainty must fit 13.333 ns, so each internal path gets (13.333 - 0.4) / 2 = 6.466 ns. We hold
+both to 6.46 ns, although each slice's own sign-off allows 6.93 ns. The pin registers meet this with room.
+
+The macro's Liberty is a typical-corner model only, and no ss model of it is installed, so every figure that rests
+on it (the dout1 path, for one) is an estimate. The address and control pins allow 40 ps of transition in that
+Liberty. ``wmask0`` is tied high, each address and control pin is driven by a strong cell placed at the pin, and
+any pin that no cell can meet at ss is listed under ``[[timing.macro_pin]]`` with that reason.
+
+The A flow repairs the long buses (pattern, east-column sample data, table broadcast, psum) to 1.0 ns of transition
+although A's limit is 1.5 ns. Otherwise the B stepping's repair to 1.0 ns would use most of its ECO allowance.
+
+B stepping
+==========
+
+The B stepping raises hold uncertainty to 60 ps and lowers the core-net transition limit to 1.0 ns. It is a Tcl ECO
+on the routed A database with macros, pins and the clock tree frozen. At most 2% of the instances may be added or
+resized and at most 1% moved, and B is proved equivalent to the A RTL. Hold fixes of A keep out of the channels,
+and cell density near the pattern stages and the macro ports is capped so that B has room for buffers. Before A is
+frozen we count on the routed A database how many instances B would add, resize and move.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros join the chip's met5 stripes through their met4 power pins, which run north to south only in the R0,
+R180, MX and MY orientations. Ten macros of 683.1 x 416.54 um in those orientations fit a 45% outline only two
+across and five high, so the outline stands as a 3:2 rectangle with its long side north to south.
+
+==============================  =====================  =====================
+Item                            Width (um)             Height (um)
+==============================  =====================  =====================
+macros, 2 across and 5 high     2 x 683.1 = 1,366.2    5 x 416.54 = 2,082.7
+spine                           100
+west and east margins           2 x 60 = 120
+read channels                                          2 x 80 = 160
+write channels                                         2 x 38 = 76
+north and south margins                                2 x 30 = 60
+total                           1,586.2                2,378.7
+==============================  =====================  =====================
+
+That gives a core of about 1,586 x 2,379 um (height over width 1.50), 3.773 mm2, of which the macros cover
+2.845 mm2. We define utilization as standard-cell area over core area less macro area. At 45% of the free
+0.928 mm2 the outline takes about 0.42 mm2 of cells, which matches the estimate of 38,000 cells. Rounded up to
+whole sites and rows the core is 1,586.54 x 2,380.00 um, and the die adds a ring of 9.66 um on the east and west
+and 10.88 um on the north and south for the pins, 1,605.86 x 2,401.76 um in all. The outline is recomputed at RTL
+freeze from the measured cell area, keeping 3:2 and 45%.
+
+Macros and channels
+-------------------
+
+Rows are counted from the north. The west column is in R0 or MX, and the east column is its mirror (MY or R180),
+so that the read address pins of both columns face the spine and the write controls face the outer margins. Rows
+1 and 2 face each other with their dout1 edges across a read channel, and so do rows 4 and 5.
+
+===  ===================  ===================  ========================
+Row  West column          East column          Edges facing
+===  ===================  ===================  ========================
+1    lane 0, MX           lane 1, R180         din0 north, dout1 south
+2    lane 2, R0           lane 3, MY           dout1 north, din0 south
+3    table role 0, R0     table role 1, MY     dout1 north, din0 south
+4    lane 4, MX           lane 5, R180         din0 north, dout1 south
+5    lane 6, R0           lane 7, MY           dout1 north, din0 south
+===  ===================  ===================  ========================
+
+========================  ======  =============================================================================
+Area                      Width   Contents
+========================  ======  =============================================================================
+spine                     100 um  Delay engines and shadows, sequencer at mid height, adder tree, psum path
+read channels             80 um   Read capture, interpolation and multipliers of the four lanes around each
+write channels            38 um   Write data registers at the din0 edges, table capture registers
+north and south margins   30 um   Write data registers of rows 1 and 5, pattern and psum pin registers
+west margin               60 um   Sample capture, write address and controls of the west column, ``pat_*[63:0]``
+east margin               60 um   AHB slave and crossing, east column write address and controls, ``pat_*[127:64]``
+========================  ======  =============================================================================
+
+In the R0 view a macro has din0, dout0, wmask0 and addr0[1:0] on its south edge, and addr0[8:2], csb0, web0 and
+clk0 on its west edge. Its read port has dout1, addr1[1:0] and clk1 on the north edge, addr1[6:2] and csb1 on the
+east edge, and addr1[8:7] on the south edge at the east end. The top edge of every macro sits 0.8 um above a line
+of a 6.9 um grid, which lets the router reach the pins along the long edges. Rows are cut back 4.14 um (nine sites)
+around every macro, so no cell lands against a macro pin. Each end of every channel, where it opens onto the spine
+or a margin, has a soft blockage 15 um long. Every net that leaves a channel passes there, so we keep the first
+placement out and leave the room to repair buffers. Placement, macro and pin scripts find objects by query.
+
+Pins
+----
+
+=====  ====  ==================================================================================================
+Edge   Pins  Ports
+=====  ====  ==================================================================================================
+west   98    ``smp_data`` in four groups of 24, each at the din0 edge of its two lanes, the rest at the table row
+north  153   ``psum_in_*`` above the spine, ``pat_in[63:0]`` above the west margin, ``pat_in[127:64]`` above the east
+south  153   ``psum_out_*`` and ``pat_out`` at the x positions of their north counterparts, so slices abut
+east   110   clocks, resets, ``seq_start``, AHB-Lite and scan, centred on the table row
+=====  ====  ==================================================================================================
+
+Pins are on met2 on the north and south edges and on met3 on the east and west edges. The placement script
+checks that every port is on its edge.
+
+Power grid and routing
+----------------------
+
+The grid has met1 rails along the rows, met4 straps north to south that stop at the macro halos, and met5 stripes
+east to west over the whole core. The met5 stripes stand for
+the chip's stripes and are the block's supply pins. Every macro joins met5 through its own met4 power pins, and
+every macro is connected to both supplies. Static IR drop must stay within 2% per rail. The specification assumes
+5 mW per sample macro and 1 mW per table macro, and sign-off charges power by macro master, so the table macros
+are charged 5 mW as well, which errs on the safe side. Signals route on met1 to met4 only. The macros block met1 to met4, so every signal runs in the spine,
+channels and margins.
+
+RTL freeze
+==========
+
+RTL freeze has not been declared yet. At freeze the cell area is measured from synthesis, the outline is
+recomputed from it as above, and the outline joins the specification's limits.
+
+Integration notes
+=================
+
+The top must do the following for the slices to work as a chain:
+
+* Broadcast ``seq_start`` to every slice in the same clk_smp cycle.
+* Give every slice the sample bus in lockstep, so that beat ``p`` of frame ``f`` is sampled at the same edge in
+  every slice.
+* Set ``CHAIN_HEAD`` on slice 0 only, and ``PSUM_DELAY`` = 3k on the slice at chain position ``k`` (0, 3, 6 and 9
+  for four slices).
+* Keep each slice's internal ``psum_in`` and ``psum_out`` paths within 6.46 ns, so that an abutted link fits one
+  period. The slice's own port budget of 6.0 ns alone does not ensure it.
+* Leave a gap between sequences that are not back to back. The last slice drains for about 10 + 9 + 3 = 22 cycles
+  after the edge that samples beat 3 of the last frame (own-sum pipeline, its ``PSUM_DELAY`` and the last add), and
+  a ``seq_start`` during the drain is ignored. ``STATUS.STATE`` reads READY when it is over.
+* Hold each reset low for at least 160 ns with both clocks running.
