@@ -28,7 +28,7 @@
     "files": ["tb/oruro_rdc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=head",
