@@ -2,5 +2,66 @@ include = "signoff/oruro_rdc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/sky130hd/oruro_rdc/base"
+odb = "6_final.odb"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+# The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.macro/addr0*", "*.macro/addr1*", "*.macro/wmask0*"]
+reason = "The SRAM Liberty allows 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd cell meets at ss with the pin's own load; the pins are held to the SDC's 1.5 ns, and wmask0 is tied high."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Every flip-flop becomes a scan flop on the floorplan and the chains are stitched after global placement."
+
+# Ports without a function
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite BUSY transfers are answered like IDLE ones, so only htrans[1] is decoded."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "hresetn"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released by a two-flop reset synchronizer in their own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hclk_reset.release_stages[1]", "smp_reset.release_stages[1]"]
+reason = "Each domain sees the other domain's internal reset through a two-flop synchronizer with synchronous assert and release."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb.request_toggle", "regs.acknowledge_toggle"]
+stages = 4
+reason = "Request and acknowledge toggles cross through four-flop synchronizers, so the other domain's reset view arrives two cycles ahead of any toggle change caused by that reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb.request_address*", "ahb.request_write", "ahb.request_size*", "ahb.request_write_data*", "regs.response_error", "regs.response_read_data*"]
+reason = "The latched transfer and the response are held stable until the toggle that announces them has passed its synchronizer, which enables their capture."
