@@ -1,0 +1,122 @@
+# Oruro-RDC build: sky130hd implementation through OpenROAD-flow-scripts
+
+NUM_CORES ?= 8
+WORK ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LINES ?= $(shell sed -n 's/^export LINES ?= *//p' flow/config.mk)
+
+PROJECT := $(abspath .)
+WORK_HOME := $(abspath $(WORK))
+RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/base
+LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/base
+REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/base
+STAMPS := $(WORK_HOME)/stamps
+VIEWS := $(WORK_HOME)/views
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) RDC_ROOT=$(PROJECT) \
+  RDC_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) LINES=$(LINES) \
+  VERILOG_FILES="$(addprefix $(PROJECT)/,$(RTL_FILES))"
+STAMP = flow/stamp.sh
+CONSTRAINTS = flow/flow.sdc constraints/func.sdc
+
+.PHONY: ci all synth floorplan ci-place place picture cts route gds signoff clean FORCE
+all: route
+
+# Kit views
+$(STAMPS)/views: FORCE
+	@$(STAMP) $@ flow/views.sh
+
+$(VIEWS)/.done: $(STAMPS)/views
+	flow/views.sh $(VIEWS)
+	touch $@
+
+# Synthesis
+$(STAMPS)/synth: $(VIEWS)/.done FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/config.mk:Design flow/config.mk:Synthesis \
+	  $(CONSTRAINTS) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef =LINES=$(LINES)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+	@flow/cell_count.sh $(REPORTS)/synth_stat.txt $(LINES)
+
+# Floorplan: outline, pins and scan flops, then macros, taps and grid
+$(STAMPS)/floorplan_init: $(RESULTS)/1_synth.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v flow/config.mk:Design flow/config.mk:Floorplan \
+	  flow/setup.tcl flow/pins.tcl flow/floorplan.tcl $(CONSTRAINTS)
+
+# The SDC is read afresh here, so a constraint change needs no new synthesis.
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan_init
+	cp $(PROJECT)/flow/flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-2_1_floorplan
+
+$(STAMPS)/floorplan: $(STAMPS)/floorplan_init FORCE
+	@$(STAMP) $@ $(STAMPS)/floorplan_init flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement: global placement with scan stitching, then detailed placement
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/config.mk:Placement \
+	  flow/registers.tcl flow/placement.tcl flow/scan.tcl flow/padding.tcl
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	RDC_CHECK_DB=$(RESULTS)/3_3_place_gp.odb RDC_CHECK_SETTINGS=flow/config.mk RDC_CHECK_STAGE=global \
+	  openroad -exit -no_init flow/check_floorplan.tcl
+
+place: $(RESULTS)/3_place.odb
+	RDC_CHECK_DB=$(RESULTS)/3_place.odb RDC_CHECK_SETTINGS=flow/config.mk RDC_CHECK_STAGE=detailed \
+	  openroad -exit -no_init flow/check_floorplan.tcl
+
+picture: $(RESULTS)/3_place.odb
+	openroad -python -no_init flow/picture.py $(RESULTS)/3_place.odb $(WORK_HOME)/place.png 800
+
+# Clock tree
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $(STAMPS)/place flow/config.mk:Clock\ tree flow/clock.tcl flow/clock_repair.tcl
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Routing
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $(STAMPS)/cts flow/config.mk:Routing flow/route.tcl flow/antenna.tcl
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+route: $(RESULTS)/5_route.odb
+
+# Fill, final report and GDS
+$(STAMPS)/finish: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $(STAMPS)/route flow/config.mk:Finishing
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+gds: $(RESULTS)/6_final.gds
+
+signoff: gds
+	signoff run signoff/oruro_rdc.toml
+
+clean:
+	rm -rf $(WORK_HOME)
+
+FORCE:
+
+# Landing checks, as CI runs them
+ci:
+	tests/ci.sh

@@ -1,0 +1,63 @@
+# Design
+export DESIGN_NAME = oruro_rdc
+export PLATFORM = sky130hd
+export RDC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RDC_FLOW = $(RDC_ROOT)/flow
+export RDC_SDC = $(RDC_FLOW)/flow.sdc
+export SDC_FILE = $(RDC_SDC)
+
+export LINES ?= 32
+export RDC_VIEWS ?= $(WORK_HOME)/views
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(RDC_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(RDC_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# The SRAM has only a typical view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LINES $(LINES)
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# Floorplan
+export DIE_AREA := $(shell tclsh $(RDC_FLOW)/setup.tcl die_area)
+export CORE_AREA := $(shell tclsh $(RDC_FLOW)/setup.tcl core_area)
+export FOOTPRINT_TCL = $(RDC_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(RDC_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(RDC_FLOW)/macros.tcl
+export TAPCELL_TCL = $(RDC_FLOW)/tapcell.tcl
+export PDN_TCL = $(RDC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RDC_FLOW)/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(RDC_FLOW)/registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(RDC_FLOW)/placement.tcl
+export SCAN_ORDERED_FLOPS = *_sync.stages* *_view.stages* *.release_stages*
+export PRE_DETAIL_PLACE_TCL = $(RDC_FLOW)/padding.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RDC_FLOW)/clock.tcl
+export POST_CTS_TCL = $(RDC_FLOW)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
+export PRE_DETAIL_ROUTE_TCL = $(RDC_FLOW)/padding.tcl
+
+# Finishing
+export USE_FILL = 1

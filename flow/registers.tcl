@@ -1,0 +1,132 @@
+# Registers at the north and south pins
+#
+# The pattern bus crosses the slice in two register stages: the first sits
+# at the north end of its margin, the second at the south end (bits 63..0 in
+# the west margin, 127..64 in the east). psum is registered at the top of
+# the spine and leaves from the bottom. The registers are found from their
+# ports and placed in rows before global placement, held FIRM while it runs
+# and released afterwards. Global placement regions were tried first and
+# made the placer diverge (GPL-0305).
+source [file join [file dirname [info script]] setup.tcl]
+
+# Flop behind a port through at most a few buffers, at its D or Q pin
+proc rdc::port_flop {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        if {$pin eq "D" && [regexp {__se?df} $master]} { return $inst }
+        if {[regexp {__(buf|clkbuf)_} $master]} { set next [[$inst findITerm X] getNet] }
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {$pin eq "Q" && [regexp {__se?df} $master]} { return $inst }
+        if {[regexp {__(buf|clkbuf)_} $master]} { set next [[$inst findITerm A] getNet] }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Fill the rows of a box with the flops behind the given ports, from the
+# row nearest the pins, stepping over taps.
+proc rdc::pin_registers {name box ports from_top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+
+  set flops {}
+  foreach port $ports {
+    set flop [port_flop [$block findBTerm $port]]
+    if {$flop eq ""} {
+      utl::error FLW 940 "No register behind $port for $name."
+    }
+    if {$flop ni $flops} { lappend flops $flop }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1} continue
+    if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} continue
+    lappend rows [list [$bbox yMin] [expr {max($x0, [$bbox xMin])}] [expr {min($x1, [$bbox xMax])}] $row]
+  }
+  set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    if {[$bbox yMax] <= $y0 || [$bbox yMin] >= $y1} continue
+    dict lappend fixed [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+  }
+
+  set next 0
+  foreach row $rows {
+    lassign $row y row_x0 row_x1 dbrow
+    set site [[$dbrow getSite] getWidth]
+    set origin [lindex [$dbrow getOrigin] 0]
+    set x [expr {$origin + int(ceil(($row_x0 - $origin) / double($site))) * $site}]
+    set blocked [expr {[dict exists $fixed $y] ? [lsort -integer -index 0 [dict get $fixed $y]] : {}}]
+    while {$next < [llength $flops]} {
+      set flop [lindex $flops $next]
+      set width [[$flop getMaster] getWidth]
+      foreach span $blocked {
+        lassign $span b0 b1
+        if {$x < $b1 && $x + $width > $b0} { set x $b1 }
+      }
+      if {$x + $width > $row_x1} break
+      $flop setOrient [$dbrow getOrient]
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      incr next
+    }
+  }
+  if {$next < [llength $flops]} {
+    utl::error FLW 941 "$name holds only $next of [llength $flops] registers."
+  }
+  utl::info FLW 942 "$name: [llength $flops] registers placed."
+  return $flops
+}
+
+set block [ord::get_db_block]
+lassign [rdc::core_area] core_x0 core_y0 core_x1 core_y1
+set slots [rdc::slots]
+set west_edge [expr {[dict get [lindex $slots 0] x] - $rdc::halo}]
+set east_edge [expr {[dict get [lindex $slots 1] x] + $rdc::macro_width + $rdc::halo}]
+set spine_x0 [expr {[dict get [lindex $slots 0] x] + $rdc::macro_width + $rdc::halo}]
+set spine_x1 [expr {[dict get [lindex $slots 1] x] - $rdc::halo}]
+set depth 90.0
+
+set pattern_bits [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }] {pat_in*}]]
+set half [expr {$pattern_bits / 2}]
+set west_in {}
+set east_in {}
+for {set bit 0} {$bit < $pattern_bits} {incr bit} {
+  if {$bit < $half} { lappend west_in "pat_in\[$bit\]" } else { lappend east_in "pat_in\[$bit\]" }
+}
+set psum_in [concat psum_in_valid [lmap bit [lsearch -all -inline [lmap term [$block getBTerms] { $term getName }] {psum_in_data*}] { set bit }]]
+
+# Pattern stages
+set north [list [expr {$core_y1 - $depth}] $core_y1]
+set south [list $core_y0 [expr {$core_y0 + $depth}]]
+set ::rdc_pin_registers {}
+lappend ::rdc_pin_registers {*}[rdc::pin_registers pattern_north_west \
+  [list $core_x0 [lindex $north 0] $west_edge [lindex $north 1]] $west_in 1]
+lappend ::rdc_pin_registers {*}[rdc::pin_registers pattern_north_east \
+  [list $east_edge [lindex $north 0] $core_x1 [lindex $north 1]] $east_in 1]
+lappend ::rdc_pin_registers {*}[rdc::pin_registers pattern_south_west \
+  [list $core_x0 [lindex $south 0] $west_edge [lindex $south 1]] [string map {pat_in pat_out} $west_in] 0]
+lappend ::rdc_pin_registers {*}[rdc::pin_registers pattern_south_east \
+  [list $east_edge [lindex $south 0] $core_x1 [lindex $south 1]] [string map {pat_in pat_out} $east_in] 0]
+
+# Partial sum registers
+lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_north \
+  [list $spine_x0 [expr {$core_y1 - 60.0}] $spine_x1 $core_y1] $psum_in 1]
+lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_south \
+  [list $spine_x0 $core_y0 $spine_x1 [expr {$core_y0 + 60.0}]] [string map {psum_in psum_out} $psum_in] 0]

@@ -1,0 +1,36 @@
+#!/bin/sh
+# Content stamp of a stage's inputs
+#
+# Usage: stamp.sh STAMP ITEM...
+# An ITEM is a file, FILE:SECTION for one "# SECTION" block of a make file,
+# or =TEXT for a setting. Sections are the stage headings of config.mk. STAMP is rewritten only when the hash changes, so
+# make sees a newer stamp exactly when some input's content changed.
+set -eu
+stamp=$1
+shift
+hash=$(
+  for item in "$@"; do
+    case $item in
+      =*) printf '%s\n' "$item" ;;
+      *:*)
+        file=${item%%:*}
+        section=${item#*:}
+        printf '%s\n' "$item"
+        awk -v want="# $section" '
+          /^# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$/ { inside = ($0 == want) }
+          inside
+        ' "$file" | sha256sum
+        ;;
+      *)
+        test -f "$item" || { echo "stamp.sh: missing input $item" >&2; exit 1; }
+        printf '%s\n' "$item"
+        sha256sum <"$item"
+        ;;
+    esac
+  done | sha256sum | cut -d' ' -f1
+)
+mkdir -p "$(dirname "$stamp")"
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
+  echo "$hash" >"$stamp"
+  echo "stamp: $(basename "$stamp") changed"
+fi

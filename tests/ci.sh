@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Landing checks: function, vectors, flow through global placement, early constraints and the reset check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/sky130hd/oruro_rdc/base
+cores="${NUM_CORES:-8}"
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 15 "build/ci/$name.log"
+}
+
+# signoff prints SIGNOFF FAIL with exit 1; PARTIAL is the best verdict of a partial run
+signoff_partial() {
+  local log="$1"
+  shift
+  signoff run signoff/oruro_rdc.toml "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
+}
+
+step function signoff_partial build/ci/function.out --only lock,design,bench,mutants -j "$cores" --out build/ci/function
+step vectors python3 model/check_cases.py
+step place make ci-place NUM_CORES="$cores"
+step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
+step reset_x tests/reset_x/run.sh "$results/1_2_yosys.v" build/ci/reset_x
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
