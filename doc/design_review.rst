@@ -50,11 +50,13 @@ DR-9   medium    With A repaired only to 1.5 ns, B needs about   A repairs the l
 DR-10  medium    A beam sample from the last frames of an event  The role travels with every beat    test=workload
                  reached the multiplier after the switch and     down the pipeline.
                  took the other role's weights.
-R2-1   high      hresetn asserted while clk_smp captured a       Crossing registers never reset, a   test=reset_smp,
-                 latched table write. A reset address or data    2-flop view of the other reset      test=reset_ahb,
-                 register could write a mixed word, and the      ahead of the 4-flop toggle          test=reset_both,
-                 toggle moved by the reset could pose as a new   synchronizers, 160 ns minimum       test=table_reset
-                 request.                                        reset.
+R2-1   high      A CTRL write had crossed and its strobe was     Each side sees the other reset      test=reset_smp,
+                 high in clk_smp when hresetn fell just before   through a synchronous 2-flop view,  test=reset_ahb,
+                 the next edge. The other reset cleared the      toggles cross 4 flops so the view   test=reset_both,
+                 clk_smp half of the handshake at once, so the   arrives first, a crossed request    test=table_reset
+                 strobe fell inside the setup window of the      completes whole, latched transfers
+                 CTRL flops and some bits loaded. rst_smp_n did  are never reset, 160 ns minimum
+                 the same to the AHB response logic.             reset.
 R2-2   high      Slice 3 started while slice 2 still sent the    Pairing by time with                test=sequences,
                  last partial sums of the previous sequence.     CTRL.PSUM_DELAY, pass-through       test=workload
                  Pairing by order added frame 0 to an old        whenever no own sum is due.

@@ -1,0 +1,83 @@
+# Oruro-RDC receive delay-and-sum slice
+
+Oruro-RDC is one receive slice of a row-column ultrasound probe ASIC in sky130hd. It stores 32 receive lines of
+12-bit samples in eight 512x32 SRAM macros, reads every line back at a delay that a second-order recurrence moves
+once per sample, interpolates, applies an apodization weight and adds the 32 contributions to the 24-bit partial sum
+coming from the slice above. One beam sample leaves every four cycles of `clk_smp` (75 MHz). Two more macros hold
+the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
+crosses it in exactly two register stages. The chip carries four slices stacked north to south.
+
+![First placement of the slice](runs/2026-12-24-first-placement.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is **not signed off**. The RTL, testbench and flow through placement exist at full size
+(`LINES` = 32). The placed database meets setup at ss with ideal clocks, but a global route of it overflows, so
+routing, the clock tree, GDS and the whole sign-off run are still open.
+
+| target (specification) | measured | from |
+|---|---|---|
+| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +0.578 ns, TNS 0 after detailed placement, ideal clocks, placement parasitics | commit c62b25d, run 2026-12-24-first-placement |
+| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | commit c62b25d, `make ci` |
+| partial sum in to out at most 3 cycles | 3 | commit c62b25d, `make ci` |
+| pattern bus exactly 2 cycles | 2 | commit c62b25d, `make ci` |
+| about 38,000 cells (planned, 76,000 the bar) | 25,784 cells at `LINES` = 32 after synthesis | run 2026-12-24-first-placement |
+| utilization 45 % of the free core | 35.3 % after detailed placement (328,161 um2 of cells) | run 2026-12-24-first-placement, open |
+| routable on met1 to met4 | global route overflow 66,158 | run 2026-12-24-first-placement, open |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 95 % (three survivors, listed below) | commit c62b25d, `make ci` |
+| hold buffers under 8 % of cell area | not measured yet (no clock tree) | open |
+| static IR drop within 2 % per rail | not run yet | open |
+| setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
+| B revision (hold 60 ps, 1.0 ns slew, ECO limits) | not started | open |
+
+Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants`, `size`,
+`structure` and `crossings` on the placed database, `--early` on the globally placed database, the floorplan check,
+the vector regeneration check and the four-state reset check on the synthesized netlist.
+
+Open items and weaknesses:
+
+- Global routing overflows on the planned outline. The placement record has the congestion figures.
+- The design synthesizes to 261,000 um2 of cells, well below the plan's 0.42 mm2, so the planned outline is 35 %
+  utilized. The specification wants the outline recomputed at RTL freeze for 45 %, which shrinks the channels that
+  already overflow. RTL freeze has not been declared.
+- Mutant survivors: `rdc_capture.sv:49` (a per-lane beat copy without reset), `rdc_sync.sv:13` (the clk_smp view
+  of the hclk reset without reset) and `rdc_sequencer.sv:221` (the prefetch that never stops).
+- A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
+  which still shows `hreadyout` high; the interface description tells masters to wait.
+- Scan chains are stitched but not yet flushed in a gate-level simulation.
+
+## Tools
+
+The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD and OpenROAD-flow-scripts in
+`$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, Python 3, the sky130A PDK in `$PDK_ROOT` with
+`sky130_fd_sc_hd` and `sky130_sram_macros`, and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from `signoff run signoff/oruro_rdc.toml` counts as signed off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks: function with mutants, vectors, flow through global placement, `--early`, reset check |
+| `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
+| `make cts`, `make route`, `make gds`, `make signoff` | the later stages (not yet run to completion) |
+| `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
+| `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
+
+The test command is `make ci`. Set `NUM_CORES` to share the machine; runs repeat exactly at a fixed count.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, top `oruro_rdc` |
+| tb/ | self-checking testbench, nine runs selected by `+test=` |
+| model/ | bit-exact reference model and the vector generator |
+| tests/ | vector cases, the reset check, the CI script |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | the Tcl flow and its settings |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, review |
+| runs/ | run table, run records and pictures |
