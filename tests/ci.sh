@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, vectors, flow through global placement, early constraints, scan flush and the reset check.
+# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages and the reset check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,7 @@ step vectors python3 model/check_cases.py
 step place make ci-place NUM_CORES="$cores"
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan
+step pattern python3 tests/pattern/check_pattern.py build/ci/scan/netlist.v
 step reset_x tests/reset_x/run.sh "$results/1_2_yosys.v" build/ci/reset_x
 
 echo "$passed passed, $failed failed"
