@@ -251,9 +251,12 @@ AHB after ``rst_smp_n`` rises   A transfer accepted at the first hclk edge ends 
                                 after the pin rises, and a transfer accepted after that is served
 ``hresetn`` low                 No transfer accepted, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0.
                                 The clk_smp logic runs on, and its registers and sequence are untouched
-AHB after ``hresetn`` rises     hclk edges 1 and 2 accept nothing. A transfer accepted at edge 3 ends in
-                                ERROR, because the slave's view of the clk_smp reset starts from reset
-                                and needs two edges to clear. From edge 4 transfers are served normally
+AHB after ``hresetn`` rises     hclk edges 1 and 2 accept nothing. The slave is still in reset there and
+                                shows ``hreadyout`` = 1, so a transfer started then is lost without an
+                                error, and a master must not start one. A transfer accepted at edge 3
+                                ends in ERROR, because the slave's view of the clk_smp reset starts from
+                                reset and needs two edges to clear. From edge 4 transfers are served
+                                normally
 both low                        Each as above. The order in which they rise is free
 ==============================  ===========================================================================
 
