@@ -200,6 +200,26 @@
     check_status({"after ", what, " in PREFETCH"});
   endtask
 
+  // Event 0 words of table ROLE[0] rewritten in READY, the last one right before
+  // seq_start, so the first frame must already use the new words. Each trial
+  // waits a few cycles more, so the writes land at other distances from ARM.
+  task automatic late_shadow_writes();
+    int line;
+
+    $display("[%0.3f ns] READY: event 0 words rewritten right before seq_start", $realtime);
+    configure(0, 3, 1, 16, 16);
+    for (int trial = 0; trial < 4; trial++) begin
+      smp_cycles(1 + 9 * trial);
+      for (int k = 0; k < 3; k++) begin
+        line = k == 2 ? $urandom_range(0, LANES - 1) : $urandom_range(0, LINES - 1);
+        write_register(table_address(role_model[0], line), random_table_word(), RESP_OKAY, "TABLE event 0 before seq_start");
+      end
+      run_sequence();
+    end
+    check_status("after late event 0 rewrites");
+    disarm();
+  endtask
+
   logic [31:0] field_patterns [2] = '{32'hfffe_aaaa, 32'hfffd_5555};
 
   // 4. write table by state
@@ -350,6 +370,8 @@
     check_status("RUN goes on after ARM cleared");
     wait_sequence_end();
     check_status("IDLE after the run with ARM cleared");
+
+    late_shadow_writes();
 
     // READY write table case
     report_outputs("write_table");
