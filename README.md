@@ -27,7 +27,8 @@ routing, the clock tree, GDS and the whole sign-off run are still open.
 | about 38,000 cells (planned, 76,000 the bar) | 25,784 cells at `LINES` = 32 after synthesis | run 2026-12-24-first-placement |
 | utilization 45 % of the free core | 35.3 % after detailed placement (328,161 um2 of cells) | run 2026-12-24-first-placement, open |
 | routable on met1 to met4 | global route overflow 66,158 | run 2026-12-24-first-placement, open |
-| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 95 % (three survivors, listed below) | commit c62b25d, `make ci` |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
+| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches | commit a8946c4, `signoff --only coverage` |
 | hold buffers under 8 % of cell area | not measured yet (no clock tree) | open |
 | static IR drop within 2 % per rail | not run yet | open |
 | setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
@@ -35,7 +36,8 @@ routing, the clock tree, GDS and the whole sign-off run are still open.
 
 Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants`, `size`,
 `structure` and `crossings` on the placed database, `--early` on the globally placed database, the floorplan check,
-the vector regeneration check and the four-state reset check on the synthesized netlist.
+the vector regeneration check, the scan flush of all eight chains and the two-stage check of the pattern bus on
+the globally placed netlist, and the four-state reset check on the synthesized netlist.
 
 Open items and weaknesses:
 
@@ -43,11 +45,14 @@ Open items and weaknesses:
 - The design synthesizes to 261,000 um2 of cells, well below the plan's 0.42 mm2, so the planned outline is 35 %
   utilized. The specification wants the outline recomputed at RTL freeze for 45 %, which shrinks the channels that
   already overflow. RTL freeze has not been declared.
-- Mutant survivors: `rdc_capture.sv:49` (a per-lane beat copy without reset), `rdc_sync.sv:13` (the clk_smp view
-  of the hclk reset without reset) and `rdc_sequencer.sv:221` (the prefetch that never stops).
+- Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:49`
+  (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
+  before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
+  release, when the request toggle is already cleared for any reset of the minimum 160 ns) and, in the second
+  draw, `rdc_sum.sv:87` (the beat valid without reset, the same pattern). The first two show only with reset
+  pulses of 10 ns or less, the third only with a 3 ns pulse in test mode.
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
-- Scan chains are stitched but not yet flushed in a gate-level simulation.
 
 ## Tools
 
@@ -60,11 +65,13 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: function with mutants, vectors, flow through global placement, `--early`, reset check |
+| `make ci` | the landing checks: function with mutants, vectors, flow through global placement, `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make signoff` | the later stages (not yet run to completion) |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
+| `tests/scan/run.sh NETLIST_OR_ODB` | shift a pattern through every scan chain |
+| `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
 The test command is `make ci`. Set `NUM_CORES` to share the machine; runs repeat exactly at a fixed count.
 
