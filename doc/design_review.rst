@@ -73,18 +73,21 @@ R2-4   medium    ARM cleared in a run and seq_start in the last  A cleared ARM w
 Coverage
 ========
 
-These covering items exist now:
+These covering items exist and run in CI at every landing:
 
 * the testbench runs test=workload, test=head, test=sequences, test=write_table, test=reset_smp, test=reset_ahb,
   test=reset_both, test=table_reset and test=errors, selected with ``+test=NAME`` and checked against the
   reference model
-* the pin-side check of the pin placement script, which stops the flow when a port has no edge
+* ``signoff run --early`` on the globally placed database, and the floorplan check of pin sides, macro
+  orientations, halos, layers and scan chains (DR-1, DR-7)
 
-These are still to come:
+These exist but have only been run on the placed database, with parasitics estimated from placement:
 
-* ``signoff run --early`` in CI and the CI check of the placed design's pin sides (DR-1, DR-7)
-* the timing group of a full sign-off run at ss (DR-7), with the first routed database
-* our own report of the routed ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8),
-  with routing
-* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9), with
-  routing
+* our own report of the ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8), which
+  gives 1.08 ns and 1.39 ns there
+
+These are still to come, with the first routed database:
+
+* the timing group of a full sign-off run at ss (DR-7)
+* the psum report above on extracted parasitics (DR-8)
+* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9)
