@@ -21,9 +21,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Utilization: standard cells (no taps, fill or macros) over the core less
-# the macros. The outline is planned for 45% and recomputed at RTL freeze;
-# until then the cells must fit the planned outline at no more than 50%,
-# and less than 25% means logic has gone missing.
+# the macros. The channels are sized for routing, not for cell area, so the
+# cells fill only about a quarter of the free core. More than 50% means the
+# outline no longer fits them, and less than 20% means logic has gone
+# missing.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
@@ -42,8 +43,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, free core %.0f um2)" $utilization $cell_area \
   [expr {$core_area - $macro_area}]]
-if {$utilization < 25.0 || $utilization > 50.0} {
-  fail [format "utilization %.1f%% is outside 25%% to 50%%" $utilization]
+if {$utilization < 20.0 || $utilization > 50.0} {
+  fail [format "utilization %.1f%% is outside 20%% to 50%%" $utilization]
 }
 
 # Macros: R0 family, west column R0 or MX, east column the mirror of its

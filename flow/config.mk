@@ -39,7 +39,10 @@ export PDN_TCL = $(RDC_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(RDC_FLOW)/pdn_check.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+# The placer's routability estimate counts every tile over a macro as
+# overflowed, so its inflation only spreads cells at random here.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(RDC_FLOW)/registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(RDC_FLOW)/placement.tcl
 export SCAN_ORDERED_FLOPS = *_sync.stages* *_view.stages* *.release_stages*

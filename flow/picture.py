@@ -130,4 +130,5 @@ def main():
     write_png(picture, pixels)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -31,4 +31,5 @@ puts "hold:  [sta::format_time [sta::worst_slack_cmd min] 3] ns worst"
 
 # Congestion estimate
 source $root/flow/route.tcl
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+write_db $out/global_route.odb

@@ -5,14 +5,15 @@ namespace eval rdc {
   variable macro_width 683.1
   variable macro_height 416.54
 
-  # widths of the strips between and around the macros (um)
+  # widths of the strips between and around the macros (um); a channel plus
+  # a macro height is a whole number of 6.9 um grid steps
   variable margin_west 60.0
-  variable margin_east 60.0
-  variable spine 100.0
+  variable margin_east 90.0
+  variable spine 170.0
   variable margin_north 30.0
   variable margin_south 30.0
-  variable read_channel 80.0
-  variable write_channel 38.0
+  variable read_channel 80.26
+  variable write_channel 66.46
 
   # ring between die and core, and the grids everything snaps to
   variable die_ring_x 9.66
@@ -61,7 +62,29 @@ proc rdc::core_size {} {
     + 2 * $rdc::write_channel + $rdc::margin_south}]
   set width [expr {ceil($width / $rdc::site_width - 1e-6) * $rdc::site_width}]
   set height [expr {ceil($height / $rdc::row_height - 1e-6) * $rdc::row_height}]
+
+  # Pulling each top edge down onto the grid eats into the south margin, so
+  # rows are added until the margin holds again.
+  set y0 $rdc::die_ring_y
+  while {[lindex [row_bottoms [expr {$y0 + $height - $rdc::margin_north}]] end] - $y0 \
+      < $rdc::margin_south - 1e-6} {
+    set height [expr {$height + $rdc::row_height}]
+  }
   return [list $width $height]
+}
+
+# Lower edges of the five macro rows, stacked down from the top edge of row 1
+proc rdc::row_bottoms {top} {
+  set bottoms {}
+  foreach gap [concat $rdc::gaps_below {{}}] {
+    set grid_line [snap_down [expr {$top - $rdc::macro_grid_offset}] $rdc::macro_grid]
+    set y [expr {$grid_line + $rdc::macro_grid_offset - $rdc::macro_height}]
+    lappend bottoms $y
+    if {$gap ne ""} {
+      set top [expr {$y - [set rdc::$gap]}]
+    }
+  }
+  return $bottoms
 }
 
 proc rdc::core_area {} {
@@ -88,20 +111,13 @@ proc rdc::slots {} {
   set east_x [expr {$west_x + [snap [expr {$macro_width + $rdc::spine}] $rdc::site_width]}]
 
   set slots {}
-  set top [expr {$y1 - $rdc::margin_north}]
   set row 1
-  foreach spec $rdc::rows {
-    set grid_line [snap_down [expr {$top - $rdc::macro_grid_offset}] $rdc::macro_grid]
-    set y [expr {$grid_line + $rdc::macro_grid_offset - $macro_height}]
+  foreach spec $rdc::rows y [row_bottoms [expr {$y1 - $rdc::margin_north}]] {
     set orient [dict get $spec orient]
     lappend slots [dict create row $row column west kind [dict get $spec kind] \
       x $west_x y $y orient $orient]
     lappend slots [dict create row $row column east kind [dict get $spec kind] \
       x $east_x y $y orient [mirrored $orient]]
-    if {$row <= [llength $rdc::gaps_below]} {
-      set gap [set rdc::[lindex $rdc::gaps_below [expr {$row - 1}]]]
-      set top [expr {$y - $gap}]
-    }
     incr row
   }
   return $slots

@@ -1,3 +1,8 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24-first-placement,global placement,,,,,,325430,make ci-place; check_floorplan and signoff --early pass
 2026-12-24-first-placement,detailed placement,0.578,0.0,0.236,66158,,328161,ss with ideal clocks and placement parasitics (func.sdc); overflow from a global route estimate
+2026-12-24-congestion-map,global route estimate,0.578,0.0,0.236,169135,,328161,first placement; 20 rip-up iterations (52050 after 8)
+2026-12-24-wide-spine,detailed placement,0.944,0.0,0.277,31734,,322145,spine 170 um; east margin 90 um; write channels 66.46 um; density 0.50; routability mode off; 20 iterations
+2026-12-24-wider-channels,detailed placement,0.086,0.0,0.247,30362,,323111,spine 210 um; write channels 80.26 um; density 0.40; dropped
+2026-12-24-east-pins,detailed placement,0.145,0.0,0.264,40219,,321143,east pins at write channel 2-3; dropped
+2026-12-24-routing-outline,detailed placement,0.939,0.0,0.295,31392,,321786,committed flow (make place); core 1686.36 x 2442.56 um; 20 rip-up iterations; does not converge
