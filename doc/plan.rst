@@ -346,27 +346,37 @@ Outline
 -------
 
 The macros join the chip's met5 stripes through their met4 power pins, which run north to south only in the R0,
-R180, MX and MY orientations. Ten macros of 683.1 x 416.54 um in those orientations fit a 45% outline only two
-across and five high, so the outline stands as a 3:2 rectangle with its long side north to south.
+R180, MX and MY orientations. Ten macros of 683.1 x 416.54 um in those orientations fit a compact outline only two
+across and five high, so the outline stands with its long side north to south.
+
+The plan sized the channels for 45% utilization at an estimated 0.42 mm2 of cells (a core of 1,586 x 2,379 um,
+spine 100 um, margins 60 um, read channels 80 um, write channels 38 um). The synthesized RTL has 0.261 mm2 of
+cells, 0.328 mm2 once placed with scan flops, so that outline was already 35% utilized, and a global route of it
+overflowed by 169,135 GCell tracks. The macros block met1 to met4, so every wire runs in the channels, and the
+channel widths are set by the wires that must cross them rather than by the cell area. From the congestion map
+(run record *Congestion map of the first placement*) we widened the spine, the east margin and the write channels:
 
 ==============================  =====================  =====================
 Item                            Width (um)             Height (um)
 ==============================  =====================  =====================
 macros, 2 across and 5 high     2 x 683.1 = 1,366.2    5 x 416.54 = 2,082.7
-spine                           100
-west and east margins           2 x 60 = 120
-read channels                                          2 x 80 = 160
-write channels                                         2 x 38 = 76
-north and south margins                                2 x 30 = 60
-total                           1,586.2                2,378.7
+spine                           170
+west margin                     60
+east margin                     90
+read channels                                          2 x 80.26 = 160.5
+write channels                                         2 x 66.46 = 132.9
+north and south margins                                30.7 and 35.7
+total                           1,686.36               2,442.56
 ==============================  =====================  =====================
 
-That gives a core of about 1,586 x 2,379 um (height over width 1.50), 3.773 mm2, of which the macros cover
-2.845 mm2. We define utilization as standard-cell area over core area less macro area. At 45% of the free
-0.928 mm2 the outline takes about 0.42 mm2 of cells, which matches the estimate of 38,000 cells. Rounded up to
-whole sites and rows the core is 1,586.54 x 2,380.00 um, and the die adds a ring of 9.66 um on the east and west
-and 10.88 um on the north and south for the pins, 1,605.86 x 2,401.76 um in all. The outline is recomputed at RTL
-freeze from the measured cell area, keeping 3:2 and 45%.
+Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
+grid line. The core is 1,686.36 x 2,442.56 um (height over width 1.45), 4.119 mm2, of which the macros cover
+2.845 mm2. We define utilization as standard-cell area over core area less macro area. The placed design fills
+25.3% of the free 1.274 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
+south for the pins, 1,705.68 x 2,464.32 um in all. The specification's starting utilization of 45% can't be met
+with this RTL: the channels that the wires need leave far more free core than the cells take, and the outline
+above still does not route. RTL changes that shorten the long buses come first, and the outline is fixed at RTL
+freeze from the channel widths that route.
 
 Macros and channels
 -------------------
@@ -388,12 +398,12 @@ Row  West column          East column          Edges facing
 ========================  ======  =============================================================================
 Area                      Width   Contents
 ========================  ======  =============================================================================
-spine                     100 um  Delay engines and shadows, sequencer at mid height, adder tree, psum path
+spine                     170 um  Delay engines and shadows, sequencer at mid height, adder tree, psum path
 read channels             80 um   Read capture, interpolation and multipliers of the four lanes around each
-write channels            38 um   Write data registers at the din0 edges, table capture registers
+write channels            66 um   Write data registers at the din0 edges, table capture registers
 north and south margins   30 um   Write data registers of rows 1 and 5, pattern and psum pin registers
 west margin               60 um   Sample capture, write address and controls of the west column, ``pat_*[63:0]``
-east margin               60 um   AHB slave and crossing, east column write address and controls, ``pat_*[127:64]``
+east margin               90 um   AHB slave and crossing, east column write address and controls, ``pat_*[127:64]``
 ========================  ======  =============================================================================
 
 In the R0 view a macro has din0, dout0, wmask0 and addr0[1:0] on its south edge, and addr0[8:2], csb0, web0 and
