@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-![First placement of the slice](runs/2026-12-24-first-placement.png)
+![Placement on the widened outline](runs/2026-12-24-routing-outline-placement.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
@@ -15,18 +15,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL, testbench and flow through placement exist at full size
-(`LINES` = 32). The placed database meets setup at ss with ideal clocks, but a global route of it overflows, so
-routing, the clock tree, GDS and the whole sign-off run are still open.
+(`LINES` = 32). The placed database meets setup at ss with ideal clocks, but a global route of it still overflows,
+so the clock tree, routing, GDS and the whole sign-off run are still open. The open items stand in
+`signoff/pending`.
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +0.578 ns, TNS 0 after detailed placement, ideal clocks, placement parasitics | commit c62b25d, run 2026-12-24-first-placement |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +0.939 ns, TNS 0 after detailed placement, ideal clocks, placement parasitics | commit 7906a22, run 2026-12-24-routing-outline |
 | beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | commit c62b25d, `make ci` |
 | partial sum in to out at most 3 cycles | 3 | commit c62b25d, `make ci` |
 | pattern bus exactly 2 cycles | 2 | commit c62b25d, `make ci` |
 | about 38,000 cells (planned, 76,000 the bar) | 25,784 cells at `LINES` = 32 after synthesis | run 2026-12-24-first-placement |
-| utilization 45 % of the free core | 35.3 % after detailed placement (328,161 um2 of cells) | run 2026-12-24-first-placement, open |
-| routable on met1 to met4 | global route overflow 66,158 | run 2026-12-24-first-placement, open |
+| utilization 45 % of the free core | 25.3 % after detailed placement on the widened outline (35.3 % on the planned one) | run 2026-12-24-routing-outline, open |
+| routable on met1 to met4 | global route overflow 31,392 after 20 iterations, not converging (169,135 on the planned outline) | run 2026-12-24-routing-outline, open |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches | commit a8946c4, `signoff --only coverage` |
 | hold buffers under 8 % of cell area | not measured yet (no clock tree) | open |
@@ -41,10 +42,12 @@ the globally placed netlist, and the four-state reset check on the synthesized n
 
 Open items and weaknesses:
 
-- Global routing overflows on the planned outline. The placement record has the congestion figures.
-- The design synthesizes to 261,000 um2 of cells, well below the plan's 0.42 mm2, so the planned outline is 35 %
-  utilized. The specification wants the outline recomputed at RTL freeze for 45 %, which shrinks the channels that
-  already overflow. RTL freeze has not been declared.
+- Global routing overflows. The macros block met1 to met4, so the channel widths are set by the wires that cross
+  them. Widening the spine, east margin and write channels cut the overflow to a fifth; the rest waits on RTL
+  changes that shorten the long buses (weights, previous samples, table reads). The run records have the maps.
+- The specification's 45 % utilization can't be met with this RTL: the design has 0.261 mm2 of synthesized cells
+  against the plan's 0.42 mm2, and the channels that the wires need leave far more free core. RTL freeze has not
+  been declared.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:49`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
