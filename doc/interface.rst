@@ -109,8 +109,11 @@ clk_smp side has answered through the crossing. A transfer with ``htrans[1]`` = 
 OKAY. When idle the slave drives ``hreadyout`` = 1 and ``hresp`` = 0.
 
 The number of wait states depends on the phase of the two clocks and on the register. A register access takes about
-7 to 10 hclk wait states and a table read about 2 more. The testbench must not count on an exact number, and it
-may treat more than 20 wait states as a fault.
+7 to 10 hclk wait states, a weight read about 1 more and a table read about 2 more. A table read shares port 1 of
+its table with the prefetch, so a read that arrives while the prefetch of that table runs waits until the prefetch
+has ended. That adds up to 32 clk_smp cycles (about 22 hclk wait states), so a table read in PREFETCH or RUN can
+take up to about 33 wait states. The testbench must not count on an exact number. It may treat more than 20 wait
+states as a fault, or more than 40 for a table read.
 
 An OKAY read puts its data on ``hrdata`` in the last cycle of its data phase, the one with ``hreadyout`` = 1.
 ``hrdata`` is 0 in every other cycle, including wait states, write responses and ERROR responses. An ERROR takes
@@ -154,10 +157,11 @@ Where requests meet
 Table ports
 -----------
 
-AHB uses port 0 of a table macro and the prefetch uses port 1. Table writes are refused in PREFETCH and RUN, the
-only states in which the prefetch runs, so a write on port 0 never meets a prefetch read. An AHB read on port 0
-may meet a prefetch read of the same word on port 1, and both return the stored word. In a sample memory the read
-address is 1 to 126 frames behind the write address, so a read never meets the write of the same word.
+AHB writes use port 0 of a table macro, while AHB reads and the prefetch share port 1. Table writes are refused in
+PREFETCH and RUN, the only states in which the prefetch runs, so a write on port 0 never meets a prefetch read. An
+AHB read goes to port 1 only in a cycle without a prefetch read of its table, and one that arrives during a
+prefetch waits for the prefetch to end, as given under AHB-Lite. In a sample memory the read address is 1 to 126
+frames behind the write address, so a read never meets the write of the same word.
 
 seq_start
 ---------

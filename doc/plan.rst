@@ -25,17 +25,28 @@ Units
 ==========================  =======  ==========================================================================
 Unit                        Clock    Contents
 ==========================  =======  ==========================================================================
-``rdc_capture``             clk_smp  Capture registers at the west pins, beat counter, sample index, previous samples
-``rdc_lane`` (x8)           clk_smp  One sample memory, write port registers, read capture, interpolation, multiplier
+``rdc_capture``             clk_smp  Capture registers at the west pins, beat counter, sample index
+``rdc_lane`` (x8)           clk_smp  One sample memory, previous samples and weights of 4 lines, write port registers,
+                                     read capture, interpolation, multiplier
 ``rdc_delay_engine`` (x8)   clk_smp  Live and shadow state of 4 lines, recurrence step, pointer clamp, read address
 ``rdc_sum``                 clk_smp  Adder tree, accumulation, own-sum FIFO with due times, psum registers and add
 ``rdc_sequencer``           clk_smp  States, event counter, role, table prefetch, event boundary flag
-``rdc_table`` (x2)          clk_smp  Delay table memory of one role, port 0 for AHB and port 1 for the prefetch
-``rdc_regs``                clk_smp  Configuration and status registers, receiving half of the register crossing
+``rdc_table`` (x2)          clk_smp  Delay table memory of one role, port 0 for AHB writes, port 1 for the prefetch
+                                     and AHB reads
+``rdc_regs``                clk_smp  Configuration and status registers, event lookup, weight broadcast, receiving
+                                     half of the register crossing
 ``rdc_ahb``                 hclk     AHB-Lite slave, sending half of the register crossing
 ``rdc_pattern``             clk_smp  Two register stages from ``pat_in`` to ``pat_out``, cleared by reset
 wrappers                             ``rdc_sram_512x32``, ``rdc_clock_gate``, ``rdc_sync``, ``rdc_reset_sync``
 ==========================  =======  ==========================================================================
+
+The macros block met1 to met4, so we keep wide buses out of the middle of the core and store data where it is
+used. Each lane holds the weights of its own four lines for both roles and picks the one for a beat by the role
+that travels with it. The register file reaches them over a narrow broadcast (a write strobe, a 6-bit
+``{role, line}`` select and 8 data bits) and reads them back through 8 bits from every lane, where a lane that
+does not hold the selected line answers 0. The strobe and the read-back are registered, which costs a weight read
+one clk_smp cycle. The sequencer in turn sends its current and next event index to the register file and gets
+back only the LENGTH and ROLE it needs, rather than all 16 events.
 
 Formats and arithmetic
 ======================
@@ -58,10 +69,11 @@ Sample memories
 Lane ``m`` (0 to 7) owns one sample memory and the lines ``8p+m``. In beat ``p`` of frame ``n`` it writes the word
 ``{8'b0, prev, cur}`` at address ``{p[1:0], n[6:0]}``, where ``cur`` is this frame's sample of line ``8p+m`` and
 ``prev`` is that line's sample of the previous frame (0 after reset). A read therefore returns two adjacent
-samples of one line. Each line holds 128 samples, which is 6.8 us at 18.75 MS/s. Sample writes, beat counting and
-the previous-sample registers run in every sequencer state, so history exists when a sequence starts. Words not
-written since power-up read as undefined, and the testbench streams at least 128 frames before its first
-sequence.
+samples of one line. Only the current beat's samples travel from the capture registers to the lanes, and each
+lane keeps the last sample of its four lines in registers beside its write data registers. Each line holds 128
+samples, which is 6.8 us at 18.75 MS/s. Sample writes, beat counting and the previous-sample registers run in
+every sequencer state, so history exists when a sequence starts. Words not written since power-up read as
+undefined, and the testbench streams at least 128 frames before its first sequence.
 
 Delay tables
 ------------

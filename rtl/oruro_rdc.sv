@@ -52,23 +52,29 @@ module oruro_rdc #(
   logic                 table_access_write;
   logic [8:0]           table_access_address;
   logic [31:0]          table_access_write_data;
-  logic [1:0][31:0]     table_read_data;
   logic [1:0]           prefetch_valid;
   logic [8:0]           prefetch_address;
-  logic [1:0][31:0]     prefetch_data;
+  logic [1:0][31:0]     table_read_data;
 
   logic [1:0]           state;
   logic                 arm;
   logic                 chain_head;
   logic [3:0]           events;
   logic [4:0]           psum_delay;
-  logic [16*16-1:0]     event_length;
-  logic [15:0]          event_role;
+  logic [3:0]           event_index;
+  logic [3:0]           next_event;
+  logic [15:0]          current_length;
+  logic                 current_role;
+  logic                 next_role;
+  logic                 first_role;
   logic                 table_write;
   logic                 table_write_role;
   logic [8:0]           table_write_address;
   logic [31:0]          table_write_data;
-  logic [2*LINES*8-1:0] weights;
+  logic                 weight_write;
+  logic [5:0]           weight_select;
+  logic [7:0]           weight_write_data;
+  logic [LINES*2-1:0]   weight_read_data;
   logic                 clamp_event;
   logic                 start_ignored_event;
   logic                 psum_miss_event;
@@ -78,7 +84,6 @@ module oruro_rdc #(
   logic [LINES/2-1:0]   lane_beat;
   logic [6:0]           frame_index;
   logic [LINES*3-1:0]   current_samples;
-  logic [LINES*3-1:0]   previous_samples;
 
   logic                 step;
   logic [LANES-1:0]     boundary;
@@ -155,18 +160,26 @@ module oruro_rdc #(
     .table_access_write_data (table_access_write_data),
     .table0_read_data        (table_read_data[0]),
     .table1_read_data        (table_read_data[1]),
+    .prefetch_active         (prefetch_valid),
     .state                   (state),
     .arm                     (arm),
     .chain_head              (chain_head),
     .events                  (events),
     .psum_delay              (psum_delay),
-    .event_length            (event_length),
-    .event_role              (event_role),
+    .event_index             (event_index),
+    .next_event              (next_event),
+    .current_length          (current_length),
+    .current_role            (current_role),
+    .next_role               (next_role),
+    .first_role              (first_role),
     .table_write             (table_write),
     .table_write_role        (table_write_role),
     .table_write_address     (table_write_address),
     .table_write_data        (table_write_data),
-    .weights                 (weights),
+    .weight_write            (weight_write),
+    .weight_select           (weight_select),
+    .weight_write_data       (weight_write_data),
+    .weight_read_data        (weight_read_data),
     .clamp_event             (clamp_event),
     .start_ignored_event     (start_ignored_event),
     .psum_miss_event         (psum_miss_event)
@@ -182,10 +195,9 @@ module oruro_rdc #(
       .access_write      (table_access_write),
       .access_address    (table_access_address),
       .access_write_data (table_access_write_data),
-      .access_read_data  (table_read_data[role]),
       .prefetch_valid    (prefetch_valid[role]),
       .prefetch_address  (prefetch_address),
-      .prefetch_data     (prefetch_data[role])
+      .read_data         (table_read_data[role])
     );
   end
 
@@ -195,8 +207,12 @@ module oruro_rdc #(
     .reset_n             (smp_reset_n),
     .arm                 (arm),
     .events              (events),
-    .event_length        (event_length),
-    .event_role          (event_role),
+    .event_index         (event_index),
+    .next_event          (next_event),
+    .current_length      (current_length),
+    .current_role        (current_role),
+    .next_role           (next_role),
+    .first_role          (first_role),
     .table_write         (table_write),
     .table_write_role    (table_write_role),
     .table_write_address (table_write_address),
@@ -206,8 +222,8 @@ module oruro_rdc #(
     .beat                (beat),
     .prefetch_valid      (prefetch_valid),
     .prefetch_address    (prefetch_address),
-    .prefetch_data_role0 (prefetch_data[0]),
-    .prefetch_data_role1 (prefetch_data[1]),
+    .prefetch_data_role0 (table_read_data[0]),
+    .prefetch_data_role1 (table_read_data[1]),
     .step                (step),
     .boundary            (boundary),
     .shadow_write        (shadow_write),
@@ -227,7 +243,6 @@ module oruro_rdc #(
   rdc_capture #(.LINES(LINES)) capture (
     .clk              (clk_smp),
     .reset_n          (smp_reset_n),
-    .scan_en          (scan_en),
     .smp_valid        (smp_valid),
     .smp_first        (smp_first),
     .smp_data         (smp_data),
@@ -235,8 +250,7 @@ module oruro_rdc #(
     .beat             (beat),
     .lane_beat        (lane_beat),
     .frame_index      (frame_index),
-    .current_samples  (current_samples),
-    .previous_samples (previous_samples)
+    .current_samples  (current_samples)
   );
 
   // Lanes
@@ -245,7 +259,6 @@ module oruro_rdc #(
     logic        read_enable;
     logic [8:0]  read_address;
     logic [3:0]  fraction;
-    logic [63:0] lane_weights;
 
     rdc_delay_engine #(.LINES(LINES), .LANE(lane)) engine (
       .clk             (clk_smp),
@@ -265,28 +278,26 @@ module oruro_rdc #(
       .clamp           (clamp[lane])
     );
 
-    for (genvar role = 0; role < 2; role++) begin : role_weights
-      for (genvar slot = 0; slot < 4; slot++) begin : slot_weights
-        assign lane_weights[8*(4*role+slot) +: 8] = weights[8*(role*LINES+LANES*slot+lane) +: 8];
-      end
-    end
-
-    rdc_lane datapath (
-      .clk             (clk_smp),
-      .reset_retimed_n (smp_reset_retimed_n),
-      .test_mode       (test_mode),
-      .beat_valid      (beat_valid),
-      .beat            (lane_beat[2*lane +: 2]),
-      .frame_index     (frame_index),
-      .current_sample  (current_samples[12*lane +: 12]),
-      .previous_sample (previous_samples[12*lane +: 12]),
-      .read_enable     (read_enable),
-      .read_address    (read_address),
-      .fraction        (fraction),
-      .weights         (lane_weights),
-      .weight_role     (weight_role),
-      .weight_beat     (weight_beat),
-      .contribution    (contributions[16*lane +: 16])
+    rdc_lane #(.LINES(LINES), .LANE(lane)) datapath (
+      .clk               (clk_smp),
+      .reset_n           (smp_reset_n),
+      .reset_retimed_n   (smp_reset_retimed_n),
+      .scan_en           (scan_en),
+      .test_mode         (test_mode),
+      .beat_valid        (beat_valid),
+      .beat              (lane_beat[2*lane +: 2]),
+      .frame_index       (frame_index),
+      .current_sample    (current_samples[12*lane +: 12]),
+      .read_enable       (read_enable),
+      .read_address      (read_address),
+      .fraction          (fraction),
+      .weight_write      (weight_write),
+      .weight_select     (weight_select),
+      .weight_write_data (weight_write_data),
+      .weight_read_data  (weight_read_data[8*lane +: 8]),
+      .weight_role       (weight_role),
+      .weight_beat       (weight_beat),
+      .contribution      (contributions[16*lane +: 16])
     );
   end
 

@@ -1,11 +1,10 @@
-// Sample bus registers at the west pins, beat and frame counting, previous sample of every line
+// Sample bus registers at the west pins, beat and frame counting
 
 module rdc_capture #(
   parameter int LINES = 32
 ) (
   input  logic               clk,
   input  logic               reset_n,
-  input  logic               scan_en,
   input  logic               smp_valid,
   input  logic               smp_first,
   input  logic [LINES*3-1:0] smp_data,
@@ -13,13 +12,11 @@ module rdc_capture #(
   output logic [1:0]         beat,
   output logic [LINES/2-1:0] lane_beat,
   output logic [6:0]         frame_index,
-  output logic [LINES*3-1:0] current_samples,
-  output logic [LINES*3-1:0] previous_samples
+  output logic [LINES*3-1:0] current_samples
 );
 
   logic [1:0]                 expected_beat;
   logic [1:0]                 input_beat;
-  logic [3:0][LINES*3-1:0]    held_samples;
   logic [LINES/4-1:0][1:0]    lane_beat_copies;
 
   // Beat count
@@ -55,7 +52,6 @@ module rdc_capture #(
     end
 
     assign lane_beat_copies[lane] = lane_copy;
-    assign previous_samples[12*lane +: 12] = held_samples[lane_copy][12*lane +: 12];
   end
 
   assign lane_beat = lane_beat_copies;
@@ -71,29 +67,6 @@ module rdc_capture #(
     end else if (beat_valid && beat == 2'd3) begin
       frame_index <= frame_index + 7'd1;
     end
-  end
-
-  // Previous samples, one gated group per beat
-  for (genvar slot = 0; slot < 4; slot++) begin : group
-    logic               group_clk;
-    logic [LINES*3-1:0] held;
-
-    rdc_clock_gate gate (
-      .clk         (clk),
-      .enable      (beat_valid && beat == 2'(slot)),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
-    always_ff @(posedge group_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        held <= '0;
-      end else begin
-        held <= current_samples;
-      end
-    end
-
-    assign held_samples[slot] = held;
   end
 
 endmodule

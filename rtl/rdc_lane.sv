@@ -1,26 +1,40 @@
 // One sample memory and the datapath behind its read port.
-// Every valid beat writes the line's current and previous sample at {beat, frame index}. Sequence beats read the
-// word at the engine's address, interpolate between its two samples by the fraction, and scale the result by the
-// line's weight for the role that travels with the sample, in two multiplier stages with rounding.
+// Every valid beat writes the line's current sample and the one it held from the previous frame at {beat, frame
+// index}. Sequence beats read the word at the engine's address, interpolate between its two samples by the
+// fraction, and scale the result by the line's own weight for the role that travels with the sample, in two
+// multiplier stages with rounding. The lane keeps the weights of its four lines and answers register reads of them.
 
-module rdc_lane (
+module rdc_lane #(
+  parameter int LINES = 32,
+  parameter int LANE = 0
+) (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        reset_retimed_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        beat_valid,
   input  logic [1:0]  beat,
   input  logic [6:0]  frame_index,
   input  logic [11:0] current_sample,
-  input  logic [11:0] previous_sample,
   input  logic        read_enable,
   input  logic [8:0]  read_address,
   input  logic [3:0]  fraction,
-  input  logic [63:0] weights,
+  input  logic        weight_write,
+  input  logic [5:0]  weight_select,
+  input  logic [7:0]  weight_write_data,
+  output logic [7:0]  weight_read_data,
   input  logic        weight_role,
   input  logic [1:0]  weight_beat,
   output logic [15:0] contribution
 );
 
+  localparam int LANES = LINES / 4;
+
+  logic [3:0][11:0]   previous_samples;
+  logic [7:0][7:0]    weights;
+  logic [3:0]         line_hit;
+  logic [7:0]         selected_weight;
   logic               write_enable;
   logic [8:0]         write_address;
   logic [23:0]        write_data;
@@ -37,6 +51,29 @@ module rdc_lane (
   logic signed [19:0] high_product;
   logic signed [23:0] product;
 
+  // Previous samples, one gated group per beat
+  for (genvar slot = 0; slot < 4; slot++) begin : group
+    logic        group_clk;
+    logic [11:0] held;
+
+    rdc_clock_gate gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        held <= '0;
+      end else begin
+        held <= current_sample;
+      end
+    end
+
+    assign previous_samples[slot] = held;
+  end
+
   // Write port
   always_ff @(posedge clk) begin
     if (!reset_retimed_n) begin
@@ -48,7 +85,7 @@ module rdc_lane (
 
   always_ff @(posedge clk) begin
     write_address <= {beat, frame_index};
-    write_data <= {previous_sample, current_sample};
+    write_data <= {previous_samples[beat], current_sample};
   end
 
   rdc_sram_512x32 memory (
@@ -87,9 +124,50 @@ module rdc_lane (
     end
   end
 
+  // Weights of the four lines
+  // The select is {role, line}, and the weight of role r for the line of slot p sits at weights[4r+p].
+  for (genvar slot = 0; slot < 4; slot++) begin : line_weights
+    assign line_hit[slot] = weight_select[4:0] == 5'(LANES * slot + LANE);
+
+    for (genvar role = 0; role < 2; role++) begin : role_weight
+      logic       weight_clk;
+      logic [7:0] stored;
+
+      rdc_clock_gate gate (
+        .clk         (clk),
+        .enable      (weight_write && line_hit[slot] && weight_select[5] == 1'(role)),
+        .test_enable (scan_en),
+        .gated_clk   (weight_clk)
+      );
+
+      always_ff @(posedge weight_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          stored <= '0;
+        end else begin
+          stored <= weight_write_data;
+        end
+      end
+
+      assign weights[4 * role + slot] = stored;
+    end
+  end
+
+  // Weight read-back
+  // A lane that does not hold the selected line answers 0, so the register file can OR the lanes together.
+  always_comb begin
+    selected_weight = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      selected_weight = selected_weight | {8{line_hit[slot]}} & weights[{weight_select[5], 2'(slot)}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_read_data <= selected_weight;
+  end
+
   always_ff @(posedge clk) begin
     interpolated <= blend;
-    weight <= weights[8 * {weight_role, weight_beat} +: 8];
+    weight <= weights[{weight_role, weight_beat}];
   end
 
   // Weighting and rounding

@@ -1,8 +1,9 @@
 // Register file of the clk_smp domain and the receiving half of the register crossing.
-// When the request toggle arrives through four flops we capture the transfer, and in the next cycle we decode it
-// against the register map and the sequencer state and either write, read or refuse it. Table accesses go to
-// port 0 of the table wrappers, so a table read answers three cycles later. The answer is held in registers
-// without reset and the acknowledge toggle flips with it, so the hclk side only samples settled data.
+// When the request toggle arrives through four flops we capture the transfer together with its address decode,
+// and in the next cycle we judge it against the sequencer state and either write, read or refuse it. Weights live
+// in the lanes and are reached over a narrow broadcast, and table words are read on port 1 of the table macros
+// between prefetches. The answer is held in registers without reset and the acknowledge toggle flips with it, so
+// the hclk side only samples settled data.
 
 module rdc_regs #(parameter int LINES = 32) (
   input  logic                 clk,
@@ -23,59 +24,73 @@ module rdc_regs #(parameter int LINES = 32) (
   output logic [31:0]          table_access_write_data,
   input  logic [31:0]          table0_read_data,
   input  logic [31:0]          table1_read_data,
+  input  logic [1:0]           prefetch_active,
   input  logic [1:0]           state,
   output logic                 arm,
   output logic                 chain_head,
   output logic [3:0]           events,
   output logic [4:0]           psum_delay,
-  output logic [16*16-1:0]     event_length,
-  output logic [15:0]          event_role,
+  input  logic [3:0]           event_index,
+  input  logic [3:0]           next_event,
+  output logic [15:0]          current_length,
+  output logic                 current_role,
+  output logic                 next_role,
+  output logic                 first_role,
   output logic                 table_write,
   output logic                 table_write_role,
   output logic [8:0]           table_write_address,
   output logic [31:0]          table_write_data,
-  output logic [2*LINES*8-1:0] weights,
+  output logic                 weight_write,
+  output logic [5:0]           weight_select,
+  output logic [7:0]           weight_write_data,
+  input  logic [LINES*2-1:0]   weight_read_data,
   input  logic                 clamp_event,
   input  logic                 start_ignored_event,
   input  logic                 psum_miss_event
 );
 
+  localparam int LANES = LINES / 4;
   localparam logic [1:0]  IDLE = 2'd0;
   localparam logic [31:0] IDENTITY = {16'h5244, 8'(LINES), 8'h01};
 
   logic        hclk_running;
   logic        request_seen;
+  logic        busy;
   logic        start;
   logic        decode_pending;
+  logic        table_waiting;
   logic [2:0]  read_pipe;
+  logic        weight_pending;
   logic        complete;
 
-  logic [12:2] command_address;
+  logic        request_line_mapped;
+  logic        request_low_page;
+  logic [10:2] command_address;
+  logic        table_role;
   logic        command_write;
   logic        command_misformed;
   logic [31:0] command_write_data;
-
-  logic [4:0]  line;
-  logic        line_mapped;
-  logic        low_page;
   logic        id_hit;
   logic        ctrl_hit;
   logic        status_hit;
   logic        event_hit;
   logic        weight_hit;
   logic        table_hit;
+
   logic        mapped;
   logic        clears_arm_only;
   logic        refused;
   logic        error;
   logic        accepted;
   logic        written;
-  logic        table_accepted;
+  logic        register_read;
+  logic        weight_read;
+  logic        table_read_ready;
   logic        table_read;
 
   logic        ctrl_clock;
   logic [15:0] length_store [16];
-  logic [7:0]  weight_store [2][32];
+  logic [15:0] role_store;
   logic        clamp;
   logic        start_ignored;
   logic        psum_miss;
@@ -83,7 +98,7 @@ module rdc_regs #(parameter int LINES = 32) (
   logic [31:0] ctrl_value;
   logic [31:0] status_value;
   logic [31:0] event_value;
-  logic [31:0] weight_value;
+  logic [7:0]  weight_value;
   logic [31:0] register_value;
   logic [31:0] table_read_data;
 
@@ -104,31 +119,32 @@ module rdc_regs #(parameter int LINES = 32) (
     .q       (request_seen)
   );
 
-  // Request capture
-  assign start = hclk_running & (request_seen != acknowledge_toggle) & !decode_pending & read_pipe == 3'b000;
+  // Request capture and address decode
+  // The decode is taken straight from the latched transfer, which is as still as its data while the toggle crosses.
+  assign busy = decode_pending | table_waiting | read_pipe != 3'b000 | weight_pending;
+  assign start = hclk_running & (request_seen != acknowledge_toggle) & !busy;
+
+  assign request_line_mapped = 32'(request_address[6:2]) < LINES;
+  assign request_low_page = request_address[12:8] == 5'b00000;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      command_address <= request_address[12:2];
+      command_address <= request_address[10:2];
+      table_role <= request_address[12];
       command_write <= request_write;
       command_misformed <= request_size != 3'b010 || request_address[1:0] != 2'b00;
       command_write_data <= request_write_data;
+      id_hit <= request_low_page && request_address[7:2] == 6'd0;
+      ctrl_hit <= request_low_page && request_address[7:2] == 6'd1;
+      status_hit <= request_low_page && request_address[7:2] == 6'd2;
+      event_hit <= request_low_page && request_address[7:6] == 2'b01;
+      weight_hit <= request_address[12:8] == 5'b00001 && request_line_mapped;
+      table_hit <= request_address[12] != request_address[11] && request_line_mapped;
     end
   end
 
-  // Address map
-  assign line = command_address[6:2];
-  assign line_mapped = 32'(line) < LINES;
-  assign low_page = command_address[12:8] == 5'b00000;
-  assign id_hit = low_page & command_address[7:2] == 6'd0;
-  assign ctrl_hit = low_page & command_address[7:2] == 6'd1;
-  assign status_hit = low_page & command_address[7:2] == 6'd2;
-  assign event_hit = low_page & command_address[7:6] == 2'b01;
-  assign weight_hit = command_address[12:8] == 5'b00001;
-  assign table_hit = command_address[12] != command_address[11];
-  assign mapped = id_hit | ctrl_hit | status_hit | event_hit | (weight_hit | table_hit) & line_mapped;
-
   // Write rules by state
+  assign mapped = id_hit | ctrl_hit | status_hit | event_hit | weight_hit | table_hit;
   assign clears_arm_only = !command_write_data[0]
                          && command_write_data[1] == chain_head
                          && command_write_data[7:4] == events
@@ -140,34 +156,49 @@ module rdc_regs #(parameter int LINES = 32) (
   assign error = command_misformed | !mapped | command_write & refused;
   assign accepted = decode_pending & !error;
   assign written = accepted & command_write;
+  assign register_read = accepted & !command_write;
+  assign weight_read = register_read & weight_hit;
 
-  // The table terms skip the full error decode because table_write feeds the shadow write enables.
-  assign table_accepted = decode_pending & table_hit & line_mapped & !command_misformed & !(command_write & state[0]);
+  // Table access
+  // A read waits while the prefetch runs on its table, since both use port 1. The table terms skip the full
+  // error decode because table_write feeds the shadow write enables.
+  assign table_write = decode_pending & table_hit & !command_misformed & command_write & !state[0];
+  assign table_read_ready = decode_pending & table_hit & !command_misformed & !command_write | table_waiting;
+  assign table_read = table_read_ready & !prefetch_active[table_role];
 
-  // Table port 0 and shadow notice
-  assign table_access_valid[0] = table_accepted & !command_address[12];
-  assign table_access_valid[1] = table_accepted & command_address[12];
+  assign table_access_valid[0] = (table_write | table_read) & !table_role;
+  assign table_access_valid[1] = (table_write | table_read) & table_role;
   assign table_access_write = command_write;
   assign table_access_address = command_address[10:2];
   assign table_access_write_data = command_write_data;
-  assign table_read = table_accepted & !command_write;
-  assign table_write = table_accepted & command_write;
-  assign table_write_role = command_address[12];
+  assign table_write_role = table_role;
   assign table_write_address = command_address[10:2];
   assign table_write_data = command_write_data;
+
+  // Weight broadcast
+  // The write strobe is registered to give the wires to the lanes a whole cycle, and select and data stay
+  // still until the next transfer.
+  assign weight_select = command_address[7:2];
+  assign weight_write_data = command_write_data[7:0];
 
   // Access sequence
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       decode_pending <= 1'b0;
+      table_waiting <= 1'b0;
       read_pipe <= '0;
+      weight_pending <= 1'b0;
+      weight_write <= 1'b0;
     end else begin
       decode_pending <= start;
+      table_waiting <= table_read_ready & !table_read;
       read_pipe <= {read_pipe[1:0], table_read};
+      weight_pending <= weight_read;
+      weight_write <= written & weight_hit;
     end
   end
 
-  assign complete = decode_pending & !table_read | read_pipe[2];
+  assign complete = decode_pending & !(register_read & (table_hit | weight_hit)) | read_pipe[2] | weight_pending;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -180,25 +211,30 @@ module rdc_regs #(parameter int LINES = 32) (
   end
 
   // Response
-  assign table_read_data = command_address[12] ? table1_read_data : table0_read_data;
+  assign table_read_data = table_role ? table1_read_data : table0_read_data;
+
+  always_comb begin
+    weight_value = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      weight_value = weight_value | weight_read_data[8*lane +: 8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (complete) begin
       response_error <= error;
-      response_read_data <= read_pipe[2] ? table_read_data : register_value;
+      response_read_data <= read_pipe[2] ? table_read_data : weight_pending ? {24'd0, weight_value} : register_value;
     end
   end
 
   // Read data
   assign ctrl_value = {19'd0, psum_delay, events, 2'd0, chain_head, arm};
   assign status_value = {21'd0, psum_miss, start_ignored, clamp, 6'd0, state};
-  assign event_value = {15'd0, event_role[command_address[5:2]], length_store[command_address[5:2]]};
-  assign weight_value = {24'd0, weight_store[command_address[7]][line]};
-  assign register_value = {32{accepted & !command_write}} & ({32{id_hit}} & IDENTITY
-                                                          | {32{ctrl_hit}} & ctrl_value
-                                                          | {32{status_hit}} & status_value
-                                                          | {32{event_hit}} & event_value
-                                                          | {32{weight_hit}} & weight_value);
+  assign event_value = {15'd0, role_store[command_address[5:2]], length_store[command_address[5:2]]};
+  assign register_value = {32{register_read}} & ({32{id_hit}} & IDENTITY
+                                                | {32{ctrl_hit}} & ctrl_value
+                                                | {32{status_hit}} & status_value
+                                                | {32{event_hit}} & event_value);
 
   // Control register
   rdc_clock_gate ctrl_gate (
@@ -226,7 +262,6 @@ module rdc_regs #(parameter int LINES = 32) (
   for (genvar e = 0; e < 16; e++) begin : event_register
     logic        event_clock;
     logic [15:0] length_stored;
-    logic [15:0] length;
     logic        role;
 
     rdc_clock_gate gate (
@@ -248,41 +283,15 @@ module rdc_regs #(parameter int LINES = 32) (
       end
     end
 
-    assign length = length_stored ^ 16'd16;
-    assign length_store[e] = length;
-    assign event_length[16*e +: 16] = length;
-    assign event_role[e] = role;
+    assign length_store[e] = length_stored ^ 16'd16;
+    assign role_store[e] = role;
   end
 
-  // Weights
-  for (genvar r = 0; r < 2; r++) begin : weight_role
-    for (genvar l = 0; l < 32; l++) begin : weight_line
-      if (l < LINES) begin : present
-        logic       weight_clock;
-        logic [7:0] weight;
-
-        rdc_clock_gate gate (
-          .clk         (clk),
-          .enable      (written & weight_hit & command_address[7] == 1'(r) & line == 5'(l)),
-          .test_enable (scan_en),
-          .gated_clk   (weight_clock)
-        );
-
-        always_ff @(posedge weight_clock or negedge reset_n) begin
-          if (!reset_n) begin
-            weight <= '0;
-          end else begin
-            weight <= command_write_data[7:0];
-          end
-        end
-
-        assign weight_store[r][l] = weight;
-        assign weights[8*(r*LINES+l) +: 8] = weight;
-      end else begin : absent
-        assign weight_store[r][l] = '0;
-      end
-    end
-  end
+  // Event lookup for the sequencer
+  assign current_length = length_store[event_index];
+  assign current_role = role_store[event_index];
+  assign next_role = role_store[next_event];
+  assign first_role = role_store[0];
 
   // Sticky status, an event in the same cycle as a clear wins
   always_ff @(posedge clk or negedge reset_n) begin

@@ -11,8 +11,12 @@ module rdc_sequencer #(
   input  logic               reset_n,
   input  logic               arm,
   input  logic [3:0]         events,
-  input  logic [16*16-1:0]   event_length,
-  input  logic [15:0]        event_role,
+  output logic [3:0]         event_index,
+  output logic [3:0]         next_event,
+  input  logic [15:0]        current_length,
+  input  logic               current_role,
+  input  logic               next_role,
+  input  logic               first_role,
   input  logic               table_write,
   input  logic               table_write_role,
   input  logic [8:0]         table_write_address,
@@ -46,12 +50,10 @@ module rdc_sequencer #(
   localparam logic [1:0] RUN = 2'd3;
 
   logic             start_pin;
-  logic [3:0]       event_index;
   logic [15:0]      frame_count;
   logic             last_of_event;
   logic             last_event;
   logic             last_frame;
-  logic [3:0]       next_event;
   logic             open;
   logic             frame_active;
   logic             pending;
@@ -91,7 +93,7 @@ module rdc_sequencer #(
   end
 
   // Position in the sequence
-  assign last_of_event = frame_count == event_length[16*event_index +: 16];
+  assign last_of_event = frame_count == current_length;
   assign last_event = event_index == events;
   assign last_frame = last_of_event && last_event;
   assign next_event = last_event ? 4'd0 : event_index + 4'd1;
@@ -232,7 +234,7 @@ module rdc_sequencer #(
   always_ff @(posedge clk) begin
     if (fetch_begin) begin
       fetch_event <= state == RUN ? next_event : 4'd0;
-      fetch_role <= state == RUN ? event_role[next_event] : event_role[0];
+      fetch_role <= state == RUN ? next_role : first_role;
     end
     fetch_line_pipe <= {fetch_line_pipe[1:0], fetch_line};
   end
@@ -243,7 +245,7 @@ module rdc_sequencer #(
 
   // Shadow write
   // A table write of event 0 and its role while READY goes to the shadow too, since event 0 was fetched already.
-  assign notify = state == READY && table_write && table_write_role == event_role[0] && table_write_address[8:5] == 4'd0;
+  assign notify = state == READY && table_write && table_write_role == first_role && table_write_address[8:5] == 4'd0;
   assign shadow_write = fetch_valid[2] || notify;
   assign shadow_line = fetch_valid[2] ? fetch_line_pipe[2] : table_write_address[4:0];
   assign shadow_word = !fetch_valid[2] ? table_write_data : fetch_role ? prefetch_data_role1 : prefetch_data_role0;
@@ -259,7 +261,7 @@ module rdc_sequencer #(
 
   always_ff @(posedge clk) begin
     tag_beat <= {tag_beat[1:0], beat};
-    tag_role <= {tag_role[1:0], event_role[event_index]};
+    tag_role <= {tag_role[1:0], current_role};
     tag_first <= {tag_first[1:0], tag_beat[2] == 2'd0};
     tag_last <= {tag_last[1:0], tag_beat[2] == 2'd3};
   end

@@ -48,7 +48,7 @@ Open items and weaknesses:
 - The specification's 45 % utilization can't be met with this RTL: the design has 0.261 mm2 of synthesized cells
   against the plan's 0.42 mm2, and the channels that the wires need leave far more free core. RTL freeze has not
   been declared.
-- Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:49`
+- Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
   release, when the request toggle is already cleared for any reset of the minimum 160 ns) and, in the second
