@@ -21,13 +21,13 @@ so the clock tree, routing, GDS and the whole sign-off run are still open. The o
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +0.939 ns, TNS 0 after detailed placement, ideal clocks, placement parasitics | commit 7906a22, run 2026-12-24-routing-outline |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +1.886 ns, TNS 0 after detailed placement, ideal clocks, placement parasitics | commit 915274a, run 2026-12-24-lane-buses |
 | beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | commit c62b25d, `make ci` |
 | partial sum in to out at most 3 cycles | 3 | commit c62b25d, `make ci` |
 | pattern bus exactly 2 cycles | 2 | commit c62b25d, `make ci` |
-| about 38,000 cells (planned, 76,000 the bar) | 25,784 cells at `LINES` = 32 after synthesis | run 2026-12-24-first-placement |
-| utilization 45 % of the free core | 25.3 % after detailed placement on the widened outline (35.3 % on the planned one) | run 2026-12-24-routing-outline, open |
-| routable on met1 to met4 | global route overflow 31,392 after 20 iterations, not converging (169,135 on the planned outline) | run 2026-12-24-routing-outline, open |
+| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis (25,784 before the lane-bus change) | run 2026-12-24-lane-buses |
+| utilization 45 % of the free core | 25.3 % after detailed placement on the widened outline (35.3 % on the planned one) | run 2026-12-24-lane-buses, open |
+| routable on met1 to met4 | global route overflow 25,905 after 20 iterations, not converging (169,135 on the planned outline) | run 2026-12-24-lane-buses, open |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches | commit a8946c4, `signoff --only coverage` |
 | hold buffers under 8 % of cell area | not measured yet (no clock tree) | open |
@@ -43,8 +43,9 @@ the globally placed netlist, and the four-state reset check on the synthesized n
 Open items and weaknesses:
 
 - Global routing overflows. The macros block met1 to met4, so the channel widths are set by the wires that cross
-  them. Widening the spine, east margin and write channels cut the overflow to a fifth; the rest waits on RTL
-  changes that shorten the long buses (weights, previous samples, table reads). The run records have the maps.
+  them. Widening the spine, east margin and write channels cut the overflow to a fifth, and keeping weights and
+  previous samples in the lanes cut it by another sixth. What is left is local, in the middle rows of the east
+  half. The run records have the maps.
 - The specification's 45 % utilization can't be met with this RTL: the design has 0.261 mm2 of synthesized cells
   against the plan's 0.42 mm2, and the channels that the wires need leave far more free core. RTL freeze has not
   been declared.
