@@ -16,7 +16,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The RTL, testbench and flow through placement exist at full size
 (`LINES` = 32). The placed database meets setup at ss with ideal clocks, but a global route of it still overflows,
-so the clock tree, routing, GDS and the whole sign-off run are still open. The open items stand in
+so routing, GDS and the whole sign-off run are still open. A first clock tree has been built on it. The open items stand in
 `signoff/pending`.
 
 | target (specification) | measured | from |
@@ -30,7 +30,8 @@ so the clock tree, routing, GDS and the whole sign-off run are still open. The o
 | routable on met1 to met4 | global route overflow 25,905 after 20 iterations, not converging (169,135 on the planned outline) | run 2026-12-24-lane-buses, open |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches | commit a8946c4, `signoff --only coverage` |
-| hold buffers under 8 % of cell area | not measured yet (no clock tree) | open |
+| hold buffers under 8 % of cell area | 3.36 % after the first clock tree (placement parasitics, not routed) | run 2026-12-24-first-clock-tree |
+| setup at ss and hold at ff after the tree | +0.588 ns and -0.048 ns (propagated clocks, placement parasitics) | run 2026-12-24-first-clock-tree, open |
 | static IR drop within 2 % per rail | not run yet | open |
 | setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
 | B revision (hold 60 ps, 1.0 ns slew, ECO limits) | not started | open |
@@ -71,9 +72,11 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 |---|---|
 | `make ci` | the landing checks: function with mutants, vectors, flow through global placement, `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
-| `make cts`, `make route`, `make gds`, `make signoff` | the later stages (not yet run to completion) |
+| `make cts`, `make route`, `make gds`, `make signoff` | the later stages (the tree has been built once; routing not yet) |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
+| `RDC_DB=DB openroad -exit -no_init tests/physical/hold_share.tcl` | hold-buffer share of the cell area |
+| `RDC_DB=DB openroad -exit -no_init tests/physical/psum_paths.tcl` | internal psum path delays at ss against 6.46 ns |
 | `tests/scan/run.sh NETLIST_OR_ODB` | shift a pattern through every scan chain |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
