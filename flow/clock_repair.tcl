@@ -2,8 +2,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
-# Each SRAM clock pin joins the nearest leaf net of its own clock's tree,
-# a net that drives flip-flops, so the macro is clocked with its registers.
+# Each SRAM clock pin joins the nearest ungated leaf net of its own clock's
+# tree, a net that drives flip-flops, so the macro is clocked with its registers.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -15,6 +15,8 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || !$sinks} continue
   set sink [lindex [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "CLK" && [rdc::is_scan_flop [$iterm getInst]] ? $iterm : [continue]} }] 0]
+  # A leaf behind a clock gate only ticks when the gate is open.
+  if {[rdc::behind_gate $sink]} continue
   lassign [[$driver getInst] getLocation] x y
   lappend leaves [list [rdc::clock_port $sink] $x $y $net]
 }

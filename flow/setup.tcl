@@ -151,6 +151,25 @@ proc rdc::clock_port {iterm} {
   return ""
 }
 
+# Whether a clock pin is fed through a clock gate on its way from the port
+proc rdc::behind_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} { return 1 }
+    set next [$inst findITerm A]
+    if {$next eq "NULL"} { return 0 }
+    set iterm $next
+  }
+  return 0
+}
+
 proc rdc::is_scan_flop {inst} {
   return [regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]
 }

@@ -8,3 +8,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24-routing-outline,detailed placement,0.939,0.0,0.295,31392,,321786,committed flow (make place); core 1686.36 x 2442.56 um; 20 rip-up iterations; does not converge
 2026-12-24-lane-buses,detailed placement,1.886,0.0,0.405,25905,,322673,RTL with lane weights and previous samples (commit 915274a); 20 rip-up iterations; does not converge
 2026-12-24-first-clock-tree,clock tree,0.588,0.0,-0.048,,,,ss setup and ff hold with propagated clocks and placement parasitics; hold buffers 3.36 %
+2026-12-24-first-clock-tree,clock tree (SRAM clocks on ungated leaves),0.563,0.0,-0.048,,,,rebuilt after the clock_repair.tcl fix; hold buffers 3.21 %

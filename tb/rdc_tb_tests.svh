@@ -446,10 +446,11 @@
     int          response;
     int          index;
     while (traffic_on) begin
-      if ($urandom_range(0, 1) == 0) begin
+      index = $urandom_range(0, 63);
+      // Words never written since power-up read back whatever the macro holds.
+      if ($urandom_range(0, 1) == 0 || !table_known[index / 32][index % 32]) begin
         address = ADDRESS_ID;
       end else begin
-        index = $urandom_range(0, 63);
         address = table_address(index / 32, index % 32);
       end
       ahb_transfer(0, address, 0, 3'b010, data, response);
@@ -576,7 +577,12 @@
       check_status("after hresetn in traffic");
       for (int l = 0; l < 4; l++) check_register(weight_address(l % 2, $urandom_range(0, LINES - 1)), "kept through hresetn");
     end
-    for (int i = 0; i < 4; i++) check_register(table_address(i % 2, $urandom_range(0, 63)), "table kept through reset");
+    for (int i = 0; i < 4; i++) begin
+      int word;
+      word = $urandom_range(0, 63);
+      // only words written since power-up have a known value
+      if (table_known[i % 2][word]) check_register(table_address(i % 2, word), "table kept through reset");
+    end
     $display("background reads: %0d OKAY, %0d ERROR", traffic_okay, traffic_error);
 
     // the slice works again: pass-through, then a full sequence

@@ -30,8 +30,9 @@ so routing, GDS and the whole sign-off run are still open. A first clock tree ha
 | routable on met1 to met4 | global route overflow 25,905 after 20 iterations, not converging (169,135 on the planned outline) | run 2026-12-24-lane-buses, open |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches | commit a8946c4, `signoff --only coverage` |
-| hold buffers under 8 % of cell area | 3.36 % after the first clock tree (placement parasitics, not routed) | run 2026-12-24-first-clock-tree |
-| setup at ss and hold at ff after the tree | +0.588 ns and -0.048 ns (propagated clocks, placement parasitics) | run 2026-12-24-first-clock-tree, open |
+| hold buffers under 8 % of cell area | 3.21 % after the clock tree (placement parasitics, not routed) | run 2026-12-24-first-clock-tree |
+| setup at ss and hold at ff after the tree | +0.563 ns and -0.048 ns (propagated clocks, placement parasitics) | run 2026-12-24-first-clock-tree, open |
+| gate simulation from random starts | all nine runs pass on the synthesized and the clock-tree netlist (`signoff --only gatesim`) | run 2026-12-24-first-clock-tree |
 | static IR drop within 2 % per rail | not run yet | open |
 | setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
 | B revision (hold 60 ps, 1.0 ns slew, ECO limits) | not started | open |
