@@ -37,7 +37,8 @@ so routing, GDS and the whole sign-off run are still open. A first clock tree ha
 | setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
 | B revision (hold 60 ps, 1.0 ns slew, ECO limits) | not started | open |
 
-Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants`, `size`,
+Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants,coverage`, `gatesim` on
+the clock-tree database, `size`,
 `structure` and `crossings` on the placed database, `--early` on the globally placed database, the floorplan check,
 the vector regeneration check, the scan flush of all eight chains and the two-stage check of the pattern bus on
 the globally placed netlist, and the four-state reset check on the synthesized netlist.
