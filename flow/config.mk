@@ -60,6 +60,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
+# The repair of antenna.tcl, with its ratio margin, replaces the stock one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# The channels need more rip-up rounds than the stock 30 to settle.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(RDC_FLOW)/padding.tcl
 
 # Finishing

@@ -53,7 +53,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # leaves a channel has to pass, and global routing then overflows there.
 # A soft blockage keeps the first cells out while repair buffers may still
 # use the space.
-set mouth 15.0
+set mouth 30.0
 set slots [rdc::slots]
 lassign [rdc::core_area] core_x0 core_y0 core_x1 core_y1
 for {set row 1} {$row < 5} {incr row} {

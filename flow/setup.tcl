@@ -8,12 +8,13 @@ namespace eval rdc {
   # widths of the strips between and around the macros (um); a channel plus
   # a macro height is a whole number of 6.9 um grid steps
   variable margin_west 60.0
-  variable margin_east 90.0
+  variable margin_east 180.0
   variable spine 170.0
   variable margin_north 30.0
   variable margin_south 30.0
   variable read_channel 80.26
-  variable write_channel 66.46
+  variable write_channel 80.26
+  variable table_channel 107.86
 
   # ring between die and core, and the grids everything snaps to
   variable die_ring_x 9.66
@@ -38,7 +39,7 @@ namespace eval rdc {
     {kind sample orient MX}
     {kind sample orient R0}
   }
-  variable gaps_below {read_channel write_channel write_channel read_channel}
+  variable gaps_below {read_channel table_channel write_channel read_channel}
 }
 
 proc rdc::snap {value grid} {
@@ -58,8 +59,10 @@ proc rdc::core_size {} {
   variable macro_width
   variable macro_height
   set width [expr {$rdc::margin_west + 2 * $macro_width + $rdc::spine + $rdc::margin_east}]
-  set height [expr {$rdc::margin_north + 5 * $macro_height + 2 * $rdc::read_channel \
-    + 2 * $rdc::write_channel + $rdc::margin_south}]
+  set height [expr {$rdc::margin_north + 5 * $macro_height + $rdc::margin_south}]
+  foreach gap $rdc::gaps_below {
+    set height [expr {$height + [set rdc::$gap]}]
+  }
   set width [expr {ceil($width / $rdc::site_width - 1e-6) * $rdc::site_width}]
   set height [expr {ceil($height / $rdc::row_height - 1e-6) * $rdc::row_height}]
 
