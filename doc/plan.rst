@@ -362,11 +362,14 @@ R180, MX and MY orientations. Ten macros of 683.1 x 416.54 um in those orientati
 across and five high, so the outline stands with its long side north to south.
 
 The plan sized the channels for 45% utilization at an estimated 0.42 mm2 of cells (a core of 1,586 x 2,379 um,
-spine 100 um, margins 60 um, read channels 80 um, write channels 38 um). The synthesized RTL has 0.261 mm2 of
-cells, 0.328 mm2 once placed with scan flops, so that outline was already 35% utilized, and a global route of it
+spine 100 um, margins 60 um, read channels 80 um, write channels 38 um). The synthesized RTL has 0.263 mm2 of
+cells, 0.322 mm2 once placed with scan flops, so that outline was already 35% utilized, and a global route of it
 overflowed by 169,135 GCell tracks. The macros block met1 to met4, so every wire runs in the channels, and the
-channel widths are set by the wires that must cross them rather than by the cell area. From the congestion map
-(run record *Congestion map of the first placement*) we widened the spine, the east margin and the write channels:
+channel widths are set by the wires that must pass them rather than by the cell area. We widened the strips
+where the congestion maps showed the shortage (run records *Congestion map of the first placement* and *East
+margin and the channel north of the tables*). The east margin carries half of the pattern bus past the register
+file and the AHB slave, and the write channel north of the tables carries lane 3's write data, the east table's
+read port and the register read-back, so these two are the widest:
 
 ==============================  =====================  =====================
 Item                            Width (um)             Height (um)
@@ -374,21 +377,20 @@ Item                            Width (um)             Height (um)
 macros, 2 across and 5 high     2 x 683.1 = 1,366.2    5 x 416.54 = 2,082.7
 spine                           170
 west margin                     60
-east margin                     90
-read channels                                          2 x 80.26 = 160.5
-write channels                                         2 x 66.46 = 132.9
-north and south margins                                30.7 and 35.7
-total                           1,686.36               2,442.56
+east margin                     180
+read channels                                          2 x 80.26 = 160.52
+write channel north of tables                          107.86
+write channel south of tables                          80.26
+north and south margins                                32.66 and 35.68
+total                           1,776.52               2,499.68
 ==============================  =====================  =====================
 
 Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
-grid line. The core is 1,686.36 x 2,442.56 um (height over width 1.45), 4.119 mm2, of which the macros cover
+grid line. The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
 2.845 mm2. We define utilization as standard-cell area over core area less macro area. The placed design fills
-25.3% of the free 1.274 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
-south for the pins, 1,705.68 x 2,464.32 um in all. The specification's starting utilization of 45% can't be met
-with this RTL: the channels that the wires need leave far more free core than the cells take, and the outline
-above still does not route. RTL changes that shorten the long buses come first, and the outline is fixed at RTL
-freeze from the channel widths that route.
+20.2% of the free 1.595 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
+south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
+this RTL, as the section *RTL freeze* derives.
 
 Macros and channels
 -------------------
@@ -412,10 +414,10 @@ Area                      Width   Contents
 ========================  ======  =============================================================================
 spine                     170 um  Delay engines and shadows, sequencer at mid height, adder tree, psum path
 read channels             80 um   Read capture, interpolation and multipliers of the four lanes around each
-write channels            66 um   Write data registers at the din0 edges, table capture registers
+write channels            80 um   Write data registers at the din0 edges, table capture registers
 north and south margins   30 um   Write data registers of rows 1 and 5, pattern and psum pin registers
 west margin               60 um   Sample capture, write address and controls of the west column, ``pat_*[63:0]``
-east margin               90 um   AHB slave and crossing, east column write address and controls, ``pat_*[127:64]``
+east margin               180 um  AHB slave and crossing, east column write address and controls, ``pat_*[127:64]``
 ========================  ======  =============================================================================
 
 In the R0 view a macro has din0, dout0, wmask0 and addr0[1:0] on its south edge, and addr0[8:2], csb0, web0 and
@@ -423,7 +425,7 @@ clk0 on its west edge. Its read port has dout1, addr1[1:0] and clk1 on the north
 east edge, and addr1[8:7] on the south edge at the east end. The top edge of every macro sits 0.8 um above a line
 of a 6.9 um grid, which lets the router reach the pins along the long edges. Rows are cut back 4.14 um (nine sites)
 around every macro, so no cell lands against a macro pin. Each end of every channel, where it opens onto the spine
-or a margin, has a soft blockage 15 um long. Every net that leaves a channel passes there, so we keep the first
+or a margin, has a soft blockage 30 um long. Every net that leaves a channel passes there, so we keep the first
 placement out and leave the room to repair buffers. Placement, macro and pin scripts find objects by query.
 
 Pins
@@ -455,8 +457,16 @@ channels and margins.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. At freeze the cell area is measured from synthesis, the outline is
-recomputed from it as above, and the outline joins the specification's limits.
+The RTL is frozen at commit 915274a, the last change to ``rtl/``. Later RTL changes need a reason from a report,
+a failing test or a review finding. Synthesis of the frozen RTL at ``LINES`` = 32 gives 26,044 standard cells
+with 262,816 um2, besides the ten macros.
+
+At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the core is 3.429 mm2, and at 3:2
+it measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
+margins, and 185 um of height for the four channels and the north and south margins. The routed outline above
+needs 410 um and 417 um for the same strips, and the first outline of the plan, which had 220 um and 296 um,
+overflowed global routing by 169,135 GCell tracks. The 45% outline can't be routed, so the block keeps the
+outline above, and its 20.2% utilization stands as an open item against the specification.
 
 Integration notes
 =================

@@ -9,3 +9,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24-lane-buses,detailed placement,1.886,0.0,0.405,25905,,322673,RTL with lane weights and previous samples (commit 915274a); 20 rip-up iterations; does not converge
 2026-12-24-first-clock-tree,clock tree,0.588,0.0,-0.048,,,,ss setup and ff hold with propagated clocks and placement parasitics; hold buffers 3.36 %
 2026-12-24-first-clock-tree,clock tree (SRAM clocks on ungated leaves),0.563,0.0,-0.048,,,,rebuilt after the clock_repair.tcl fix; hold buffers 3.21 %
+2026-12-24-east-margin,detailed placement,1.688,0.0,0.435,12291,,321931,east margin 180 um; 20 iterations
+2026-12-24-east-margin,detailed placement,1.910,0.0,0.318,2700,,321874,east margin 180 um and write channels 80.26 um; 20 iterations (992 after 60)
+2026-12-24-east-margin,detailed placement,1.481,0.0,0.416,47,,321825,plus 107.86 um channel north of the tables and 30 um mouth blockages; 20 iterations

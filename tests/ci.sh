@@ -34,7 +34,7 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-step function signoff_partial build/ci/function.out --only lock,design,bench,mutants -j "$cores" --out build/ci/function
+step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
 step place make ci-place NUM_CORES="$cores"
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
