@@ -20,7 +20,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 STAMP = flow/stamp.sh
 CONSTRAINTS = flow/flow.sdc constraints/func.sdc
 
-.PHONY: ci all synth floorplan ci-place place picture cts route gds signoff clean FORCE
+.PHONY: ci all synth floorplan ci-place place picture cts route gds signoff handoff clean FORCE
 all: route
 
 # Kit views
@@ -110,7 +110,20 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds
 
 signoff: gds
-	signoff run signoff/oruro_rdc.toml
+	NUM_CORES=$(NUM_CORES) tests/signoff.sh
+
+# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics and constraints
+HANDOFF = build/handoff
+handoff: gds
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/oruro_rdc.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/oruro_rdc.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/oruro_rdc.spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/oruro_rdc.sdc
+	for view in lef slow typical fast; do \
+	  RDC_VIEW=$$view RDC_DB=$(RESULTS)/6_final.odb RDC_SPEF=$(RESULTS)/6_final.spef RDC_OUT=$(HANDOFF) \
+	    openroad -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$view.log 2>&1 || exit 1; \
+	done
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -120,3 +133,31 @@ FORCE:
 # Landing checks, as CI runs them
 ci:
 	tests/ci.sh
+
+# B stepping: timing ECO on the routed A database, in its own results folder
+ECO_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b
+ECO_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b
+ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
+
+.PHONY: eco eco-count eco-signoff
+
+$(STAMPS)/eco: $(STAMPS)/finish FORCE
+	@$(STAMP) $@ $(STAMPS)/finish flow/eco.tcl constraints/func_b.sdc constraints/func.sdc
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.gds
+	mkdir -p $(ECO_LOGS)
+	RDC_ECO_DB=$(RESULTS)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_LOGS)/eco.log flow/eco.tcl
+
+# ORFS finishes the variant: final report, DEF, netlist and GDS.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_b do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# B's change count on routed A, to be run before A is frozen
+eco-count: $(RESULTS)/6_final.gds
+	RDC_DB=$(RESULTS)/6_final.odb RDC_VIEWS=$(VIEWS) openroad -exit -no_init -threads $(NUM_CORES) tests/physical/eco_count.tcl
+
+eco-signoff: eco
+	signoff run signoff/oruro_rdc_b.toml

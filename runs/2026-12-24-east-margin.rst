@@ -48,3 +48,26 @@ With 60 rounds the middle placement still ended at 992. The last one has no over
 The flow takes the last outline (commit 133f713): core 1,776.52 x 2,499.68 um. The flow's global route runs
 60 rounds on the clock-tree database. The utilization of 20.2 % is now further from the specification's 45 %,
 which stays on the pending list. Not run on these placements: the clock tree, hold at ff and detailed routing.
+
+Flow run on this outline
+------------------------
+
+``make route`` from commit 133f713, which also repairs to the B stepping's 1.0 ns transition. After the clock
+tree, read with ``flow/report_cts.tcl`` (propagated clocks, placement parasitics)::
+
+  ss_100C_1v60 setup WNS 1.472 TNS 0.000
+  ss_100C_1v60 hold WNS 0.245 TNS 0.000
+  ff_n40C_1v95 hold WNS 0.046 TNS 0.000
+  hold buffers: 1155 cells, 11565 um2 of 376196 um2, 3.07 %
+
+The cell area grew from 321,825 to 376,196 um2 with the 1.0 ns repair and the tree, so utilization is 23.6 %.
+The flow's global route (60 rounds, on the clock-tree database) was still in its rip-up rounds at 14:41, after
+about 45 minutes, and has no result in this record. Detailed routing, GDS and sign-off have not been run.
+
+The B change count (``tests/physical/eco_count.tcl``) was run once on the clock-tree database of the previous
+outline (lane-bus run, before the 1.0 ns repair), with placement parasitics and ``constraints/func_b.sdc``::
+
+  ECO_COUNT PASS instances=30699 added=86 resized=151 removed=0 moved=69 change_pct=0.77 change_limit=2.0 move_pct=0.22 move_limit=1.0
+
+On a copy weakened by ``tests/physical/weaken_db.tcl`` it fails (10.88 % changed, 1.05 % moved), and it fails on a
+missing database. It has not been run on a routed database.

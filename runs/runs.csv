@@ -12,3 +12,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24-east-margin,detailed placement,1.688,0.0,0.435,12291,,321931,east margin 180 um; 20 iterations
 2026-12-24-east-margin,detailed placement,1.910,0.0,0.318,2700,,321874,east margin 180 um and write channels 80.26 um; 20 iterations (992 after 60)
 2026-12-24-east-margin,detailed placement,1.481,0.0,0.416,47,,321825,plus 107.86 um channel north of the tables and 30 um mouth blockages; 20 iterations
+2026-12-24-east-margin,clock tree,1.472,0.0,0.046,,,376196,committed flow at commit 133f713 (repair to 1.0 ns); ss setup and ff hold with propagated clocks and placement parasitics; hold buffers 3.07 %

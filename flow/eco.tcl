@@ -1,0 +1,178 @@
+# B stepping: timing ECO on the routed A database
+# Usage: RDC_ECO_DB=6_final.odb RDC_ECO_RESULTS=DIR RDC_ECO_REPORTS=DIR RDC_VIEWS=DIR
+#   openroad -exit -no_init -threads N flow/eco.tcl
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results $::env(RDC_ECO_RESULTS)
+set reports $::env(RDC_ECO_REPORTS)
+file mkdir $results $reports
+
+# Corners
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set views [glob $::env(RDC_VIEWS)/*.lib]
+define_corners slow fast
+foreach lib [concat $cells/sky130_fd_sc_hd__ss_100C_1v60.lib $views] { read_liberty -corner slow $lib }
+foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $views] { read_liberty -corner fast $lib }
+
+read_db $::env(RDC_ECO_DB)
+set block [ord::get_db_block]
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Parasitics per corner
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  foreach {corner rc} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $reports/eco_start_$corner.spef
+  }
+  foreach corner {slow fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
+} else {
+  utl::warn FLW 970 "No detailed routing in the database; parasitics are estimated from placement."
+  estimate_parasitics -placement
+}
+
+# B constraints
+#
+# The SDC is sourced after the parasitics, as sign-off reads it, so that the
+# port budgets count from the register that sign-off picks. The test controls
+# are freed as in the flow, so one repair covers both modes.
+set ::clock_tree_built 1
+source $root/constraints/func_b.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+if {!$routed} { estimate_parasitics -placement }
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "max slew violations: [sta::max_slew_violation_count]"
+
+# Frozen objects
+set macros {}
+set start {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst [list [$inst getLocation] [$inst getOrient]] }
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The tree's nets and drivers get dont_touch for the repairs and lose it
+# again before the database is written.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend held [$iterm getInst] }
+  }
+}
+set held [lmap object $held { expr {[$object isDoNotTouch] ? [continue] : $object} }]
+foreach object $held { $object setDoNotTouch 1 }
+
+# Fill out
+remove_fillers
+foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+
+source $root/flow/route.tcl
+global_route -start_incremental
+
+# Repairs
+repair_design -match_cell_footprint
+repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+
+# Only new and resized cells move in legalization. Every other cell is
+# locked for it and set back to its own status afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Changed cells and their wires
+set report [open $reports/eco_changes.txt w]
+set counts {added 0 resized 0 moved 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set place [list [$inst getLocation] [$inst getOrient]]
+  set touched 0
+  if {![dict exists $start $name]} {
+    puts $report "added $name $master"
+    dict incr counts added
+    set touched 1
+  } else {
+    lassign [dict get $start $name] was_master was_location was_orient
+    if {$was_master ne $master} {
+      puts $report "resized $name $was_master $master"
+      dict incr counts resized
+      set touched 1
+    }
+    if {[list $was_location $was_orient] ne $place} {
+      puts $report "moved $name from $was_location $was_orient to $place"
+      dict incr counts moved
+      set touched 1
+    }
+  }
+  if {!$touched} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $report "removed $name"
+    dict incr counts removed
+  }
+}
+close $report
+utl::info FLW 971 "ECO changes: $counts (list in $reports/eco_changes.txt)"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "max slew violations: [sta::max_slew_violation_count]"
+
+# Detailed routing
+#
+# Rerouted long nets can break the antenna rule again, so repair and route
+# are repeated until it holds, three rounds at most.
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+# Fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+check_placement
+density_fill -rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+global_connect
+
+foreach object $held { $object setDoNotTouch 0 }
+foreach {inst place} $macros {
+  if {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+    utl::error FLW 972 "Macro [$inst getName] moved from $place."
+  }
+}
+
+write_db $results/6_1_fill.odb
+write_sdc $results/6_1_fill.sdc
+file copy -force $results/6_1_fill.sdc $results/6_final.sdc
