@@ -59,14 +59,21 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The tree's nets and drivers get dont_touch for the repairs and lose it
-# again before the database is written.
+# The tree's nets and buffers get dont_touch for the repairs only, because
+# antenna repair must be free to put diodes on clock nets. Clock gates stay
+# free too, since a dont_touch gate also bars buffering of its enable net
+# (RSZ-3006).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend held $net
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend held [$iterm getInst] }
+    if {![$iterm isOutputSignal]} continue
+    set tree 1
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && ([$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK")} { set tree 0 }
+    }
+    if {$tree} { lappend held [$iterm getInst] }
   }
 }
 set held [lmap object $held { expr {[$object isDoNotTouch] ? [continue] : $object} }]
@@ -82,48 +89,38 @@ global_route -start_incremental
 # Repairs
 repair_design -match_cell_footprint
 repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+foreach object $held { $object setDoNotTouch 0 }
 
-# Only new and resized cells move in legalization. Every other cell is
-# locked for it and set back to its own status afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells may move. Every other cell is locked around
+# each legalization and set back to its own status afterwards.
+proc lock_unchanged {} {
+  global block start
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  return $locked
 }
+
+proc unlock {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+set locked [lock_unchanged]
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+unlock $locked
 check_placement -verbose
 
-# Changed cells and their wires
-set report [open $reports/eco_changes.txt w]
-set counts {added 0 resized 0 moved 0}
+# Wires of changed cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set place [list [$inst getLocation] [$inst getOrient]]
-  set touched 0
-  if {![dict exists $start $name]} {
-    puts $report "added $name $master"
-    dict incr counts added
-    set touched 1
-  } else {
-    lassign [dict get $start $name] was_master was_location was_orient
-    if {$was_master ne $master} {
-      puts $report "resized $name $was_master $master"
-      dict incr counts resized
-      set touched 1
-    }
-    if {[list $was_location $was_orient] ne $place} {
-      puts $report "moved $name from $was_location $was_orient to $place"
-      dict incr counts moved
-      set touched 1
-    }
-  }
-  if {!$touched} continue
+  if {[dict exists $start $name] && [dict get $start $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -131,17 +128,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $start] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $report "removed $name"
-    dict incr counts removed
-  }
-}
-close $report
-utl::info FLW 971 "ECO changes: $counts (list in $reports/eco_changes.txt)"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Antenna diodes still push locked neighbours aside. On a global-routed copy
+# of the clock-tree database, whose antennas had never been repaired, 11,453
+# diodes moved 281 unchanged cells, so moves are counted after the last
+# repair. Without the lock the same copy stopped on congestion (GRT-0232).
+set locked [lock_unchanged]
 repair_antennas -iterations 5 -ratio_margin 30
+unlock $locked
 estimate_parasitics -global_routing
 report_tns
 report_worst_slack -max
@@ -155,7 +151,9 @@ puts "max slew violations: [sta::max_slew_violation_count]"
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  set locked [lock_unchanged]
   repair_antennas
+  unlock $locked
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/eco_antennas.log
@@ -166,7 +164,54 @@ check_placement
 density_fill -rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
 global_connect
 
-foreach object $held { $object setDoNotTouch 0 }
+# Changes against A
+#
+# The shares count instances with a signal pin (macros included, fill and
+# taps not), against 2 % added or resized and 1 % moved.
+set report [open $reports/eco_changes.txt w]
+set counts {added 0 resized 0 moved 0 removed 0}
+set instances 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+  }
+  if {[$master isFiller] || !$signal} continue
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    puts $report "added $name [$master getName]"
+    dict incr counts added
+    continue
+  }
+  incr instances
+  lassign [dict get $start $name] was_master was_location was_orient
+  if {$was_master ne [$master getName]} {
+    puts $report "resized $name $was_master [$master getName]"
+    dict incr counts resized
+  }
+  if {$was_location ne [$inst getLocation] || $was_orient ne [$inst getOrient]} {
+    puts $report "moved $name $was_location $was_orient to [$inst getLocation] [$inst getOrient]"
+    dict incr counts moved
+  }
+}
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $report "removed $name"
+    dict incr counts removed
+  }
+}
+set instances [expr {$instances + [dict get $counts removed]}]
+set change_pct [expr {100.0 * ([dict get $counts added] + [dict get $counts resized]) / $instances}]
+set move_pct [expr {100.0 * [dict get $counts moved] / $instances}]
+set summary [format "%s of %d instances: %.2f %% added or resized, %.2f %% moved" $counts $instances $change_pct $move_pct]
+puts $report $summary
+close $report
+utl::info FLW 971 "ECO changes: $summary"
+if {$change_pct > 2.0 || $move_pct > 1.0} {
+  utl::warn FLW 973 "The ECO is over its allowance of 2 % added or resized and 1 % moved."
+}
+
 foreach {inst place} $macros {
   if {[list [$inst getLocation] [$inst getOrient]] ne $place} {
     utl::error FLW 972 "Macro [$inst getName] moved from $place."

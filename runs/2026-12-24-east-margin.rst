@@ -71,3 +71,9 @@ outline (lane-bus run, before the 1.0 ns repair), with placement parasitics and 
 
 On a copy weakened by ``tests/physical/weaken_db.tcl`` it fails (10.88 % changed, 1.05 % moved), and it fails on a
 missing database. It has not been run on a routed database.
+
+On the clock-tree database of this run (A repaired to 1.0 ns) the count is lower::
+
+  ECO_COUNT PASS instances=31888 added=16 resized=30 moved=13 change_pct=0.14 move_pct=0.04
+
+Placement parasitics read fewer slew misses than a global route does, so both counts are lower bounds.

@@ -62,7 +62,8 @@ if {[catch {
   set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-  # Parasitics
+  # Parasitics: the SPEF when given, else extracted from the detailed wires,
+  # else from placement
   set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }

@@ -37,7 +37,7 @@ open items stand in `signoff/pending` and below.
 | gate simulation from random starts | all nine runs pass on the synthesized and the clock-tree netlist (`signoff --only gatesim`) | run 2026-12-24-first-clock-tree |
 | static IR drop within 2 % per rail | not run yet | open |
 | setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
-| B: at most 2 % added or resized, 1 % moved | 0.77 % and 0.22 % by `tests/physical/eco_count.tcl` on the clock-tree database of the previous outline, placement parasitics; not yet on routed A | open |
+| B: at most 2 % added or resized, 1 % moved | 0.14 % and 0.04 % (16 added, 30 resized, 13 moved of 31,888) by `tests/physical/eco_count.tcl` on the clock-tree database of commit 133f713, placement parasitics, a lower bound; not yet on routed A | run 2026-12-24-east-margin, open |
 | B: hold 60 ps, 1.0 ns slew, setup at ss | the A flow repairs to 1.0 ns; the ECO stage `flow/eco.tcl` and `signoff/oruro_rdc_b.toml` are written but not run on a routed database | open |
 
 Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants,coverage`, `gatesim` on
@@ -57,6 +57,10 @@ Open items and weaknesses:
 - `make signoff` (`tests/signoff.sh`: the command, then the psum, hold-share, floorplan, scan, pattern, reset and
   B-count scripts on the routed database), `make handoff` (`flow/handoff.tcl`) and `make eco` (`flow/eco.tcl`)
   are written but have not run, since no routed database exists yet.
+- `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
+  is refused as already set, and a tighter clock entry never binds after the locked one), so its `sdc` check holds
+  the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are still judged against the B SDC's 60 ps and
+  1.0 ns. Macro placement is held by `flow/eco.tcl` itself, since the `[frozen]` placement key rejects any move.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
