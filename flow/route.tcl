@@ -2,10 +2,30 @@
 
 # Layer adjustments are set here and not at the floorplan, where the placer
 # would read them too and inflate every cell by half.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+#
+# On the clock-tree database of commit 8c796e5 (60 rounds, rules below
+# taken off), 0.45/0.35/0.10/0.10 on met1 to met4 left 1,616 overflowed
+# tracks, 0.30/0.20/0.05/0.05 left 210, all on met3 and met4 in the channel
+# north of the tables, and 0.30/0.20/0/0 left none (runs record
+# 2026-12-24-global-route). The channels' met3 and met4 are needed in full.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0
+set_global_routing_layer_adjustment met4 0
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# The tree builder gives its root nets a non-default rule. The global router
+# drops such a rule one net at a time when a round leaves overflow, and then
+# starts all its rounds again: with 367 such nets after the tree, a route did
+# not end in four hours. Repair at global route also stopped on one of them
+# (GRT-0183). The rules are taken off here; the clock nets keep their layers.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 974 "Non-default rule taken off $ndr_nets clock nets."
 
 source [file join [file dirname [info script]] padding.tcl]

@@ -1,0 +1,40 @@
+Global route after the clock tree
+=================================
+
+The flow's own global route on the clock-tree database of commit 133f713 (60 rip-up rounds,
+adjustments 0.45, 0.35, 0.10 and 0.10 on met1 to met4) had not ended after four hours. Its log showed
+why: each time 60 rounds left overflow, the router took the non-default rule off one clock root net
+(GRT-0273) and started all 60 rounds again; the tree builder had given 367 nets such a rule. The
+congestion report of its 50th round held 4,408 overflowed GCells, 3,955 of them with no capacity at
+all, that is over a macro, and most of them over the east table macro and lane 3's macro.
+
+The nets in those GCells run from the channel south of the tables (placement repair buffers near
+y = 1,020 um) to cells in the channel north of them (y = 1,468 um), so they must pass the table row
+through the spine or the east margin. The same nets route around at placement: the placed database
+of the same run left 116 overflowed tracks after 20 rounds. The tree (1,036 clock buffers, 485 clock
+loads, 1,251 clock nets on met3 and met4) and 1,155 hold buffers take the detour capacity.
+
+Global route alone on that clock-tree database (``global_route -allow_congestion``, 4 threads), one
+setting changed at a time:
+
+=====================================  ======  ==========  ===========  ============
+Setting                                Rounds  Overflow    Usage        Runtime
+=====================================  ======  ==========  ===========  ============
+placed database, 0.45/0.35/0.10/0.10   20      116         32.7 %       1:09
+clock tree, rules on (flow, round 50)  60      4,408 (a)   --           > 4 h
+clock tree, rules off                  20      3,891       38.1 %       2:15
+clock tree, rules off, 60 rounds       60      1,616       38.2 %       ~ 6 min
+clock on met1-met4, rules off          20      3,934       38.3 %       ~ 2 min
+0.30/0.20/0.05/0.05, rules off         20      210         29.5 %       1:06
+0.30/0.20/0.05/0.05, rules off         60      210 (b)     30.2 %       ~ 5 min
+0.25/0.15/0/0, rules off               60      0           25.6 %       1:26
+0.30/0.20/0/0, rules off               60      0           27.0 %       2:05
+=====================================  ======  ==========  ===========  ============
+
+(a) GCells in the congestion report, not tracks. (b) 108 on met3 and 83 on met4, all in the channel
+north of the tables; more rounds did not move them.
+
+Decision: ``flow/route.tcl`` takes the non-default rules off the clock nets before global route and
+sets 0.30, 0.20, 0 and 0 on met1 to met4, the largest reserve tried that leaves no overflow. The
+channels' met3 and met4 are needed in full, so detailed routing there has no spare tracks; its DRC
+count is the check of this choice.
