@@ -2,6 +2,8 @@
 
 NUM_CORES ?= 8
 WORK ?= build/flow
+# Python with the klayout module, for the layout picture
+PYTHON_EXE ?= python3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LINES ?= $(shell sed -n 's/^export LINES ?= *//p' flow/config.mk)
 
@@ -20,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 STAMP = flow/stamp.sh
 CONSTRAINTS = flow/flow.sdc constraints/func.sdc
 
-.PHONY: ci all synth floorplan ci-place place picture cts route gds signoff handoff clean FORCE
+.PHONY: ci all synth floorplan ci-place place picture cts route gds layout-picture signoff handoff clean FORCE
 all: route
 
 # Kit views
@@ -108,6 +110,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 gds: $(RESULTS)/6_final.gds
+
+# Routed layout picture (metals only) from the GDS
+layout-picture: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/6_final.gds $(WORK_HOME)/layout.png 1200
 
 signoff: gds
 	NUM_CORES=$(NUM_CORES) tests/signoff.sh

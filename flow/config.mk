@@ -56,14 +56,19 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = met1
-export MIN_CLK_ROUTING_LAYER = met3
+export MIN_CLK_ROUTING_LAYER = met2
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
 # The repair of antenna.tcl, with its ratio margin, replaces the stock one.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The channels need more rip-up rounds than the stock 30 to settle.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The overflow that is left sits in the GCell row cut by the top edge of the
+# two north macros, where their 74 met4 pins each need one vertical track in
+# a GCell that the macro leaves without vertical capacity (runs record
+# 2026-12-24-global-route). The route goes on to detailed routing, whose DRC
+# count judges it; the overflow is listed as a miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(RDC_FLOW)/padding.tcl
 
 # Finishing

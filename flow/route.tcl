@@ -8,11 +8,15 @@
 # tracks, 0.30/0.20/0.05/0.05 left 210, all on met3 and met4 in the channel
 # north of the tables, and 0.30/0.20/0/0 left none (runs record
 # 2026-12-24-global-route). The channels' met3 and met4 are needed in full.
+# Those trials had no constraints loaded, so the clock nets went as signals.
+# In the flow the 1,251 clock nets, held to met3 and met4, left 141 tracks
+# (83 on met3) at the north edge and north of the tables; with met2 to met4
+# open to them the same trial with the constraints ended at none.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met2-met4
 
 # The tree builder gives its root nets a non-default rule. The global router
 # drops such a rule one net at a time when a round leaves overflow, and then

@@ -28,7 +28,7 @@ step() {
 
 # The command's verdict; OPEN means that every miss is on the pending list.
 verdict() {
-  signoff run signoff/oruro_rdc.toml -j "$cores" --out "$out"
+  signoff run signoff/oruro_rdc.toml -j "$cores" --out "$out" --record
   local status=$?
   [ $status -eq 0 ]
 }
