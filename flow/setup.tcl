@@ -26,6 +26,11 @@ namespace eval rdc {
   # router reach the dout and din pins that line the long edges.
   variable macro_grid 6.9
   variable macro_grid_offset 0.8
+  # Row 1's top edge faces the north strip with its din0 and addr0 pins. At
+  # 0.8 um the pins' GCell row kept 99 tracks of overflow there; at 1.74 um
+  # the global route of the same clock-tree database ended with none (runs
+  # record 2026-12-24-global-route).
+  variable north_grid_offset 1.74
 
   # halo kept free of rows around every macro (um)
   variable halo 4.14
@@ -79,9 +84,11 @@ proc rdc::core_size {} {
 # Lower edges of the five macro rows, stacked down from the top edge of row 1
 proc rdc::row_bottoms {top} {
   set bottoms {}
+  set offset $rdc::north_grid_offset
   foreach gap [concat $rdc::gaps_below {{}}] {
-    set grid_line [snap_down [expr {$top - $rdc::macro_grid_offset}] $rdc::macro_grid]
-    set y [expr {$grid_line + $rdc::macro_grid_offset - $rdc::macro_height}]
+    set grid_line [snap_down [expr {$top - $offset}] $rdc::macro_grid]
+    set y [expr {$grid_line + $offset - $rdc::macro_height}]
+    set offset $rdc::macro_grid_offset
     lappend bottoms $y
     if {$gap ne ""} {
       set top [expr {$y - [set rdc::$gap]}]

@@ -38,3 +38,30 @@ Decision: ``flow/route.tcl`` takes the non-default rules off the clock nets befo
 sets 0.30, 0.20, 0 and 0 on met1 to met4, the largest reserve tried that leaves no overflow. The
 channels' met3 and met4 are needed in full, so detailed routing there has no spare tracks; its DRC
 count is the check of this choice.
+
+The flow itself then ended at 141 tracks (commit 97b0472). The trials above had no constraints
+loaded, so the router had routed the 1,251 clock nets as signals. With ``constraints/func.sdc``
+read, the same trial ended at none with clocks on met2 to met4 as on met1 to met4, and at none
+with clocks on met3 to met4 and 0.25/0.15/0/0. The flow with clocks on met2 to met4 (commit
+bedf3ca) still ended at 99 tracks (met2 19, met3 76, met4 4), every one in 23 GCells of the row
+cut by the top edge of the two north macros, where their 74 din0 and addr0 pins on met4 stand:
+capacity 0, usage 1 to 6. The difference was the flow's ``pin_access`` ahead of global route,
+which puts the access points of those pins into that GCell row; the trial with ``pin_access``
+added ended at 118 tracks in the same place. Its repair then stopped on ``global_route
+-end_incremental`` (GRT-0232, congestion too high), so that run gave no routed database.
+
+The macros' top edges stand 0.8 um above a 6.9 um GCell line. The trial with ``pin_access``, with
+the two north macros moved up or down (all else equal):
+
+==============================  ========
+North row top edge over a line  Overflow
+==============================  ========
+0 um (moved down 0.80)          65
+0.8 um (as built)               118
+1.74 um (moved up 0.94)         0
+5.6 um (moved up 5.20)          98
+==============================  ========
+
+At 1.74 um the top edge sits as far into its GCell as the bottom edges of all rows do (1.75 um),
+which route clean. ``flow/setup.tcl`` now stacks row 1 with a 1.74 um offset; the other rows
+keep theirs, and the read channel under row 1 grows from 80.26 to 81.20 um.
