@@ -378,15 +378,15 @@ macros, 2 across and 5 high     2 x 683.1 = 1,366.2    5 x 416.54 = 2,082.7
 spine                           170
 west margin                     60
 east margin                     180
-read channels                                          2 x 80.26 = 160.52
+read channels                                          81.20 + 80.26 = 161.46
 write channel north of tables                          107.86
 write channel south of tables                          80.26
-north and south margins                                32.66 and 35.68
+north and south margins                                31.72 and 35.68
 total                           1,776.52               2,499.68
 ==============================  =====================  =====================
 
 Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
-grid line. The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
+grid line, except row 1's, which stands 1.74 um above one (next section). The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
 2.845 mm2. We define utilization as standard-cell area over core area less macro area. The placed design fills
 20.2% of the free 1.595 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
 south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
@@ -423,7 +423,10 @@ east margin               180 um  AHB slave and crossing, east column write addr
 In the R0 view a macro has din0, dout0, wmask0 and addr0[1:0] on its south edge, and addr0[8:2], csb0, web0 and
 clk0 on its west edge. Its read port has dout1, addr1[1:0] and clk1 on the north edge, addr1[6:2] and csb1 on the
 east edge, and addr1[8:7] on the south edge at the east end. The top edge of every macro sits 0.8 um above a line
-of a 6.9 um grid, which lets the router reach the pins along the long edges. Rows are cut back 4.14 um (nine sites)
+of the 6.9 um global-routing grid, and every bottom edge 1.75 um below one, which lets the router reach the pins
+along the long edges. Row 1's top edge faces the narrow north strip with its din0 pins; at 0.8 um the GCell row
+that it cuts kept 99 tracks of overflow, so row 1 stands 1.74 um above its line (run record *Global route after
+the clock tree*). Rows are cut back 4.14 um (nine sites)
 around every macro, so no cell lands against a macro pin. Each end of every channel, where it opens onto the spine
 or a margin, has a soft blockage 30 um long. Every net that leaves a channel passes there, so we keep the first
 placement out and leave the room to repair buffers. Placement, macro and pin scripts find objects by query.
