@@ -104,10 +104,17 @@ route: $(RESULTS)/5_route.odb
 
 # Fill, final report and GDS
 $(STAMPS)/finish: $(STAMPS)/route FORCE
-	@$(STAMP) $@ $(STAMPS)/route flow/config.mk:Finishing
+	@$(STAMP) $@ $(STAMPS)/route flow/config.mk:Finishing flow/lyt.sh
 
-$(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+# The platform's technology file streams fill to no metal layer; the GDS is
+# streamed with a copy that maps it (flow/lyt.sh). The platform sets the
+# variable after the design's configuration, so it is given on the command line.
+LYT := $(VIEWS)/sky130hd.lyt
+$(LYT): flow/lyt.sh
+	flow/lyt.sh $@
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish $(LYT) | $(RESULTS)/5_route.odb
+	$(ORFS) KLAYOUT_TECH_FILE=$(LYT) do-finish do-gds
 
 gds: $(RESULTS)/6_final.gds
 
@@ -156,8 +163,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.gds
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_LOGS)/eco.log flow/eco.tcl
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco_b do-6_report do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
+	$(ORFS) FLOW_VARIANT=eco_b KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
 
