@@ -60,7 +60,10 @@ export MIN_CLK_ROUTING_LAYER = met2
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
-# The repair of antenna.tcl, with its ratio margin, replaces the stock one.
+# antenna.tcl repairs on the global routes and routes again in full; the
+# stock repair, whose incremental reroute stopped on congestion, is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing only (the stock 5 rounds).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The channels need more rip-up rounds than the stock 30 to settle.
 # The overflow that is left sits in the GCell row cut by the top edge of the

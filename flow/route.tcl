@@ -34,19 +34,3 @@ utl::info FLW 974 "Non-default rule taken off $ndr_nets clock nets."
 
 source [file join [file dirname [info script]] padding.tcl]
 
-# The flow repairs on the global routes and reroutes the changed nets with
-# global_route -start_incremental and -end_incremental, without
-# -allow_congestion. On this design the 277 buffers of that repair left a
-# little overflow, and the incremental route then stopped the run (GRT-0232)
-# although the first route had none. The incremental routes here get
-# -allow_congestion; what they leave shows in the congestion reports of the
-# stage and in the detailed router's DRC count.
-if {[info commands ::rdc_flow_global_route] eq ""} {
-  rename ::global_route ::rdc_flow_global_route
-  proc ::global_route {args} {
-    if {"-start_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::rdc_flow_global_route {*}$args
-  }
-}
