@@ -1,21 +1,18 @@
-# After the first global route: repair on its parasitics, then route again
+# After global route: slack on the global routes and the antenna check
 #
-# The flow's own repair at this stage reroutes the changed nets with an
-# incremental global route, which stopped the run twice on this design
-# (GRT-0232) although the first route had no overflow (runs record
-# 2026-12-24-global-route). The flow's repair is skipped
-# (SKIP_INCREMENTAL_REPAIR) and done here instead, and the whole design is
-# routed again with the stage's own arguments. Antennas are repaired after
-# detailed routing, where the flow repeats repair and routing up to five
-# times; the SRAM LEF copy gives every macro input a gate area, so nets into
-# the macros are repaired too.
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Every repair on global-route parasitics reroutes the nets it changes with
+# an incremental global route, and on this design that route stopped the run
+# each time (GRT-0232): after the flow's own repair (277 buffers), and inside
+# repair_design when called here, although the first route had no overflow
+# (runs record 2026-12-24-global-route). The flow's repair is skipped
+# (SKIP_INCREMENTAL_REPAIR); the design keeps the repair made after the
+# clock tree, and what is left is repaired on the routed database. Antennas
+# are repaired after detailed routing, where the flow repeats repair and
+# routing up to five times; the SRAM LEF copy gives every macro input a gate
+# area, so nets into the macros are repaired too.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+puts "max slew violations: [sta::max_slew_violation_count]"
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

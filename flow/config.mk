@@ -60,8 +60,8 @@ export MIN_CLK_ROUTING_LAYER = met2
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
-# antenna.tcl repairs on the global routes and routes again in full; the
-# stock repair, whose incremental reroute stopped on congestion, is skipped.
+# The stock repair on the global routes is skipped: its incremental reroute
+# stopped on congestion (antenna.tcl says more).
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only (the stock 5 rounds).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
