@@ -84,7 +84,10 @@ remove_fillers
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 
 source $root/flow/route.tcl
-global_route -start_incremental
+# The flow's incremental reroutes stopped on congestion (GRT-0232) on this
+# design; with -allow_congestion the reroute finishes and what it leaves is
+# in eco_congestion.rpt and the detailed router's DRC count.
+global_route -start_incremental -allow_congestion
 
 # Repairs
 repair_design -match_cell_footprint
@@ -129,7 +132,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Antenna diodes still push locked neighbours aside. On a global-routed copy
 # of the clock-tree database, whose antennas had never been repaired, 11,453
