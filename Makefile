@@ -10,6 +10,8 @@ LINES ?= $(shell sed -n 's/^export LINES ?= *//p' flow/config.mk)
 PROJECT := $(abspath .)
 WORK_HOME := $(abspath $(WORK))
 RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/base
+# The A database: the routed base after its last repairs (make eco-a)
+A_FINAL := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a
 LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/base
 REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/base
 STAMPS := $(WORK_HOME)/stamps
@@ -122,19 +124,19 @@ gds: $(RESULTS)/6_final.gds
 layout-picture: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/6_final.gds $(WORK_HOME)/layout.png 1200
 
-signoff: gds
-	NUM_CORES=$(NUM_CORES) tests/signoff.sh
+signoff: $(A_FINAL)/6_final.gds
+	NUM_CORES=$(NUM_CORES) RDC_A_RESULTS=$(A_FINAL) tests/signoff.sh
 
 # Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics and constraints
 HANDOFF = build/handoff
-handoff: gds
+handoff: $(A_FINAL)/6_final.gds
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/oruro_rdc.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/oruro_rdc.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/oruro_rdc.spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/oruro_rdc.sdc
+	cp $(A_FINAL)/6_final.gds $(HANDOFF)/oruro_rdc.gds
+	cp $(A_FINAL)/6_final.v $(HANDOFF)/oruro_rdc.v
+	cp $(A_FINAL)/6_final.spef $(HANDOFF)/oruro_rdc.spef
+	cp $(A_FINAL)/6_final.sdc $(HANDOFF)/oruro_rdc.sdc
 	for view in lef slow typical fast; do \
-	  RDC_VIEW=$$view RDC_DB=$(RESULTS)/6_final.odb RDC_SPEF=$(RESULTS)/6_final.spef RDC_OUT=$(HANDOFF) \
+	  RDC_VIEW=$$view RDC_DB=$(A_FINAL)/6_final.odb RDC_SPEF=$(A_FINAL)/6_final.spef RDC_OUT=$(HANDOFF) \
 	    openroad -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$view.log 2>&1 || exit 1; \
 	done
 
@@ -147,6 +149,30 @@ FORCE:
 ci:
 	tests/ci.sh
 
+# A: the last repairs on the routed database, as a scripted ECO stage
+# (flow/eco.tcl with the A flow's constraints). Its result is the A database
+# that sign-off, the hand-off and the B stepping read.
+ECO_A_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a
+ECO_A_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_a
+ECO_A_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a
+
+.PHONY: eco-a
+
+$(STAMPS)/eco_a: $(STAMPS)/finish FORCE
+	@$(STAMP) $@ $(STAMPS)/finish flow/eco.tcl flow/flow.sdc constraints/func.sdc
+
+$(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
+	mkdir -p $(ECO_A_LOGS)
+	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_DB=$(RESULTS)/6_final.odb \
+	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) RDC_VIEWS=$(VIEWS) \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_A_LOGS)/eco.log flow/eco.tcl
+	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v
+
+$(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb $(LYT)
+	$(ORFS) FLOW_VARIANT=eco_a KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+
+eco-a: $(ECO_A_RESULTS)/6_final.gds
+
 # B stepping: timing ECO on the routed A database, in its own results folder
 ECO_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b
 ECO_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b
@@ -154,12 +180,12 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 
 .PHONY: eco eco-count eco-signoff
 
-$(STAMPS)/eco: $(STAMPS)/finish FORCE
-	@$(STAMP) $@ $(STAMPS)/finish flow/eco.tcl constraints/func_b.sdc constraints/func.sdc
+$(STAMPS)/eco: $(STAMPS)/eco_a FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_a flow/eco.tcl constraints/func_b.sdc constraints/func.sdc
 
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
 	mkdir -p $(ECO_LOGS)
-	RDC_ECO_DB=$(RESULTS)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
+	RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_LOGS)/eco.log flow/eco.tcl
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.
@@ -169,8 +195,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # B's change count on routed A, to be run before A is frozen
-eco-count: $(RESULTS)/6_final.gds
-	RDC_DB=$(RESULTS)/6_final.odb RDC_VIEWS=$(VIEWS) openroad -exit -no_init -threads $(NUM_CORES) tests/physical/eco_count.tcl
+eco-count: $(A_FINAL)/6_final.gds
+	RDC_DB=$(A_FINAL)/6_final.odb RDC_VIEWS=$(VIEWS) openroad -exit -no_init -threads $(NUM_CORES) tests/physical/eco_count.tcl
 
 eco-signoff: eco
 	signoff run signoff/oruro_rdc_b.toml

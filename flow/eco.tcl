@@ -35,13 +35,18 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# B constraints
+# Constraints: B's by default; RDC_ECO_SDC names another, such as the A
+# flow's own (flow/flow.sdc) for the last repairs of A on its routed database.
 #
 # The SDC is sourced after the parasitics, as sign-off reads it, so that the
 # port budgets count from the register that sign-off picks. The test controls
 # are freed as in the flow, so one repair covers both modes.
 set ::clock_tree_built 1
-source $root/constraints/func_b.sdc
+if {[info exists ::env(RDC_ECO_SDC)]} {
+  source $::env(RDC_ECO_SDC)
+} else {
+  source $root/constraints/func_b.sdc
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 if {!$routed} { estimate_parasitics -placement }

@@ -3,7 +3,8 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/sky130hd/oruro_rdc/base"
+# The A database after its last repairs on the routed layout (make eco-a)
+results = "build/flow/results/sky130hd/oruro_rdc/eco_a"
 odb = "6_final.odb"
 
 [files]

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/sky130hd/oruro_rdc/base
+results="${RDC_A_RESULTS:-build/flow/results/sky130hd/oruro_rdc/eco_a}"
 out=build/signoff/oruro_rdc
 own=build/signoff_own
 cores="${NUM_CORES:-8}"
@@ -28,7 +28,7 @@ step() {
 
 # The command's verdict; OPEN means that every miss is on the pending list.
 verdict() {
-  signoff run signoff/oruro_rdc.toml -j "$cores" --out "$out" --record
+  signoff run signoff/oruro_rdc.toml -D results="$results" -j "$cores" --out "$out" --record
   local status=$?
   [ $status -eq 0 ]
 }
