@@ -7,9 +7,8 @@
 # (runs record 2026-12-24-global-route). The flow's repair is skipped
 # (SKIP_INCREMENTAL_REPAIR); the design keeps the repair made after the
 # clock tree, and what is left is repaired on the routed database. Antennas
-# are repaired after detailed routing, where the flow repeats repair and
-# routing up to five times; the SRAM LEF copy gives every macro input a gate
-# area, so nets into the macros are repaired too.
+# are only checked here (flow/config.mk gives the reason); the SRAM LEF copy
+# gives every macro input a gate area, so nets into the macros count too.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -63,8 +63,14 @@ export POST_GLOBAL_ROUTE_TCL = $(RDC_FLOW)/antenna.tcl
 # The stock repair on the global routes is skipped: its incremental reroute
 # stopped on congestion (antenna.tcl says more).
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antennas are repaired after detailed routing only (the stock 5 rounds).
+# No antenna repair in the flow. At global route it reroutes incrementally
+# (see above). After detailed routing (0 violations in 21 minutes) the stock
+# repair put 3,810 diodes on 918 nets, and the router's reroute of that had
+# come down only from 31,961 to 2,875 violations after 9 rounds and 45
+# minutes (runs record 2026-12-24-first-route). The antenna misses are
+# listed and left to the ECO stage.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The channels need more rip-up rounds than the stock 30 to settle.
 # The overflow that is left sits in the GCell row cut by the top edge of the
 # two north macros, where their 74 met4 pins each need one vertical track in

@@ -65,3 +65,15 @@ North row top edge over a line  Overflow
 At 1.74 um the top edge sits as far into its GCell as the bottom edges of all rows do (1.75 um),
 which route clean. ``flow/setup.tcl`` now stacks row 1 with a 1.74 um offset; the other rows
 keep theirs, and the read channel under row 1 grows from 80.26 to 81.20 um.
+
+With the lifted row (commit 92e416b, rebuilt from synthesis in a fresh work folder; the netlist was
+byte-identical) the flow's global route ended with no overflow: 330,197 of 1,214,274 tracks used
+(27.2 %), 60 rounds, 2:48 at 12 threads. The repair that the flow then makes on the global-route
+parasitics stopped the run twice with GRT-0232 (routing congestion too high): once in the flow's
+``global_route -end_incremental`` after 277 buffers of repair_design (commit a47e991's flow and
+again with ``-allow_congestion`` added to the incremental start, commit ef2ffd3), and once inside
+``repair_design`` itself when called from the stage's hook (commit 913fd2f). From commit 5b293fb the
+flow skips repair on global-route parasitics (``SKIP_INCREMENTAL_REPAIR``); the stage only reports,
+and the last repairs are made on the routed database (``make eco-a``). On the global routes of that
+run, both corners loaded: setup -0.66 ns (TNS -4.93 ns), hold -0.58 ns, 610 transitions over the
+flow's 1.0 ns, 972 nets over the antenna ratio before any repair.
