@@ -163,7 +163,7 @@ $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
 
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
 	mkdir -p $(ECO_A_LOGS)
-	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_DB=$(RESULTS)/6_final.odb \
+	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_ANTENNAS=0 RDC_ECO_DB=$(RESULTS)/6_final.odb \
 	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_A_LOGS)/eco.log flow/eco.tcl
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v

@@ -137,6 +137,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Wires that the repairs edited in place. On the first routed A a net
+# left with a diagonal met1 piece stopped detailed routing (DRT-1010 on
+# net7152), so every signal wire with a step in both x and y is taken off and
+# routed again.
+proc rdc_diagonal_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} { return 0 }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+        return 1
+      }
+      set previous $point
+    } else {
+      set previous {}
+    }
+  }
+}
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  if {[rdc_diagonal_wire [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr diagonal
+  }
+}
+utl::info FLW 975 "$diagonal wires with a diagonal piece taken off."
+
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Antenna diodes still push locked neighbours aside. On a global-routed copy
@@ -144,7 +176,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # diodes moved 281 unchanged cells, so moves are counted after the last
 # repair. Without the lock the same copy stopped on congestion (GRT-0232).
 set locked [lock_unchanged]
-repair_antennas -iterations 5 -ratio_margin 30
+# RDC_ECO_ANTENNAS=0 leaves antennas as they are: on the first routed A the
+# flow's repair of 918 nets put 3,810 diodes in and the reroute had not
+# converged after 45 minutes (runs record 2026-12-24-first-route).
+set antennas [expr {![info exists ::env(RDC_ECO_ANTENNAS)] || $::env(RDC_ECO_ANTENNAS)}]
+if {$antennas} { repair_antennas -iterations 5 -ratio_margin 30 }
 unlock $locked
 estimate_parasitics -global_routing
 report_tns
@@ -158,7 +194,7 @@ puts "max slew violations: [sta::max_slew_violation_count]"
 # are repeated until it holds, three rounds at most.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$antennas && $round < 3 && [check_antennas]} {incr round} {
   set locked [lock_unchanged]
   repair_antennas
   unlock $locked

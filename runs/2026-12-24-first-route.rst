@@ -50,3 +50,59 @@ through a chain of placement buffers to the reset pins of gated weight registers
 tree is deep: four delay buffers at the root balance the SRAM clock pins, and the register tree
 reaches 5.6 to 6.7 ns at ss. Sign-off, one corner at a time with its own extraction, gives the
 figures that count; see the run record's sign-off section and ``runs/signoff.csv``.
+
+Sign-off
+--------
+
+``tests/signoff.sh`` (the ``signoff`` command whole, in func and shift at ss, tt and ff, then the
+project's own scripts) on this database, 10 threads. The command read the GDS, the database and
+the synthesized netlist of the run, extracted its own parasitics, and recorded its figures in
+``runs/signoff.csv``. Verdict: SIGNOFF FAIL, 25 checks passed, 4 failed (antenna, slack, clocks,
+electrical), 5 not applicable; the whole run took 13.5 minutes, ``drc`` the longest (13.4).
+
+========================================  ==============================================
+Figure (sign-off)                         Value
+========================================  ==============================================
+setup at ss / tt / ff (func)              -1.066 / +4.593 / +5.131 ns
+hold at ss / tt / ff (func and shift)     -1.428 / -0.924 / -0.530 ns
+setup misses at ss                        5 endpoints, 3.212 ns in all
+hold misses                               41 (ss), 60 (tt), 55 (ff) endpoints
+transition / capacitance misses at ss     283 pins (worst 6.108 ns) / 90 pins
+clk_smp port skew at ss                   1.266 ns (mean arrival 5.504 ns)
+clock slew at tt                          1,217 ps on regs.chain_head/CLK, 16 pins over
+router violations / drc markers / lvs     0 / 0 / 10 of 10 items
+antenna                                   918 nets over the ratio
+IR drop                                   0.046 % (0.821 mV), ideal supplies on met5
+power at the workload                     131.9 mW (macros 91.7, clock 14.2)
+cell area / placed cells                  373,979 um2 / 31,718
+wire length / vias                        2.308 m / 268,208
+========================================  ==============================================
+
+Worst paths, from the command's summary::
+
+  setup/func/ss_100C_1v60: -1.066 ns, regs.chain_head$_DFF_PN0_/Q to regs.ctrl_gate.latch/GATE
+  hold/func/ss_100C_1v60:  -1.4284 ns, sequencer.tag_valid[1]$_DFF_PN0_/Q to regs.chain_head$_DFF_PN0_/SCD
+  slew/func/ss_100C_1v60:  283 pins over; worst _37564_/Y 6.108 ns (at most 1.479)
+  capacitance/func/ss:     90 pins over; worst regs.psum_miss$_DFF_PN0_/Q 667.5 fF (at most 206.9)
+  antenna nets: 918; _04108_ on met4 at place6633/A (ratio 3894.14, at most 3177.40)
+
+The setup miss and the worst transition are one net: ``_37564_`` drives the enable of the register
+file's clock gate across the east margin with a small cell. The hold misses sit at the register file's
+scan and data inputs near ``regs.chain_head``, whose clock leaf is the one with 1.2 ns of slew.
+
+Own scripts on the same database: psum paths PASS (psum_in 2.323 ns, psum_out 2.156 ns internal, against
+6.46), hold share PASS (2.63 %, 982 cells), floorplan rules PASS, scan flush PASS (8 chains, 6,271 flops),
+pattern stages PASS (128 bits, two stages), reset-X FAIL (scan_out unknown for 400 cycles after reset: the
+chains end on flip-flops without reset), B count FAIL (1.24 % added or resized, 0.34 % moved, within the
+allowance, but 254 transitions over 1.0 ns and a setup miss left after B's repairs).
+
+Last repairs on the routed database
+-----------------------------------
+
+``flow/eco.tcl`` with the A flow's constraints (``make eco-a``, antennas left alone), 10 threads:
+extraction at both corners gave setup -1.05 ns, hold -1.42 ns and 957 transitions over 1.0 ns;
+repair_design resized 233 instances and added 44 buffers (303 transition and 36 capacitance misses);
+hold repair followed. Detailed routing then stopped at once on DRT-1010, an unsupported
+non-orthogonal met1 wire on net7152, which the base database does not have: the repairs had edited
+that wire in place. ``flow/eco.tcl`` now takes off every signal wire with a diagonal piece before the
+incremental global route.

@@ -13,3 +13,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24-east-margin,detailed placement,1.910,0.0,0.318,2700,,321874,east margin 180 um and write channels 80.26 um; 20 iterations (992 after 60)
 2026-12-24-east-margin,detailed placement,1.481,0.0,0.416,47,,321825,plus 107.86 um channel north of the tables and 30 um mouth blockages; 20 iterations
 2026-12-24-east-margin,clock tree,1.472,0.0,0.046,,,376196,committed flow at commit 133f713 (repair to 1.0 ns); ss setup and ff hold with propagated clocks and placement parasitics; hold buffers 3.07 %
+2026-12-24-global-route,global route (clock tree of 133f713),,,,1616,,,60 rounds with the tree's rules off; 0.45/0.35/0.10/0.10
+2026-12-24-global-route,global route (clock tree of 133f713),,,,0,,,rules off; 0.30/0.20/0/0; no constraints loaded (clocks routed as signals)
+2026-12-24-global-route,global route (flow),,,,99,,,commit bedf3ca; clocks met2-met4; all in the GCell row of the north macros' top edge
+2026-12-24-global-route,global route (flow),-0.66,-4.93,-0.58,0,,,commit 5b293fb; north row lifted to 1.74 um; both corners on global-route parasitics
+2026-12-24-first-route,detailed route and finish,-0.597,-5.53,-1.097,0,0,398866,commit 7db6cd8; flow final report (both corners; flow SDC); 918 antenna nets unrepaired

@@ -7,56 +7,73 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-![Placement on the routing outline](runs/2026-12-24-east-margin-placement.png)
+![Routed layout, metals only (run 2026-12-24-first-route)](runs/2026-12-24-first-route-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and flow through the clock tree exist at full size
-(`LINES` = 32), and the RTL is frozen at commit 915274a (see *RTL freeze* in the specification). On the current
-outline (commit 133f713) a 20-round global route estimate of the placement overflows by 47 GCell tracks, none
-over the macros. The flow's own global route of the clock-tree database had not finished when these figures were
-taken, so detailed routing, GDS, the whole sign-off run and the B ECO on a routed database are still open. The
-open items stand in `signoff/pending` and below.
+The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL freeze* in the specification).
+The full-size design (`LINES` = 32) now goes through detailed routing and GDS: the flow of commit 7db6cd8
+gives 0 global-route overflow, 0 router violations, a clean DRC and LVS at sign-off, and a whole sign-off run in
+the func and shift modes. That run fails on four checks, antenna, slack, clocks and electrical, and each miss
+stands in `signoff/pending` with its figure. The last repairs on the routed database (`make eco-a`) stopped in
+detailed routing (DRT-1010) and have not yet given a database, so the figures below are those of the routed
+database before any repair there.
+
+Figures from the sign-off run of the routed database (run 2026-12-24-first-route, flow of commit 7db6cd8,
+`runs/signoff.csv`), unless the row names another:
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | WNS +1.472 ns, TNS 0 after the clock tree (propagated clocks, placement parasitics) | commit 133f713, run 2026-12-24-east-margin |
-| no hold violation at ff (40 ps) | WNS +0.046 ns after the clock tree (placement parasitics) | commit 133f713, run 2026-12-24-east-margin |
-| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | commit c62b25d, `make ci` |
-| partial sum in to out at most 3 cycles | 3 | commit c62b25d, `make ci` |
-| pattern bus exactly 2 cycles | 2 | commit c62b25d, `make ci` |
-| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis (25,784 before the lane-bus change) | commit 915274a, run 2026-12-24-lane-buses |
-| utilization 45 % of the free core | 20.2 % placed, 23.6 % after the 1.0 ns repair and the tree; the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-24-east-margin, open |
-| routable on met1 to met4 | global route estimate 47 after 20 rounds (25,905 on the previous outline); the flow's route not finished | run 2026-12-24-east-margin, open |
-| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % (seed 1), 100 % and 95 % (seed 2) | commit a8946c4, `signoff --only mutants` |
-| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | commit a8946c4, `signoff --only coverage` |
-| hold buffers under 8 % of cell area | 3.07 % after the clock tree (placement parasitics, not routed) | run 2026-12-24-east-margin |
-| gate simulation from random starts | all nine runs pass on the synthesized and the clock-tree netlist (`signoff --only gatesim`) | run 2026-12-24-first-clock-tree |
-| static IR drop within 2 % per rail | not run yet | open |
-| setup, hold, slew, DRC, LVS, antennas | not run yet (no routed database) | open |
-| B: at most 2 % added or resized, 1 % moved | 0.14 % and 0.04 % (16 added, 30 resized, 13 moved of 31,888) by `tests/physical/eco_count.tcl` on the clock-tree database of commit 133f713, placement parasitics, a lower bound; not yet on routed A | run 2026-12-24-east-margin, open |
-| B: hold 60 ps, 1.0 ns slew, setup at ss | the A flow repairs to 1.0 ns; the ECO stage `flow/eco.tcl` and `signoff/oruro_rdc_b.toml` are written but not run on a routed database | open |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS -1.066 ns, 5 endpoints, 3.212 ns in all (one path through a 6.1 ns transition); +4.593 ns at tt, +5.131 ns at ff | run 2026-12-24-first-route, open |
+| no hold violation | -1.428 ns at ss, -0.924 ns at tt, -0.530 ns at ff (41 to 60 endpoints) | run 2026-12-24-first-route, open |
+| transition 1.5 ns, capacitance of the Liberty | 283 pins over at ss (worst 6.108 ns), 90 over capacitance | run 2026-12-24-first-route, open |
+| clock port skew 0.5 ns, clock slew 150 ps | 1.266 ns at ss; 1,217 ps at tt on one leaf (16 pins over) | run 2026-12-24-first-route, open |
+| routable on met1 to met4 | global route 0 overflow (27.2 % of tracks); detailed route 0 violations | run 2026-12-24-first-route |
+| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-24-first-route |
+| antenna rule | 918 nets over the ratio (no repair in the flow yet) | run 2026-12-24-first-route, open |
+| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-24-first-route |
+| power | 131.9 mW at the sustained workload, 91.7 mW of it the macros at the specification's figures | run 2026-12-24-first-route |
+| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-24-first-route, bench |
+| partial sum in to out at most 3 cycles | 3 | run 2026-12-24-first-route, bench |
+| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-24-first-route |
+| psum paths inside 6.46 ns (DR-8) | psum_in 2.323 ns, psum_out 2.156 ns on extracted parasitics | run 2026-12-24-first-route |
+| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 31,718 placed after scan, tree and repair | commit 915274a; run 2026-12-24-first-route |
+| utilization 45 % of the free core | 23.4 % after routing (373,979 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-24-first-route, open |
+| hold buffers under 8 % of cell area | 2.63 % (982 cells) | run 2026-12-24-first-route |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-24-first-route (seed 1) |
+| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-24-first-route |
+| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-24-first-route |
+| no control output unknown after reset | fails on the routed netlist: scan_out is X for 400 cycles (five chains end on flops without reset) | run 2026-12-24-first-route, open |
+| B: at most 2 % added or resized, 1 % moved | 1.24 % and 0.34 % on routed A with extracted parasitics, but 254 transitions over 1.0 ns and a setup miss remain after B's repairs | run 2026-12-24-first-route, open |
+| B: hold 60 ps, 1.0 ns slew, setup at ss | `make eco` not run on a routed database yet | open |
 
-Checks that pass today: `signoff run signoff/oruro_rdc.toml --only lock,design,bench,mutants,coverage`, `gatesim` on
-the clock-tree database, `size`,
-`structure` and `crossings` on the placed database, `--early` on the globally placed database, the floorplan check,
-the vector regeneration check, the scan flush of all eight chains and the two-stage check of the pattern bus on
-the globally placed netlist, and the four-state reset check on the synthesized netlist.
+Checks that pass in the sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
+parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
+lvs, drc and goals (25). Own scripts that pass on the routed database: psum paths, hold share, floorplan rules,
+scan flush and pattern stages. CI (`make ci`) passes 7 of 7 steps.
 
 Open items and weaknesses:
 
-- Global routing is not yet shown to converge in the flow itself. The macros block met1 to met4, so the channel
-  widths are set by the wires that pass them. The east half of the pattern bus and the register file now share a
-  180 um east margin, and the channel north of the tables is 107.86 um, which took the estimate from 25,905 to 47.
-  The run records have the maps.
+- Timing is not closed on the routed database. The flow makes its last repair after the clock tree on
+  placement parasitics: every repair on global-route parasitics stopped the run on GRT-0232 (run record
+  *Global route after the clock tree*), so it is skipped. `make eco-a` repairs on extracted parasitics; its
+  first run (RDC_ECO_ANTENNAS=0) made 233 resizes and 44 buffers in repair_design and then stopped in detailed
+  routing on a non-orthogonal met1 wire (DRT-1010 on net7152), so no repaired database exists yet.
+- Antennas: the flow has no antenna repair. Its stock repair after detailed routing put 3,810 diodes on the 918
+  nets and the reroute had not converged after 45 minutes.
+- The clk_smp tree is deep (mean arrival 5.5 ns at ss, four delay buffers at the root to balance the SRAM clock
+  pins), so port skew misses by 0.77 ns, and one leaf net reaches 1.2 ns of slew.
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
-- `make signoff` (`tests/signoff.sh`: the command, then the psum, hold-share, floorplan, scan, pattern, reset and
-  B-count scripts on the routed database), `make handoff` (`flow/handoff.tcl`) and `make eco` (`flow/eco.tcl`)
-  are written but have not run, since no routed database exists yet.
+- The four-state reset check reads X on scan_out after reset on the stitched netlist: the chains end on data
+  flip-flops without reset. The check stays in as a miss.
+- `make handoff` and `make eco` have not run: both start from the repaired A database (`make eco-a`).
+- The routed run was made in stages by hand from the committed flow (synthesis to the clock tree at 6 threads,
+  global route at 12, detailed route at 8, finishing at 12), in one work folder; `make signoff` from a clean
+  checkout runs the same stages but has not been run end to end.
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
   is refused as already set, and a tighter clock entry never binds after the locked one), so its `sdc` check holds
   the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are still judged against the B SDC's 60 ps and
@@ -83,7 +100,8 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 |---|---|
 | `make ci` | the landing checks: function with mutants and coverage, vectors, flow through global placement, `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
-| `make cts`, `make route`, `make gds`, `make signoff`, `make handoff` | the later stages, sign-off with the own scripts, and the hand-off views (routing not finished yet) |
+| `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
+| `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database, sign-off with the own scripts, the hand-off views |
 | `make eco`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A, its change count, its sign-off |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
