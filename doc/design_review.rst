@@ -81,13 +81,13 @@ These covering items exist and run in CI at every landing:
 * ``signoff run --early`` on the globally placed database, and the floorplan check of pin sides, macro
   orientations, halos, layers and scan chains (DR-1, DR-7)
 
-These exist but have only been run on the placed database, with parasitics estimated from placement:
+On the first routed database (run record *First routed database*), with the parasitics that the sign-off
+command extracted:
 
-* our own report of the ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8), which
-  gives 1.08 ns and 1.39 ns there
-
-These are still to come, with the first routed database:
-
-* the timing group of a full sign-off run at ss (DR-7)
-* the psum report above on extracted parasitics (DR-8)
-* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9)
+* the timing group of a full sign-off run (DR-7): run, and failing at ss (setup -1.066 ns, hold -1.428 ns);
+  the misses stand in the pending list
+* our own report of the ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8):
+  2.323 ns and 2.156 ns, passing (1.08 ns and 1.39 ns on the placed database before)
+* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9):
+  1.24 % added or resized and 0.34 % moved, within the allowance, but transitions over 1.0 ns and a setup
+  miss are left after B's repairs, so the count fails
