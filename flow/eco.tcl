@@ -159,15 +159,18 @@ proc rdc_diagonal_wire {wire} {
     }
   }
 }
-set diagonal 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  if {[rdc_diagonal_wire [$net getWire]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr diagonal
+proc rdc_remove_diagonal_wires {block} {
+  set diagonal {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[rdc_diagonal_wire [$net getWire]]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend diagonal [$net getName]
+    }
   }
+  utl::info FLW 975 "[llength $diagonal] wires with a diagonal piece taken off: [lrange $diagonal 0 9]"
 }
-utl::info FLW 975 "$diagonal wires with a diagonal piece taken off."
+rdc_remove_diagonal_wires $block
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
@@ -193,6 +196,9 @@ puts "max slew violations: [sta::max_slew_violation_count]"
 # Rerouted long nets can break the antenna rule again, so repair and route
 # are repeated until it holds, three rounds at most.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+# The first ECO run still met DRT-1010 here: the wire is edited after the
+# check above, so it is made again just before routing.
+rdc_remove_diagonal_wires $block
 detailed_route {*}$route_args
 for {set round 0} {$antennas && $round < 3 && [check_antennas]} {incr round} {
   set locked [lock_unchanged]
