@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL 
 The full-size design (`LINES` = 32) now goes through detailed routing and GDS: the flow of commit 7db6cd8
 gives 0 global-route overflow, 0 router violations, a clean DRC and LVS at sign-off, and a whole sign-off run in
 the func and shift modes. That run fails on four checks, antenna, slack, clocks and electrical, and each miss
-stands in `signoff/pending` with its figure. The last repairs on the routed database (`make eco-a`) stopped in
+stands in `signoff/pending` with its figure; with that list the command's verdict is SIGNOFF OPEN. The last repairs on the routed database (`make eco-a`) stopped in
 detailed routing (DRT-1010) and have not yet given a database, so the figures below are those of the routed
 database before any repair there.
 
