@@ -24,11 +24,9 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-    write_spef $reports/eco_start_$corner.spef
-  }
+  # Extraction runs in a session of its own (flow/extract.tcl gives the reason).
+  exec env RDC_DB=$::env(RDC_ECO_DB) RDC_SPEF_DIR=$reports openroad -exit -no_init \
+    -log $reports/eco_extract.log $root/flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
 } else {
   utl::warn FLW 970 "No detailed routing in the database; parasitics are estimated from placement."
