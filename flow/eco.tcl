@@ -197,7 +197,19 @@ set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 # The first ECO run still met DRT-1010 here: the wire is edited after the
 # check above, so it is made again just before routing.
 rdc_remove_diagonal_wires $block
-detailed_route {*}$route_args
+# An incremental detailed route can stop on a pin without an access point
+# on an untouched net (DRT-1231; the first A ECO stopped so on a reset pin
+# in the register file). The design is then routed afresh on the same
+# placement: every signal wire off, a full global route, a full detailed
+# route.
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 976 "Incremental detailed route stopped ($message); routing afresh."
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -congestion_iterations 60 -allow_congestion -congestion_report_file $reports/eco_congestion_full.rpt
+  detailed_route {*}$route_args
+}
 for {set round 0} {$antennas && $round < 3 && [check_antennas]} {incr round} {
   set locked [lock_unchanged]
   repair_antennas

@@ -53,15 +53,19 @@ Figures from the sign-off run of the routed database (run 2026-12-24-first-route
 Checks that pass in the sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
 lvs, drc and goals (25). Own scripts that pass on the routed database: psum paths, hold share, floorplan rules,
-scan flush and pattern stages. CI (`make ci`) passes 7 of 7 steps.
+scan flush and pattern stages. CI (`make ci` through `.ci/run`) passed 7 of 7 steps on a clean clone of commit
+87e0b2c with an empty environment and no home folder, in 18.3 minutes.
 
 Open items and weaknesses:
 
 - Timing is not closed on the routed database. The flow makes its last repair after the clock tree on
   placement parasitics: every repair on global-route parasitics stopped the run on GRT-0232 (run record
   *Global route after the clock tree*), so it is skipped. `make eco-a` repairs on extracted parasitics; its
-  first run (RDC_ECO_ANTENNAS=0) made 233 resizes and 44 buffers in repair_design and then stopped in detailed
-  routing on a non-orthogonal met1 wire (DRT-1010 on net7152), so no repaired database exists yet.
+  first runs (RDC_ECO_ANTENNAS=0) made 233 resizes and 44 buffers in repair_design and 66 hold buffers, and
+  then stopped in detailed routing: on non-orthogonal wires that extraction in the same session had left
+  (DRT-1010; extraction now runs in a session of its own), then on a reset pin without an access point
+  (DRT-1231). The script now routes afresh on the same placement when the incremental route stops; no repaired
+  database exists yet.
 - Antennas: the flow has no antenna repair. Its stock repair after detailed routing put 3,810 diodes on the 918
   nets and the reroute had not converged after 45 minutes.
 - The clk_smp tree is deep (mean arrival 5.5 ns at ss, four delay buffers at the root to balance the SRAM clock
