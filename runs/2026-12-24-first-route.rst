@@ -106,3 +106,16 @@ hold repair followed. Detailed routing then stopped at once on DRT-1010, an unsu
 non-orthogonal met1 wire on net7152, which the base database does not have: the repairs had edited
 that wire in place. ``flow/eco.tcl`` now takes off every signal wire with a diagonal piece before the
 incremental global route.
+
+The next attempts, each from the same routed database with 6 to 12 threads:
+
+* with the wires checked for diagonal pieces just before routing: none were found in the database, yet
+  detailed routing met DRT-1010 on some 40 nets. The pieces came from extraction in the same session
+  (RC segment generation); ``flow/extract.tcl`` now extracts in a session of its own.
+* with extraction apart: the incremental detailed route began (8,996 violations after its first round) and
+  stopped in the second on DRT-1231, a reset pin in the register file without an access point, on a net
+  that the repairs had not touched.
+* with a fresh route on the same placement when the incremental one stops (every signal wire off, a full
+  global route, a full detailed route; the clock wires kept): the full detailed route stood at 7,092
+  violations after 7 rounds, where the flow's first route of the unrepaired netlist stood at 241, and had
+  not converged when these records were written. No repaired database exists yet.
