@@ -64,8 +64,9 @@ Open items and weaknesses:
   first runs (RDC_ECO_ANTENNAS=0) made 233 resizes and 44 buffers in repair_design and 66 hold buffers, and
   then stopped in detailed routing: on non-orthogonal wires that extraction in the same session had left
   (DRT-1010; extraction now runs in a session of its own), then on a reset pin without an access point
-  (DRT-1231). The script now routes afresh on the same placement when the incremental route stops; no repaired
-  database exists yet.
+  (DRT-1231). The script now routes afresh on the same placement when the incremental route stops; that fresh
+  route stood at 7,092 violations after 7 rounds (241 for the first route of the unrepaired netlist), so no
+  repaired database exists yet (run record *First routed database*).
 - Antennas: the flow has no antenna repair. Its stock repair after detailed routing put 3,810 diodes on the 918
   nets and the reroute had not converged after 45 minutes.
 - The clk_smp tree is deep (mean arrival 5.5 ns at ss, four delay buffers at the root to balance the SRAM clock
