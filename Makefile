@@ -158,7 +158,7 @@ ECO_A_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a
 
 .PHONY: eco-a
 # Transition and capacitance margins (%) and hold margin (ns) of A's last repairs (flow/eco.tcl)
-ECO_A_MARGINS = 0 0 0.05
+ECO_A_MARGINS = 0 0 0.1
 ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco_a: $(STAMPS)/finish FORCE

@@ -49,6 +49,12 @@ export SCAN_ORDERED_FLOPS = *_sync.stages* *_view.stages* *.release_stages*
 export PRE_DETAIL_PLACE_TCL = $(RDC_FLOW)/padding.tcl
 
 # Clock tree
+# The tree builder's latency balancing put 19 delay buffers (1.5 ns at ss)
+# ahead of the register tree and 487 dummy loads on it; the registers were
+# then clocked 2 ns after those behind clock gates, and 310 of the 432 port
+# registers lay over 0.5 ns from the mean (runs record 2026-12-25-clock-tree).
+# Without them the two kinds of branch arrive within the gate's own delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RDC_FLOW)/clock.tcl
 export POST_CTS_TCL = $(RDC_FLOW)/clock_repair.tcl

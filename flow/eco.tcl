@@ -36,6 +36,13 @@ if {$routed} {
   # Extraction runs in a session of its own (flow/extract.tcl gives the reason).
   exec env RDC_DB=$::env(RDC_ECO_DB) RDC_SPEF_DIR=$reports openroad -exit -no_init \
     -log $reports/eco_extract.log $root/flow/extract.tcl >@ stdout 2>@ stderr
+  # Placement estimates first, then the extracted parasitics over them: the
+  # nets that the repairs make or change are estimated afresh from placement,
+  # while the others keep their extracted values. With the extracted
+  # parasitics alone, every new net had none (EST-0027: wire load models), so
+  # that a repair buffer of the first A, load_slew10554 (buf_1), was left on
+  # 1.6 mm of scan wire with a 4.3 ns transition at sign-off.
+  estimate_parasitics -placement
   foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
 } else {
   utl::warn FLW 970 "No detailed routing in the database; parasitics are estimated from placement."
@@ -100,8 +107,9 @@ source $root/flow/route.tcl
 # Repairs
 #
 # RDC_ECO_MARGINS gives the transition and capacitance margins (%) and the
-# hold margin (ns); 0, 0 and 0.02 unless set. make eco-a sets 0, 0 and 0.05:
-# on the first rerouted A hold missed by 33 to 98 ps. Transition and
+# hold margin (ns); 0, 0 and 0.02 unless set. make eco-a sets 0, 0 and 0.1:
+# with 0.05 the A of commit 0dac05b missed hold by 22 to 158 ps after the new
+# route, whose clock wires are not those that the repair was timed on. Transition and
 # capacitance margins of 50 % and 20 % were tried there and made things worse
 # after the new route (3,450 resized and 677 buffers; setup -1.229 ns at ss
 # and 866 transition misses, against +0.472 ns and 87 without them).

@@ -40,18 +40,46 @@ proc rdc_drc_nets {report block} {
   close $file
   return [list $count [dict values $nets]]
 }
-for {set round 0} {$round < 3} {incr round} {
-  lassign [rdc_drc_nets $reports/eco_route_drc.rpt $block] count nets
-  if {!$count} break
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+proc rdc_route_clean {report block route_args} {
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [rdc_drc_nets $report $block] count nets
+    if {!$count} return
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 983 "$count router violations left; wires of [llength $nets] nets taken off: [lmap net $nets { $net getName }]"
+    detailed_route {*}$route_args
   }
-  utl::info FLW 983 "$count router violations left; wires of [llength $nets] nets taken off: [lmap net $nets { $net getName }]"
-  detailed_route {*}$route_args
 }
-# Antennas are repaired on the global routes (flow/eco.tcl) and only checked
-# here: the stock repair after detailed routing (3,810 diodes on 918 nets of
-# the first routed database) did not converge in 45 minutes.
+rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
+
+# Antennas
+#
+# They are repaired on the global routes (flow/eco.tcl); the detailed route
+# then changes some nets' layers, and the first A kept 86 nets over the ratio
+# (the same 86 at sign-off). Those are repaired again on the detailed routes,
+# with every placed cell locked so that only the diodes are legalized, and
+# the route runs again over the changed nets, three rounds at most. (The
+# stock repair after the flow's first detailed route, 3,810 diodes on 918
+# nets, did not converge in 45 minutes; this one starts from the nets that
+# the repair on the global routes left.)
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
+  utl::info FLW 985 "Antenna round $round: $violations nets over the ratio."
+  if {!$violations} break
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -ratio_margin 30
+  unlock $locked
+  check_placement -verbose
+  detailed_route {*}$route_args
+  rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
+}
 check_antennas -report_file $reports/eco_antennas.log
 
 # Fill and supplies
