@@ -78,6 +78,13 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Buffers that the resizer does not place: at the clock ports ahead of the
+# tree (before the tree is held below) and at the SRAMs' far-reaching
+# outputs (flow/eco_lib.tcl gives the reasons). A span of 80 um from the pin
+# is about the 27.6 fF that an SRAM output may drive.
+rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
+rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 80
+
 # The tree's nets and buffers get dont_touch for the repairs only, because
 # antenna repair must be free to put diodes on clock nets. Clock gates stay
 # free too, since a dont_touch gate also bars buffering of its enable net

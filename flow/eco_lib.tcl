@@ -66,3 +66,83 @@ proc rdc_buffer_ports {block master_name} {
   }
   utl::info FLW 980 "[llength $buffered] ports buffered: $buffered"
 }
+
+# A buffer at each SRAM output whose net reaches far from the pin. The
+# macro's Liberty allows 27.6 fF on its data outputs, and the resizer does not
+# repair nets that a macro drives: the first A kept 28 such pins at sign-off,
+# up to 152.7 fF. The buffer is placed at the pin and legalized with the other
+# new cells; the resizer then treats the rest of the net as any other.
+proc rdc_buffer_macro_outputs {block master_name min_span_um} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set span 0
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        set span [expr {max($span, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$span < $min_span_um * $dbu} continue
+      set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+      set buffer [odb::dbInst_create $block $master macro_buffer_$name]
+      set out [odb::dbNet_create $block macro_out_$name]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        $other disconnect
+        $other connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 986 "$count SRAM outputs buffered at the pin."
+}
+
+# A clock buffer at each clock port whose net runs far. The clk_smp port drove
+# 362 fF of wire to the root of its tree, over the 353 fF that its driving
+# cell allows, with a 1.55 ns transition. The buffer stands at the port; its
+# output net is a clock net like the rest of the tree.
+proc rdc_buffer_clock_ports {block master_name min_span_um} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$bterm getIoType] ne "INPUT"} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set span 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set span [expr {max($span, abs($x - $port_x) + abs($y - $port_y))}]
+    }
+    if {$span < $min_span_um * $dbu} continue
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master clock_port_buffer_$name]
+    set out [odb::dbNet_create $block clock_port_$name]
+    $out setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    set core [$block getCoreArea]
+    set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffered [$bterm getName]
+  }
+  utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
+}
