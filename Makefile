@@ -159,13 +159,15 @@ ECO_A_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a
 .PHONY: eco-a
 # Transition and capacitance margins (%) and hold margin (ns) of A's last repairs (flow/eco.tcl)
 ECO_A_MARGINS = 0 0 0.1
-ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
+# Window (ns at ss) and reach (um) of the port registers' clock balancing (flow/eco_lib.tcl)
+ECO_A_BALANCE = 0.25 150
+ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
-	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)"
+	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE)"
 
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
-	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_MARGINS="$(ECO_A_MARGINS)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
+	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_MARGINS="$(ECO_A_MARGINS)" RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
 	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v

@@ -22,6 +22,7 @@ foreach lib [concat $cells/sky130_fd_sc_hd__tt_025C_1v80.lib $views] { read_libe
 foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $views] { read_liberty -corner fast $lib }
 
 read_db $::env(RDC_ECO_DB)
+source $root/flow/setup.tcl
 source $root/flow/eco_lib.tcl
 set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
@@ -84,6 +85,13 @@ foreach inst [$block getInsts] {
 # is about the 27.6 fF that an SRAM output may drive.
 rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
 rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 80
+
+# Port registers' clock pins toward their mean arrival (flow/eco_lib.tcl):
+# RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
+# eco-a sets it, B leaves the tree alone.
+if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
+  rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
+}
 
 # The tree's nets and buffers get dont_touch for the repairs only, because
 # antenna repair must be free to put diodes on clock nets. Clock gates stay

@@ -146,3 +146,150 @@ proc rdc_buffer_clock_ports {block master_name min_span_um} {
   }
   utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
 }
+
+# Port registers' clocks toward their mean
+#
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# clock arrival at every corner (0.3 ns or 2 % of the period without macros).
+# The tree balances all sinks alike, and the port registers, spread round the
+# die's edges, sit on its farthest branches. Each port register that lies
+# more than WINDOW ns from the mean at the slow corner moves its clock pin to
+# the nearby leaf net (within REACH um, same clock and same clock gate) whose
+# arrival brings it nearest the mean. Only clock pins change; the ECO routes
+# every net afresh afterwards and its hold repair follows.
+proc rdc_clock_source {net} {
+  # the net at the head of a buffer chain: a port's net or a clock gate's output
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [$net getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return [$net getName] }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [[$driver getMTerm] getName] eq "GCLK"} { return [$net getName] }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc rdc_is_sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
+}
+
+# Flip-flops with a data path from an input port or to an output port (scan,
+# test and reset ports aside: case analysis or the reset crossing covers them)
+proc rdc_port_registers {block} {
+  set skip {scan_en test_mode rst_smp_n hresetn scan_in* scan_out* clk_smp hclk}
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set skipped 0
+    foreach pattern $skip { if {[string match $pattern $name]} { set skipped 1 } }
+    if {$skipped || [$bterm getNet] eq "NULL"} continue
+    set seen {}
+    set nets [list [$bterm getNet]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[rdc_is_sequential $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D" && ![[$inst getMaster] isBlock]} { dict set registers [$inst getName] $inst }
+            continue
+          }
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+          }
+        }
+      }
+    } else {
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[rdc_is_sequential $inst]} {
+            if {![[$inst getMaster] isBlock]} { dict set registers [$inst getName] $inst }
+            continue
+          }
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend nets [$in getNet] }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc rdc_balance_port_clocks {block port window reach_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # port registers of this clock, with their slow-corner arrivals
+  set registers {}
+  foreach inst [rdc_port_registers $block] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [rdc::clock_port $clk] ne $port} continue
+    lappend registers $inst
+  }
+  set arrivals {}
+  foreach inst $registers {
+    set pin [get_pins [[$inst findITerm CLK] getName]]
+    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+  }
+  set sum 0.0
+  foreach a [dict values $arrivals] { set sum [expr {$sum + $a}] }
+  set mean [expr {$sum / max(1, [dict size $arrivals])}]
+  # leaf nets: clock nets driven by a buffer and clocking flip-flops
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[[$iterm getMTerm] getName] eq "CLK"} { incr flops }
+    }
+    if {$driver eq "" || !$flops || [[$driver getMTerm] getName] ne "X"} continue
+    lassign [$driver getAvgXY] found x y
+    set out [get_property [get_pins [$driver getName]] arrival_max_rise]
+    lappend leaves [list $net [rdc_clock_source $net] $x $y $out]
+  }
+  set moved 0
+  set over_before 0
+  set worst 0.0
+  foreach a [dict values $arrivals] { set worst [expr {max($worst, abs($a - $mean))}] }
+  foreach inst $registers {
+    set clk [$inst findITerm CLK]
+    set a [dict get $arrivals [$inst getName]]
+    if {abs($a - $mean) <= $window} continue
+    incr over_before
+    set net [$clk getNet]
+    set source [rdc_clock_source $net]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    # the register's own wire delay behind its leaf, carried to the new leaf
+    set wire [expr {$a - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+    lassign [$clk getAvgXY] found px py
+    set best ""
+    set best_error [expr {abs($a - $mean)}]
+    foreach leaf $leaves {
+      lassign $leaf lnet lsource x y out
+      if {$lsource ne $source || $lnet eq $net} continue
+      if {abs($x - $px) + abs($y - $py) > $reach_um * $dbu} continue
+      set error [expr {abs($out + $wire - $mean)}]
+      if {$error < $best_error - 0.05} { set best $lnet; set best_error $error }
+    }
+    if {$best eq ""} continue
+    $clk disconnect
+    $clk connect $best
+    incr moved
+  }
+  utl::info FLW 988 [format "%s: %d port registers, mean arrival %.3f ns at the slow corner, %d over %.2f ns from it (at most %.3f ns); %d clock pins moved to a nearer leaf." \
+    $port [llength $registers] $mean $over_before $window $worst $moved]
+}
