@@ -90,6 +90,7 @@ rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 80
 # RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
 # eco-a sets it, B leaves the tree alone.
 if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
+  rdc_flops_to_leaves $block
   rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
 }
 

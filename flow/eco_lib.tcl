@@ -293,3 +293,48 @@ proc rdc_balance_port_clocks {block port window reach_um} {
   utl::info FLW 988 [format "%s: %d port registers, mean arrival %.3f ns at the slow corner, %d over %.2f ns from it (at most %.3f ns); %d clock pins moved to a nearer leaf." \
     $port [llength $registers] $mean $over_before $window $worst $moved]
 }
+
+# Flip-flops that the tree builder left on an upper net of the tree, among its
+# buffers, get the transition of a long net (470 ps at tt on the first A,
+# against 150 ps). Each moves to the nearest leaf net of the same clock and
+# clock gate.
+proc rdc_flops_to_leaves {block} {
+  set leaves {}
+  set upper {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set buffers 0
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      if {[[$iterm getMTerm] getName] eq "CLK" && [rdc::is_scan_flop [$iterm getInst]]} { lappend flops $iterm }
+    }
+    if {$driver eq "" || [[$driver getMTerm] getName] ne "X" || ![llength $flops]} continue
+    lassign [$driver getAvgXY] found x y
+    if {$buffers} {
+      lappend upper {*}$flops
+    } else {
+      lappend leaves [list $net [rdc_clock_source $net] $x $y]
+    }
+  }
+  set moved 0
+  foreach clk $upper {
+    set source [rdc_clock_source [$clk getNet]]
+    lassign [$clk getAvgXY] found px py
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign $leaf net lsource x y
+      if {$lsource ne $source} continue
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} { set best $net; set best_distance $distance }
+    }
+    if {$best eq ""} continue
+    $clk disconnect
+    $clk connect $best
+    incr moved
+  }
+  utl::info FLW 989 "[llength $upper] flip-flops on upper tree nets; $moved moved to the nearest leaf."
+}
