@@ -37,17 +37,25 @@ if {$routed} {
   # Extraction runs in a session of its own (flow/extract.tcl gives the reason).
   exec env RDC_DB=$::env(RDC_ECO_DB) RDC_SPEF_DIR=$reports openroad -exit -no_init \
     -log $reports/eco_extract.log $root/flow/extract.tcl >@ stdout 2>@ stderr
-  # Placement estimates first, then the extracted parasitics over them: the
-  # nets that the repairs make or change are estimated afresh from placement,
-  # while the others keep their extracted values. With the extracted
-  # parasitics alone, every new net had none (EST-0027: wire load models), so
-  # that a repair buffer of the first A, load_slew10554 (buf_1), was left on
-  # 1.6 mm of scan wire with a 4.3 ns transition at sign-off.
-  estimate_parasitics -placement
-  foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
 } else {
   utl::warn FLW 970 "No detailed routing in the database; parasitics are estimated from placement."
+}
+
+# Placement estimates first, then the extracted parasitics over them: the nets
+# that the repairs make or change are estimated afresh from placement, while
+# the others keep their extracted values. With the extracted parasitics alone,
+# every new net had none (EST-0027: wire load models), so that a repair buffer
+# of the first A, load_slew10554 (buf_1), was left on 1.6 mm of scan wire with
+# a 4.3 ns transition at sign-off. The estimates are made again after the
+# edits below, since the resizer refuses to start on nets that changed after
+# them (EST-0104); a changed net then keeps its extracted values as far as
+# its old pins go.
+proc rdc_parasitics {} {
+  global routed reports
   estimate_parasitics -placement
+  if {$routed} {
+    foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
+  }
 }
 
 # Constraints: B's by default; RDC_ECO_SDC names another, such as the A
@@ -56,19 +64,23 @@ if {$routed} {
 # The SDC is sourced after the parasitics, as sign-off reads it, so that the
 # port budgets count from the register that sign-off picks. The test controls
 # are freed as in the flow, so one repair covers both modes.
-set ::clock_tree_built 1
-if {[info exists ::env(RDC_ECO_SDC)]} {
-  source $::env(RDC_ECO_SDC)
-} else {
-  source $root/constraints/func_b.sdc
+proc rdc_constraints {} {
+  global root
+  set ::clock_tree_built 1
+  if {[info exists ::env(RDC_ECO_SDC)]} {
+    uplevel #0 [list source $::env(RDC_ECO_SDC)]
+  } else {
+    uplevel #0 [list source $root/constraints/func_b.sdc]
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "max slew violations: [sta::max_slew_violation_count]"
 }
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-if {!$routed} { estimate_parasitics -placement }
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-puts "max slew violations: [sta::max_slew_violation_count]"
+rdc_parasitics
+rdc_constraints
 
 # Frozen objects
 set macros {}
@@ -79,20 +91,21 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Port registers' clock pins toward their mean arrival (flow/eco_lib.tcl):
+# RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
+# eco-a sets it, B leaves the tree alone.
+if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
+  rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
+  rdc_flops_to_leaves $block
+}
+
 # Buffers that the resizer does not place: at the clock ports ahead of the
 # tree (before the tree is held below) and at the SRAMs' far-reaching
 # outputs (flow/eco_lib.tcl gives the reasons). A span of 80 um from the pin
 # is about the 27.6 fF that an SRAM output may drive.
 rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
 rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 80
-
-# Port registers' clock pins toward their mean arrival (flow/eco_lib.tcl):
-# RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
-# eco-a sets it, B leaves the tree alone.
-if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
-  rdc_flops_to_leaves $block
-  rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
-}
+rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
 
 # The tree's nets and buffers get dont_touch for the repairs only, because
 # antenna repair must be free to put diodes on clock nets. Clock gates stay
@@ -131,7 +144,10 @@ source $root/flow/route.tcl
 # and 866 transition misses, against +0.472 ns and 87 without them).
 lassign [expr {[info exists ::env(RDC_ECO_MARGINS)] ? $::env(RDC_ECO_MARGINS) : {0 0 0.02}}] \
   slew_margin cap_margin hold_margin
-rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
+# Parasitics and constraints again over the edited nets, right before the
+# repairs (fill removal and flow/route.tcl touch nets too)
+rdc_parasitics
+rdc_constraints
 repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 foreach object $held { $object setDoNotTouch 0 }

@@ -308,7 +308,9 @@ proc rdc_flops_to_leaves {block} {
     set flops {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      # a clock buffer that drives something (the builder's dummy loads drive nothing)
+      set load [$iterm getInst]
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]] && [[$load findITerm X] getNet] ne "NULL"} { incr buffers }
       if {[[$iterm getMTerm] getName] eq "CLK" && [rdc::is_scan_flop [$iterm getInst]]} { lappend flops $iterm }
     }
     if {$driver eq "" || [[$driver getMTerm] getName] ne "X" || ![llength $flops]} continue
