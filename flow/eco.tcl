@@ -97,6 +97,7 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
   rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
   rdc_flops_to_leaves $block
+  rdc_remove_idle_clock_buffers $block
 }
 
 # Buffers that the resizer does not place: at the clock ports ahead of the

@@ -340,3 +340,32 @@ proc rdc_flops_to_leaves {block} {
   }
   utl::info FLW 989 "[llength $upper] flip-flops on upper tree nets; $moved moved to the nearest leaf."
 }
+
+# Clock buffers left driving nothing once their registers moved (a leaf whose
+# port registers all went to an earlier leaf) come out with their nets: the
+# router stops on a net with its driver alone (DRT-0222).
+proc rdc_remove_idle_clock_buffers {block} {
+  set removed {}
+  for {set round 0} {$round < 8} {incr round} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+      set out [$inst findITerm X]
+      set net [$out getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        incr loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] { if {$iterm ne $out} { incr loads } }
+      }
+      if {!$loads} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm X] getNet]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+  utl::info FLW 990 "[llength $removed] idle clock buffers removed: $removed"
+}
