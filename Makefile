@@ -188,7 +188,7 @@ $(STAMPS)/eco: $(STAMPS)/eco_a FORCE
 	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
-	RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
+	RDC_ECO_ROUTE=incremental RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_LOGS)
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.

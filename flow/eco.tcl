@@ -82,7 +82,9 @@ proc rdc_constraints {} {
 rdc_parasitics
 rdc_constraints
 
-# Frozen objects
+# Frozen objects, and the pins of every net for an incremental route
+set incremental [expr {[info exists ::env(RDC_ECO_ROUTE)] && $::env(RDC_ECO_ROUTE) eq "incremental"}]
+if {$incremental} { set signatures [rdc_net_signatures $block] }
 set macros {}
 set start {}
 foreach inst [$block getInsts] {
@@ -149,6 +151,13 @@ lassign [expr {[info exists ::env(RDC_ECO_MARGINS)] ? $::env(RDC_ECO_MARGINS) : 
 # repairs (fill removal and flow/route.tcl touch nets too)
 rdc_parasitics
 rdc_constraints
+
+# An incremental route (RDC_ECO_ROUTE=incremental, for B) keeps the wires of
+# every net that the repairs leave alone. Its global route starts here.
+if {$incremental} {
+  pin_access
+  global_route -start_incremental -allow_congestion
+}
 repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 foreach object $held { $object setDoNotTouch 0 }
@@ -170,19 +179,36 @@ check_placement -verbose
 # settings from flow/route.tcl), antenna repair on the global routes, and a
 # full detailed route in a session of its own (flow/eco_route.tcl). Only
 # wires change for the cells that the repairs left alone.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+#
+# B's route is incremental: only the changed nets lose their wires and are
+# routed again, so that the stepping adds no diodes on nets that it leaves
+# alone (the full route of B on the A of commit 0dac05b added 2,267 cells,
+# most of them diodes: 5.24 % against the 2 % allowed). Its antennas are
+# repaired after the detailed route only (flow/eco_route.tcl).
+if {$incremental} {
+  set changed [rdc_changed_nets $block $signatures $start]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 991 "[llength $changed] changed nets routed again."
+  # No second pin_access here: after one, the incremental route takes every
+  # net as changed and drops every wire.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  pin_access
+  global_route -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion \
+    -congestion_report_file $reports/eco_congestion.rpt
 }
-pin_access
-global_route -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
 
 # Antennas on the global routes, with every placed cell locked so that only
 # the diodes are legalized, as flow/antenna.tcl does in the flow. With only
 # the unchanged cells locked, the repair's own incremental reroute stopped on
 # GRT-0232 on the first routed A (5,609 diodes in its first round).
 # RDC_ECO_ANTENNAS=0 leaves them out.
-set antennas [expr {![info exists ::env(RDC_ECO_ANTENNAS)] || $::env(RDC_ECO_ANTENNAS)}]
+set antennas [expr {!$incremental && (![info exists ::env(RDC_ECO_ANTENNAS)] || $::env(RDC_ECO_ANTENNAS))}]
 if {$antennas} {
   set locked {}
   foreach inst [$block getInsts] {

@@ -369,3 +369,36 @@ proc rdc_remove_idle_clock_buffers {block} {
   }
   utl::info FLW 990 "[llength $removed] idle clock buffers removed: $removed"
 }
+
+# Pins of every net, to find the nets that the repairs changed
+proc rdc_net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  return $signatures
+}
+
+# Nets that are new, whose pins changed, or that reach a moved or resized cell
+proc rdc_changed_nets {block signatures start} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} continue
+    lassign [dict get $start $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
+    }
+  }
+  return [dict values $changed]
+}
