@@ -461,10 +461,26 @@ and met4, whose resistance per micron is a sixth of met1's and met2's; the nets 
 registers use met1 to met4 like signals. Antennas are repaired with diodes on the global routes, with a 30%
 margin on the ratio, before detailed routing.
 
+The clock tree is built without the tree builder's latency balancing and dummy loads. With them, 19 delay
+buffers put the ungated registers about 2 ns after the gated ones at ss. Without them, one tree of about 2,500
+sinks (registers and clock gates) is 5 to 6 buffers deep, and the SRAM clock pins join the nearest ungated leaf
+net after the tree is built.
+
 The last repairs of A are made on the routed database, on parasitics extracted at the slow, typical and fast
-corners: a buffer at every scan port that meets logic directly, transition and capacitance repair, and hold
-repair with 50 ps of margin. The repaired placement is then routed again as the flow routes it, antennas
-included. The same stage, with the B constraints and 20 ps of hold margin, makes the B stepping.
+corners, with placement estimates for every net that they change. They start with the clock. A clkbuf_16 is
+placed at the clk_smp pin, which otherwise drives the long wire to the tree's root itself. The port registers
+must lie within 0.5 ns of their mean clock arrival at every corner, so each one more than 0.25 ns from the mean
+at ss moves its clock pin to the leaf net within 150 um, of the same clock and clock gate, that brings it
+nearest. Then come a buffer at every SRAM output whose net spans more than 80 um (the macro allows 27.6 fF, and
+the resizer does not repair a macro's nets), a buffer at every scan port that meets logic directly, transition
+and capacitance repair, and hold repair with 100 ps of margin. The repaired placement is routed again as the
+flow routes it. After the detailed route, antennas are repaired once more and the changed nets routed again, up
+to three rounds.
+
+The same stage, with the B constraints and 20 ps of hold margin, makes the B stepping. B routes incrementally.
+Only the nets that its repairs change lose their wires, the global route covers those, and the detailed route
+keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
+repaired after the detailed route only.
 
 RTL freeze
 ==========
