@@ -1,12 +1,16 @@
 # Procedures that the ECO's sessions share (flow/eco.tcl, flow/eco_route.tcl)
 
 # Only new and resized cells may move. Every other cell is locked around
-# each legalization and set back to its own status afterwards.
+# each legalization and set back to its own status afterwards. Tie cells stay
+# free: the A of commit 339354a left two conb_1 against a new buffer, within
+# their one-site padding, and the next legalization failed its check
+# (DPL-0033) with both locked.
 proc lock_unchanged {} {
   global block start
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
