@@ -93,14 +93,10 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Clock steps of A (flow/eco_lib.tcl): long leaf nets split, then the port
-# registers' clock pins toward their mean arrival. RDC_ECO_BALANCE gives the
-# window (ns, slow corner) and the reach (um); make eco-a sets it, B leaves
-# the tree alone.
+# Port registers' clock pins toward their mean arrival (flow/eco_lib.tcl):
+# RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
+# eco-a sets it, B leaves the tree alone.
 if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
-  rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
-  rdc_parasitics
-  rdc_constraints
   rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
   rdc_flops_to_leaves $block
   rdc_remove_idle_clock_buffers $block

@@ -263,9 +263,6 @@ proc rdc_balance_port_clocks {block port window reach_um} {
     set out [get_property [get_pins [$driver getName]] arrival_max_rise]
     lappend leaves [list $net [rdc_clock_source $net] $x $y $out]
   }
-  # each leaf takes a few moved registers at most, so that none grows long
-  # or slow (the first balanced A put 64 on one leaf)
-  set taken {}
   set moved 0
   set over_before 0
   set worst 0.0
@@ -289,14 +286,12 @@ proc rdc_balance_port_clocks {block port window reach_um} {
       lassign $leaf lnet lsource x y out
       if {$lsource ne $source || $lnet eq $net} continue
       if {abs($x - $px) + abs($y - $py) > $reach_um * $dbu} continue
-      if {[dict exists $taken [$lnet getName]] && [dict get $taken [$lnet getName]] >= 3} continue
       set error [expr {abs($out + $wire - $mean)}]
       if {$error < $best_error - 0.05} { set best $lnet; set best_error $error }
     }
     if {$best eq ""} continue
     $clk disconnect
     $clk connect $best
-    dict incr taken [$best getName]
     incr moved
   }
   utl::info FLW 988 [format "%s: %d port registers, mean arrival %.3f ns at the slow corner, %d over %.2f ns from it (at most %.3f ns); %d clock pins moved to a nearer leaf." \
@@ -410,76 +405,4 @@ proc rdc_changed_nets {block signatures start} {
     }
   }
   return [dict values $changed]
-}
-
-# Leaf nets of the tree that run far get a clock buffer for each group of
-# their registers. The tree builder gave the gated control registers of the
-# register file two leaves spanning up to 975 um, which reached 623 ps of
-# transition at tt (150 allowed). The registers are split at the median of the
-# longer side until each group spans at most MAX_SPAN um with its buffer.
-proc rdc_group_span {points} {
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-proc rdc_split_group {sinks limit} {
-  # sinks: list of {iterm x y}
-  if {[llength $sinks] < 2 || [rdc_group_span [lmap sink $sinks { lrange $sink 1 2 }]] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [rdc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] [rdc_split_group [lrange $sorted $half end] $limit]]
-}
-
-proc rdc_split_long_clock_nets {block master_name max_span_um} {
-  set master [[ord::get_db] findMaster $master_name]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set limit [expr {$max_span_um * $dbu}]
-  set split {}
-  set added 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set driver ""
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-    if {$driver eq "" || !$leaf || [llength $sinks] < 2} continue
-    lassign [$driver getAvgXY] found dx dy
-    set points [concat [list [list $dx $dy]] [lmap sink $sinks { lrange $sink 1 2 }]]
-    if {[rdc_group_span $points] <= $limit} continue
-    # one group alone still gets a buffer beside it, away from a far driver
-    set groups [rdc_split_group $sinks $limit]
-    lappend split [$net getName]
-    foreach group $groups {
-      set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split_$added
-      set buffer [odb::dbInst_create $block $master clock_split_$name]
-      set out [odb::dbNet_create $block clock_split_net_$name]
-      $out setSigType CLOCK
-      set sx 0
-      set sy 0
-      foreach sink $group {
-        lassign $sink iterm x y
-        $iterm disconnect
-        $iterm connect $out
-        incr sx $x
-        incr sy $y
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $out
-      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      incr added
-    }
-  }
-  utl::info FLW 992 "[llength $split] long clock nets split with $added buffers: $split"
 }
