@@ -202,4 +202,4 @@ eco-count: $(A_FINAL)/6_final.gds
 	RDC_DB=$(A_FINAL)/6_final.odb RDC_VIEWS=$(VIEWS) openroad -exit -no_init -threads $(NUM_CORES) tests/physical/eco_count.tcl
 
 eco-signoff: eco
-	signoff run signoff/oruro_rdc_b.toml
+	signoff run signoff/oruro_rdc_b.toml --record

@@ -23,3 +23,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25-rerouted-a,eco-a and sign-off (first),0.472,0.0,-0.098,0,0,407900,commit ac6eda0 ECO; sign-off ss setup; worst hold at tt; structure failed (port buffers); 87 antenna nets
 2026-12-25-rerouted-a,eco-a and sign-off (margins),-1.229,-26.12,-0.018,0,0,425876,commit d53058f ECO; margins 50/20/0.05; 866 transition pins at ss; 70 antenna nets
 2026-12-25-rerouted-a,eco-a and sign-off (A),0.310,0.0,-0.158,0,0,408151,commit 0dac05b; make signoff from a clean clone; SIGNOFF OPEN 25 pass; hold ss -0.022 ff -0.107; 86 antenna nets; port skew 1.146 ns
+2026-12-25-clock-tree,clock tree (flow),,,,,,,commit f8bd9c8; no latency balancing or dummy loads; 2488 sinks; depth 5 to 6; 290 leaf buffers; 72 s
+2026-12-25-clock-tree,global route (flow),,,,0,,,25.1 % of tracks; antennas 1381 to 39 violations; 9298 diodes
+2026-12-25-clock-tree,detailed route and finish,-0.33,-0.69,,0,0,,17 rounds 24 min at 8 threads; flow final report (flow SDC); 102 antenna nets by the router's check
+2026-12-25-clock-tree,eco-a (first try),,,,,,,commit 2359df1; stopped on DRT-0222 (five leaf nets emptied by the balancing)
+2026-12-25-clock-tree,eco-a and sign-off (A),0.647,0.0,0.040,0,0,398174,commit 339354a; make signoff; setup and hold met at every corner; 3 antenna nets; port skew 1.221 ns; clock slew 623 ps
+2026-12-25-clock-tree,eco (B) and sign-off,0.628,0.0,-0.0007,0,0,399593,scripts of commit ee099d3; incremental route; 0.47 % added or resized and 0.07 % moved; SIGNOFF OPEN 27 pass; 438 transitions over 1.0 ns at ss

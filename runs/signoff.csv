@@ -2,16 +2,32 @@ name,figure,value
 oruro_rdc,bench_beam_cycles,4
 oruro_rdc,bench_pattern_latency,2
 oruro_rdc,bench_psum_latency,3
-oruro_rdc,cell_area_um2,408151
+oruro_rdc,cell_area_um2,398174
 oruro_rdc,core_area_um2,4.44073e+06
 oruro_rdc,die_area_um2,4.5281e+06
-oruro_rdc,excepted_endpoints,3642
+oruro_rdc,excepted_endpoints,3674
 oruro_rdc,exceptions,20
-oruro_rdc,hold_slack_ns,-0.157788
+oruro_rdc,hold_slack_ns,0.039615
 oruro_rdc,max_delays_ns,73.333
 oruro_rdc,period_ns,13.333
-oruro_rdc,power_mw,132.661
-oruro_rdc,setup_slack_ns,0.310244
+oruro_rdc,power_mw,128.469
+oruro_rdc,setup_slack_ns,0.646653
 oruro_rdc,synth_cells,26044
-oruro_rdc,timed_endpoints,30707
-oruro_rdc,wire_length_um,2.3186e+06
+oruro_rdc,timed_endpoints,30723
+oruro_rdc,wire_length_um,2.25951e+06
+oruro_rdc_b,bench_beam_cycles,4
+oruro_rdc_b,bench_pattern_latency,2
+oruro_rdc_b,bench_psum_latency,3
+oruro_rdc_b,cell_area_um2,399593
+oruro_rdc_b,core_area_um2,4.44073e+06
+oruro_rdc_b,die_area_um2,4.5281e+06
+oruro_rdc_b,excepted_endpoints,3674
+oruro_rdc_b,exceptions,20
+oruro_rdc_b,hold_slack_ns,-0.000717
+oruro_rdc_b,max_delays_ns,73.333
+oruro_rdc_b,period_ns,13.333
+oruro_rdc_b,power_mw,128.504
+oruro_rdc_b,setup_slack_ns,0.627919
+oruro_rdc_b,synth_cells,26044
+oruro_rdc_b,timed_endpoints,30723
+oruro_rdc_b,wire_length_um,2.25914e+06
