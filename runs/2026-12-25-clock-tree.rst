@@ -137,8 +137,9 @@ On the A of commit 339354a (scripts of commit ee099d3; its first try stopped in 
   (``pattern.first_stage[69]/RESET_B``), whose net was taken off and routed again; then 0 violations, and
   antennas 14, 3, 1 and 0 nets over the three repair rounds.
 * Changes: 151 added, 54 resized, 31 moved, none removed, of 43,876 instances: 0.47 % and 0.07 %. The added
-  cells are 76 antenna diodes, 57 delay buffers (hold and transition repair) and 18 buffers; the whole list is
-  in ``runs/2026-12-25-clock-tree-b-changes.txt``.
+  cells are 76 antenna diodes, the transition repair's 74 buffers (57 of them clkdlybuf4s15_1, which the
+  resizer picked as buffers) and the SRAM output's buf_4; the whole list is in
+  ``runs/2026-12-25-clock-tree-b-changes.txt``.
 
 Its sign-off (``signoff run signoff/oruro_rdc_b.toml --record``): SIGNOFF OPEN, 27 checks pass (antenna with 0
 nets, drc, lvs, equiv and rtl among them).
