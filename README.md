@@ -62,8 +62,8 @@ parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exce
 lvs, drc, slack and goals (26). Own scripts that pass on the routed A: psum paths, hold share,
 floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before the
 freeze (`make eco-count`) stopped in its legalization check and is listed; B's real count is in the table. CI
-(`make ci` through `.ci/run`) passed 8 of 8 steps on a clean clone of commit a02d11a with an empty environment and
-no home folder, in 15.8 minutes at 4 threads beside two layout runs. `make handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each corner) from this A database.
+(`make ci` through `.ci/run`) passed 8 of 8 steps on a clean clone of commit 573c3ba with an empty environment and
+no home folder, in 14.2 minutes at 4 threads; later commits change only records and the README. `make handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each corner) from this A database.
 
 Open items and weaknesses:
 
