@@ -150,25 +150,40 @@ ci:
 	tests/ci.sh
 
 # A: the last repairs on the routed database, as a scripted ECO stage
-# (flow/eco.tcl with the A flow's constraints). Its result is the A database
-# that sign-off, the hand-off and the B stepping read.
+# (flow/eco.tcl with the A flow's constraints), in two passes. The first
+# schedules the port registers' clocks, buffers every SRAM output, repairs and
+# routes the whole design again; the second repairs what still misses on the
+# first pass's extracted parasitics and routes only the nets that it changes.
+# Its result is the A database that sign-off, the hand-off and the B stepping read.
 ECO_A_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a
 ECO_A_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_a
 ECO_A_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a
+ECO_A1_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a1
+ECO_A1_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_a1
+ECO_A1_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a1
 
 .PHONY: eco-a
 # Transition and capacitance margins (%) and hold margin (ns) of A's last repairs (flow/eco.tcl)
 ECO_A_MARGINS = 0 0 0.1
-# Window (ns at ss) and reach (um) of the port registers' clock balancing (flow/eco_lib.tcl)
-ECO_A_BALANCE = 0.25 150
+# Window (ns at ss) past which an early port register gets a delay buffer (flow/eco_lib.tcl)
+ECO_A_BALANCE = 0.25
+# Span (um) past which an SRAM output gets a buffer at its pin, and the transition limit (ns) of A's constraints
+ECO_A_MACRO_SPAN = 0
+ECO_A_SLEW_LIMIT = 1.5
+ECO_A_ENV = RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_MARGINS="$(ECO_A_MARGINS)" \
+  RDC_ECO_MACRO_SPAN=$(ECO_A_MACRO_SPAN) RDC_ECO_SLEW_LIMIT=$(ECO_A_SLEW_LIMIT) RDC_ECO_SETUP=1 RDC_VIEWS=$(VIEWS)
 ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
-	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE)"
+	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE)" \
+	  "=span $(ECO_A_MACRO_SPAN)" "=slew $(ECO_A_SLEW_LIMIT)"
 
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
-	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_MARGINS="$(ECO_A_MARGINS)" RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
-	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) RDC_VIEWS=$(VIEWS) \
+	$(ECO_A_ENV) RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
+	  RDC_ECO_RESULTS=$(ECO_A1_RESULTS) RDC_ECO_REPORTS=$(ECO_A1_REPORTS) \
+	  flow/eco.sh $(NUM_CORES) $(ECO_A1_LOGS)
+	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
+	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v
 
@@ -184,11 +199,15 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 
 .PHONY: eco eco-count eco-signoff
 
+# Hold margin (ns) over B's 60 ps: with 0.02 the B on the A of commit 339354a
+# missed hold at tt by 0.7 ps on one endpoint.
+ECO_B_MARGINS = 0 0 0.03
+
 $(STAMPS)/eco: $(STAMPS)/eco_a FORCE
-	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc
+	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
-	RDC_ECO_ROUTE=incremental RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
+	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_LOGS)
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.

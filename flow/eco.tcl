@@ -93,21 +93,37 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Port registers' clock pins toward their mean arrival (flow/eco_lib.tcl):
-# RDC_ECO_BALANCE gives the window (ns, slow corner) and the reach (um); make
-# eco-a sets it, B leaves the tree alone.
+# A clock buffer at each clock port whose net runs far (flow/eco_lib.tcl), ahead
+# of the clock steps below, which read the arrivals behind it
+rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
+
+# Clock steps (flow/eco_lib.tcl): leaf nets over 400 um split under clock
+# buffers, then the port registers' clocks toward the tree's mean arrival.
+# RDC_ECO_BALANCE gives the window (ns at ss) past which an early port
+# register gets a delay buffer. make eco-a sets it on its first pass; its
+# second pass and B leave the tree alone.
 if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
-  rdc_balance_port_clocks $block clk_smp {*}$::env(RDC_ECO_BALANCE)
+  set window [lindex $::env(RDC_ECO_BALANCE) 0]
+  rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
   rdc_flops_to_leaves $block
+  rdc_parasitics
+  rdc_port_skew_report $block clk_smp 0.5
+  set delays [rdc_delay_early_registers $block clk_smp $window]
+  rdc_advance_gates $block clk_smp 0.5
   rdc_remove_idle_clock_buffers $block
+  rdc_parasitics
+  rdc_tune_delay_buffers $block clk_smp $delays 0.25
+  rdc_port_skew_report $block clk_smp 0.5
 }
 
-# Buffers that the resizer does not place: at the clock ports ahead of the
-# tree (before the tree is held below) and at the SRAMs' far-reaching
-# outputs (flow/eco_lib.tcl gives the reasons). A span of 80 um from the pin
-# is about the 27.6 fF that an SRAM output may drive.
-rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
-rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 80
+# Buffers at the SRAMs' outputs that reach far from the pin (RDC_ECO_MACRO_SPAN
+# um, 80 unless set: about the 27.6 fF that an SRAM output may drive) and at
+# the signal ports (flow/eco_lib.tcl gives the reasons). make eco-a buffers
+# every SRAM output (span 0): ten outputs of the A of commit 339354a had their
+# capture flop within 80 um, but routes that detoured through the read
+# channel, up to 126.2 fF. The read paths have over 3.5 ns of setup slack.
+set macro_span [expr {[info exists ::env(RDC_ECO_MACRO_SPAN)] ? $::env(RDC_ECO_MACRO_SPAN) : 80}]
+rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 $macro_span
 rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
 
 # The tree's nets and buffers get dont_touch for the repairs only, because
@@ -159,6 +175,26 @@ if {$incremental} {
   global_route -start_incremental -allow_congestion
 }
 repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The nets that still come within 5 % of the constraints' transition limit on
+# the extracted parasitics (RDC_ECO_SLEW_LIMIT ns, B's 1.0 unless set), with a
+# 40 % margin, in up to three rounds: on the B of commit 339354a one round
+# took 48 nets (427 pins over) down to 54 pins between 1.01 and 1.24 ns.
+set slew_limit [expr {[info exists ::env(RDC_ECO_SLEW_LIMIT)] ? $::env(RDC_ECO_SLEW_LIMIT) : 1.0}]
+for {set round 1} {$round <= 3} {incr round} {
+  rdc_parasitics
+  rdc_constraints
+  if {![rdc_repair_missed_slews $block [expr {0.95 * $slew_limit}] 40]} break
+}
+
+rdc_parasitics
+rdc_constraints
+# Setup first where asked (RDC_ECO_SETUP=1, make eco-a): the clock steps move
+# the register file's control gate 0.8 ns earlier, and its enable and scan
+# enable paths lose that much.
+if {[info exists ::env(RDC_ECO_SETUP)] && $::env(RDC_ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint
+}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 foreach object $held { $object setDoNotTouch 0 }
 

@@ -87,6 +87,9 @@ proc rdc_buffer_macro_outputs {block master_name min_span_um} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
+      # already buffered at the pin by an earlier pass
+      set loads [lmap other [$net getITerms] { [$other getInst] getName }]
+      if {[llength [lsearch -all -glob $loads macro_buffer_*]]} continue
       set span 0
       foreach other [$net getITerms] {
         lassign [$other getAvgXY] found x y
@@ -151,18 +154,25 @@ proc rdc_buffer_clock_ports {block master_name min_span_um} {
   utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
 }
 
-# Port registers' clocks toward their mean
+# Port registers' clocks toward the mean of the tree
 #
-# Sign-off holds the registers on port paths within 0.5 ns of their mean
-# clock arrival at every corner (0.3 ns or 2 % of the period without macros).
-# The tree balances all sinks alike, and the port registers, spread round the
-# die's edges, sit on its farthest branches. Each port register that lies
-# more than WINDOW ns from the mean at the slow corner moves its clock pin to
-# the nearby leaf net (within REACH um, same clock and same clock gate) whose
-# arrival brings it nearest the mean. Only clock pins change; the ECO routes
-# every net afresh afterwards and its hold repair follows.
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival of all the clock's registers, at every corner. That mean lies late
+# on this tree: about half the registers sit behind clock gates, one gate and
+# two buffers deeper than the ungated leaves, while the port registers are
+# mostly ungated. On the A of commit 339354a the mean was 3.919 ns at ss and
+# 102 of the 107 port registers out of the window were early. The scan chain
+# ends count as port registers too (scan_out), and three of them sit on gated
+# leaves of the register file, up to 1.2 ns late.
+#
+# Early port registers get a clock buffer of their own behind their leaf,
+# chosen from a ladder of clock buffers and clock delay cells for the delay
+# that brings them nearest the mean. Late ones behind a clock gate move the
+# gate's clock pin up the tree, one level at a time. Arrivals are read at the
+# slow corner on the session's parasitics; the ECO's hold repair follows.
+
+# The head of a clock net's buffer chain: a port's net or a clock gate's output
 proc rdc_clock_source {net} {
-  # the net at the head of a buffer chain: a port's net or a clock gate's output
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return [$net getName] }
     set driver ""
@@ -181,10 +191,11 @@ proc rdc_is_sequential {inst} {
   expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
 }
 
-# Flip-flops with a data path from an input port or to an output port (scan,
-# test and reset ports aside: case analysis or the reset crossing covers them)
+# Flip-flops with a data path from an input port or to an output port (scan
+# inputs, test and reset ports aside: case analysis or the reset crossing
+# covers them). The scan outputs count, as at sign-off.
 proc rdc_port_registers {block} {
-  set skip {scan_en test_mode rst_smp_n hresetn scan_in* scan_out* clk_smp hclk}
+  set skip {scan_en test_mode rst_smp_n hresetn scan_in* clk_smp hclk}
   set registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -232,72 +243,218 @@ proc rdc_port_registers {block} {
   return [dict values $registers]
 }
 
-proc rdc_balance_port_clocks {block port window reach_um} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  # port registers of this clock, with their slow-corner arrivals
-  set registers {}
-  foreach inst [rdc_port_registers $block] {
-    set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || [rdc::clock_port $clk] ne $port} continue
-    lappend registers $inst
-  }
-  set arrivals {}
-  foreach inst $registers {
-    set pin [get_pins [[$inst findITerm CLK] getName]]
-    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
-  }
-  set sum 0.0
-  foreach a [dict values $arrivals] { set sum [expr {$sum + $a}] }
-  set mean [expr {$sum / max(1, [dict size $arrivals])}]
-  # leaf nets: clock nets driven by a buffer and clocking flip-flops
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[[$iterm getMTerm] getName] eq "CLK"} { incr flops }
-    }
-    if {$driver eq "" || !$flops || [[$driver getMTerm] getName] ne "X"} continue
-    lassign [$driver getAvgXY] found x y
-    set out [get_property [get_pins [$driver getName]] arrival_max_rise]
-    lappend leaves [list $net [rdc_clock_source $net] $x $y $out]
-  }
-  set moved 0
-  set over_before 0
-  set worst 0.0
-  foreach a [dict values $arrivals] { set worst [expr {max($worst, abs($a - $mean))}] }
-  foreach inst $registers {
-    set clk [$inst findITerm CLK]
-    set a [dict get $arrivals [$inst getName]]
-    if {abs($a - $mean) <= $window} continue
-    incr over_before
-    set net [$clk getNet]
-    set source [rdc_clock_source $net]
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} continue
-    # the register's own wire delay behind its leaf, carried to the new leaf
-    set wire [expr {$a - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
-    lassign [$clk getAvgXY] found px py
-    set best ""
-    set best_error [expr {abs($a - $mean)}]
-    foreach leaf $leaves {
-      lassign $leaf lnet lsource x y out
-      if {$lsource ne $source || $lnet eq $net} continue
-      if {abs($x - $px) + abs($y - $py) > $reach_um * $dbu} continue
-      set error [expr {abs($out + $wire - $mean)}]
-      if {$error < $best_error - 0.05} { set best $lnet; set best_error $error }
-    }
-    if {$best eq ""} continue
-    $clk disconnect
-    $clk connect $best
-    incr moved
-  }
-  utl::info FLW 988 [format "%s: %d port registers, mean arrival %.3f ns at the slow corner, %d over %.2f ns from it (at most %.3f ns); %d clock pins moved to a nearer leaf." \
-    $port [llength $registers] $mean $over_before $window $worst $moved]
+proc rdc_arrival {iterm} {
+  get_property [get_pins [$iterm getName]] arrival_max_rise
 }
 
+# Clock pins of the flip-flops on one clock port
+proc rdc_clock_sinks {block port} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [rdc::clock_port $clk] ne $port} continue
+    lappend sinks $clk
+  }
+  return $sinks
+}
+
+proc rdc_mean_arrival {sinks} {
+  set sum 0.0
+  foreach clk $sinks { set sum [expr {$sum + [rdc_arrival $clk]}] }
+  expr {$sum / max(1, [llength $sinks])}
+}
+
+# Clock pins of the port registers on one clock port
+proc rdc_port_clock_pins {block port} {
+  set pins {}
+  foreach inst [rdc_port_registers $block] {
+    set clk [$inst findITerm CLK]
+    if {$clk ne "NULL" && [rdc::clock_port $clk] eq $port} { lappend pins $clk }
+  }
+  return $pins
+}
+
+# The clock gate ahead of a clock pin, or NULL
+proc rdc_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} { return NULL }
+    if {[[$driver getMTerm] getName] eq "GCLK"} { return [$driver getInst] }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return NULL }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc rdc_port_skew_report {block port window} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set early 0
+  set late 0
+  set worst 0.0
+  set worst_pin ""
+  set pins [rdc_port_clock_pins $block $port]
+  foreach clk $pins {
+    set offset [expr {[rdc_arrival $clk] - $mean}]
+    if {$offset < -$window} { incr early }
+    if {$offset > $window} { incr late }
+    if {abs($offset) > abs($worst)} { set worst $offset; set worst_pin [$clk getName] }
+  }
+  utl::info FLW 988 [format "%s: mean arrival %.3f ns at the slow corner; %d port registers, %d early and %d late by more than %.2f ns; worst %s at %+.3f ns." \
+    $port $mean [llength $pins] $early $late $window $worst_pin $worst]
+  return $mean
+}
+
+# A clock buffer named NAME between NET and the pins LOADS, at X Y (dbu),
+# driving a new clock net of the same name. It is made in the database
+# directly: the resizer's insert_buffer refuses to run once a cell has
+# changed since the last estimates (EST-0104).
+proc rdc_clock_buffer {block master_name name net loads x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Early port registers: one delay buffer for each leaf net's early registers.
+# A register whose launch has less setup slack than the delay it needs stays.
+proc rdc_delay_early_registers {block port window} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set groups {}
+  foreach clk [rdc_port_clock_pins $block $port] {
+    set need [expr {$mean - [rdc_arrival $clk]}]
+    if {$need <= $window} continue
+    set slack inf
+    foreach iterm [[$clk getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slack [expr {min($slack, [get_property [get_pins [$iterm getName]] slack_max])}]
+      }
+    }
+    if {$slack < $need + 0.3} {
+      utl::info FLW 983 [format "%s kept early: needs %.3f ns, setup slack %.3f ns." [$clk getName] $need $slack]
+      continue
+    }
+    dict lappend groups [[$clk getNet] getName] $clk
+  }
+  set buffers {}
+  set count 0
+  dict for {leaf pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach clk $pins {
+      lassign [$clk getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set inst [rdc_clock_buffer $block sky130_fd_sc_hd__clkbuf_2 clock_delay_$count [$block findNet $leaf] $pins \
+      [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    lappend buffers $inst
+    incr count
+  }
+  utl::info FLW 984 [format "%s: %d early port registers on %d leaves got a delay buffer (mean %.3f ns)." \
+    $port [llength [concat {*}[dict values $groups]]] $count $mean]
+  return $buffers
+}
+
+# Each delay buffer takes the cell of the ladder that brings its registers'
+# mean arrival nearest the clock's mean, with their clock transition at the
+# slow corner within SLEW ns (sign-off's 150 ps is at the typical corner).
+# A buffer whose registers stay more than 0.2 ns early, with the slowest cell
+# that keeps the transition, gets a clock delay cell ahead of it, chosen the
+# same way.
+proc rdc_pick_cell {inst loads mean ladder slew} {
+  set db [ord::get_db]
+  set best ""
+  set best_offset inf
+  foreach cell $ladder {
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
+    set worst_slew 0.0
+    set sum 0.0
+    foreach iterm $loads {
+      set pin [get_pins [$iterm getName]]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    set offset [expr {$sum / [llength $loads] - $mean}]
+    if {$worst_slew <= $slew && abs($offset) < abs($best_offset)} { set best $cell; set best_offset $offset }
+  }
+  if {$best eq ""} { set best [lindex $ladder 0] }
+  $inst swapMaster [$db findMaster sky130_fd_sc_hd__$best]
+  return $best_offset
+}
+
+proc rdc_tune_delay_buffers {block port buffers slew} {
+  set ladder {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  set delays {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  foreach inst $buffers {
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
+    if {$offset < -0.2} {
+      set input [$inst findITerm A]
+      lassign [$inst getLocation] x y
+      set ahead [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$inst getName]_ahead [$input getNet] [list $input] $x $y]
+      rdc_pick_cell $ahead $loads $mean $delays 10.0
+      set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
+    }
+    set offsets [lmap iterm $loads { expr {[rdc_arrival $iterm] - $mean} }]
+    utl::info FLW 979 [format "%s: %s for %d registers, %+.3f to %+.3f ns from the mean." [$inst getName] [[$inst getMaster] getName] \
+      [llength $loads] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
+# Late port registers behind a clock gate: the gate's clock pin moves up the
+# tree until its latest port register is within half the window of the mean,
+# estimated from the arrivals along the way.
+proc rdc_advance_gates {block port window} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set gates {}
+  foreach clk [rdc_port_clock_pins $block $port] {
+    set excess [expr {[rdc_arrival $clk] - $mean - $window / 2.0}]
+    if {$excess <= 0} continue
+    set gate [rdc_clock_gate $clk]
+    if {$gate eq "NULL"} {
+      utl::info FLW 982 [format "%s late by %.3f ns on an ungated leaf." [$clk getName] $excess]
+      continue
+    }
+    set name [$gate getName]
+    if {![dict exists $gates $name] || [dict get $gates $name] < $excess} { dict set gates $name $excess }
+  }
+  dict for {name excess} $gates {
+    set gate [$block findInst $name]
+    set pin [$gate findITerm CLK]
+    set now [rdc_arrival $pin]
+    set net [$pin getNet]
+    set target ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+      if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} break
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} break
+      set target $net
+      if {$now - [rdc_arrival $input] >= $excess} break
+    }
+    if {$target eq ""} continue
+    $pin disconnect
+    $pin connect $target
+    utl::info FLW 981 [format "%s: clock pin from %.3f ns moved up to %s for %.3f ns." $name $now [$target getName] $excess]
+  }
+}
 # Flip-flops that the tree builder left on an upper net of the tree, among its
 # buffers, get the transition of a long net (470 ps at tt on the first A,
 # against 150 ps). Each moves to the nearest leaf net of the same clock and
@@ -405,4 +562,104 @@ proc rdc_changed_nets {block signatures start} {
     }
   }
   return [dict values $changed]
+}
+
+# Nets that miss the transition limit on the extracted parasitics, though the
+# resizer passed them on its own placement estimates, are repaired once more
+# on their own with a margin, every other net held for that pass. On the B of
+# commit 339354a, 47 nets (438 pins, most of them antenna diodes on long SRAM
+# address and weight nets) stayed over 1.0 ns at ss after repair_design had
+# found only 111 misses of its own.
+proc rdc_repair_missed_slews {block limit margin} {
+  set missed {}
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} { lappend missed $net; break }
+    }
+  }
+  set lookup [lmap net $missed { $net getName }]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getName] in $lookup} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  utl::info FLW 985 "[llength $missed] nets over $limit ns on the extracted parasitics: $lookup"
+  if {[llength $missed]} { repair_design -match_cell_footprint -slew_margin $margin }
+  foreach net $held { $net setDoNotTouch 0 }
+  return [llength $missed]
+}
+
+# Leaf nets of the tree that run far get a clock buffer for each group of
+# their registers. The tree builder gave the gated control registers of the
+# register file two leaves spanning up to 975 um, which reached 623 ps of
+# transition at tt (150 allowed). The registers are split at the median of the
+# longer side until each group spans at most MAX_SPAN um with its buffer.
+proc rdc_group_span {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc rdc_split_group {sinks limit} {
+  # sinks: list of {iterm x y}
+  if {[llength $sinks] < 2 || [rdc_group_span [lmap sink $sinks { lrange $sink 1 2 }]] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [rdc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] [rdc_split_group [lrange $sorted $half end] $limit]]
+}
+
+proc rdc_split_long_clock_nets {block master_name max_span_um} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$max_span_um * $dbu}]
+  set split {}
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$driver eq "" || !$leaf || [llength $sinks] < 2} continue
+    lassign [$driver getAvgXY] found dx dy
+    set points [concat [list [list $dx $dy]] [lmap sink $sinks { lrange $sink 1 2 }]]
+    if {[rdc_group_span $points] <= $limit} continue
+    # one group alone still gets a buffer beside it, away from a far driver
+    set groups [rdc_split_group $sinks $limit]
+    lappend split [$net getName]
+    foreach group $groups {
+      set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split_$added
+      set buffer [odb::dbInst_create $block $master clock_split_$name]
+      set out [odb::dbNet_create $block clock_split_net_$name]
+      $out setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $out
+        incr sx $x
+        incr sy $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 992 "[llength $split] long clock nets split with $added buffers: $split"
 }
