@@ -466,18 +466,37 @@ buffers put the ungated registers about 2 ns after the gated ones at ss. Without
 sinks (registers and clock gates) is 5 to 6 buffers deep, and the SRAM clock pins join the nearest ungated leaf
 net after the tree is built.
 
-The last repairs of A are made on the routed database, on parasitics extracted at the slow, typical and fast
-corners, with placement estimates for every net that they change. They start with the clock. A clkbuf_16 is
-placed at the clk_smp pin, which otherwise drives the long wire to the tree's root itself. The port registers
-must lie within 0.5 ns of their mean clock arrival at every corner, so each one more than 0.25 ns from the mean
-at ss moves its clock pin to the leaf net within 150 um, of the same clock and clock gate, that brings it
-nearest. Then come a buffer at every SRAM output whose net spans more than 80 um (the macro allows 27.6 fF, and
-the resizer does not repair a macro's nets), a buffer at every scan port that meets logic directly, transition
-and capacitance repair, and hold repair with 100 ps of margin. The repaired placement is routed again as the
-flow routes it. After the detailed route, antennas are repaired once more and the changed nets routed again, up
-to three rounds.
+The last repairs of A are made on the routed database in two passes, on parasitics extracted at the slow,
+typical and fast corners, with placement estimates for every net that they change. The first pass starts with
+the clock. A clkbuf_16 is placed at the clk_smp pin, which otherwise drives the long wire to the tree's root
+itself. Every leaf net that spans more than 400 um is split under clkbuf_8 buffers, one for each group of its
+registers that spans at most 400 um, because the clock transition at tt may not exceed 150 ps.
 
-The same stage, with the B constraints and 20 ps of hold margin, makes the B stepping. B routes incrementally.
+The port registers must lie within 0.5 ns of the mean clock arrival of all the clock's registers at every corner.
+About half the registers sit behind clock gates, one gate and two buffers deeper than the ungated leaves, so the
+mean lies late, and the port registers, which are mostly ungated, come early. On the routed flow database of
+commit f8bd9c8, read at ss in the repair session, 117 of them were more than 0.5 ns early, and three scan chain
+ends on gated leaves of the register file were up to 1.1 ns late (a scan output is a port, so the last flop of each chain is a port register). The early port
+registers of each leaf therefore get a clock buffer of their own, and its cell is picked from the clock buffers
+and clock delay cells so that their mean arrival comes nearest the clock's mean while their clock transition
+stays within 250 ps at ss. Where the slowest such cell is not enough, a clock delay cell goes ahead of it. A
+clock gate whose port registers are more than 0.25 ns late moves its clock pin up the tree, one buffer at a
+time, until they are within 0.25 ns. A port register whose launch has less setup slack than the delay it needs
+keeps its clock.
+
+Then come a buffer at every SRAM output, a buffer at every scan port that meets logic directly, transition and
+capacitance repair, and setup and hold repair with 100 ps of hold margin. The macro allows 27.6 fF on its
+outputs and the resizer does not repair a macro's nets. Outputs whose capture flop stood within 80 um still
+reached 126 fF through routes that detoured round the read channel, and the read paths have more than 3.5 ns of
+setup slack, so every output gets its buffer. The resizer judges transitions on its own placement estimates,
+which miss the detours of long routes, so the nets that still come within 5% of the limit on the extracted
+parasitics are repaired again on their own with a 40% margin, every other net held, in up to three rounds. The
+repaired placement is routed again as the flow routes it. After the detailed route, antennas are repaired once
+more and the changed nets routed again, up to three rounds. The second pass makes the same repairs on the
+parasitics extracted from the first pass's routes, without the clock steps, and routes only the nets that it
+changes, as B does.
+
+The same stage, with the B constraints and 30 ps of hold margin, makes the B stepping. B routes incrementally.
 Only the nets that its repairs change lose their wires, the global route covers those, and the detailed route
 keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
 repaired after the detailed route only.

@@ -41,7 +41,7 @@ proc timing {label} {
 
 set change_limit [setting RDC_CHANGE_LIMIT 2.0]
 set move_limit [setting RDC_MOVE_LIMIT 1.0]
-set hold_margin 0.02
+set hold_margin 0.03
 
 if {[catch {
   set database [setting RDC_DB ""]
@@ -116,10 +116,13 @@ if {[catch {
   repair_design -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
-  # Only new and resized cells may move in legalization.
+  # Only new and resized cells, and tie cells, may move in legalization. With
+  # the tie cells locked, two conb_1 within their padding of new SRAM-output
+  # buffers stopped the check on the A of commit 339354a (DPL-0033).
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
