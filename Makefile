@@ -167,6 +167,9 @@ ECO_A1_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a1
 ECO_A_MARGINS = 0 0 0.1
 # Window (ns at ss) past which an early port register gets a delay buffer (flow/eco_lib.tcl)
 ECO_A_BALANCE = 0.25
+# Longest wire (um) that the incremental passes leave without a repeater on a
+# net that still misses its transition on extracted parasitics (flow/eco.tcl)
+ECO_MAX_WIRE = 300
 # Span (um) past which an SRAM output gets a buffer at its pin, and the transition limit (ns) of A's constraints
 ECO_A_MACRO_SPAN = 0
 ECO_A_SLEW_LIMIT = 1.5
@@ -176,13 +179,13 @@ ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_
 
 $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
 	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE)" \
-	  "=span $(ECO_A_MACRO_SPAN)" "=slew $(ECO_A_SLEW_LIMIT)"
+	  "=span $(ECO_A_MACRO_SPAN)" "=slew $(ECO_A_SLEW_LIMIT)" "=wire $(ECO_MAX_WIRE)"
 
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
 	$(ECO_A_ENV) RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
 	  RDC_ECO_RESULTS=$(ECO_A1_RESULTS) RDC_ECO_REPORTS=$(ECO_A1_REPORTS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A1_LOGS)
-	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
+	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
 	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v
@@ -204,10 +207,10 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 ECO_B_MARGINS = 0 0 0.03
 
 $(STAMPS)/eco: $(STAMPS)/eco_a FORCE
-	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)"
+	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
-	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
+	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_LOGS)
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.

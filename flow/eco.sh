@@ -3,7 +3,8 @@
 # then the detailed route and finish (flow/eco_route.tcl) in sessions of their own.
 # Usage: RDC_ECO_DB=6_final.odb RDC_ECO_RESULTS=DIR RDC_ECO_REPORTS=DIR RDC_VIEWS=DIR
 #   [RDC_ECO_SDC=SDC] [RDC_ECO_MARGINS="SLEW% CAP% HOLD_NS"] [RDC_ECO_BALANCE=WINDOW_NS]
-#   [RDC_ECO_MACRO_SPAN=UM] [RDC_ECO_SLEW_LIMIT=NS] [RDC_ECO_SETUP=1] [RDC_ECO_ROUTE=incremental] [RDC_ECO_ANTENNAS=0]
+#   [RDC_ECO_MACRO_SPAN=UM] [RDC_ECO_SLEW_LIMIT=NS] [RDC_ECO_SETUP=1] [RDC_ECO_MAX_WIRE=UM]
+#   [RDC_ECO_ROUTE=incremental] [RDC_ECO_ANTENNAS=0]
 #   flow/eco.sh THREADS LOG_DIR
 #
 # The detailed route can stop on a pin without an access point on a net that

@@ -180,11 +180,13 @@ repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_m
 # the extracted parasitics (RDC_ECO_SLEW_LIMIT ns, B's 1.0 unless set), with a
 # 40 % margin, in up to three rounds: on the B of commit 339354a one round
 # took 48 nets (427 pins over) down to 54 pins between 1.01 and 1.24 ns.
+# RDC_ECO_MAX_WIRE (um) puts repeaters on those nets' long wires.
 set slew_limit [expr {[info exists ::env(RDC_ECO_SLEW_LIMIT)] ? $::env(RDC_ECO_SLEW_LIMIT) : 1.0}]
+set max_wire [expr {[info exists ::env(RDC_ECO_MAX_WIRE)] ? $::env(RDC_ECO_MAX_WIRE) : ""}]
 for {set round 1} {$round <= 3} {incr round} {
   rdc_parasitics
   rdc_constraints
-  if {![rdc_repair_missed_slews $block [expr {0.95 * $slew_limit}] 40]} break
+  if {![rdc_repair_missed_slews $block [expr {0.95 * $slew_limit}] 40 $max_wire]} break
 }
 
 rdc_parasitics

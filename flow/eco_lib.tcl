@@ -569,8 +569,11 @@ proc rdc_changed_nets {block signatures start} {
 # on their own with a margin, every other net held for that pass. On the B of
 # commit 339354a, 47 nets (438 pins, most of them antenna diodes on long SRAM
 # address and weight nets) stayed over 1.0 ns at ss after repair_design had
-# found only 111 misses of its own.
-proc rdc_repair_missed_slews {block limit margin} {
+# found only 111 misses of its own. MAX_WIRE_UM, where given, makes the
+# resizer put repeaters on those nets' long wires: on a B trial without it,
+# the pass only upsized the drivers of 700 um nets, whose new routes then
+# detoured to 2.4 mm and reached 2.24 ns.
+proc rdc_repair_missed_slews {block limit margin {max_wire_um ""}} {
   set missed {}
   set held {}
   foreach net [$block getNets] {
@@ -587,7 +590,8 @@ proc rdc_repair_missed_slews {block limit margin} {
     lappend held $net
   }
   utl::info FLW 985 "[llength $missed] nets over $limit ns on the extracted parasitics: $lookup"
-  if {[llength $missed]} { repair_design -match_cell_footprint -slew_margin $margin }
+  set wire [expr {$max_wire_um eq "" ? {} : [list -max_wire_length $max_wire_um]}]
+  if {[llength $missed]} { repair_design -match_cell_footprint -slew_margin $margin {*}$wire }
   foreach net $held { $net setDoNotTouch 0 }
   return [llength $missed]
 }
