@@ -165,8 +165,9 @@ ECO_A1_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a1
 .PHONY: eco-a
 # Transition and capacitance margins (%) and hold margin (ns) of A's last repairs (flow/eco.tcl)
 ECO_A_MARGINS = 0 0 0.1
-# Window (ns at ss) past which an early port register gets a delay buffer (flow/eco_lib.tcl)
+# Window (ns at ss) past which a port register's clock is moved, first and second pass (flow/eco_lib.tcl)
 ECO_A_BALANCE = 0.25
+ECO_A2_BALANCE = 0.35
 # Longest wire (um) that the incremental passes leave without a repeater on a
 # net that still misses its transition on extracted parasitics (flow/eco.tcl)
 ECO_MAX_WIRE = 300
@@ -178,14 +179,14 @@ ECO_A_ENV = RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_ECO_MAR
 ECO_SCRIPTS = flow/eco.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
-	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE)" \
+	@$(STAMP) $@ $(STAMPS)/finish $(ECO_SCRIPTS) flow/flow.sdc constraints/func.sdc "=margins $(ECO_A_MARGINS)" "=balance $(ECO_A_BALANCE) $(ECO_A2_BALANCE)" \
 	  "=span $(ECO_A_MACRO_SPAN)" "=slew $(ECO_A_SLEW_LIMIT)" "=wire $(ECO_MAX_WIRE)"
 
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
 	$(ECO_A_ENV) RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
 	  RDC_ECO_RESULTS=$(ECO_A1_RESULTS) RDC_ECO_REPORTS=$(ECO_A1_REPORTS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A1_LOGS)
-	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
+	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_BALANCE="$(ECO_A2_BALANCE)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
 	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) \
 	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v

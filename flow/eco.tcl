@@ -100,8 +100,9 @@ rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
 # Clock steps (flow/eco_lib.tcl): leaf nets over 400 um split under clock
 # buffers, then the port registers' clocks toward the tree's mean arrival.
 # RDC_ECO_BALANCE gives the window (ns at ss) past which an early port
-# register gets a delay buffer. make eco-a sets it on its first pass; its
-# second pass and B leave the tree alone.
+# register gets a delay buffer and a late one moves its clock gate. make eco-a
+# sets 0.25 on its first pass and 0.35 on its second, which reads the routed
+# first pass; B leaves the tree alone.
 if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
   set window [lindex $::env(RDC_ECO_BALANCE) 0]
   rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
@@ -109,7 +110,7 @@ if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
   rdc_parasitics
   rdc_port_skew_report $block clk_smp 0.5
   set delays [rdc_delay_early_registers $block clk_smp $window]
-  rdc_advance_gates $block clk_smp 0.5
+  rdc_advance_gates $block clk_smp $window
   rdc_remove_idle_clock_buffers $block
   rdc_parasitics
   rdc_tune_delay_buffers $block clk_smp $delays 0.25

@@ -191,11 +191,12 @@ proc rdc_is_sequential {inst} {
   expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
 }
 
-# Flip-flops with a data path from an input port or to an output port (scan
-# inputs, test and reset ports aside: case analysis or the reset crossing
-# covers them). The scan outputs count, as at sign-off.
+# Flip-flops with a data path from an input port or to an output port (test
+# and reset ports aside: case analysis or the reset crossing covers them).
+# The scan chains' heads and ends count, as at sign-off, since the scan data
+# pin keeps its setup check under the scan enable's case analysis.
 proc rdc_port_registers {block} {
-  set skip {scan_en test_mode rst_smp_n hresetn scan_in* clk_smp hclk}
+  set skip {scan_en test_mode rst_smp_n hresetn clk_smp hclk}
   set registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -213,7 +214,7 @@ proc rdc_port_registers {block} {
           if {[$iterm isOutputSignal]} continue
           set inst [$iterm getInst]
           if {[rdc_is_sequential $inst]} {
-            if {[[$iterm getMTerm] getName] eq "D" && ![[$inst getMaster] isBlock]} { dict set registers [$inst getName] $inst }
+            if {[[$iterm getMTerm] getName] in {D SCD} && ![[$inst getMaster] isBlock]} { dict set registers [$inst getName] $inst }
             continue
           }
           foreach out [$inst getITerms] {
@@ -417,13 +418,13 @@ proc rdc_tune_delay_buffers {block port buffers slew} {
 }
 
 # Late port registers behind a clock gate: the gate's clock pin moves up the
-# tree until its latest port register is within half the window of the mean,
+# tree until its latest port register is within WINDOW ns of the mean,
 # estimated from the arrivals along the way.
 proc rdc_advance_gates {block port window} {
   set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
   set gates {}
   foreach clk [rdc_port_clock_pins $block $port] {
-    set excess [expr {[rdc_arrival $clk] - $mean - $window / 2.0}]
+    set excess [expr {[rdc_arrival $clk] - $mean - $window}]
     if {$excess <= 0} continue
     set gate [rdc_clock_gate $clk]
     if {$gate eq "NULL"} {
