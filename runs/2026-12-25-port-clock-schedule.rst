@@ -1,0 +1,77 @@
+Port registers' clocks scheduled against the mean of every register
+===================================================================
+
+This record covers what the sign-off of the A of commit 339354a (run record *Clock tree without latency
+balancing, and the A repairs made to see their own nets*) was read for, the ECO changes that followed (commits
+12f43c6 to b32e444) and the runs that rebuilt A and B with them. The flow database is the same as in that
+record (flow of commit f8bd9c8).
+
+What the port skew and the B transitions came from
+--------------------------------------------------
+
+Read from that sign-off's ``timing/func/ss_100C_1v60/sta.tsv`` and from sessions of our own on its layout and
+parasitics:
+
+* **The mean.** Sign-off holds the port registers within 0.5 ns of the mean clock arrival of *all* of the
+  clock's registers (6,178 clk_smp sinks, 3.919 ns at ss), not of the port registers. About half the
+  registers sit behind clock gates, one gate and two buffers deeper than the ungated leaves, so that mean lies
+  late. The port registers' own mean was 3.626 ns, and 102 of the 107 registers over the window were early.
+  The old balancing aimed at the port registers' own mean (4.399 ns on the flow database) and moved 64 of
+  them onto one leaf, which then reached 623 ps of clock transition at tt.
+* **Scan ports.** A scan output is a port, and in functional mode the last flop of each chain keeps its path
+  to it, as the first keeps its scan data check from ``scan_in``. Three chain ends sit on gated leaves of the
+  register file: ``regs.psum_delay[2]`` (chain 4) at 5.14 ns behind ``regs.ctrl_gate``, and two event
+  registers at 4.53 ns.
+* **B transitions.** ``repair_design`` judges transitions on its own placement estimates, whatever parasitics
+  the session has read: with only the extracted parasitics loaded it found the same 111 misses as with the
+  estimates. Sign-off found 47 nets over 1.0 ns at ss on B (438 pins, 348 of them antenna diodes), long SRAM
+  address, write data and weight nets whose routes detour.
+
+Changes
+-------
+
+* Port registers more than the window early at ss (0.25 ns on the first A pass) get a clock buffer of their
+  own behind their leaf, whose cell is picked from clkbuf_8 down to clkdlybuf4s50_1 for the mean arrival of
+  its registers nearest the clock's mean, with their clock transition at most 250 ps at ss; a clock delay cell
+  goes ahead where that is not enough. A clock gate with a port register more than the window late moves its
+  clock pin up the tree. Chain heads and ends count as port registers.
+* Leaf nets over 400 um are split under clkbuf_8 (the step of commit a02d11a), ahead of the schedule.
+* Every SRAM output gets a buf_4 at its pin in A (640), since outputs whose capture flop was within 80 um still
+  reached 126 fF.
+* Nets that still come within 5% of the transition limit on the extracted parasitics are repaired again on
+  their own, every other net held dont_touch, with a 40% slew margin, up to three rounds; in the incremental
+  passes with repeaters on wires over 300 um.
+* Setup repair ahead of hold repair in A. A runs in two passes: the second reads the routed first pass,
+  schedules port registers again at 0.35 ns and routes only what it changes. B's hold margin is 30 ps.
+
+Trials
+------
+
+**Schedule on the flow database.** A session on the routed flow database with its extracted parasitics, the
+steps of commit 12f43c6 and the flow SDC (placement estimates for the nets that the steps make):
+
+=============================  ==================================  ==================================
+item                           before                              after the clock steps
+=============================  ==================================  ==================================
+mean arrival at ss             4.571 ns                            4.586 ns
+port registers over 0.5 ns     117 early, 3 late (of 426)          none
+port registers over 0.25 ns    n/a                                 none (worst -0.245 ns)
+cells added                                                        48 delay buffers, 14 split buffers
+clock gates moved up                                               4 (``regs.ctrl_gate`` by 0.90 ns)
+=============================  ==================================  ==================================
+
+**B on the A of commit 339354a** (scripts of commit 12f43c6, 6 threads, sign-off ``--only
+slack,electrical,clocks`` with its own ``--out``). The transition pass took 114 nets in its first round
+(93 resized, 25 buffers) and then found the same 18 nets twice without changing them. B added 286 and resized
+138 of 43,876 instances (0.97 %) and moved 80 (0.18 %). Hold was met (+0.035 ns worst), setup +0.615 ns at ss.
+Transitions over 1.0 ns at ss fell from 438 pins to 155, but the worst grew to 2.242 ns: the pass had upsized
+``place7373`` (buf_6 to buf_12), which drives two gates 715 um away, and the incremental route then took the net
+round a 2.4 mm detour (0.485 pF of wire); ``place7818`` (buf_6) reached 556.5 fF the same way. Commit 97dafdd
+adds the repeaters for the incremental passes.
+
+**First A pass of commit 97dafdd** (sign-off ``--only slack,electrical,clocks`` on ``eco_a1/6_1_fill.odb``):
+port skew 0.663 ns at ss with 2 of 432 over, the worst the chain head ``lanes[7].datapath.fraction_captured[0]``,
+which that commit did not count; tt and ff pass. Clock slew 161 ps at tt on 21 pins. Setup +0.770 ns, hold
+-0.045 ns at ff on one endpoint. 211 transitions over 1.5 ns and 8 capacitance misses at ss after the full
+route. Commit b32e444 counts the chain heads and schedules again in the second pass, which exists to repair
+what the full route leaves.
