@@ -311,13 +311,14 @@ proc rdc_port_skew_report {block port window} {
 }
 
 # A clock buffer named NAME between NET and the pins LOADS, at X Y (dbu),
-# driving a new clock net of the same name. It is made in the database
-# directly: the resizer's insert_buffer refuses to run once a cell has
-# changed since the last estimates (EST-0104).
+# driving a new clock net NAME_net (a net may not share an instance's name in
+# the written netlist). It is made in the database directly: the resizer's
+# insert_buffer refuses to run once a cell has changed since the last
+# estimates (EST-0104).
 proc rdc_clock_buffer {block master_name name net loads x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
