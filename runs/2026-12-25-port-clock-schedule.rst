@@ -69,9 +69,52 @@ Transitions over 1.0 ns at ss fell from 438 pins to 155, but the worst grew to 2
 round a 2.4 mm detour (0.485 pF of wire); ``place7818`` (buf_6) reached 556.5 fF the same way. Commit 97dafdd
 adds the repeaters for the incremental passes.
 
-**First A pass of commit 97dafdd** (sign-off ``--only slack,electrical,clocks`` on ``eco_a1/6_1_fill.odb``):
-port skew 0.663 ns at ss with 2 of 432 over, the worst the chain head ``lanes[7].datapath.fraction_captured[0]``,
+**First A pass of commit 97dafdd** (sign-off ``--only slack,electrical,clocks`` on ``eco_a1/6_1_fill.odb``;
+the delay buffers' nets shared their buffers' names, which we found only later, so those nets had no
+parasitics in this run and its clock figures are optimistic): port skew 0.663 ns at ss with 2 of 432 over, the worst the chain head ``lanes[7].datapath.fraction_captured[0]``,
 which that commit did not count; tt and ff pass. Clock slew 161 ps at tt on 21 pins. Setup +0.770 ns, hold
 -0.045 ns at ff on one endpoint. 211 transitions over 1.5 ns and 8 capacitance misses at ss after the full
 route. Commit b32e444 counts the chain heads and schedules again in the second pass, which exists to repair
 what the full route leaves.
+
+A of commit b32e444
+-------------------
+
+``make eco-a`` of commit b32e444 in a clean clone on the flow database above, at 14 threads: the first pass
+scheduled 272 port registers on 50 leaves and moved five clock gates up (``regs.ctrl_gate`` by 0.90 ns), split
+six leaf nets under 14 buffers, buffered all 640 SRAM outputs, and routed the whole design again (antenna rounds
+78, 17 and 2 nets). The second pass read the routed first pass (port registers all within 0.46 ns of the mean
+there), moved ``regs.ctrl_gate`` up once more, repaired 10 nets with 9 repeaters and 19 hold endpoints, and
+routed 245 changed nets again (antenna rounds 9, 2 and 5, then none at sign-off). Its router stopped twice on
+DRT-1231 (a reset pin without access point) and went on after the script took those nets off.
+
+Its first sign-off (``tests/signoff.sh``) stopped in every check that reads the written netlist: the delay
+buffers and their nets were both named ``clock_delay_N``, and Yosys refused the second declaration. The same
+run showed 38 nets without parasitics. ``flow/unique_names.tcl`` (commit df11c9a) renamed the 55 clashing nets
+to ``clock_delay_N_net`` in the database, the name that the ECO now gives them from the start, and the
+sign-off ran again:
+
+==========================  ============================  ============================
+item                        A of commit 339354a           A of commit b32e444
+==========================  ============================  ============================
+verdict                     OPEN, 26 pass                 OPEN, 26 pass
+setup at ss                 +0.647 ns                     +0.783 ns
+hold at ss / tt / ff        +0.323 / +0.040 / +0.046 ns   +0.045 / -0.023 / -0.024 ns
+port skew ss / tt / ff      1.221 / 0.711 / 0.438 ns      0.432 / 0.261 / 0.156 ns
+clock slew at tt            623 ps, 78 pins over          289 ps, 123 pins over
+transitions over 1.5 ns     9 at ss                       none
+capacitance misses          10 SRAM outputs               1 SRAM output (80.0 fF)
+antenna                     3 nets                        0 nets
+cell area                   398,174 um2 (25.0 %)          407,508 um2 (25.5 %)
+hold buffers                464 cells, 1.17 %             646 cells, 1.59 %
+power                       128.5 mW                      129.4 mW
+==========================  ============================  ============================
+
+The two hold misses are ``smp_data[0]`` and ``smp_data[1]`` into ``capture.current_samples[0]`` and ``[1]``,
+whose clocks the schedule made later; the second pass repaired hold on placement estimates and left them. The
+clock slew misses sit behind the clock delay cells: a clkdlybuf4s cell drives up to 15 registers itself, and the
+250 ps that the schedule allowed at ss on estimated parasitics came to 289 ps at tt once routed. A delay cell
+should drive one clock buffer, which drives the registers. The estimate of B's count (``eco_count``) now
+legalizes (0.02 % changed) but leaves 370 transition misses, since it has no pass on extracted parasitics.
+
+Not run on this A: ``make handoff``.

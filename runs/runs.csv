@@ -29,3 +29,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25-clock-tree,eco-a (first try),,,,,,,commit 2359df1; stopped on DRT-0222 (five leaf nets emptied by the balancing)
 2026-12-25-clock-tree,eco-a and sign-off (A),0.647,0.0,0.040,0,0,398174,commit 339354a; make signoff; setup and hold met at every corner; 3 antenna nets; port skew 1.221 ns; clock slew 623 ps
 2026-12-25-clock-tree,eco (B) and sign-off,0.628,0.0,-0.0007,0,0,399593,scripts of commit ee099d3; incremental route; 0.47 % added or resized and 0.07 % moved; SIGNOFF OPEN 27 pass; 438 transitions over 1.0 ns at ss
+2026-12-25-port-clock-schedule,eco-a pass 1 and sign-off subset,0.770,0.0,-0.045,0,,,commit 97dafdd; --only slack electrical clocks; port skew 0.663 ns (2 over); clock slew 161 ps; 211 transitions over 1.5 ns
+2026-12-25-port-clock-schedule,eco (B trial on A of 339354a),0.615,0.0,0.035,,,,commit 12f43c6; 0.97 % added or resized 0.18 % moved; 155 transitions over 1.0 ns (worst 2.242 ns)
+2026-12-25-port-clock-schedule,eco-a (two passes) and sign-off (A),0.783,0.0,-0.024,0,0,407508,commit b32e444 at 14 threads with flow/unique_names.tcl; SIGNOFF OPEN 26 pass; port skew 0.432 ns; antenna 0; clock slew 289 ps; 2 hold endpoints

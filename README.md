@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-![Routed A database, metals only (run 2026-12-25-clock-tree)](runs/2026-12-25-clock-tree-layout.png)
+![Routed A database, metals only (run 2026-12-25-port-clock-schedule)](runs/2026-12-25-port-clock-schedule-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
@@ -18,75 +18,71 @@ The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL 
 
 The A database comes from a clean clone: the flow of commit f8bd9c8 (clock tree, route and finish at 8 threads;
 synthesis to placement from the rebuild of commit 2f613d3 at 6 threads, whose inputs to those stages are the same)
-and `make eco-a` of commit 339354a at 8 threads. `make signoff` on that A, with the pending list of this commit,
-gives **SIGNOFF OPEN**: 26 checks pass, setup and hold are met at every corner, and antenna, clocks and electrical
-are open with their figures in `signoff/pending`. The B stepping (`flow/eco.sh` with an incremental route,
-scripts of commit ee099d3, 6 threads) ran on that A, and its sign-off (`signoff/oruro_rdc_b.toml`) gives
-**SIGNOFF OPEN** with 27 checks passing; slack (one hold endpoint at tt by 0.7 ps), clocks (A's tree) and
-electrical are open. The flow scripts of the last commit are those of commit ee099d3, whose A repairs differ from
-339354a's only in that tie cells may move when the new cells are legalized; the changed script content means that
-`make signoff` at the last commit runs `make eco-a` again.
+and `make eco-a` of commit b32e444 at 14 threads, in two passes. That run named the nets of its clock delay
+buffers after the buffers, which the written netlist can't hold, so `flow/unique_names.tcl` (commit df11c9a)
+renamed those 55 nets to NAME_net on its database; the scripts of the last commit name them so from the start,
+and their changed content means that `make signoff` at the last commit runs `make eco-a` again.
+`tests/signoff.sh` on that A, with the pending list of this commit, gives **SIGNOFF OPEN**: 26 checks pass, port
+skew and antennas now pass, and slack (two input hold paths), clocks (clock slew) and electrical (one SRAM output)
+are open with their figures in `signoff/pending`. The B stepping has not yet been run on this A; the B rows below are those of B on the previous A (commit 339354a, run record *Clock tree without latency balancing, and the A repairs made to see their own nets*).
 
-Figures from those runs (run record *Clock tree without latency balancing, and the A repairs made to see their
-own nets*, `runs/signoff.csv`) unless the row names another:
+Figures from those runs (run record *Port registers' clocks scheduled against the mean of every register*,
+`runs/signoff.csv`) unless the row names another:
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.647 ns, TNS 0; +4.555 ns at tt, +5.025 ns at ff | run 2026-12-25-clock-tree, closed |
-| no hold violation | +0.323 ns at ss, +0.040 ns at tt, +0.046 ns at ff | run 2026-12-25-clock-tree, closed |
-| transition 1.5 ns, capacitance of the Liberty | 9 pins over at ss (worst 1.722 ns), 10 SRAM dout1 pins over 27.6 fF (worst 126.2 fF) | run 2026-12-25-clock-tree, open |
-| clock port skew 0.5 ns, clock slew 150 ps | 1.221 ns at ss (107 of 432 port registers over), 0.711 ns at tt (1 over); 623 ps at tt (78 pins over) | run 2026-12-25-clock-tree, open |
-| routable on met1 to met4 | global route 0 overflow (25.1 % of tracks); detailed route 0 violations, in the flow and the ECO | run 2026-12-25-clock-tree, closed |
-| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-clock-tree, closed |
-| antenna rule | 3 nets over the ratio (86 on the previous A) | run 2026-12-25-clock-tree, open |
-| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-clock-tree, closed |
-| power | 128.5 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 10.4 mW | run 2026-12-25-clock-tree |
-| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-clock-tree, bench, closed |
-| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-clock-tree, bench, closed |
-| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-clock-tree, closed |
-| psum paths inside 6.46 ns (DR-8) | psum_in 1.073 ns, psum_out 2.221 ns on extracted parasitics | run 2026-12-25-clock-tree, closed |
-| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 43,866 placed with scan, tree, repairs and antenna diodes | commit 915274a; run 2026-12-25-clock-tree |
-| utilization 45 % of the free core | 25.0 % after routing (398,174 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-clock-tree, open |
-| hold buffers under 8 % of cell area | 1.17 % (464 cells) | run 2026-12-25-clock-tree, closed |
-| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-clock-tree, closed |
-| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-clock-tree, closed |
-| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-clock-tree, closed |
-| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-clock-tree, closed |
-| B: at most 2 % added or resized, 1 % moved | 0.47 % (151 added, 54 resized) and 0.07 % (31 moved) of 43,876 instances | run 2026-12-25-clock-tree (B), closed |
-| B: hold 60 ps, setup at ss | setup +0.628 ns at ss; hold +0.304 ns at ss, +0.013 ns at ff, -0.0007 ns at tt on one shift endpoint | run 2026-12-25-clock-tree (B), open |
-| B: 1.0 ns transition | 438 pins over at ss (worst 1.524 ns), 1 at tt; one SRAM output at 31.1 fF | run 2026-12-25-clock-tree (B), open |
-| B: antenna, DRC, LVS, equivalence | 0 nets over the ratio, `drc` 0, `lvs` 10 of 10, `equiv` and `rtl` pass | run 2026-12-25-clock-tree (B), closed |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.783 ns, TNS 0; +4.556 ns at tt, +4.993 ns at ff | run 2026-12-25-port-clock-schedule, closed |
+| no hold violation | +0.045 ns at ss; -0.023 ns at tt and -0.024 ns at ff on two input paths (`smp_data[0]`, `smp_data[1]`) | run 2026-12-25-port-clock-schedule, open |
+| transition 1.5 ns, capacitance of the Liberty | no transition over; one SRAM output (`lanes[5]` dout0[28]) at 80.0 fF against 27.6 fF | run 2026-12-25-port-clock-schedule, open |
+| clock port skew 0.5 ns | 0.432 ns at ss, 0.261 ns at tt, 0.156 ns at ff (1.221 ns at ss on the previous A) | run 2026-12-25-port-clock-schedule, closed |
+| clock slew 150 ps at tt | 289 ps, 123 of 6,271 clock pins over, behind the clock delay cells | run 2026-12-25-port-clock-schedule, open |
+| routable on met1 to met4 | detailed route 0 violations in the flow and both ECO passes | run 2026-12-25-port-clock-schedule, closed |
+| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-port-clock-schedule, closed |
+| antenna rule | 0 nets over the ratio (3 on the previous A) | run 2026-12-25-port-clock-schedule, closed |
+| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-port-clock-schedule, closed |
+| power | 129.4 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 10.9 mW | run 2026-12-25-port-clock-schedule |
+| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-port-clock-schedule, bench, closed |
+| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-port-clock-schedule, bench, closed |
+| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-port-clock-schedule, closed |
+| psum paths inside 6.46 ns (DR-8) | psum_in 2.338 ns, psum_out 2.201 ns on extracted parasitics | run 2026-12-25-port-clock-schedule, closed |
+| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,319 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-port-clock-schedule |
+| utilization 45 % of the free core | 25.5 % after routing (407,508 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-port-clock-schedule, open |
+| hold buffers under 8 % of cell area | 1.59 % (646 cells) | run 2026-12-25-port-clock-schedule, closed |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-port-clock-schedule, closed |
+| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-port-clock-schedule, closed |
+| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-port-clock-schedule, closed |
+| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-port-clock-schedule, closed |
+| B: at most 2 % added or resized, 1 % moved | 0.47 % and 0.07 % (B on the previous A) | run 2026-12-25-clock-tree (B), closed there |
+| B: hold 60 ps, setup at ss | setup +0.628 ns; hold -0.0007 ns at tt on one endpoint (B on the previous A) | run 2026-12-25-clock-tree (B), open |
+| B: 1.0 ns transition | 438 pins over at ss (B on the previous A) | run 2026-12-25-clock-tree (B), open |
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
-lvs, drc, slack and goals (26). Own scripts that pass on the routed A: psum paths, hold share,
-floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before the
-freeze (`make eco-count`) stopped in its legalization check and is listed; B's real count is in the table. CI
-(`make ci` through `.ci/run`) passed 8 of 8 steps on a clean clone of commit 573c3ba with an empty environment and
-no home folder, in 14.2 minutes at 4 threads; later commits change only records and the README. `make handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each corner) from this A database.
+lvs, drc, antenna and goals (26). Own scripts that pass on the routed A: psum paths, hold share, floorplan rules,
+scan flush, pattern stages and the four-state reset check. The estimate of B's count before the freeze
+(`make eco-count`) now legalizes, but its repairs leave 370 transition misses over 1.0 ns, so it fails and is
+listed. CI (`make ci` through `.ci/run`) passed 8 of 8 steps on a clean clone of commit 34507be with an empty
+environment and no home folder, in 18.1 minutes at 4 threads while the ECO ran beside it; the later commits
+change the ECO scripts, records and the README, none of which CI runs. `make handoff` has not been run on this A.
 
 Open items and weaknesses:
 
-- Port skew: the latest port register, `regs.psum_delay[2]`, is 1.2 ns after the mean at ss on a gated leaf of the
-  register file that spans 442 um, and 107 port registers lie over 0.5 ns at ss. The A repairs move port
-  registers' clock pins only among leaves of one clock gate.
-- Clock slew: 64 of the 78 slow clock pins are on one leaf that took 64 moved port registers, the rest on leaf
-  nets over 400 um. Capping the moves at three a leaf and splitting the long leaf nets under clock buffers
-  passed the clock-slew check in a trial, but made port skew 1.761 ns at ss and missed hold by 245 ps at tt,
-  so those steps were taken out again (run record, section *A with the long leaves split*).
-- Ten SRAM dout1 pins drive more than their 27.6 fF: their capture flops are within 80 um, so they got no
-  buffer, but their routes detour through the read channel. Nine transitions over 1.5 ns remain at ss.
-- Antennas: 3 nets after three rounds of repair on the detailed routes.
-- B misses hold at tt by 0.7 ps on one shift endpoint and leaves 438 transitions between 1.0 and 1.5 ns at ss;
-  its repairs judge the nets they change on placement estimates.
+- Hold: two input paths, `smp_data[0]` and `smp_data[1]` to their capture registers, miss by 23 to 24 ps at tt
+  and ff. The clock schedule made those registers later, and the second A pass repaired hold on its placement
+  estimates.
+- Clock slew: the clock delay cells (clkdlybuf4s) that the schedule puts behind leaves drive up to 15 registers
+  themselves, with 289 ps of transition at tt. A delay cell should drive only a clock buffer, which drives the
+  registers; this is not yet done.
+- One SRAM output, `lanes[5]` dout0[28], drives 80.0 fF though its buffer stands at the pin.
+- B has not yet been run on this A.
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
-  is refused as already set, and a tighter clock entry never binds after the locked one), so its `sdc` check holds
-  the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are still judged against the B SDC's 60 ps and
-  1.0 ns.
-- Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of A,
-  6 for B); a stage repeats exactly only at its own count.
+  is refused as already set, and a tighter clock entry never binds after the locked one; tried again with
+  signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
+  still judged against the B SDC's 60 ps and 1.0 ns.
+- Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
+  flow, 14 for the A ECO, 8 for B); a stage repeats exactly only at its own count.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
