@@ -117,4 +117,9 @@ clock slew misses sit behind the clock delay cells: a clkdlybuf4s cell drives up
 should drive one clock buffer, which drives the registers. The estimate of B's count (``eco_count``) now
 legalizes (0.02 % changed) but leaves 370 transition misses, since it has no pass on extracted parasitics.
 
+B on this A (``make eco`` of commit b32e444, 8 threads) repaired 117 nets in the transition pass's first round
+(94 resized, 151 repeaters), then 10 and 9, and 3 hold endpoints. Its incremental detailed route started from
+11,642 violations and was at 245 in its 13th iteration when this record was written, so B has no result on
+this A.
+
 Not run on this A: ``make handoff``.

@@ -24,7 +24,10 @@ renamed those 55 nets to NAME_net on its database; the scripts of the last commi
 and their changed content means that `make signoff` at the last commit runs `make eco-a` again.
 `tests/signoff.sh` on that A, with the pending list of this commit, gives **SIGNOFF OPEN**: 26 checks pass, port
 skew and antennas now pass, and slack (two input hold paths), clocks (clock slew) and electrical (one SRAM output)
-are open with their figures in `signoff/pending`. The B stepping has not yet been run on this A; the B rows below are those of B on the previous A (commit 339354a, run record *Clock tree without latency balancing, and the A repairs made to see their own nets*).
+are open with their figures in `signoff/pending`. B has no result on this A yet: `make eco` of commit b32e444 started on it at 8 threads, and its incremental
+detailed route was at 245 violations in its 13th iteration (from 11,642) when these records were written. The B
+rows below are those of B on the previous A (commit 339354a, run record *Clock tree without latency
+balancing, and the A repairs made to see their own nets*).
 
 Figures from those runs (run record *Port registers' clocks scheduled against the mean of every register*,
 `runs/signoff.csv`) unless the row names another:
@@ -74,7 +77,9 @@ Open items and weaknesses:
   themselves, with 289 ps of transition at tt. A delay cell should drive only a clock buffer, which drives the
   registers; this is not yet done.
 - One SRAM output, `lanes[5]` dout0[28], drives 80.0 fF though its buffer stands at the pin.
-- B has not yet been run on this A.
+- B has not been completed on this A (its detailed route had not converged when these records were written);
+  a B trial on the previous A with the new transition pass is in the run record (0.97 % changed, hold met, 155
+  transitions over 1.0 ns, before the repeaters were added).
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
