@@ -493,10 +493,13 @@ which miss the detours of long routes, so the nets that still come within 5% of 
 parasitics are repaired again on their own with a 40% margin, every other net held, in up to three rounds. The
 repaired placement is routed again as the flow routes it. After the detailed route, antennas are repaired once
 more and the changed nets routed again, up to three rounds. The second pass makes the same repairs on the
-parasitics extracted from the first pass's routes, without the clock steps, and routes only the nets that it
-changes, as B does.
+parasitics extracted from the first pass's routes, schedules the port registers again with a window of 0.35 ns,
+puts repeaters on wires over 300 um in the transition pass, and routes only the nets that it changes, as B
+does. The clock delay cells drive their registers directly, which gave 289 ps of clock transition at tt on the
+A of commit b32e444 (150 ps allowed); a delay cell should drive only a clock buffer.
 
-The same stage, with the B constraints and 30 ps of hold margin, makes the B stepping. B routes incrementally.
+The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
+stepping. B routes incrementally.
 Only the nets that its repairs change lose their wires, the global route covers those, and the detailed route
 keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
 repaired after the detailed route only.
