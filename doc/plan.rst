@@ -476,10 +476,11 @@ The port registers must lie within 0.5 ns of the mean clock arrival of all the c
 About half the registers sit behind clock gates, one gate and two buffers deeper than the ungated leaves, so the
 mean lies late, and the port registers, which are mostly ungated, come early. On the routed flow database of
 commit f8bd9c8, read at ss in the repair session, 117 of them were more than 0.5 ns early, and three scan chain
-ends on gated leaves of the register file were up to 1.1 ns late (a scan output is a port, so the last flop of each chain is a port register). The early port
-registers of each leaf therefore get a clock buffer of their own, and its cell is picked from the clock buffers
-and clock delay cells so that their mean arrival comes nearest the clock's mean while their clock transition
-stays within 250 ps at ss. Where the slowest such cell is not enough, a clock delay cell goes ahead of it. A
+ends on gated leaves of the register file were up to 1.1 ns late (a scan output is a port, so the last flop of
+each chain is a port register, and the first keeps its scan data check from the scan input). The early port
+registers of each leaf therefore get a clock buffer of their own, sized so that their clock transition stays
+within 200 ps at ss, and up to two clock delay cells ahead of it, each picked so that their mean arrival comes
+nearest the clock's mean. A delay cell drives only the buffer, since its output is weak. A
 clock gate whose port registers are more than 0.25 ns late moves its clock pin up the tree, one buffer at a
 time, until they are within 0.25 ns. A port register whose launch has less setup slack than the delay it needs
 keeps its clock.
@@ -495,8 +496,8 @@ repaired placement is routed again as the flow routes it. After the detailed rou
 more and the changed nets routed again, up to three rounds. The second pass makes the same repairs on the
 parasitics extracted from the first pass's routes, schedules the port registers again with a window of 0.35 ns,
 puts repeaters on wires over 300 um in the transition pass, and routes only the nets that it changes, as B
-does. The clock delay cells drive their registers directly, which gave 289 ps of clock transition at tt on the
-A of commit b32e444 (150 ps allowed); a delay cell should drive only a clock buffer.
+does. On the A of commit b32e444 the delay cells still drove their registers directly, and those registers saw
+289 ps of clock transition at tt (150 ps allowed).
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.

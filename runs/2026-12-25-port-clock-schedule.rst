@@ -123,3 +123,13 @@ B on this A (``make eco`` of commit b32e444, 8 threads) repaired 117 nets in the
 this A.
 
 Not run on this A: ``make handoff``.
+
+Delay cells behind a clock buffer (after the run)
+-------------------------------------------------
+
+The last commit changes the schedule so that each group's clock buffer (clkbuf_8, _4 or _2, sized for 200 ps at
+ss) drives the registers and up to two clock delay cells go ahead of it. It was tried only in a repair session on
+the routed flow database, and that session read parasitics extracted from another database (the second pass's
+start), so its arrivals are not comparable with those above. It shows the structure working: 45 buffers, 38 of
+them behind one or two delay cells, every group within 0.23 ns of the mean, and at most 193 ps of clock
+transition at ss on the estimated parasitics. It has not been through ``make eco-a``.

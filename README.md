@@ -73,9 +73,9 @@ Open items and weaknesses:
 - Hold: two input paths, `smp_data[0]` and `smp_data[1]` to their capture registers, miss by 23 to 24 ps at tt
   and ff. The clock schedule made those registers later, and the second A pass repaired hold on its placement
   estimates.
-- Clock slew: the clock delay cells (clkdlybuf4s) that the schedule puts behind leaves drive up to 15 registers
-  themselves, with 289 ps of transition at tt. A delay cell should drive only a clock buffer, which drives the
-  registers; this is not yet done.
+- Clock slew: on the recorded A, the clock delay cells (clkdlybuf4s) that the schedule puts behind leaves drive
+  up to 15 registers themselves, with 289 ps of transition at tt. The scripts of the last commit put a sized clock buffer between the delay cells and the registers; this was tried only in a
+  repair session on the flow database (200 ps at ss on estimated parasitics), not yet through `make eco-a`.
 - One SRAM output, `lanes[5]` dout0[28], drives 80.0 fF though its buffer stands at the pin.
 - B has not been completed on this A (its detailed route had not converged when these records were written);
   a B trial on the previous A with the new transition pass is in the run record (0.97 % changed, hold met, 155
