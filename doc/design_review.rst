@@ -86,8 +86,8 @@ command extracted:
 
 * the timing group of a full sign-off run (DR-7): run, and failing at ss (setup -1.066 ns, hold -1.428 ns);
   the misses stand in the pending list
-* our own report of the ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8):
+* the project's own report of the ``psum_in`` and ``psum_out`` internal path delays at ss against 6.46 ns (DR-8):
   2.323 ns and 2.156 ns, passing (1.08 ns and 1.39 ns on the placed database before)
-* our own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9):
+* the project's own count of the instances that the B ECO would add, resize and move on the routed A database (DR-9):
   1.24 % added or resized and 0.34 % moved, within the allowance, but transitions over 1.0 ns and a setup
   miss are left after B's repairs, so the count fails

@@ -113,7 +113,7 @@ if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
   rdc_advance_gates $block clk_smp $window
   rdc_remove_idle_clock_buffers $block
   rdc_parasitics
-  rdc_tune_delay_buffers $block clk_smp $delays 0.2
+  rdc_tune_delay_buffers $block clk_smp $delays 0.25
   rdc_port_skew_report $block clk_smp 0.5
 }
 

@@ -311,14 +311,13 @@ proc rdc_port_skew_report {block port window} {
 }
 
 # A clock buffer named NAME between NET and the pins LOADS, at X Y (dbu),
-# driving a new clock net NAME_net (a net may not share an instance's name in
-# the written netlist). It is made in the database directly: the resizer's
-# insert_buffer refuses to run once a cell has changed since the last
-# estimates (EST-0104).
+# driving a new clock net of the same name. It is made in the database
+# directly: the resizer's insert_buffer refuses to run once a cell has
+# changed since the last estimates (EST-0104).
 proc rdc_clock_buffer {block master_name name net loads x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block ${name}_net]
+  set out [odb::dbNet_create $block $name]
   $out setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -371,13 +370,12 @@ proc rdc_delay_early_registers {block port window} {
   return $buffers
 }
 
-# Each delay buffer is a clock buffer that drives its registers, sized so that
-# their clock transition at the slow corner stays within SLEW ns (sign-off's
-# 150 ps is at the typical corner). Clock delay cells go ahead of it, two at
-# most, each picked so that the registers' mean arrival comes nearest the
-# clock's mean. A delay cell drives only that buffer: on the A of commit
-# b32e444 delay cells that drove up to 15 registers themselves reached 289 ps
-# of clock transition at tt.
+# Each delay buffer takes the cell of the ladder that brings its registers'
+# mean arrival nearest the clock's mean, with their clock transition at the
+# slow corner within SLEW ns (sign-off's 150 ps is at the typical corner).
+# A buffer whose registers stay more than 0.2 ns early, with the slowest cell
+# that keeps the transition, gets a clock delay cell ahead of it, chosen the
+# same way.
 proc rdc_pick_cell {inst loads mean ladder slew} {
   set db [ord::get_db]
   set best ""
@@ -400,22 +398,22 @@ proc rdc_pick_cell {inst loads mean ladder slew} {
 }
 
 proc rdc_tune_delay_buffers {block port buffers slew} {
-  set drivers {clkbuf_8 clkbuf_4 clkbuf_2}
+  set ladder {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
   set delays {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
   set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
   foreach inst $buffers {
     set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-    set offset [rdc_pick_cell $inst $loads $mean $drivers $slew]
-    set front $inst
-    for {set ahead 0} {$ahead < 2 && $offset < -0.1} {incr ahead} {
-      set input [$front findITerm A]
-      lassign [$front getLocation] x y
-      set front [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$inst getName]_ahead$ahead [$input getNet] [list $input] $x $y]
-      set offset [rdc_pick_cell $front $loads $mean $delays 10.0]
+    set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
+    if {$offset < -0.2} {
+      set input [$inst findITerm A]
+      lassign [$inst getLocation] x y
+      set ahead [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$inst getName]_ahead [$input getNet] [list $input] $x $y]
+      rdc_pick_cell $ahead $loads $mean $delays 10.0
+      set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
     }
     set offsets [lmap iterm $loads { expr {[rdc_arrival $iterm] - $mean} }]
-    utl::info FLW 979 [format "%s: %s and %d delay cells for %d registers, %+.3f to %+.3f ns from the mean." [$inst getName] \
-      [[$inst getMaster] getName] $ahead [llength $loads] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    utl::info FLW 979 [format "%s: %s for %d registers, %+.3f to %+.3f ns from the mean." [$inst getName] [[$inst getMaster] getName] \
+      [llength $loads] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
 

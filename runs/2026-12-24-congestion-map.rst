@@ -3,8 +3,8 @@ Congestion map of the first placement
 
 The detailed placement of the first run (core 1,586.54 x 2,380.00 um, spine 100 um, write channels 38 um)
 was routed globally with the layer adjustments of ``flow/route.tcl`` (0.45, 0.35, 0.10 and 0.10 on met1
-to met4). We then read the capacity and usage of every 6.9 um GCell from the database with
-``flow/congestion.py`` and counted the route guides that cross the middle of each macro row and column.
+to met4). The capacity and usage of every 6.9 um GCell were then read from the database with
+``flow/congestion.py``, and the route guides that cross the middle of each macro row and column were counted.
 
 .. image:: 2026-12-24-congestion-map.png
 

@@ -2,8 +2,8 @@ East margin and the channel north of the tables
 ===============================================
 
 The congestion map of the lane-bus placement (run record *Weights and previous samples in the lanes*) still
-showed 20,457 GCell tracks of overflow over the macros. We listed the global-route guides that cross a macro
-and sorted them by the places their pins sit in::
+showed 20,457 GCell tracks of overflow over the macros. The global-route guides that cross a macro were listed
+and sorted by the places their pins sit in::
 
   guide length over macros, um    pins in
      34,545                        east margin rows 2 and 3 only (buffer chains of pattern.first_stage Q)

@@ -2,8 +2,8 @@ East pins at the upper write channel
 ====================================
 
 After ``2026-12-24-wider-channels.rst`` the overflow sat over the east table, between the spine and the
-register file and AHB slave in the east margin. The east pins are centred on the table row, so we moved
-them to the east end of write channel 2-3, to give the register file a straight path to the spine along
+register file and AHB slave in the east margin. The east pins are centred on the table row, so they moved
+to the east end of write channel 2-3, to give the register file a straight path to the spine along
 that channel. Everything else was as in ``2026-12-24-wide-spine.rst``, with the core 19 um taller from the
 south margin repair (1,686.36 x 2,442.56 um, 25.2% utilization).
 

@@ -2,7 +2,7 @@ Pattern and psum registers at their pins
 ========================================
 
 The first stage of the pattern bus must sit at the north end of its margin and the second at the south
-end, and the psum registers at the ends of the spine. We first put each group into an inclusive placement
+end, and the psum registers at the ends of the spine. The first try put each group into an inclusive placement
 region (``odb::dbRegion``) before global placement. On the bring-up netlist with the real ports the placer
 then diverged::
 

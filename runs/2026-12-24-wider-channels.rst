@@ -2,7 +2,7 @@ Wider channels again
 ====================
 
 After ``2026-12-24-wide-spine.rst`` the overflow lay over the macros next to the middle of the spine and
-across the east column in rows 2 to 4. We asked whether more width would still buy routes there, with a
+across the east column in rows 2 to 4. The question was whether more width would still buy routes there, with a
 spine of 210 um, write channels of 80 um (80.26 um on the grid) and ``PLACE_DENSITY`` 0.40 to spread the
 middle of the core. The core grew to 1,726.38 x 2,469.76 um (height over width 1.43), and the cells fill
 22.8% of the free core.

@@ -9,7 +9,7 @@ record (flow of commit f8bd9c8).
 What the port skew and the B transitions came from
 --------------------------------------------------
 
-Read from that sign-off's ``timing/func/ss_100C_1v60/sta.tsv`` and from sessions of our own on its layout and
+Read from that sign-off's ``timing/func/ss_100C_1v60/sta.tsv`` and from the project's own sessions on its layout and
 parasitics:
 
 * **The mean.** Sign-off holds the port registers within 0.5 ns of the mean clock arrival of *all* of the
@@ -70,7 +70,7 @@ round a 2.4 mm detour (0.485 pF of wire); ``place7818`` (buf_6) reached 556.5 fF
 adds the repeaters for the incremental passes.
 
 **First A pass of commit 97dafdd** (sign-off ``--only slack,electrical,clocks`` on ``eco_a1/6_1_fill.odb``;
-the delay buffers' nets shared their buffers' names, which we found only later, so those nets had no
+the delay buffers' nets shared their buffers' names, which came to light only later, so those nets had no
 parasitics in this run and its clock figures are optimistic): port skew 0.663 ns at ss with 2 of 432 over, the worst the chain head ``lanes[7].datapath.fraction_captured[0]``,
 which that commit did not count; tt and ff pass. Clock slew 161 ps at tt on 21 pins. Setup +0.770 ns, hold
 -0.045 ns at ff on one endpoint. 211 transitions over 1.5 ns and 8 capacitance misses at ss after the full
