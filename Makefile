@@ -10,8 +10,8 @@ LINES ?= $(shell sed -n 's/^export LINES ?= *//p' flow/config.mk)
 PROJECT := $(abspath .)
 WORK_HOME := $(abspath $(WORK))
 RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/base
-# The A database: the routed base after its last repairs (make eco-a)
-A_FINAL := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a
+# The A database: the routed base after its last repairs (make eco-a, third pass)
+A_FINAL := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a3
 LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/base
 REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/base
 STAMPS := $(WORK_HOME)/stamps
@@ -191,10 +191,35 @@ $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
 	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v
 
-$(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb $(LYT)
-	$(ORFS) FLOW_VARIANT=eco_a KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+# Third pass (flow/eco_fix.tcl) on the second pass's routed database, after
+# flow/unique_names.tcl on a copy of it: the delay groups of the clock schedule
+# get clock buffers as drivers, SRAM outputs whose wire detoured are routed
+# again, and hold is repaired with the clock edits in place; only the nets
+# that it changes are routed again. Its result is the A database.
+ECO_A3_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_a3
+ECO_A3_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_a3
+ECO_A3_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a3
+# Hold margin (ns) of the third pass
+ECO_A3_HOLD = 0.05
+FIX_SCRIPTS = flow/eco_fix.sh flow/eco_fix.tcl flow/unique_names.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_route.tcl \
+  flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
-eco-a: $(ECO_A_RESULTS)/6_final.gds
+$(STAMPS)/eco_a3: $(STAMPS)/eco_a FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_a $(FIX_SCRIPTS) flow/flow.sdc constraints/func.sdc "=hold $(ECO_A3_HOLD)"
+
+$(ECO_A3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a3 $(ECO_A_RESULTS)/6_1_fill.odb
+	mkdir -p $(ECO_A3_RESULTS) $(ECO_A3_LOGS)
+	cp $(ECO_A_RESULTS)/6_1_fill.odb $(ECO_A3_RESULTS)/eco_a.odb
+	RDC_DB=$(ECO_A3_RESULTS)/eco_a.odb openroad -exit -no_init -log $(ECO_A3_LOGS)/unique_names.log flow/unique_names.tcl
+	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_VIEWS=$(VIEWS) RDC_FIX_HOLD_MARGIN=$(ECO_A3_HOLD) \
+	  RDC_ECO_DB=$(ECO_A3_RESULTS)/eco_a.odb RDC_ECO_RESULTS=$(ECO_A3_RESULTS) RDC_ECO_REPORTS=$(ECO_A3_REPORTS) \
+	  flow/eco_fix.sh $(NUM_CORES) $(ECO_A3_LOGS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_A3_RESULTS)/1_2_yosys.v
+
+$(ECO_A3_RESULTS)/6_final.gds: $(ECO_A3_RESULTS)/6_1_fill.odb $(LYT)
+	$(ORFS) FLOW_VARIANT=eco_a3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+
+eco-a: $(A_FINAL)/6_final.gds
 
 # B stepping: timing ECO on the routed A database, in its own results folder
 ECO_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b
@@ -207,8 +232,8 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 # missed hold at tt by 0.7 ps on one endpoint.
 ECO_B_MARGINS = 0 0 0.03
 
-$(STAMPS)/eco: $(STAMPS)/eco_a FORCE
-	@$(STAMP) $@ $(STAMPS)/eco_a $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
+$(STAMPS)/eco: $(STAMPS)/eco_a3 FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_a3 $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
 	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \

@@ -40,7 +40,7 @@ Unit                        Clock    Contents
 wrappers                             ``rdc_sram_512x32``, ``rdc_clock_gate``, ``rdc_sync``, ``rdc_reset_sync``
 ==========================  =======  ==========================================================================
 
-The macros block met1 to met4, so we keep wide buses out of the middle of the core and store data where it is
+The macros block met1 to met4, so wide buses stay out of the middle of the core and data is stored where it is
 used. Each lane holds the weights of its own four lines for both roles and picks the one for a beat by the role
 that travels with it. The register file reaches them over a narrow broadcast (a write strobe, a 6-bit
 ``{role, line}`` select and 8 data bits) and reads them back through 8 bits from every lane, where a lane that
@@ -114,7 +114,7 @@ With ``s_new = word[11:0]`` and ``s_old = word[23:12]``, both signed, the interp
 ``v = s_new*(16 - frac) + s_old*frac``, exact in 16 bits signed (12.4 format). The contribution is
 ``c = (v*w + 128) >>> 8``, where ``w`` is the 8-bit unsigned weight of the line for the role of the event and
 ``>>>`` is an arithmetic shift (floor). It fits 16 bits signed. With ``s_new`` = 100, ``s_old`` = 120,
-``frac`` = 8 and ``w`` = 200 we get ``v`` = 1760 and ``c`` = 1375.
+``frac`` = 8 and ``w`` = 200 give ``v`` = 1760 and ``c`` = 1375.
 
 The own sum of a frame is the sum of ``c`` over all 32 lines, 21 bits signed, sign extended to 24 bits. The slice
 sends ``psum_out = psum_in + own sum`` modulo 2^24, and the chain head uses zero in place of ``psum_in``. The
@@ -203,7 +203,7 @@ beam sample of the previous sequence.
 Partial sums
 ============
 
-We pair the own sum of a frame with the partial sum from above by time. ``CTRL.PSUM_DELAY`` (0 to 31) is the
+The own sum of a frame is paired with the partial sum from above by time. ``CTRL.PSUM_DELAY`` (0 to 31) is the
 slice's delay in the chain, and the own sum of frame ``f`` is due at edge ``k3(f) + 10 + PSUM_DELAY``. Slices that
 receive samples in lockstep and sit at chain position ``k`` use ``PSUM_DELAY`` = 3k, since every slice adds 3
 cycles. The head (``k`` = 0) sets ``CHAIN_HEAD`` and ``PSUM_DELAY`` = 0.
@@ -274,7 +274,7 @@ sample index that restarts at 0, so the testbench streams 128 frames again befor
 Reset length
 ------------
 
-Each reset pin must stay low for at least 160 ns, with both clocks running. We ask the pin alone to cover every
+Each reset pin must stay low for at least 160 ns, with both clocks running. The pin alone must cover every
 step that the reset sets off, so that the outcome never depends on how the edges of the two clocks fall:
 
 1. The resetting domain's own synchronizer needs 2 of its cycles to release.
@@ -332,8 +332,8 @@ boundary flag to engines    one period          12.93 ns                        
 ==========================  ==================  ================================  ====================================
 
 Two abutted slices share one period on the psum link. The output path of the upper slice, the input path of the
-lower one and the uncertainty must fit 13.333 ns, so each internal path gets (13.333 - 0.4) / 2 = 6.466 ns. We hold
-both to 6.46 ns, although each slice's own sign-off allows 6.93 ns. The pin registers meet this with room.
+lower one and the uncertainty must fit 13.333 ns, so each internal path gets (13.333 - 0.4) / 2 = 6.466 ns. Both are held
+to 6.46 ns, although each slice's own sign-off allows 6.93 ns. The pin registers meet this with room.
 
 The macro's Liberty is a typical-corner model only, and no ss model of it is installed, so every figure that rests
 on it (the dout1 path, for one) is an estimate. The address and control pins allow 40 ps of transition in that
@@ -350,7 +350,7 @@ The B stepping raises hold uncertainty to 60 ps and lowers the core-net transiti
 on the routed A database with macros, pins and the clock tree frozen. At most 2% of the instances may be added or
 resized and at most 1% moved, and B is proved equivalent to the A RTL. Hold fixes of A keep out of the channels,
 and cell density near the pattern stages and the macro ports is capped so that B has room for buffers. Before A is
-frozen we count on the routed A database how many instances B would add, resize and move.
+frozen, the routed A database gives the count of how many instances B would add, resize and move.
 
 Floorplan
 =========
@@ -366,7 +366,7 @@ The plan sized the channels for 45% utilization at an estimated 0.42 mm2 of cell
 spine 100 um, margins 60 um, read channels 80 um, write channels 38 um). The synthesized RTL has 0.263 mm2 of
 cells, 0.322 mm2 once placed with scan flops, so that outline was already 35% utilized, and a global route of it
 overflowed by 169,135 GCell tracks. The macros block met1 to met4, so every wire runs in the channels, and the
-channel widths are set by the wires that must pass them rather than by the cell area. We widened the strips
+channel widths are set by the wires that must pass them rather than by the cell area. The strips were widened
 where the congestion maps showed the shortage (run records *Congestion map of the first placement* and *East
 margin and the channel north of the tables*). The east margin carries half of the pattern bus past the register
 file and the AHB slave, and the write channel north of the tables carries lane 3's write data, the east table's
@@ -388,7 +388,7 @@ total                           1,776.52               2,499.68
 
 Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
 grid line, except row 1's, which stands 1.74 um above one (next section). The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
-2.845 mm2. We define utilization as standard-cell area over core area less macro area. The placed design fills
+2.845 mm2. Utilization is standard-cell area over core area less macro area. The placed design fills
 20.2% of the free 1.595 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
 south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
 this RTL, as the section *RTL freeze* derives.
@@ -429,8 +429,8 @@ along the long edges. Row 1's top edge faces the narrow north strip with its din
 that it cuts kept 99 tracks of overflow, so row 1 stands 1.74 um above its line (run record *Global route after
 the clock tree*). Rows are cut back 4.14 um (nine sites)
 around every macro, so no cell lands against a macro pin. Each end of every channel, where it opens onto the spine
-or a margin, has a soft blockage 30 um long. Every net that leaves a channel passes there, so we keep the first
-placement out and leave the room to repair buffers. Placement, macro and pin scripts find objects by query.
+or a margin, has a soft blockage 30 um long. Every net that leaves a channel passes there, so the first
+placement is kept out and the room is left to repair buffers. Placement, macro and pin scripts find objects by query.
 
 Pins
 ----
@@ -466,7 +466,7 @@ buffers put the ungated registers about 2 ns after the gated ones at ss. Without
 sinks (registers and clock gates) is 5 to 6 buffers deep, and the SRAM clock pins join the nearest ungated leaf
 net after the tree is built.
 
-The last repairs of A are made on the routed database in two passes, on parasitics extracted at the slow,
+The last repairs of A are made on the routed database in three passes, on parasitics extracted at the slow,
 typical and fast corners, with placement estimates for every net that they change. The first pass starts with
 the clock. A clkbuf_16 is placed at the clk_smp pin, which otherwise drives the long wire to the tree's root
 itself. Every leaf net that spans more than 400 um is split under clkbuf_8 buffers, one for each group of its
@@ -478,9 +478,9 @@ mean lies late, and the port registers, which are mostly ungated, come early. On
 commit f8bd9c8, read at ss in the repair session, 117 of them were more than 0.5 ns early, and three scan chain
 ends on gated leaves of the register file were up to 1.1 ns late (a scan output is a port, so the last flop of
 each chain is a port register, and the first keeps its scan data check from the scan input). The early port
-registers of each leaf therefore get a clock buffer of their own, sized so that their clock transition stays
-within 200 ps at ss, and up to two clock delay cells ahead of it, each picked so that their mean arrival comes
-nearest the clock's mean. A delay cell drives only the buffer, since its output is weak. A
+registers of each leaf therefore get a clock buffer of their own, and its cell is picked from the clock buffers
+and clock delay cells so that their mean arrival comes nearest the clock's mean while their clock transition
+stays within 250 ps at ss. Where the slowest such cell is not enough, a clock delay cell goes ahead of it. A
 clock gate whose port registers are more than 0.25 ns late moves its clock pin up the tree, one buffer at a
 time, until they are within 0.25 ns. A port register whose launch has less setup slack than the delay it needs
 keeps its clock.
@@ -496,8 +496,22 @@ repaired placement is routed again as the flow routes it. After the detailed rou
 more and the changed nets routed again, up to three rounds. The second pass makes the same repairs on the
 parasitics extracted from the first pass's routes, schedules the port registers again with a window of 0.35 ns,
 puts repeaters on wires over 300 um in the transition pass, and routes only the nets that it changes, as B
-does. On the A of commit b32e444 the delay cells still drove their registers directly, and those registers saw
-289 ps of clock transition at tt (150 ps allowed).
+does.
+
+On the second pass of commit b32e444, clock delay cells and small clock buffers that the schedule had picked
+for their delay still drove their registers directly, and 123 register clock pins saw up to 289 ps of clock
+transition at tt (150 ps allowed); two sample-bus inputs missed hold by 24 ps at tt and ff, into capture
+registers that the schedule clocks later, since that pass's hold repair was timed before its own clock edits
+were routed; and one SRAM output drove 80 fF, 71 fF of it wire, where its buffer stands 8 um from the pin. The
+third pass mends these on the second pass's extracted parasitics, after renaming the nets that share an
+instance's name (the written netlist holds nets and instances in one name space). Each group of registers over
+210 ps of clock transition at ss gets a clock buffer as its driver, and a delay cell that drove them stays
+ahead of it. The driver (clkbuf_2 to clkbuf_16) and the cell ahead (clkbuf_1, clkbuf_2 or a clock delay cell)
+are picked together so that the clock transition at ss stays within 190 ps and the group's mean arrival stays
+nearest where it was, so that the schedule holds; a group whose stronger driver alone would come more than
+50 ps early gets a cell ahead only where that brings it nearer. Every SRAM output whose wire carries more than
+20 fF loses that wire. Hold is then repaired with 50 ps of margin, and
+only the changed nets are routed again.
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.

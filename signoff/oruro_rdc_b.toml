@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-start = "build/flow/results/sky130hd/oruro_rdc/eco_a"
+start = "build/flow/results/sky130hd/oruro_rdc/eco_a3"
 results = "build/flow/results/sky130hd/oruro_rdc/eco_b"
 
 # B is a timing ECO, so its netlist is compared with A's synthesis.

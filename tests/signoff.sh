@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results="${RDC_A_RESULTS:-build/flow/results/sky130hd/oruro_rdc/eco_a}"
+results="${RDC_A_RESULTS:-build/flow/results/sky130hd/oruro_rdc/eco_a3}"
 out=build/signoff/oruro_rdc
 own=build/signoff_own
 cores="${NUM_CORES:-8}"
