@@ -32,3 +32,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25-port-clock-schedule,eco-a pass 1 and sign-off subset,0.770,0.0,-0.045,0,,,commit 97dafdd; --only slack electrical clocks; port skew 0.663 ns (2 over); clock slew 161 ps; 211 transitions over 1.5 ns
 2026-12-25-port-clock-schedule,eco (B trial on A of 339354a),0.615,0.0,0.035,,,,commit 12f43c6; 0.97 % added or resized 0.18 % moved; 155 transitions over 1.0 ns (worst 2.242 ns)
 2026-12-25-port-clock-schedule,eco-a (two passes) and sign-off (A),0.783,0.0,-0.024,0,0,407508,commit b32e444 at 14 threads with flow/unique_names.tcl; SIGNOFF OPEN 26 pass; port skew 0.432 ns; antenna 0; clock slew 289 ps; 2 hold endpoints
+2026-12-25-third-pass,eco-a pass 3 try 1 (stopped),,,,,,,commit of the try not kept; groups without a delay cell got clkdlybuf4s15 and came out 0.13 to 0.26 ns late; stopped in the detailed route
+2026-12-25-third-pass,eco-a pass 3 try 2 (crashed),,,,,,,six antenna diodes taken off the SRAM output net; repair_antennas crashed (signal 11 in setDiodeLoc) after the detailed route
+2026-12-25-third-pass,eco-a pass 3 and sign-off (A),0.802,0.0,0.101,0,0,407817,commit b4e0feb at 12 threads (passes 1 and 2 those of b32e444); 0.13 % added or resized 0.02 % moved; SIGNOFF OPEN 28 pass (pending list of 514b436); clock slew 128 ps; port skew 0.430 ns; lanes[5] dout0[28] 80.4 fF
