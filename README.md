@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-![Routed A database, metals only (run 2026-12-25-port-clock-schedule)](runs/2026-12-25-port-clock-schedule-layout.png)
+![Routed A database, metals only (run 2026-12-25-third-pass)](runs/2026-12-25-third-pass-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
@@ -16,70 +16,64 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL freeze* in the specification).
 
-The A database comes from a clean clone: the flow of commit f8bd9c8 (clock tree, route and finish at 8 threads;
-synthesis to placement from the rebuild of commit 2f613d3 at 6 threads, whose inputs to those stages are the same)
-and `make eco-a` of commit b32e444 at 14 threads, in two passes. That run named the nets of its clock delay
-buffers after the buffers, which the written netlist can't hold, so `flow/unique_names.tcl` (commit df11c9a)
-renamed those 55 nets to NAME_net on its database; the scripts of the last commit name them so from the start,
-and their changed content means that `make signoff` at the last commit runs `make eco-a` again.
-`tests/signoff.sh` on that A, with the pending list of this commit, gives **SIGNOFF OPEN**: 26 checks pass, port
-skew and antennas now pass, and slack (two input hold paths), clocks (clock slew) and electrical (one SRAM output)
-are open with their figures in `signoff/pending`. B has no result on this A yet: `make eco` of commit b32e444 started on it at 8 threads, and its incremental
-detailed route was at 245 violations in its 13th iteration (from 11,642) when these records were written. The B
-rows below are those of B on the previous A (commit 339354a, run record *Clock tree without latency
+The A database comes from one build: the flow of commit f8bd9c8 (clock tree, route and finish at 8 threads;
+synthesis to placement from the rebuild of commit 2f613d3 at 6 threads, whose inputs to those stages are the
+same), the first two passes of `make eco-a` at 14 threads with the scripts of commit b32e444, and the third
+pass (`flow/eco_fix.tcl`) at 12 threads with the scripts of commit b4e0feb. The scripts of the first two
+passes at the last commit are those of commit b32e444, and every stage stamp up to them matched, so `make
+eco-a` ran only the third pass. `tests/signoff.sh` on that A, with the pending list of commit 514b436, gives
+**SIGNOFF OPEN**: 28 checks pass, and electrical is open on one SRAM output (`signoff/pending`). Setup, hold,
+port skew and clock slew all pass at every corner. B on this A was running when these records were written;
+the B rows below are those of B on an earlier A (commit 339354a, run record *Clock tree without latency
 balancing, and the A repairs made to see their own nets*).
 
-Figures from those runs (run record *Port registers' clocks scheduled against the mean of every register*,
-`runs/signoff.csv`) unless the row names another:
+Figures from that run (run record *Third A pass: clock buffers for the schedule's delay groups, hold after the
+clock edits*, `runs/signoff.csv`) unless the row names another:
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.783 ns, TNS 0; +4.556 ns at tt, +4.993 ns at ff | run 2026-12-25-port-clock-schedule, closed |
-| no hold violation | +0.045 ns at ss; -0.023 ns at tt and -0.024 ns at ff on two input paths (`smp_data[0]`, `smp_data[1]`) | run 2026-12-25-port-clock-schedule, open |
-| transition 1.5 ns, capacitance of the Liberty | no transition over; one SRAM output (`lanes[5]` dout0[28]) at 80.0 fF against 27.6 fF | run 2026-12-25-port-clock-schedule, open |
-| clock port skew 0.5 ns | 0.432 ns at ss, 0.261 ns at tt, 0.156 ns at ff (1.221 ns at ss on the previous A) | run 2026-12-25-port-clock-schedule, closed |
-| clock slew 150 ps at tt | 289 ps, 123 of 6,271 clock pins over, behind the clock delay cells | run 2026-12-25-port-clock-schedule, open |
-| routable on met1 to met4 | detailed route 0 violations in the flow and both ECO passes | run 2026-12-25-port-clock-schedule, closed |
-| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-port-clock-schedule, closed |
-| antenna rule | 0 nets over the ratio (3 on the previous A) | run 2026-12-25-port-clock-schedule, closed |
-| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-port-clock-schedule, closed |
-| power | 129.4 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 10.9 mW | run 2026-12-25-port-clock-schedule |
-| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-port-clock-schedule, bench, closed |
-| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-port-clock-schedule, bench, closed |
-| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-port-clock-schedule, closed |
-| psum paths inside 6.46 ns (DR-8) | psum_in 2.338 ns, psum_out 2.201 ns on extracted parasitics | run 2026-12-25-port-clock-schedule, closed |
-| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,319 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-port-clock-schedule |
-| utilization 45 % of the free core | 25.5 % after routing (407,508 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-port-clock-schedule, open |
-| hold buffers under 8 % of cell area | 1.59 % (646 cells) | run 2026-12-25-port-clock-schedule, closed |
-| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-port-clock-schedule, closed |
-| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-port-clock-schedule, closed |
-| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-port-clock-schedule, closed |
-| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-port-clock-schedule, closed |
-| B: at most 2 % added or resized, 1 % moved | 0.47 % and 0.07 % (B on the previous A) | run 2026-12-25-clock-tree (B), closed there |
-| B: hold 60 ps, setup at ss | setup +0.628 ns; hold -0.0007 ns at tt on one endpoint (B on the previous A) | run 2026-12-25-clock-tree (B), open |
-| B: 1.0 ns transition | 438 pins over at ss (B on the previous A) | run 2026-12-25-clock-tree (B), open |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.802 ns, TNS 0; +4.556 ns at tt, +4.993 ns at ff | run 2026-12-25-third-pass, closed |
+| no hold violation | +0.315 ns at ss, +0.133 ns at tt, +0.101 ns at ff | run 2026-12-25-third-pass, closed |
+| transition 1.5 ns, capacitance of the Liberty | no transition over (1.341 ns worst); one SRAM output (`lanes[5]` dout0[28]) at 80.4 fF against 27.6 fF | run 2026-12-25-third-pass, open |
+| clock port skew 0.5 ns | 0.430 ns at ss, 0.261 ns at tt, 0.156 ns at ff | run 2026-12-25-third-pass, closed |
+| clock slew 150 ps at tt | 128 ps, no register clock pin over (289 ps and 123 pins after the second pass) | run 2026-12-25-third-pass, closed |
+| routable on met1 to met4 | detailed route 0 violations in the flow and all three ECO passes | run 2026-12-25-third-pass, closed |
+| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-third-pass, closed |
+| antenna rule | 0 nets over the ratio | run 2026-12-25-third-pass, closed |
+| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-third-pass, closed |
+| power | 129.6 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 11.1 mW | run 2026-12-25-third-pass |
+| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-third-pass, bench, closed |
+| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-third-pass, bench, closed |
+| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-third-pass, closed |
+| psum paths inside 6.46 ns (DR-8) | psum_in 2.334 ns, psum_out 2.200 ns on extracted parasitics | run 2026-12-25-third-pass, closed |
+| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,361 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-third-pass |
+| utilization 45 % of the free core | 25.6 % after routing (407,817 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-third-pass, open |
+| hold buffers under 8 % of cell area | 1.59 % (648 cells) | run 2026-12-25-third-pass, closed |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-third-pass, closed |
+| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-third-pass, closed |
+| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-third-pass, closed |
+| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-third-pass, closed |
+| B: at most 2 % added or resized, 1 % moved | 0.47 % and 0.07 % (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), closed there |
+| B: hold 60 ps, setup at ss | setup +0.628 ns; hold -0.0007 ns at tt on one endpoint (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), open |
+| B: 1.0 ns transition | 438 pins over at ss (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), open |
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
-lvs, drc, antenna and goals (26). Own scripts that pass on the routed A: psum paths, hold share, floorplan rules,
-scan flush, pattern stages and the four-state reset check. The estimate of B's count before the freeze
-(`make eco-count`) now legalizes, but its repairs leave 370 transition misses over 1.0 ns, so it fails and is
-listed. CI (`make ci` through `.ci/run`) passed 8 of 8 steps on a clean clone of commit 34507be with an empty
-environment and no home folder, in 18.1 minutes at 4 threads while the ECO ran beside it; the later commits
-change the ECO scripts, records and the README, none of which CI runs. `make handoff` has not been run on this A.
+lvs, drc, antenna, goals, slack and clocks (28). Own scripts that pass on the routed A: psum paths, hold share,
+floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before
+the freeze (`make eco-count`) legalizes, but its repairs leave 397 transition misses over 1.0 ns, so it fails
+and is listed. `make handoff` ran on this A (views in `build/handoff`, not committed). CI (`make ci` through
+`.ci/run`): see the last line of this section.
 
 Open items and weaknesses:
 
-- Hold: two input paths, `smp_data[0]` and `smp_data[1]` to their capture registers, miss by 23 to 24 ps at tt
-  and ff. The clock schedule made those registers later, and the second A pass repaired hold on its placement
-  estimates.
-- Clock slew: on the recorded A, the clock delay cells (clkdlybuf4s) that the schedule puts behind leaves drive
-  up to 15 registers themselves, with 289 ps of transition at tt. The scripts of the last commit put a sized clock buffer between the delay cells and the registers; this was tried only in a
-  repair session on the flow database (200 ps at ss on estimated parasitics), not yet through `make eco-a`.
-- One SRAM output, `lanes[5]` dout0[28], drives 80.0 fF though its buffer stands at the pin.
-- B has not been completed on this A (its detailed route had not converged when these records were written);
-  a B trial on the previous A with the new transition pass is in the run record (0.97 % changed, hold met, 155
-  transitions over 1.0 ns, before the repeaters were added).
+- One SRAM output, `lanes[5]` dout0[28], drives 80.4 fF, 71 fF of it wire: its buf_4 stands 8 um from the pin,
+  but the route leaves the pin on met3 and runs about 130 um west and back. The third pass took the wire off
+  and the incremental route laid the same detour again; the cause was not found.
+- B has no result on this A yet (see above).
+- Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.55 ns on three event
+  register gates that the schedule moved up the tree); sign-off's clock slew counts register clock pins only,
+  so this is not in its figure.
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
@@ -87,7 +81,9 @@ Open items and weaknesses:
   signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
   still judged against the B SDC's 60 ps and 1.0 ns.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
-  flow, 14 for the A ECO, 8 for B); a stage repeats exactly only at its own count.
+  flow, 14 for the first two A passes, 12 for the third, 8 for B); a stage repeats exactly only at its own count.
+- Stage stamps name their inputs by absolute path (`flow/stamp.sh`), so a build is reused only from the same
+  clone path; a clone elsewhere redoes every stage.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
@@ -96,6 +92,9 @@ Open items and weaknesses:
   pulses of 10 ns or less, the third only with a 3 ns pulse in test mode.
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
+
+CI: the last rehearsal was on commit 34507be (8 of 8 steps, 18.1 minutes at 4 threads, clean clone, empty
+environment, no home folder); a rehearsal of commit 514b436 was running when this was written.
 
 ## Tools
 
@@ -111,7 +110,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `make ci` | the landing checks: function with mutants and coverage, vectors, flow through global placement, `--early`, scan flush, pattern stages, reset check on the synthesized and the stitched netlist |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
-| `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database and its new route, sign-off with the own scripts, the hand-off views (`build/handoff`) |
+| `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database in three passes, sign-off with the own scripts, the hand-off views (`build/handoff`) |
 | `make eco`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A, its change count, its sign-off |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
