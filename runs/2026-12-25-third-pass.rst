@@ -116,9 +116,14 @@ transitions over 1.0 ns left, since its repair judges transitions on placement e
 
 The SRAM output's wire was laid again, and detoured again: from the met4 pin it drops to met3 5 um north of
 the macro and runs about 130 um west on met3 and met2 before it comes back to the buffer from the north, so
-that 71 fF of wire stands again. A tap cell (``TAP_TAPCELL_ROW_351_3331``) sits in the row right above the
-pin, with the buffer beside it and the six diodes in the same row. Why the router does not drop from met3 to
-the buffer's input 2 um away was not found; the net stays on the pending list.
+that 71 fF of wire stands again. The cause is in the global route. A session on this A's
+database that took the net's wire off and ran the incremental global route alone (2 threads) gave guides that
+leave the pin's GCell (6.9 um, mostly over the macro's top edge) on met3, run 200 um west to x = 917.7 um, past
+the macro's west edge, rise one GCell row there, and come back east on met3 to the buffer's GCell, which lies
+right above the pin's. So the global route saw no free vertical track (met2 or met4) across that one GCell
+edge along the macro's north side, most likely because the SRAM's other north-edge pins and the met4 supply
+straps take them, and the detailed route followed the guides. The net stays on the pending list; a lower layer
+adjustment over that strip for the incremental global route of the third pass is the next thing to try.
 
 Not counted by sign-off's clock slew, which reads register clock pins only: five clock gates' clock pins are
 over 150 ps at tt on this A (``regs.event_register[0]``, ``[3]`` and ``[8]`` at 0.55 ns, ``regs.ctrl_gate``
