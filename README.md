@@ -70,7 +70,8 @@ Open items and weaknesses:
 - One SRAM output, `lanes[5]` dout0[28], drives 80.4 fF, 71 fF of it wire: its buf_4 stands 8 um from the pin,
   but the route leaves the pin on met3 and runs about 130 um west and back. The third pass took the wire off
   and the incremental route laid the same detour again: the global route finds no free vertical track across
-  the GCell edge between the pin and its buffer (run record *Third A pass*).
+  the GCell edge between the pin and its buffer, and a region adjustment of 0 there did not change that (run
+  record *Third A pass*).
 - B has no result on this A yet (see above).
 - Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.55 ns on three event
   register gates that the schedule moved up the tree); sign-off's clock slew counts register clock pins only,
