@@ -95,8 +95,9 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: the last rehearsal was on commit 34507be (8 of 8 steps, 18.1 minutes at 4 threads, clean clone, empty
-environment, no home folder); a rehearsal of commit 514b436 was running when this was written.
+CI: `.ci/run` on a clean clone of commit 514b436, with an empty environment and no home folder, passed 8 of 8
+steps in 16.9 minutes at 4 threads (B's ECO ran beside it at 8 threads). The later commits change records and
+documents only.
 
 ## Tools
 
