@@ -121,9 +121,11 @@ database that took the net's wire off and ran the incremental global route alone
 leave the pin's GCell (6.9 um, mostly over the macro's top edge) on met3, run 200 um west to x = 917.7 um, past
 the macro's west edge, rise one GCell row there, and come back east on met3 to the buffer's GCell, which lies
 right above the pin's. So the global route saw no free vertical track (met2 or met4) across that one GCell
-edge, and the detailed route followed the guides. x = 917.7 um is the first GCell column west of the macro,
-which suggests that the GCell row along the macro's top edge (959.1 to 966.0 um, the macro ending at 959.9)
-gets no vertical capacity at all over the macro. That does not explain why the other 31 dout0 nets of the
+edge, and the detailed route followed the guides. x = 917.7 um is the first GCell column west of the macro. The
+GCell grid of the third pass's globally routed database (``eco_groute.odb``) shows the row along the macro's
+top edge (959.1 to 966.0 um, the macro ending at 959.9) full on met2 (15 of 15 in every column read) and at 7
+of 7 or 7 of 8 on met4 in the nine columns round the pin, one row up 0 to 3 of 7 or 8 on met4. That does not
+explain why the other 31 dout0 nets of the
 same macro, whose buffers stand in the same row, stay under the limit; their routes were not read. The same
 session with a region adjustment of 0 on met2 to met4 over a 21 x 25 um box round the pin gave the same
 guides. The net stays on the pending list; the GCell edge capacities and usage there are the next thing to
