@@ -126,7 +126,8 @@ GCell grid of the third pass's globally routed database (``eco_groute.odb``) sho
 top edge (959.1 to 966.0 um, the macro ending at 959.9) full on met2 (15 of 15 in every column read) and at 7
 of 7 or 7 of 8 on met4 in the nine columns round the pin, one row up 0 to 3 of 7 or 8 on met4. That does not
 explain why the other 31 dout0 nets of the
-same macro, whose buffers stand in the same row, stay under the limit; their routes were not read. The same
+same macro, whose buffers stand in the same row, carry only 1.4 to 11.0 fF of wire at tt (read with report_net
+on sign-off's tt parasitics); their routes were not read. The same
 session with a region adjustment of 0 on met2 to met4 over a 21 x 25 um box round the pin gave the same
 guides. The net stays on the pending list; the GCell edge capacities and usage there are the next thing to
 read.
