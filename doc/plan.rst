@@ -508,10 +508,11 @@ instance's name (the written netlist holds nets and instances in one name space)
 210 ps of clock transition at ss gets a clock buffer as its driver, and a delay cell that drove them stays
 ahead of it. The driver (clkbuf_2 to clkbuf_16) and the cell ahead (clkbuf_1, clkbuf_2 or a clock delay cell)
 are picked together so that the clock transition at ss stays within 190 ps and the group's mean arrival stays
-nearest where it was, so that the schedule holds; a group whose stronger driver alone would come more than
-50 ps early gets a cell ahead only where that brings it nearer. Every SRAM output whose wire carries more than
-20 fF loses that wire. Hold is then repaired with 50 ps of margin, and
-only the changed nets are routed again.
+nearest where it was, so that the schedule holds; a group that its driver alone leaves more than 50 ps off
+gets a new cell ahead only where that brings it nearer. Every SRAM output whose wire carries more than 20 fF
+loses that wire, to be routed again; the one such output of commit b32e444 came out with the same detour,
+since the global route found no vertical track into its buffer's GCell (run record *Third A pass*). Hold is
+then repaired with 50 ps of margin, and only the changed nets are routed again.
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.
