@@ -138,3 +138,15 @@ over 150 ps at tt on this A (``regs.event_register[0]``, ``[3]`` and ``[8]`` at 
 parasitics. The schedule moved those gates up the tree, onto long nets of upper tree levels.
 
 Layout picture: ``runs/2026-12-25-third-pass-layout.png`` (metals only, from the GDS of this A).
+
+B on this A
+-----------
+
+``make eco`` (the B stepping, 8 threads) started on this A as soon as it was written, beside the sign-off. Its
+repairs on the extracted parasitics resized 94 instances and added 151 buffers on the 117 nets near the 1.0 ns
+transition limit, plus 1 hold buffer; 416 changed nets lost their wires. The incremental detailed route reached 0
+violations in its 28th round, after 2 h 05 min, most of that in late rounds that ran on one thread. The first
+antenna round then found 27 nets over the ratio and added 123 diodes; the detailed route that followed began
+again at 6,794 violations, and its clean-up rounds, which take the wires off the nets that the violations name
+and route again, stayed at 5 to 6 violations on the same 10 nets (``net7384``, ``net9029`` and eight more)
+round after round. That is where B stood when this record was written, 3 h 45 min into the run.

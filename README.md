@@ -23,8 +23,10 @@ pass (`flow/eco_fix.tcl`) at 12 threads with the scripts of commit b4e0feb. The 
 passes at the last commit are those of commit b32e444, and every stage stamp up to them matched, so `make
 eco-a` ran only the third pass. `tests/signoff.sh` on that A, with the pending list of commit 514b436, gives
 **SIGNOFF OPEN**: 28 checks pass, and electrical is open on one SRAM output (`signoff/pending`). Setup, hold,
-port skew and clock slew all pass at every corner. B on this A was running when these records were written;
-the B rows below are those of B on an earlier A (commit 339354a, run record *Clock tree without latency
+port skew and clock slew all pass at every corner. B on this A (`make eco` at 8 threads) had not finished when
+these records were written: its first detailed route of 416 changed nets reached 0 violations after 2 h 05 min,
+but antenna repair then added 123 diodes, and the route after that kept 5 to 6 violations on the same 10 nets
+through its clean-up rounds (run record *Third A pass*). The B rows below are those of B on an earlier A (commit 339354a, run record *Clock tree without latency
 balancing, and the A repairs made to see their own nets*).
 
 Figures from that run (run record *Third A pass: clock buffers for the schedule's delay groups, hold after the
@@ -72,7 +74,7 @@ Open items and weaknesses:
   and the incremental route laid the same detour again: the global route finds no free vertical track across
   the GCell edge between the pin and its buffer, and a region adjustment of 0 there did not change that (run
   record *Third A pass*).
-- B has no result on this A yet (see above).
+- B has no result on this A yet (see above); its detailed route after antenna repair does not converge on 10 nets.
 - Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.55 ns on three event
   register gates that the schedule moved up the tree); sign-off's clock slew counts register clock pins only,
   so this is not in its figure.
