@@ -143,7 +143,7 @@ B on this A
 -----------
 
 ``make eco`` (the B stepping, 8 threads) started on this A as soon as it was written, beside the sign-off. Its
-repairs on the extracted parasitics resized 94 instances and added 151 buffers on the 117 nets near the 1.0 ns
+repairs on the extracted parasitics resized 94 instances and added 151 buffers in 105 of the 117 nets near the 1.0 ns
 transition limit, plus 1 hold buffer; 416 changed nets lost their wires. The incremental detailed route reached 0
 violations in its 28th round, after 2 h 05 min, most of that in late rounds that ran on one thread. The first
 antenna round then found 27 nets over the ratio and added 123 diodes; the detailed route that followed began
