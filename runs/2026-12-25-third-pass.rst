@@ -149,4 +149,6 @@ violations in its 28th round, after 2 h 05 min, most of that in late rounds that
 antenna round then found 27 nets over the ratio and added 123 diodes; the detailed route that followed began
 again at 6,794 violations, and its clean-up rounds, which take the wires off the nets that the violations name
 and route again, stayed at 5 to 6 violations on the same 10 nets (``net7384``, ``net9029`` and eight more)
-round after round. That is where B stood when this record was written, 3 h 45 min into the run.
+round after round. After three such rounds the second antenna round found 12 nets over the ratio and added
+36 diodes, and the detailed route started once more; that is where B stood when this record was last written,
+4 h 10 min into the run.
