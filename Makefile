@@ -201,7 +201,7 @@ ECO_A3_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_a3
 ECO_A3_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_a3
 # Hold margin (ns) of the third pass
 ECO_A3_HOLD = 0.05
-FIX_SCRIPTS = flow/eco_fix.sh flow/eco_fix.tcl flow/unique_names.tcl flow/eco_lib.tcl flow/setup.tcl flow/eco_route.tcl \
+FIX_SCRIPTS = flow/eco_fix.sh flow/eco_fix.tcl flow/unique_names.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
   flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco_a3: $(STAMPS)/eco_a FORCE
@@ -232,12 +232,15 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 # missed hold at tt by 0.7 ps on one endpoint.
 ECO_B_MARGINS = 0 0 0.03
 
+B_SCRIPTS = flow/eco_b.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
+  flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
+
 $(STAMPS)/eco: $(STAMPS)/eco_a3 FORCE
-	@$(STAMP) $@ $(STAMPS)/eco_a3 $(ECO_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
+	@$(STAMP) $@ $(STAMPS)/eco_a3 $(B_SCRIPTS) constraints/func_b.sdc constraints/func.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
 	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
-	  flow/eco.sh $(NUM_CORES) $(ECO_LOGS)
+	  flow/eco_b.sh $(NUM_CORES) $(ECO_LOGS)
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)

@@ -249,13 +249,17 @@ proc rdc_fix_macro_wires {block limit} {
         utl::error FLW 962 "No wire capacitance in report_net of [$net getName]."
       }
       if {$wire * 1000.0 <= $limit} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      # A pin connected again marks the net for the incremental global route.
-      foreach load [rdc_loads $net] {
-        $load disconnect
-        $load connect $net
-      }
-      utl::info FLW 963 [format "%s: %.1f fF of wire taken off." [$net getName] [expr {$wire * 1000.0}]]
+      # The incremental global route lays no new guides for a net whose pins
+      # are only connected again, and the detailed route then follows the old
+      # detour, so the pins move to a new net that takes the old name.
+      set name [$net getName]
+      set pins [$net getITerms]
+      foreach pin $pins { $pin disconnect }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block ${name}_eco]
+      foreach pin $pins { $pin connect $net }
+      $net rename $name
+      utl::info FLW 963 [format "%s: %.1f fF of wire taken off, pins moved to a new net." $name [expr {$wire * 1000.0}]]
       lappend nets $net
     }
   }
