@@ -510,9 +510,15 @@ ahead of it. The driver (clkbuf_2 to clkbuf_16) and the cell ahead (clkbuf_1, cl
 are picked together so that the clock transition at ss stays within 190 ps and the group's mean arrival stays
 nearest where it was, so that the schedule holds; a group that its driver alone leaves more than 50 ps off
 gets a new cell ahead only where that brings it nearer. Every SRAM output whose wire carries more than 20 fF
-loses that wire, to be routed again; the one such output of commit b32e444 came out with the same detour,
-since the global route found no vertical track into its buffer's GCell (run record *Third A pass*). Hold is
-then repaired with 50 ps of margin, and only the changed nets are routed again.
+loses that wire, and its pins move to a new net of the same name. The incremental global route lays new guides
+only for nets that it sees change, and a net whose pins are only connected again keeps its old guides: done so
+at commit b4e0feb, the one such output came out with the same detour. Hold is then repaired with 50 ps of
+margin, and only the changed nets are routed again.
+
+Where the detailed route of the third pass or of B leaves violations, the nets that the report names lose
+their wires and are routed again. A second round also frees the signal nets of every standard cell within
+4 um of a violation, and a third those within 8 um, since on the B of commit b4e0feb six shorts at one SRAM
+corner stayed through three rounds on the same ten nets.
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.
