@@ -92,11 +92,10 @@ command extracted:
   1.24 % added or resized and 0.34 % moved, within the allowance, but transitions over 1.0 ns and a setup
   miss are left after B's repairs, so the count fails
 
-On the A database of run record *Third A pass: clock buffers for the schedule's delay groups, hold after the
-clock edits*, with the parasitics that the sign-off command extracted:
+On the A database of run record *SRAM output on a new net: A signed off*, with the parasitics that the sign-off
+command extracted:
 
-* the full sign-off run (DR-7): slack passes at every corner (setup +0.802 ns at ss, hold +0.101 ns at ff);
-  the run is OPEN on one SRAM output's capacitance, which stands in the pending list
+* the full sign-off run (DR-7): SIGNOFF PASS, 29 checks; setup +0.804 ns at ss, hold +0.100 ns at ff
 * the psum report (DR-8): 2.334 ns and 2.200 ns, passing
-* the count of B's changes (DR-9): 0.02 % added or resized and 0.01 % moved, but 397 transitions over 1.0 ns
+* the count of B's changes (DR-9): 0.02 % added or resized and 0.01 % moved, but 398 transitions over 1.0 ns
   are left after its repairs, which judge transitions on placement estimates only, so the count fails

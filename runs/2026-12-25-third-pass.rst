@@ -132,6 +132,10 @@ session with a region adjustment of 0 on met2 to met4 over a 21 x 25 um box roun
 guides. The net stays on the pending list; the GCell edge capacities and usage there are the next thing to
 read.
 
+Read later (run record *SRAM output on a new net: A signed off*): those guides were the second pass's, left in
+the database, because the incremental global route had not taken the net as changed. The reading of GCell
+capacity above does not explain the detour. Moved to a new net, the output routed straight to its buffer.
+
 Not counted by sign-off's clock slew, which reads register clock pins only: five clock gates' clock pins are
 over 150 ps at tt on this A (``regs.event_register[0]``, ``[3]`` and ``[8]`` at 0.55 ns, ``regs.ctrl_gate``
 0.33 ns, one weight gate of ``lanes[5]`` 0.26 ns), read in a one-corner session with sign-off's tt

@@ -1,0 +1,92 @@
+SRAM output on a new net: A signed off
+======================================
+
+This record covers the third A pass run again at commit 919f2e3, the sign-off of the A database that it
+gives, and B on that A. The first two passes and the flow database are those of run record *Third A pass*
+(flow of commit f8bd9c8, passes 1 and 2 with the scripts of commit b32e444); their stage stamps matched, so
+``make eco-a NUM_CORES=14`` ran only the third pass (40 minutes).
+
+Cause
+-----
+
+The third pass of commit b4e0feb took the wire off ``lanes[5]`` dout0[28] and connected its loads again, and
+the detailed route laid the same 270 um detour. Sessions on the routed A of that commit (6 threads) showed why:
+
+* The net's 19 guides in the third pass's globally routed database (``eco_groute.odb``) are exactly those of
+  the second pass's final database. The incremental global route had not routed the net at all.
+* With the guides cleared before ``global_route -end_incremental``, the net had 0 guides afterwards, while
+  every net that the pass had created (68 clock and buffer nets) had new ones. The global route takes a net as
+  changed only through the callbacks of real edits; a pin disconnected and connected again to the same net
+  does not make it so. The guides that the previous session's record read as the global route's answer were
+  the old ones, and the GCell capacity reading there explains nothing.
+* With the pins moved to a new net (created, the old one destroyed, the new one renamed to the old name), the
+  incremental global route gave 9 guides: met4 straight up from the pin into the buffer's GCell row, met3 to
+  the buffer.
+
+Fix (commit 919f2e3, ``flow/eco_fix.tcl``): an SRAM output with more than 20 fF of wire moves its pins to a
+new net of the same name. Its diodes stay on it.
+
+In the same commit the detailed route of the third pass and of B moved to ``flow/eco_detail.tcl`` (run by
+``flow/detail_route.sh``), whose clean-up rounds widen. A round that leaves violations frees, in the next
+round, the signal nets of every standard cell within 4 um of a violation, then within 8 um (clock nets and
+nets of over 16 pins excepted), since B on the A of commit b4e0feb kept 6 shorts at the north-east corner
+of ``delay_table[1]`` through three rounds that freed only the 10 named nets. Read on that report, the
+second round would free 25 nets and the third 43. The first two A passes keep ``flow/eco.sh`` and
+``flow/eco_route.tcl``, so their stage was not redone.
+
+The pass
+--------
+
+From ``build/flow/logs/sky130hd/oruro_rdc/eco_a3``: the same 16 clock groups as in run record *Third A pass*,
+with the same cells and figures, and::
+
+    [INFO FLW-0963] lanes\[5\].datapath.memory.port0_read_data\[28\]: 71.5 fF of wire taken off, pins moved to a new net.
+    [INFO FLW-0964] 50 changed nets routed again.
+    [INFO FLW-0985] Antenna round 1: 2 nets over the ratio.
+    [INFO FLW-0985] Antenna round 2: 1 nets over the ratio.
+    [INFO FLW-0985] Antenna round 3: 0 nets over the ratio.
+    [INFO FLW-0971] ECO changes: added 58 resized 16 moved 10 removed 0 of 45329 instances: 0.16 % added or resized, 0.02 % moved
+
+The detailed route ended with 0 violations in every round, so no clean-up round ran.
+
+Sign-off of the A
+-----------------
+
+``tests/signoff.sh`` at 4 threads on ``eco_a3`` at commit 919f2e3 first gave SIGNOFF FAIL, with electrical
+failing only on its pending row (*nothing fails under the pending row oruro_rdc:electrical: remove the
+row*). With that row removed (commit e2c3457) the same script gave **SIGNOFF PASS**, 29 checks passing
+(``runs/signoff.csv``):
+
+==========================================  ==============================  ==============================
+item                                        A of commit b4e0feb             this A
+==========================================  ==============================  ==============================
+setup WNS at ss / tt / ff                   +0.802 / +4.556 / +4.993 ns     +0.804 / +4.556 / +4.993 ns
+hold WNS at ss / tt / ff                    +0.315 / +0.133 / +0.101 ns     +0.314 / +0.133 / +0.100 ns
+clk_smp port skew at ss / tt / ff           0.430 / 0.261 / 0.156 ns        0.430 / 0.261 / 0.155 ns
+clock slew at tt (registers)                128 ps, none over               128 ps, none over
+transition (1.5 ns)                         none over (1.341 ns worst)      none over (1.341 ns worst)
+SRAM output capacitance (27.6 fF)           1 over, 80.4 fF                 none over, 15.73 fF worst at tt
+antennas                                    0 nets                          0 nets
+drc / lvs / router                          0 / 10 of 10 / 0                0 / 10 of 10 / 0
+IR drop                                     0.046 %                         0.046 %
+power                                       129.6 mW                        129.6 mW
+cell area, utilization                      407,817 um2, 25.6 %             407,857 um2, 25.6 %
+placed cells                                45,361                          45,377
+==========================================  ==============================  ==============================
+
+Own checks on the same database: psum paths 2.334 / 2.200 ns, hold share 1.59 % (648 cells), floorplan rules,
+scan flush (8 chains, 6,271 flops), pattern stages and the four-state reset check pass. The estimate of B's
+count fails as before (0.02 % changed, 0.01 % moved, 398 transitions over 1.0 ns left by its
+placement-estimate repair) and stays on the pending list.
+
+Not counted by sign-off's clock slew, which reads register clock pins only: the same five clock gates' clock
+pins as on the A of commit b4e0feb are over 150 ps at tt (``regs.event_register[0]``, ``[3]`` and ``[8]`` at
+0.55 ns, ``regs.ctrl_gate`` 0.33 ns, one weight gate of ``lanes[5]`` 0.26 ns), and no other clock pin is,
+read in a one-corner session with sign-off's tt parasitics.
+
+Layout picture: ``runs/2026-12-25-sram-output-net-layout.png`` (metals only, from the GDS of this A).
+
+B on this A
+-----------
+
+``make eco NUM_CORES=11`` started on this A right after it was written, beside the sign-off at 4 threads.

@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-![Routed A database, metals only (run 2026-12-25-third-pass)](runs/2026-12-25-third-pass-layout.png)
+![Routed A database, metals only (run 2026-12-25-sram-output-net)](runs/2026-12-25-sram-output-net-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
@@ -19,65 +19,62 @@ The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL 
 The A database comes from one build: the flow of commit f8bd9c8 (clock tree, route and finish at 8 threads;
 synthesis to placement from the rebuild of commit 2f613d3 at 6 threads, whose inputs to those stages are the
 same), the first two passes of `make eco-a` at 14 threads with the scripts of commit b32e444, and the third
-pass (`flow/eco_fix.tcl`) at 12 threads with the scripts of commit b4e0feb. The scripts of the first two
+pass (`flow/eco_fix.tcl`) at 14 threads with the scripts of commit 919f2e3. The scripts of the first two
 passes at the last commit are those of commit b32e444, and every stage stamp up to them matched, so `make
-eco-a` ran only the third pass. `tests/signoff.sh` on that A, with the pending list of commit 514b436, gives
-**SIGNOFF OPEN**: 28 checks pass, and electrical is open on one SRAM output (`signoff/pending`). Setup, hold,
-port skew and clock slew all pass at every corner. B on this A (`make eco` at 8 threads) had not finished when
-these records were written: its first detailed route of 416 changed nets reached 0 violations after 2 h 05 min,
-but antenna repair then added 123 diodes, and the route after that kept 5 to 6 violations on the same 10 nets
-through its clean-up rounds (run record *Third A pass*). The B rows below are those of B on an earlier A (commit 339354a, run record *Clock tree without latency
-balancing, and the A repairs made to see their own nets*).
+eco-a` ran only the third pass. **`signoff run signoff/oruro_rdc.toml` gives SIGNOFF PASS on this A** (29
+checks, run through `tests/signoff.sh` with the pending list of commit e2c3457). The design as a whole is not
+signed off: the specification's 45 % utilization is not met, and B is not signed off (below).
 
-Figures from that run (run record *Third A pass: clock buffers for the schedule's delay groups, hold after the
-clock edits*, `runs/signoff.csv`) unless the row names another:
+B on this A (`make eco` at 11 threads) was started right after A was written; see the B rows and the run
+record for where it stands. The B rows below are those of B on an earlier A (commit 339354a, run record *Clock
+tree without latency balancing, and the A repairs made to see their own nets*) unless they say otherwise.
+
+Figures from that run (run record *SRAM output on a new net: A signed off*, `runs/signoff.csv`) unless the row
+names another:
 
 | target (specification) | measured | from |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.802 ns, TNS 0; +4.556 ns at tt, +4.993 ns at ff | run 2026-12-25-third-pass, closed |
-| no hold violation | +0.315 ns at ss, +0.133 ns at tt, +0.101 ns at ff | run 2026-12-25-third-pass, closed |
-| transition 1.5 ns, capacitance of the Liberty | no transition over (1.341 ns worst); one SRAM output (`lanes[5]` dout0[28]) at 80.4 fF against 27.6 fF | run 2026-12-25-third-pass, open |
-| clock port skew 0.5 ns | 0.430 ns at ss, 0.261 ns at tt, 0.156 ns at ff | run 2026-12-25-third-pass, closed |
-| clock slew 150 ps at tt | 128 ps, no register clock pin over (289 ps and 123 pins after the second pass) | run 2026-12-25-third-pass, closed |
-| routable on met1 to met4 | detailed route 0 violations in the flow and all three ECO passes | run 2026-12-25-third-pass, closed |
-| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-third-pass, closed |
-| antenna rule | 0 nets over the ratio | run 2026-12-25-third-pass, closed |
-| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-third-pass, closed |
-| power | 129.6 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 11.1 mW | run 2026-12-25-third-pass |
-| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-third-pass, bench, closed |
-| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-third-pass, bench, closed |
-| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-third-pass, closed |
-| psum paths inside 6.46 ns (DR-8) | psum_in 2.334 ns, psum_out 2.200 ns on extracted parasitics | run 2026-12-25-third-pass, closed |
-| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,361 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-third-pass |
-| utilization 45 % of the free core | 25.6 % after routing (407,817 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-third-pass, open |
-| hold buffers under 8 % of cell area | 1.59 % (648 cells) | run 2026-12-25-third-pass, closed |
-| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-third-pass, closed |
-| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-third-pass, closed |
-| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-third-pass, closed |
-| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-third-pass, closed |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup WNS +0.804 ns, TNS 0; +4.556 ns at tt, +4.993 ns at ff | run 2026-12-25-sram-output-net, closed |
+| no hold violation | +0.314 ns at ss, +0.133 ns at tt, +0.100 ns at ff | run 2026-12-25-sram-output-net, closed |
+| transition 1.5 ns, capacitance of the Liberty | no transition over (1.341 ns worst); no capacitance over, SRAM outputs 15.73 fF worst at tt (80.4 fF on one detoured output before) | run 2026-12-25-sram-output-net, closed |
+| clock port skew 0.5 ns | 0.430 ns at ss, 0.261 ns at tt, 0.155 ns at ff | run 2026-12-25-sram-output-net, closed |
+| clock slew 150 ps at tt | 128 ps, no register clock pin over (289 ps and 123 pins after the second pass) | run 2026-12-25-sram-output-net, closed |
+| routable on met1 to met4 | detailed route 0 violations in the flow and all three ECO passes | run 2026-12-25-sram-output-net, closed |
+| DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-sram-output-net, closed |
+| antenna rule | 0 nets over the ratio | run 2026-12-25-sram-output-net, closed |
+| static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-sram-output-net, closed |
+| power | 129.6 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 11.1 mW | run 2026-12-25-sram-output-net |
+| beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-sram-output-net, bench, closed |
+| partial sum in to out at most 3 cycles | 3 | run 2026-12-25-sram-output-net, bench, closed |
+| pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-sram-output-net, closed |
+| psum paths inside 6.46 ns (DR-8) | psum_in 2.334 ns, psum_out 2.200 ns on extracted parasitics | run 2026-12-25-sram-output-net, closed |
+| about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,377 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-sram-output-net |
+| utilization 45 % of the free core | 25.6 % after routing (407,857 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-sram-output-net, open |
+| hold buffers under 8 % of cell area | 1.59 % (648 cells) | run 2026-12-25-sram-output-net, closed |
+| mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-sram-output-net, closed |
+| coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-sram-output-net, closed |
+| scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-sram-output-net, closed |
+| no control output unknown after reset | passes on the routed netlist | run 2026-12-25-sram-output-net, closed |
 | B: at most 2 % added or resized, 1 % moved | 0.47 % and 0.07 % (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), closed there |
 | B: hold 60 ps, setup at ss | setup +0.628 ns; hold -0.0007 ns at tt on one endpoint (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), open |
 | B: 1.0 ns transition | 438 pins over at ss (B on the A of commit 339354a) | run 2026-12-25-clock-tree (B), open |
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
-lvs, drc, antenna, goals, slack and clocks (28). Own scripts that pass on the routed A: psum paths, hold share,
+lvs, drc, antenna, goals, slack, clocks and electrical (29). Own scripts that pass on the routed A: psum paths, hold share,
 floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before
-the freeze (`make eco-count`) legalizes, but its repairs leave 397 transition misses over 1.0 ns, so it fails
+the freeze (`make eco-count`) legalizes, but its repairs leave 398 transition misses over 1.0 ns, so it fails
 and is listed. `make handoff` ran on this A (views in `build/handoff`, not committed). CI (`make ci` through
 `.ci/run`): see the last line of this section.
 
 Open items and weaknesses:
 
-- One SRAM output, `lanes[5]` dout0[28], drives 80.4 fF, 71 fF of it wire: its buf_4 stands 8 um from the pin,
-  but the route leaves the pin on met3 and runs about 130 um west and back. The third pass took the wire off
-  and the incremental route laid the same detour again: the global route finds no free vertical track across
-  the GCell edge between the pin and its buffer, and a region adjustment of 0 there did not change that (run
-  record *Third A pass*).
-- B has no result on this A yet (see above); its detailed route after antenna repair does not converge on 10 nets.
-- Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.55 ns on three event
-  register gates that the schedule moved up the tree); sign-off's clock slew counts register clock pins only,
-  so this is not in its figure.
+- B has no signed-off result on this A yet (see above). On the A of commit b4e0feb its detailed route after
+  antenna repair stayed at 5 to 6 violations on 10 nets; the clean-up rounds now widen (run record *SRAM output
+  on a new net*).
+- Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.556 ns on three event
+  register gates that the schedule moved up the tree; read on this A in a one-corner session with sign-off's tt
+  parasitics); sign-off's clock slew counts register clock pins only, so this is not in its figure.
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
