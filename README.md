@@ -94,8 +94,8 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit 514b436, with an empty environment and no home folder, passed 8 of 8
-steps in 16.9 minutes at 4 threads (B's ECO ran beside it at 8 threads). The later commits change records and
+CI: `.ci/run` on a clean clone of commit db2d9e1, with an empty environment and no home folder, passed 8 of 8
+steps in 16.3 minutes at 4 threads (B's ECO ran beside it at 11 threads). The later commits change records and
 documents only.
 
 ## Tools
