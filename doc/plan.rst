@@ -518,7 +518,9 @@ margin, and only the changed nets are routed again.
 Where the detailed route of the third pass or of B leaves violations, the nets that the report names lose
 their wires and are routed again. A second round also frees the signal nets of every standard cell within
 4 um of a violation, and a third those within 8 um, since on the B of commit b4e0feb six shorts at one SRAM
-corner stayed through three rounds on the same ten nets.
+corner stayed through three rounds on the same ten nets. On the B of commit 919f2e3 the wider rounds did not
+settle that corner either (3, then 5, 7 and 21 violations), so B's route at the north-east corner of
+``delay_table[1]`` is open.
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.

@@ -90,3 +90,31 @@ B on this A
 -----------
 
 ``make eco NUM_CORES=11`` started on this A right after it was written, beside the sign-off at 4 threads.
+Its repairs on the extracted parasitics, from ``build/flow/logs/sky130hd/oruro_rdc/eco_b/eco.log``::
+
+    [INFO FLW-0985] 115 nets over 0.95 ns on the extracted parasitics: ...
+    [INFO RSZ-0039] Resized 93 instances.
+    [INFO RSZ-0038] Inserted 150 buffers in 104 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    max displacement          230.5 u
+    [INFO FLW-0991] 410 changed nets routed again.
+
+The detailed route of the 410 changed nets (first attempt, no DRT-1231 this time) came down from 11,210 to 3
+violations in 1 h 11 min at 11 threads. Every violation left sat in the 4 x 6 um between the north-east corner
+of ``delay_table[1]`` (1605.86, 1456.7 um) and the first standard cells, the same place as on B of the A of
+commit b4e0feb. The clean-up rounds did not settle it:
+
+=====  ===========================================  ============  ==================
+round  nets whose wires came off                     time          violations after
+=====  ===========================================  ============  ==================
+1      5 named by the report                         29 min        5
+2      18 (named, and cells within 4 um)             44 min        7
+3      44 (named, and cells within 8 um)             38 min        21
+=====  ===========================================  ============  ==================
+
+Freeing more nets there gave the router more to fit into the same corner, and the count rose. The first
+antenna round then found 27 nets over the ratio, as on the earlier A, and the detailed route after its diodes
+began again at 4,411 violations, 3 h 12 min into the run. That is where B stood when this record was written;
+B on this A is not signed off. The cause at the corner (the macro's pins and obstructions there, the power
+grid's vias and which of B's new nets cross it) was not read. The widening rounds stay in
+``flow/eco_detail.tcl``; they did not help here.

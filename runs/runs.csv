@@ -37,3 +37,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25-third-pass,eco-a pass 3 and sign-off (A),0.802,0.0,0.101,0,0,407817,commit b4e0feb at 12 threads (passes 1 and 2 those of b32e444); 0.13 % added or resized 0.02 % moved; SIGNOFF OPEN 28 pass (pending list of 514b436); clock slew 128 ps; port skew 0.430 ns; lanes[5] dout0[28] 80.4 fF
 2026-12-25-third-pass,eco (B on the third-pass A; not finished),,,,,,,commit b4e0feb at 8 threads; 416 changed nets; first detailed route 0 violations after 2 h 05 min; antenna round 1 added 123 diodes; clean-up rounds then stuck at 5 to 6 violations on 10 nets
 2026-12-25-sram-output-net,eco-a pass 3 and sign-off (A),0.804,0.0,0.100,0,0,407857,commit 919f2e3 at 14 threads (passes 1 and 2 those of b32e444); SRAM output moved to a new net; 0.16 % added or resized 0.02 % moved; SIGNOFF PASS 29 checks (pending list of e2c3457); worst SRAM output 15.73 fF at tt
+2026-12-25-sram-output-net,eco (B on the signed-off A; not finished),,,,,21,,commit 919f2e3 at 11 threads; 410 changed nets; first detailed route 3 violations after 1 h 11 min; widening clean-up rounds 5 then 7 then 21 violations at the north-east corner of delay_table[1]; antenna round 1 27 nets

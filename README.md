@@ -25,9 +25,9 @@ eco-a` ran only the third pass. **`signoff run signoff/oruro_rdc.toml` gives SIG
 checks, run through `tests/signoff.sh` with the pending list of commit e2c3457). The design as a whole is not
 signed off: the specification's 45 % utilization is not met, and B is not signed off (below).
 
-B on this A (`make eco` at 11 threads) was started right after A was written; see the B rows and the run
-record for where it stands. The B rows below are those of B on an earlier A (commit 339354a, run record *Clock
-tree without latency balancing, and the A repairs made to see their own nets*) unless they say otherwise.
+B on this A (`make eco` at 11 threads) had not finished when these records were written: its detailed route
+does not converge at one SRAM corner (below). The B rows below are those of B on an earlier A (commit
+339354a, run record *Clock tree without latency balancing, and the A repairs made to see their own nets*).
 
 Figures from that run (run record *SRAM output on a new net: A signed off*, `runs/signoff.csv`) unless the row
 names another:
@@ -69,9 +69,10 @@ and is listed. `make handoff` ran on this A (views in `build/handoff`, not commi
 
 Open items and weaknesses:
 
-- B has no signed-off result on this A yet (see above). On the A of commit b4e0feb its detailed route after
-  antenna repair stayed at 5 to 6 violations on 10 nets; the clean-up rounds now widen (run record *SRAM output
-  on a new net*).
+- B on this A is not signed off. Its detailed route leaves 3 to 21 violations in the few micrometres off the
+  north-east corner of `delay_table[1]`, on this A and on the A of commit b4e0feb alike, and the clean-up
+  rounds that free more nets there made it worse (3, then 5, 7 and 21). The run was still going (after its
+  first antenna round) when these records were written (run record *SRAM output on a new net*).
 - Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.556 ns on three event
   register gates that the schedule moved up the tree; read on this A in a one-corner session with sign-off's tt
   parasitics); sign-off's clock slew counts register clock pins only, so this is not in its figure.
