@@ -115,6 +115,14 @@ round  nets whose wires came off                     time          violations af
 Freeing more nets there gave the router more to fit into the same corner, and the count rose. The first
 antenna round then found 27 nets over the ratio, as on the earlier A, and the detailed route after its diodes
 began again at 4,411 violations, 3 h 12 min into the run. That is where B stood when this record was written;
-B on this A is not signed off. The cause at the corner (the macro's pins and obstructions there, the power
-grid's vias and which of B's new nets cross it) was not read. The widening rounds stay in
-``flow/eco_detail.tcl``; they did not help here.
+B on this A is not signed off. The widening rounds stay in ``flow/eco_detail.tcl``; they did not help here.
+
+A session on B's globally routed database (``eco_groute.odb``) then read the corner. The macro (orientation
+MY) has no signal pin near it. A VDD met4 strap of the power grid (x = 1610.12 to 1611.72 um) runs the full
+height of the core 4.26 um east of the macro's east edge, with a via stack down to the met1 rail every 5.44 um
+(met2 and met3 pads 1.6 um wide at y = 1455.0, 1460.5 and 1465.9 um). Every violation lies in the gap between
+the macro's corner and that strap. The guides of 88 nets cross the 7 x 7 um there. So nets that turn round
+the corner between the macro's north edge and the east channel meet a strap and its via stacks a few tracks
+from the macro; the global route's GCell capacity does not see that. Keeping B's changed nets out of that
+GCell (a region adjustment there for B's incremental global route), or a strap that keeps clear of the macro's
+edge, are the fixes that follow from it; neither was tried.
