@@ -123,6 +123,11 @@ height of the core 4.26 um east of the macro's east edge, with a via stack down 
 (met2 and met3 pads 1.6 um wide at y = 1455.0, 1460.5 and 1465.9 um). Every violation lies in the gap between
 the macro's corner and that strap. The guides of 88 nets cross the 7 x 7 um there. So nets that turn round
 the corner between the macro's north edge and the east channel meet a strap and its via stacks a few tracks
-from the macro; the global route's GCell capacity does not see that. Keeping B's changed nets out of that
-GCell (a region adjustment there for B's incremental global route), or a strap that keeps clear of the macro's
-edge, are the fixes that follow from it; neither was tried.
+from the macro; the global route's GCell capacity does not see that. One trial followed: B's repairs and
+global route (a copy of ``flow/eco.tcl`` outside the repository, 4 threads, beside B) with a region adjustment
+of 0.95 on met1 to met4 over 1603 to 1615 um by 1454 to 1467 um round the corner. The guides were the same: 88
+nets cross the gap, 34 of them nets that B routes again (no wire), and of those 11 keep exactly the guides
+that they had in A, 13 got new guides and 10 are new nets. So the adjustment did not reach the incremental
+global route, and part of B's rerouted nets follow A's old guides, as the SRAM output did in A's third pass.
+A strap that keeps clear of the macro's edge, or B's changed nets moved to new nets so that the global route
+lays their guides afresh, are the fixes that follow; neither was tried.
