@@ -232,7 +232,7 @@ ECO_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b
 # missed hold at tt by 0.7 ps on one endpoint.
 ECO_B_MARGINS = 0 0 0.03
 
-B_SCRIPTS = flow/eco_b.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
+B_SCRIPTS = flow/eco_b.sh flow/eco.tcl flow/eco_b_reguide.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
   flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl
 
 $(STAMPS)/eco: $(STAMPS)/eco_a3 FORCE
