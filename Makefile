@@ -246,7 +246,32 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
 	$(ORFS) FLOW_VARIANT=eco_b KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
-eco: $(ECO_RESULTS)/6_final.gds
+# Second B pass (flow/eco_b2.tcl) on the first pass's routed database: the
+# transitions that the first pass left over 1.0 ns, repaired on the extracted
+# parasitics of its routes, and hold; only the nets that it changes are routed
+# again. Its result is the B database.
+ECO_B2_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b2
+ECO_B2_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b2
+ECO_B2_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b2
+B2_SCRIPTS = flow/eco_b2.sh flow/eco_b2.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
+  flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl flow/padding.tcl
+
+$(STAMPS)/eco_b2: $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $(STAMPS)/eco $(B2_SCRIPTS) constraints/func_b.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
+
+$(ECO_B2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b2 $(ECO_RESULTS)/6_1_fill.odb
+	RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
+	  RDC_ECO_START=$(ECO_RESULTS)/eco_start.tcl RDC_ECO_RESULTS=$(ECO_B2_RESULTS) RDC_ECO_REPORTS=$(ECO_B2_REPORTS) RDC_VIEWS=$(VIEWS) \
+	  flow/eco_b2.sh $(NUM_CORES) $(ECO_B2_LOGS)
+
+$(ECO_B2_RESULTS)/6_final.gds: $(ECO_B2_RESULTS)/6_1_fill.odb $(LYT)
+	$(ORFS) FLOW_VARIANT=eco_b2 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+
+# make eco-b1 finishes the first pass on its own, for reading.
+.PHONY: eco-b1
+eco-b1: $(ECO_RESULTS)/6_final.gds
+
+eco: $(ECO_B2_RESULTS)/6_final.gds
 
 # B's change count on routed A, to be run before A is frozen
 eco-count: $(A_FINAL)/6_final.gds
