@@ -17,7 +17,8 @@
 # it is written again unchanged, so that the change count of the detailed
 # route (flow/eco_detail.tcl) stays against A. Changed nets move to new nets
 # of the same name, so that the incremental global route lays their guides
-# afresh (flow/eco_b_reguide.tcl gives the reason).
+# afresh (flow/eco_b_reguide.tcl gives the reason); so do the nets that the
+# repairs leave over the limit.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
@@ -111,6 +112,25 @@ for {set round 1} {$round <= 3} {incr round} {
   rdc_constraints
   if {![rdc_repair_missed_slews $block 0.95 40 $max_wire]} break
 }
+
+# Nets that the repair leaves over the limit are routed again on fresh guides
+# with the changed nets below. On the first pass of commit 5d73d0d the one net
+# left, lanes[5] din0[21], runs from its scan flop (sdfxtp_4, the largest of
+# its footprint) 85 um west and 16 um north of the SRAM pin, yet carried
+# 187 fF of wire: a detour, which the resizer's long-wire rule does not see
+# (it measures wires on placement) and sizing cannot mend.
+rdc_parasitics
+rdc_constraints
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[get_property [get_pins [$iterm getName]] slew_max] > 0.95} { lappend detoured [$net getName]; break }
+  }
+}
+utl::info FLW 953 "[llength $detoured] nets still over 0.95 ns are routed again: $detoured"
+
 rdc_parasitics
 rdc_constraints
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
@@ -123,6 +143,11 @@ check_placement -verbose
 
 # The changed nets lose their wires and move to new nets of the same name.
 set changed [rdc_changed_nets $block $signatures $start]
+set changed_names [lmap net $changed { $net getName }]
+foreach name $detoured {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $name ni $changed_names} { lappend changed $net }
+}
 set names {}
 set kept {}
 foreach net $changed {
