@@ -253,7 +253,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
 ECO_B2_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b2
 ECO_B2_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b2
 ECO_B2_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b2
-B2_SCRIPTS = flow/eco_b2.sh flow/eco_b2.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
+B2_SCRIPTS = flow/eco_b2.sh flow/eco_b2.tcl flow/eco_renet.tcl flow/eco_lib.tcl flow/setup.tcl flow/detail_route.sh flow/eco_detail.tcl \
   flow/eco_unroute.tcl flow/extract.tcl flow/route.tcl flow/padding.tcl
 
 $(STAMPS)/eco_b2: $(STAMPS)/eco FORCE

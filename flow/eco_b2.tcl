@@ -4,8 +4,8 @@
 # Usage: RDC_ECO_DB=6_1_fill.odb RDC_ECO_START=eco_start.tcl RDC_ECO_RESULTS=DIR
 #   RDC_ECO_REPORTS=DIR RDC_VIEWS=DIR [RDC_ECO_MARGINS=...] [RDC_ECO_MAX_WIRE=UM]
 #   openroad -exit -no_init -threads N flow/eco_b2.tcl
-# flow/eco_b2.sh runs it, then the detailed route (flow/detail_route.sh)
-# from this folder's eco_groute.odb.
+# flow/eco_b2.sh runs it, then flow/eco_renet.tcl, then the detailed route
+# (flow/detail_route.sh) from this folder's eco_groute.odb.
 #
 # Why: the first pass (flow/eco.tcl) judges the nets that it changes on
 # placement estimates, since they have no routes yet. On the first pass of
@@ -15,10 +15,9 @@
 #
 # RDC_ECO_START is the first pass's record of A's instances (eco_start.tcl):
 # it is written again unchanged, so that the change count of the detailed
-# route (flow/eco_detail.tcl) stays against A. Changed nets move to new nets
-# of the same name, so that the incremental global route lays their guides
-# afresh (flow/eco_b_reguide.tcl gives the reason); so do the nets that the
-# repairs leave over the limit.
+# route (flow/eco_detail.tcl) stays against A. Nets that the repairs leave
+# over the limit are moved to new nets of the same name by flow/eco_renet.tcl
+# and routed again.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
@@ -141,30 +140,30 @@ detailed_placement
 unlock $locked
 check_placement -verbose
 
-# The changed nets lose their wires and move to new nets of the same name.
+# The changed nets lose their wires; their guides are laid again, since the
+# repairs' edits mark them changed for the incremental global route. Nets
+# that the repairs did not touch but that are still over the limit lose their
+# wires too, and are listed in eco_detoured.txt for flow/eco_renet.tcl, which
+# moves them to new nets in a session of its own. Moving nets here, in the
+# session of the repairs, crashed the global route on the first run of this
+# pass (signal 11 while it made access points for the changed instances).
 set changed [rdc_changed_nets $block $signatures $start]
-set changed_names [lmap net $changed { $net getName }]
-foreach name $detoured {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && $name ni $changed_names} { lappend changed $net }
-}
-set names {}
-set kept {}
+set names [lmap net $changed { $net getName }]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set name [$net getName]
-  lappend names $name
-  if {[llength [$net getBTerms]]} { lappend kept $name; continue }
-  set type [$net getSigType]
-  set pins [$net getITerms]
-  foreach pin $pins { $pin disconnect }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block ${name}_b2]
-  $net setSigType $type
-  foreach pin $pins { $pin connect $net }
-  $net rename $name
 }
-utl::info FLW 954 "[llength $names] changed nets routed again (with a port, kept on their net: $kept): $names"
+set moved {}
+foreach name $detoured {
+  if {$name in $names} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend moved $name
+}
+set out [open $reports/eco_detoured.txt w]
+foreach name $moved { puts $out $name }
+close $out
+utl::info FLW 954 "[llength $names] changed nets routed again; to be moved to new nets: $moved"
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
