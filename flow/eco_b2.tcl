@@ -97,6 +97,17 @@ remove_fillers
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 source $root/flow/route.tcl
 
+# The full corner of delay_table[1] is kept out of this pass's global routes,
+# as flow/eco_b_reguide.tcl keeps it out of the first pass's (its reason and
+# figures). Without this, on the first run of this pass at commit 2aedd6d, the
+# repairs' new nets crossed it again, and the detailed route kept one short
+# there (1606.02, 1454.79 um, met2) through its last eight rounds and through
+# the first clean-up round.
+set corner {1600.8 1449.0 1614.6 1469.7}
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_region_adjustment $corner -layer $layer -adjustment 1.0
+}
+
 pin_access
 global_route -start_incremental -allow_congestion
 
