@@ -15,9 +15,9 @@
 #
 # RDC_ECO_START is the first pass's record of A's instances (eco_start.tcl):
 # it is written again unchanged, so that the change count of the detailed
-# route (flow/eco_detail.tcl) stays against A. Nets that the repairs leave
-# over the limit are moved to new nets of the same name by flow/eco_renet.tcl
-# and routed again.
+# route (flow/eco_detail.tcl) stays against A. The nets that it changes, and
+# those that the repairs leave over the limit, are moved to new nets of the
+# same name by flow/eco_renet.tcl and routed again.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
@@ -151,30 +151,33 @@ detailed_placement
 unlock $locked
 check_placement -verbose
 
-# The changed nets lose their wires; their guides are laid again, since the
-# repairs' edits mark them changed for the incremental global route. Nets
-# that the repairs did not touch but that are still over the limit lose their
-# wires too, and are listed in eco_detoured.txt for flow/eco_renet.tcl, which
-# moves them to new nets in a session of its own. Moving nets here, in the
-# session of the repairs, crashed the global route on the first run of this
-# pass (signal 11 while it made access points for the changed instances).
+# The changed nets lose their wires, and so do the nets that the repairs did
+# not touch but that are still over the limit. All of them are listed in
+# eco_renet.txt for flow/eco_renet.tcl, which moves them to new nets of the
+# same name in a session of its own, so that the incremental global route lays
+# their guides afresh (flow/eco_b_reguide.tcl gives the reason). On the second
+# run of this pass (commit 2aedd6d) only the one detoured net moved, and a
+# changed net that the repairs had touched, net7765, kept the first pass's
+# guides round the full corner below; the detailed route's last short lay on
+# it. Moving nets here, in the session of the repairs, crashed the global
+# route on the first run (signal 11 while it made access points for the
+# changed instances). A net with a port keeps its net.
 set changed [rdc_changed_nets $block $signatures $start]
 set names [lmap net $changed { $net getName }]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach name $detoured {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $name ni $names} { lappend changed $net; lappend names $name }
 }
 set moved {}
-foreach name $detoured {
-  if {$name in $names} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+set kept {}
+foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend moved $name
+  if {[llength [$net getBTerms]]} { lappend kept [$net getName] } else { lappend moved [$net getName] }
 }
-set out [open $reports/eco_detoured.txt w]
+set out [open $reports/eco_renet.txt w]
 foreach name $moved { puts $out $name }
 close $out
-utl::info FLW 954 "[llength $names] changed nets routed again; to be moved to new nets: $moved"
+utl::info FLW 954 "[llength $names] nets routed again; [llength $moved] of them to move to new nets; kept with a port: $kept"
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing

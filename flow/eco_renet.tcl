@@ -1,8 +1,9 @@
 # Nets listed in RDC_RENET_LIST (one name a line) move to new nets of the same
 # name in RDC_ECO_RESULTS/eco_groute.odb, and the incremental global route
-# lays their guides afresh. A net whose pins are only connected again keeps
-# its old guides, and its detailed route then follows them (flow/eco_b_reguide.tcl
-# gives the case). flow/eco_b2.sh runs it after flow/eco_b2.tcl.
+# lays their guides afresh, with the full corner of delay_table[1] kept out
+# as in flow/eco_b_reguide.tcl (which gives the reason and the figures). A net
+# that the global route does not see change keeps its old guides, and its
+# detailed route then follows them. flow/eco_b2.sh runs it after flow/eco_b2.tcl.
 # Usage: RDC_ECO_RESULTS=DIR RDC_RENET_LIST=FILE openroad -exit -no_init -threads N flow/eco_renet.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
@@ -14,6 +15,11 @@ read_db $results/eco_groute.odb
 source $root/flow/setup.tcl
 set block [ord::get_db_block]
 source $root/flow/route.tcl
+
+set corner {1600.8 1449.0 1614.6 1469.7}
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_region_adjustment $corner -layer $layer -adjustment 1.0
+}
 
 if {![llength $names]} {
   utl::info FLW 952 "No net to move."
@@ -37,8 +43,16 @@ foreach name $names {
 }
 utl::info FLW 949 "[llength $names] nets moved to new nets: $names"
 global_route -end_incremental -allow_congestion
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $corner { expr {round($value * $dbu)} }] x0 y0 x1 y1
+set crossing {}
 foreach name $names {
   set net [$block findNet $name]
-  utl::info FLW 948 "$name: [llength [$net getGuides]] guides."
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { lappend crossing $name; break }
+  }
 }
+utl::info FLW 948 "[llength $crossing] of them cross the corner: $crossing"
+
 write_db $results/eco_groute.odb
