@@ -519,14 +519,29 @@ Where the detailed route of the third pass or of B leaves violations, the nets t
 their wires and are routed again. A second round also frees the signal nets of every standard cell within
 4 um of a violation, and a third those within 8 um, since on the B of commit b4e0feb six shorts at one SRAM
 corner stayed through three rounds on the same ten nets. On the B of commit 919f2e3 the wider rounds did not
-settle that corner either (3, then 5, 7 and 21 violations), so B's route at the north-east corner of
-``delay_table[1]`` is open.
+settle that corner either (3, then 5, 7 and 21 violations).
 
 The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
 stepping. B routes incrementally.
 Only the nets that its repairs change lose their wires, the global route covers those, and the detailed route
 keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
 repaired after the detailed route only.
+
+At the north-east corner of ``delay_table[1]`` A's route uses every track: met2 on every track between the
+macro and the VDD met4 strap 4.26 um east of it, and met1 on every track of the GCell row above the macro. The
+strap's via stacks take four met2 tracks that the global router counts as free, since their pads cross no GCell
+edge. B's incremental global route laid 33 vertical guides of changed nets across that column and 15 across
+that row, and its detailed route did not close there. So after the global route, the changed nets whose guides
+cross the corner's six GCells (x 1600.8 to 1614.6 um, y 1449.0 to 1469.7 um) move to new nets of the same name.
+The global route then lays their guides afresh with the corner's capacity taken away (``flow/eco_b_reguide.tcl``),
+which leaves 6 guides across the column and 6 across the row. Nets with a pin in the corner still cross it.
+
+B's first pass judges the nets that it changes on placement estimates. A second pass (``flow/eco_b2.tcl``)
+therefore reads the parasitics extracted from the first pass's routes, repairs the nets within 5 % of 1.0 ns
+as the first pass does, and repairs hold. Its global route keeps off the same corner. A net that is still over
+after the repairs, which sizing can't mend and whose wire the resizer does not count as long because it
+measures wires on placement, moves to a new net in a session of its own (``flow/eco_renet.tcl``), so that it
+gets fresh guides. Only the nets that the pass changes are routed again, and its change count stays against A.
 
 RTL freeze
 ==========
