@@ -16,8 +16,9 @@
 # RDC_ECO_START is the first pass's record of A's instances (eco_start.tcl):
 # it is written again unchanged, so that the change count of the detailed
 # route (flow/eco_detail.tcl) stays against A. The changed nets that cross
-# the full corner of delay_table[1], and those that the repairs leave over the
-# limit, are moved to new nets of the same name by flow/eco_renet.tcl.
+# the full corner of delay_table[1] after its global route, and those that
+# the repairs leave over the limit, are moved to new nets of the same name by
+# flow/eco_renet.tcl.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
@@ -152,13 +153,14 @@ unlock $locked
 check_placement -verbose
 
 # The changed nets lose their wires, and so do the nets that the repairs did
-# not touch but that are still over the limit. Those over the limit, and the
-# changed nets whose guides cross the full corner of delay_table[1]
-# (flow/eco_b_reguide.tcl gives the reason), are listed in eco_renet.txt for
-# flow/eco_renet.tcl, which moves them to new nets of the same name in a
-# session of its own, so that the incremental global route lays their guides
-# afresh and keeps them off the corner. The other changed nets keep the guides
-# that this session's global route gives them.
+# not touch but that are still over the limit. Both are listed in
+# eco_renet.txt for flow/eco_renet.tcl, which runs after this session's global
+# route, in a session of its own: it moves to new nets of the same name the
+# nets still over the limit, and the changed nets whose guides then cross the
+# full corner of delay_table[1] (flow/eco_b_reguide.tcl gives the reason), so
+# that the incremental global route lays their guides afresh and keeps them off
+# the corner. The other changed nets keep the guides that this session's
+# global route gives them.
 #
 # Runs of this pass: moving nets here, in the session of the repairs, crashed
 # the global route (commit 74f1b59; signal 11 while it made access points for
@@ -168,32 +170,26 @@ check_placement -verbose
 # every changed net moved (commit 2ef564c), the route closed, but the new
 # guides of delay_table[1].memory.read_data[15], a 210 um net in the channel
 # north of the table, ran 500 um north and back (48 guides against 20), and
-# sign-off found 448 fF on its driver and 3.6 ns of transition at ss.
+# sign-off found 448 fF on its driver and 3.6 ns of transition at ss. Choosing
+# the nets to move by their guides before this session's global route (commit
+# 973e023) picked one net, not net7765.
 set changed [rdc_changed_nets $block $signatures $start]
 set names [lmap net $changed { $net getName }]
-foreach name $detoured {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && $name ni $names} { lappend changed $net; lappend names $name }
-}
-set dbu [$block getDbUnitsPerMicron]
-lassign [lmap value $corner { expr {round($value * $dbu)} }] x0 y0 x1 y1
-set moved {}
-set kept {}
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set name [$net getName]
-  set crosses 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set crosses 1; break }
-  }
-  if {!$crosses && $name ni $detoured} continue
-  if {[llength [$net getBTerms]]} { lappend kept $name } else { lappend moved $name }
 }
 set out [open $reports/eco_renet.txt w]
-foreach name $moved { puts $out $name }
+foreach name $detoured {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts $out "always $name"
+}
+foreach name $names {
+  if {$name ni $detoured} { puts $out "corner $name" }
+}
 close $out
-utl::info FLW 954 "[llength $names] nets routed again; to move to new nets: $moved; kept with a port: $kept"
+utl::info FLW 954 "[llength $names] changed nets routed again; still over the limit: $detoured"
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing

@@ -1,14 +1,16 @@
-# Nets listed in RDC_RENET_LIST (one name a line) move to new nets of the same
-# name in RDC_ECO_RESULTS/eco_groute.odb, and the incremental global route
-# lays their guides afresh, with the full corner of delay_table[1] kept out
-# as in flow/eco_b_reguide.tcl (which gives the reason and the figures). A net
-# that the global route does not see change keeps its old guides, and its
-# detailed route then follows them. flow/eco_b2.sh runs it after flow/eco_b2.tcl.
+# Nets of RDC_RENET_LIST move to new nets of the same name in
+# RDC_ECO_RESULTS/eco_groute.odb, and the incremental global route lays their
+# guides afresh, with the full corner of delay_table[1] kept out as in
+# flow/eco_b_reguide.tcl (which gives the reason and the figures). A net that
+# the global route does not see change keeps its old guides, and its detailed
+# route then follows them. Each line of the list is "always NAME" (the net
+# moves) or "corner NAME" (the net moves if its guides cross the corner; a
+# net with a port stays). flow/eco_b2.sh runs it after flow/eco_b2.tcl.
 # Usage: RDC_ECO_RESULTS=DIR RDC_RENET_LIST=FILE openroad -exit -no_init -threads N flow/eco_renet.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set file [open $::env(RDC_RENET_LIST)]
-set names [split [string trim [read $file]] "\n"]
+set lines [split [string trim [read $file]] "\n"]
 close $file
 
 read_db $results/eco_groute.odb
@@ -21,6 +23,26 @@ foreach layer {met1 met2 met3 met4} {
   set_global_routing_region_adjustment $corner -layer $layer -adjustment 1.0
 }
 
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $corner { expr {round($value * $dbu)} }] x0 y0 x1 y1
+proc rdc_crosses {net x0 y0 x1 y1} {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+  }
+  return 0
+}
+set names {}
+foreach line $lines {
+  set space [string first " " $line]
+  set kind [string range $line 0 [expr {$space - 1}]]
+  set name [string range $line [expr {$space + 1}] end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 951 "No net $name." }
+  if {$kind eq "corner" && ([llength [$net getBTerms]] || ![rdc_crosses $net $x0 $y0 $x1 $y1])} continue
+  if {$kind ni {always corner}} { utl::error FLW 947 "Unparsed line: $line" }
+  lappend names $name
+}
 if {![llength $names]} {
   utl::info FLW 952 "No net to move."
   exit
@@ -43,8 +65,6 @@ foreach name $names {
 }
 utl::info FLW 949 "[llength $names] nets moved to new nets: $names"
 global_route -end_incremental -allow_congestion
-set dbu [$block getDbUnitsPerMicron]
-lassign [lmap value $corner { expr {round($value * $dbu)} }] x0 y0 x1 y1
 set crossing {}
 foreach name $names {
   set net [$block findNet $name]
