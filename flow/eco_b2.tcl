@@ -153,14 +153,14 @@ unlock $locked
 check_placement -verbose
 
 # The changed nets lose their wires, and so do the nets that the repairs did
-# not touch but that are still over the limit. Both are listed in
+# not touch but that are still over the limit; these are listed in
 # eco_renet.txt for flow/eco_renet.tcl, which runs after this session's global
-# route, in a session of its own: it moves to new nets of the same name the
-# nets still over the limit, and the changed nets whose guides then cross the
-# full corner of delay_table[1] (flow/eco_b_reguide.tcl gives the reason), so
-# that the incremental global route lays their guides afresh and keeps them off
-# the corner. The other changed nets keep the guides that this session's
-# global route gives them.
+# route, in a session of its own. It moves them to new nets of the same name,
+# and with them every net without wires whose guides then cross the full
+# corner of delay_table[1] (flow/eco_b_reguide.tcl gives the reason), so that
+# the incremental global route lays their guides afresh and keeps them off the
+# corner. The other nets keep the guides that this session's global route
+# gives them.
 #
 # Runs of this pass: moving nets here, in the session of the repairs, crashed
 # the global route (commit 74f1b59; signal 11 while it made access points for
@@ -171,8 +171,9 @@ check_placement -verbose
 # guides of delay_table[1].memory.read_data[15], a 210 um net in the channel
 # north of the table, ran 500 um north and back (48 guides against 20), and
 # sign-off found 448 fF on its driver and 3.6 ns of transition at ss. Choosing
-# the nets to move by their guides before this session's global route (commit
-# 973e023) picked one net, not net7765.
+# among the changed nets by their guides (commits 973e023 and e9762dc) missed
+# net7765: it had lost its wires in this session without being among the nets
+# that the change list names, and kept the first pass's guides.
 set changed [rdc_changed_nets $block $signatures $start]
 set names [lmap net $changed { $net getName }]
 foreach net $changed {
@@ -184,9 +185,6 @@ foreach name $detoured {
   if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   puts $out "always $name"
-}
-foreach name $names {
-  if {$name ni $detoured} { puts $out "corner $name" }
 }
 close $out
 utl::info FLW 954 "[llength $names] changed nets routed again; still over the limit: $detoured"

@@ -3,9 +3,9 @@
 # guides afresh, with the full corner of delay_table[1] kept out as in
 # flow/eco_b_reguide.tcl (which gives the reason and the figures). A net that
 # the global route does not see change keeps its old guides, and its detailed
-# route then follows them. Each line of the list is "always NAME" (the net
-# moves) or "corner NAME" (the net moves if its guides cross the corner; a
-# net with a port stays). flow/eco_b2.sh runs it after flow/eco_b2.tcl.
+# route then follows them. Each line of the list is "always NAME": the net
+# moves. Every other net without wires whose guides cross the corner moves too
+# (a net with a port stays). flow/eco_b2.sh runs it after flow/eco_b2.tcl.
 # Usage: RDC_ECO_RESULTS=DIR RDC_RENET_LIST=FILE openroad -exit -no_init -threads N flow/eco_renet.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
@@ -37,11 +37,14 @@ foreach line $lines {
   set space [string first " " $line]
   set kind [string range $line 0 [expr {$space - 1}]]
   set name [string range $line [expr {$space + 1}] end]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { utl::error FLW 951 "No net $name." }
-  if {$kind eq "corner" && ([llength [$net getBTerms]] || ![rdc_crosses $net $x0 $y0 $x1 $y1])} continue
-  if {$kind ni {always corner}} { utl::error FLW 947 "Unparsed line: $line" }
+  if {$kind ne "always"} { utl::error FLW 947 "Unparsed line: $line" }
+  if {[$block findNet $name] eq "NULL"} { utl::error FLW 951 "No net $name." }
   lappend names $name
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[llength [$net getBTerms]] || [$net getName] in $names} continue
+  if {[rdc_crosses $net $x0 $y0 $x1 $y1]} { lappend names [$net getName] }
 }
 if {![llength $names]} {
   utl::info FLW 952 "No net to move."
