@@ -131,3 +131,6 @@ that they had in A, 13 got new guides and 10 are new nets. So the adjustment did
 global route, and part of B's rerouted nets follow A's old guides, as the SRAM output did in A's third pass.
 A strap that keeps clear of the macro's edge, or B's changed nets moved to new nets so that the global route
 lays their guides afresh, are the fixes that follow; neither was tried.
+
+Later note: the second of these fixes, with the corner's capacity taken away in the global route, is run record
+*B: new guides round the full SRAM corner, and a second pass on B's own routes*; B's detailed route closed with it.

@@ -38,3 +38,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25-third-pass,eco (B on the third-pass A; not finished),,,,,,,commit b4e0feb at 8 threads; 416 changed nets; first detailed route 0 violations after 2 h 05 min; antenna round 1 added 123 diodes; clean-up rounds then stuck at 5 to 6 violations on 10 nets
 2026-12-25-sram-output-net,eco-a pass 3 and sign-off (A),0.804,0.0,0.100,0,0,407857,commit 919f2e3 at 14 threads (passes 1 and 2 those of b32e444); SRAM output moved to a new net; 0.16 % added or resized 0.02 % moved; SIGNOFF PASS 29 checks (pending list of e2c3457); worst SRAM output 15.73 fF at tt
 2026-12-25-sram-output-net,eco (B on the signed-off A; not finished),,,,,21,,commit 919f2e3 at 11 threads; 410 changed nets; first detailed route 3 violations after 1 h 11 min; widening clean-up rounds 5 then 7 then 21 violations at the north-east corner of delay_table[1]; antenna round 1 27 nets
+2026-12-26-b-corner,eco (B first pass; corner re-guided) and sign-off,0.416,0.0,0.047,,0,410902,commit 5d73d0d at 11 threads; 34 changed nets given new guides round the full corner of delay_table[1]; detailed route 10862 to 0 in 22 rounds (25 min); three antenna rounds to 0; 0.83 % added or resized 0.15 % moved; SIGNOFF FAIL 27 pass: slack and clocks only on stale pending rows; electrical 47 pins over 1.0 ns at ss (worst 1.196 ns)
+2026-12-26-b-corner,eco B second pass try 1 (crashed),,,,,,,commit 74f1b59 at 10 threads; 25 nets repaired on the first pass's extracted parasitics; din0[21] of lanes[5] left at 187 fF of detour; moving every changed net in the repair session crashed the global route (signal 11)
+2026-12-26-b-corner,eco B second pass try 2 (stopped),,,,,1,,commit 2aedd6d at 10 threads; 95 changed nets; detailed route 3411 to 1 by round 22; one met2 short at the corner through round 30 and the first clean-up round
+2026-12-26-b-corner,eco B second pass try 3 (stopped),,,,,,,commit ed0b785 at 14 threads; corner kept out of the pass's global route; net7765 kept the first pass's guides through the corner; same counts as try 2
+2026-12-26-b-corner,eco B second pass try 4 (sign-off stopped),,,,,0,,commit 2ef564c at 14 threads; all 96 nets moved to new nets; detailed route 0; partial sign-off: 13 pins over 1.0 ns at ss (3.577 ns worst) and 448 fF on delay_table[1].memory.read_data[15]; whose new guides went 500 um north and back
+2026-12-26-b-corner,eco B second pass tries 5 and 6 (stopped),,,,,,,commits 973e023 and e9762dc at 11 threads; nets to move chosen among the changed nets by their guides; net7765 lost its wires without being on the change list and was missed
+2026-12-26-b-corner,eco B second pass and sign-off (B),0.433,0.0,0.046,,0,411447,commit 6ee876f at 11 threads; 9 nets moved off the full corner by flow/eco_renet.tcl; detailed route 3297 to 0 in 12 rounds; one antenna round; 0.95 % added or resized 0.16 % moved; SIGNOFF OPEN 29 pass: electrical 7 pins over 1.0 ns at ss (1.659 ns worst on net6354 which goes round the corner) and 4 at tt
