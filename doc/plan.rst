@@ -541,7 +541,13 @@ therefore reads the parasitics extracted from the first pass's routes, repairs t
 as the first pass does, and repairs hold. Its global route keeps off the same corner. A net that is still over
 after the repairs, which sizing can't mend and whose wire the resizer does not count as long because it
 measures wires on placement, moves to a new net in a session of its own (``flow/eco_renet.tcl``), so that it
-gets fresh guides. Only the nets that the pass changes are routed again, and its change count stays against A.
+gets fresh guides. Every net without wires whose guides cross the corner moves with it: a net can lose its
+wires in the repair session without being on the change list, and it then keeps its old guides. Only the nets
+that the pass changes are routed again, and its change count stays against A.
+
+Keeping the corner clear has a cost: a net that turns there goes round it. On B of commit 6ee876f one such net
+(``net6354``, a buf_12 east of ``delay_table[1]`` to a register 600 um west) came out at 1.659 ns at ss, after the
+second pass's repairs had been judged on its old route.
 
 RTL freeze
 ==========
