@@ -267,6 +267,28 @@ $(ECO_B2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b2 $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_B2_RESULTS)/6_final.gds: $(ECO_B2_RESULTS)/6_1_fill.odb $(LYT)
 	$(ORFS) FLOW_VARIANT=eco_b2 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
+# A third B pass, a trial that is not yet part of make eco or of B's sign-off:
+# the second pass's script on the second pass's routed database, for the
+# transitions that the second pass's own reroute left (net6354 round the kept
+# corner). Its change count stays against A.
+ECO_B3_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b3
+ECO_B3_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b3
+ECO_B3_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b3
+
+$(STAMPS)/eco_b3: $(STAMPS)/eco_b2 FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_b2 $(B2_SCRIPTS) constraints/func_b.sdc "=margins $(ECO_B_MARGINS)" "=wire $(ECO_MAX_WIRE)"
+
+$(ECO_B3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b3 $(ECO_B2_RESULTS)/6_1_fill.odb
+	RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_B2_RESULTS)/6_1_fill.odb \
+	  RDC_ECO_START=$(ECO_B2_RESULTS)/eco_start.tcl RDC_ECO_RESULTS=$(ECO_B3_RESULTS) RDC_ECO_REPORTS=$(ECO_B3_REPORTS) RDC_VIEWS=$(VIEWS) \
+	  flow/eco_b2.sh $(NUM_CORES) $(ECO_B3_LOGS)
+
+$(ECO_B3_RESULTS)/6_final.gds: $(ECO_B3_RESULTS)/6_1_fill.odb $(LYT)
+	$(ORFS) FLOW_VARIANT=eco_b3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+
+.PHONY: eco-b3
+eco-b3: $(ECO_B3_RESULTS)/6_final.gds
+
 # make eco-b1 finishes the first pass on its own, for reading.
 .PHONY: eco-b1
 eco-b1: $(ECO_RESULTS)/6_final.gds
