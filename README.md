@@ -78,8 +78,9 @@ Open items and weaknesses:
   macro's north-east corner, where A's route uses every track, and this net's new route goes round that corner.
   The second pass's repairs ran before that reroute, so they did not see it. The other three (up to
   1.059 ns) are the inputs of two of the second pass's repeaters and one diode. A third pass on the second
-  pass's extracted parasitics, or repairs judged on the routes that the corner rule gives, is the next step.
-  Neither was run.
+  pass's extracted parasitics is the next step: `make eco-b3` runs the second pass's script on the second
+  pass's routed database, as a trial outside `make eco` and B's sign-off. It was started at commit b5461b5
+  when these records were written; no result of it is recorded.
 - B's route at that corner needs its own rule: the changed nets whose guides cross it move to new nets and
   are routed again with the corner's capacity taken away (`flow/eco_b_reguide.tcl`, `flow/eco_renet.tcl`).
   Without the rule, B's detailed route did not close there (3 to 21 violations on two A databases).
@@ -124,7 +125,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
 | `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database in three passes, sign-off with the own scripts, the hand-off views (`build/handoff`) |
-| `make eco`, `make eco-b1`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A in two passes (`eco_b`, then `eco_b2`, the B database), the first pass finished on its own, the change count estimate, B's sign-off |
+| `make eco`, `make eco-b1`, `make eco-b3`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A in two passes (`eco_b`, then `eco_b2`, the B database), the first pass finished on its own, a trial third pass, the change count estimate, B's sign-off |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
 | `RDC_DB=DB openroad -exit -no_init tests/physical/hold_share.tcl` | hold-buffer share of the cell area |
