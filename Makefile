@@ -249,7 +249,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
 # Second B pass (flow/eco_b2.tcl) on the first pass's routed database: the
 # transitions that the first pass left over 1.0 ns, repaired on the extracted
 # parasitics of its routes, and hold; only the nets that it changes are routed
-# again. Its result is the B database.
+# again.
 ECO_B2_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b2
 ECO_B2_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b2
 ECO_B2_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b2
@@ -267,10 +267,10 @@ $(ECO_B2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b2 $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_B2_RESULTS)/6_final.gds: $(ECO_B2_RESULTS)/6_1_fill.odb $(LYT)
 	$(ORFS) FLOW_VARIANT=eco_b2 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
-# A third B pass, a trial that is not yet part of make eco or of B's sign-off:
-# the second pass's script on the second pass's routed database, for the
-# transitions that the second pass's own reroute left (net6354 round the kept
-# corner). Its change count stays against A.
+# Third B pass: the second pass's script on the second pass's routed database,
+# for the transitions that the second pass's own reroute left (net6354 round
+# the kept corner). Its change count stays against A. Its result is the B
+# database.
 ECO_B3_RESULTS := $(WORK_HOME)/results/sky130hd/oruro_rdc/eco_b3
 ECO_B3_REPORTS := $(WORK_HOME)/reports/sky130hd/oruro_rdc/eco_b3
 ECO_B3_LOGS := $(WORK_HOME)/logs/sky130hd/oruro_rdc/eco_b3
@@ -286,14 +286,13 @@ $(ECO_B3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b3 $(ECO_B2_RESULTS)/6_1_fill.odb
 $(ECO_B3_RESULTS)/6_final.gds: $(ECO_B3_RESULTS)/6_1_fill.odb $(LYT)
 	$(ORFS) FLOW_VARIANT=eco_b3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
-.PHONY: eco-b3
-eco-b3: $(ECO_B3_RESULTS)/6_final.gds
 
-# make eco-b1 finishes the first pass on its own, for reading.
-.PHONY: eco-b1
+# make eco-b1 and make eco-b2 finish the first and second passes on their own, for reading.
+.PHONY: eco-b1 eco-b2
 eco-b1: $(ECO_RESULTS)/6_final.gds
+eco-b2: $(ECO_B2_RESULTS)/6_final.gds
 
-eco: $(ECO_B2_RESULTS)/6_final.gds
+eco: $(ECO_B3_RESULTS)/6_final.gds
 
 # B's change count on routed A, to be run before A is frozen
 eco-count: $(A_FINAL)/6_final.gds

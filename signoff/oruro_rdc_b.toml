@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 start = "build/flow/results/sky130hd/oruro_rdc/eco_a3"
-results = "build/flow/results/sky130hd/oruro_rdc/eco_b2"
+results = "build/flow/results/sky130hd/oruro_rdc/eco_b3"
 
 # B is a timing ECO, so its netlist is compared with A's synthesis.
 [files]
