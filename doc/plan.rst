@@ -547,7 +547,8 @@ that the pass changes are routed again, and its change count stays against A.
 
 Keeping the corner clear has a cost: a net that turns there goes round it. On B of commit 6ee876f one such net
 (``net6354``, a buf_12 east of ``delay_table[1]`` to a register 600 um west) came out at 1.659 ns at ss, after the
-second pass's repairs had been judged on its old route.
+second pass's repairs had been judged on its old route. A third pass therefore runs the second pass's script
+on the second pass's routed database (``eco_b3``), and its result is the B database.
 
 RTL freeze
 ==========

@@ -133,4 +133,4 @@ A strap that keeps clear of the macro's edge, or B's changed nets moved to new n
 lays their guides afresh, are the fixes that follow; neither was tried.
 
 Later note: the second of these fixes, with the corner's capacity taken away in the global route, is run record
-*B: new guides round the full SRAM corner, and a second pass on B's own routes*; B's detailed route closed with it.
+*B: new guides round the full SRAM corner, and passes on B's own routes*; B's detailed route closed with it.

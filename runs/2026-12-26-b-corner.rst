@@ -1,9 +1,10 @@
-B: new guides round the full SRAM corner, and a second pass on B's own routes
-==============================================================================
+B: new guides round the full SRAM corner, and passes on B's own routes
+======================================================================
 
 This record covers B on the signed-off A of run record *SRAM output on a new net: A signed off* (A unchanged:
 its stage stamps matched, so no A stage ran). The first B pass ran at commit 5d73d0d (``make eco
-NUM_CORES=11``) and the second at commit 2aedd6d (``make eco NUM_CORES=10``).
+NUM_CORES=11``), the second in six runs from commit 74f1b59 to 6ee876f, and the third at commit b5461b5
+(``make eco-b3 NUM_CORES=10``; ``make eco`` ends with it from the commit after).
 
 Cause
 -----
@@ -180,17 +181,57 @@ y = 1395 um) to that register 600 um west, north of the table. It was one of the
 its new route goes round the corner with 101 guides, and the antenna repair added diodes along it. The
 second pass's repairs had judged it on its old route. The other three pins at ss (up to 1.059 ns) are the
 inputs of the second pass's repeaters ``wire10481`` and ``wire10482`` and the diode ``ANTENNA_13838``. The
-pending row ``oruro_rdc_b:electrical`` now says this.
+pending row ``oruro_rdc_b:electrical`` said this at commit 4a7bd63; the third pass below removed it.
 
-Layout picture: ``runs/2026-12-26-b-corner-layout.png`` (metals only, from the GDS of ``eco_b2``).
+
+Third pass
+----------
+
+``make eco-b3 NUM_CORES=10`` at commit b5461b5 ran the second pass's script on the second pass's routed
+database (``eco_b3``), 11 minutes in all. From its logs::
+
+    [INFO FLW-0985] 5 nets over 0.95 ns on the extracted parasitics: _16251_ net9077 net6354 net10347 net10478
+    [INFO RSZ-0039] Resized 4 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+    [INFO FLW-0985] 0 nets over 0.95 ns on the extracted parasitics:
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0954] 16 changed nets routed again; still over the limit:
+    [INFO FLW-0952] No net to move.
+    [INFO FLW-0971] ECO changes: added 325 resized 115 moved 73 removed 0 of 45387 instances: 0.97 % added or resized, 0.16 % moved
+
+The detailed route went from 1,017 violations to 0 in 5 rounds (1 min 43 s), with no pin short of an access
+point, and the antenna check after it found 0 nets.
+
+Its first sign-off (``-j 11``, pending list of commit b304935) had every electrical item passing and failed
+only on the pending row (*nothing fails under the pending row oruro_rdc_b:electrical: remove the row*); it
+was stopped there, the row was removed, and the sign-off was run again:
+
+**SIGNOFF PASS**, 30 checks (``runs/signoff.csv`` holds this run's figures):
+
+===========================================  =====================================================
+setup WNS at ss / tt / ff                    +0.409 / +4.552 / +4.990 ns
+hold WNS at ss / tt / ff (60 ps in the SDC)  +0.262 / +0.095 / +0.046 ns
+clk_smp port skew at ss / tt / ff            0.445 / 0.271 / 0.160 ns
+clock slew at tt (registers)                 129 ps, none over
+transition (1.0 ns)                          none over; worst 0.948 ns at ss (an SRAM address pin)
+capacitance                                  none over (SRAM outputs 15.76 fF worst at tt)
+frozen keys (ports, logic, tree, pins)       0 changes
+sign-off's ECO count                         187 added, 115 resized, 73 moved, 2,675 nets rerouted
+antenna / drc / lvs / router                 0 / 0 / 10 of 10 / 0
+IR drop, power                               0.046 %, 129.8 mW
+cell area, placed cells                      411,526 um2, 45,702
+===========================================  =====================================================
+
+Layout picture: ``runs/2026-12-26-b-corner-layout.png`` is of the second pass's GDS; the third pass changed
+16 nets and 9 cells on it.
 
 Open
 ----
 
-* B's transitions: a third pass on the second pass's extracted parasitics, or repairs judged on the routes
-  that the corner rule gives, would be next. Neither was run.
 * The corner rule is written for one place on this A, found from the runs. Another A needs its own reading.
 * Nets can lose their wires in the repair session without being on the change list (``net7765``). The
   cause was not found. ``flow/eco_renet.tcl`` now takes every net without wires that crosses the corner.
-* The route stopped twice on a pin without an access point and went on after ``flow/detail_route.sh`` freed
-  the nets. This costs about five minutes each time.
+* The second pass's route stopped twice on a pin without an access point and went on after
+  ``flow/detail_route.sh`` freed the nets, about five minutes each time.
+* B now takes three passes, and the third is the second pass's script run again. Whether a pass would be
+  needed again on another A is not known.

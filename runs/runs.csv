@@ -45,3 +45,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-b-corner,eco B second pass try 4 (sign-off stopped),,,,,0,,commit 2ef564c at 14 threads; all 96 nets moved to new nets; detailed route 0; partial sign-off: 13 pins over 1.0 ns at ss (3.577 ns worst) and 448 fF on delay_table[1].memory.read_data[15]; whose new guides went 500 um north and back
 2026-12-26-b-corner,eco B second pass tries 5 and 6 (stopped),,,,,,,commits 973e023 and e9762dc at 11 threads; nets to move chosen among the changed nets by their guides; net7765 lost its wires without being on the change list and was missed
 2026-12-26-b-corner,eco B second pass and sign-off (B),0.433,0.0,0.046,,0,411447,commit 6ee876f at 11 threads; 9 nets moved off the full corner by flow/eco_renet.tcl; detailed route 3297 to 0 in 12 rounds; one antenna round; 0.95 % added or resized 0.16 % moved; SIGNOFF OPEN 29 pass: electrical 7 pins over 1.0 ns at ss (1.659 ns worst on net6354 which goes round the corner) and 4 at tt
+2026-12-26-b-corner,eco B third pass and sign-off (B),0.409,0.0,0.046,,0,411526,commit b5461b5 at 10 threads (make eco-b3; make eco ends with it from the next commit); 5 nets repaired on the second pass's extracted parasitics; 16 changed nets; detailed route 1017 to 0 in 5 rounds; 0.97 % added or resized 0.16 % moved; SIGNOFF PASS 30 checks (pending row oruro_rdc_b:electrical removed)

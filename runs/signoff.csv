@@ -18,7 +18,7 @@ oruro_rdc,wire_length_um,2.28067e+06
 oruro_rdc_b,bench_beam_cycles,4
 oruro_rdc_b,bench_pattern_latency,2
 oruro_rdc_b,bench_psum_latency,3
-oruro_rdc_b,cell_area_um2,411447
+oruro_rdc_b,cell_area_um2,411526
 oruro_rdc_b,core_area_um2,4.44073e+06
 oruro_rdc_b,die_area_um2,4.5281e+06
 oruro_rdc_b,excepted_endpoints,3700
@@ -26,8 +26,8 @@ oruro_rdc_b,exceptions,20
 oruro_rdc_b,hold_slack_ns,0.0458
 oruro_rdc_b,max_delays_ns,73.333
 oruro_rdc_b,period_ns,13.333
-oruro_rdc_b,power_mw,129.764
-oruro_rdc_b,setup_slack_ns,0.432934
+oruro_rdc_b,power_mw,129.76
+oruro_rdc_b,setup_slack_ns,0.40901
 oruro_rdc_b,synth_cells,26044
 oruro_rdc_b,timed_endpoints,30736
-oruro_rdc_b,wire_length_um,2.28833e+06
+oruro_rdc_b,wire_length_um,2.28738e+06

@@ -23,14 +23,14 @@ pass (`flow/eco_fix.tcl`) at 14 threads with the scripts of commit 919f2e3. The 
 passes at the last commit are those of commit b32e444, and every stage stamp up to them matched, so `make
 eco-a` ran only the third pass. **`signoff run signoff/oruro_rdc.toml` gives SIGNOFF PASS on this A** (29
 checks, run through `tests/signoff.sh` with the pending list of commit e2c3457). The design as a whole is not
-signed off: the specification's 45 % utilization is not met, and B is not signed off (below).
+signed off: the specification's 45 % utilization is not met (below).
 
-B on this A (`make eco`: first pass at commit 5d73d0d at 11 threads, second pass at commit 6ee876f at 11
-threads) routes clean and passes every check but one: `signoff run signoff/oruro_rdc_b.toml` gives SIGNOFF
-OPEN (29 checks passing, pending list of commit fdc0add, whose B row was then rewritten to these figures),
-with `electrical` open on 7 pins over B's 1.0 ns transition limit at ss and 4 at tt (run record *B: new
-guides round the full SRAM corner, and a second pass on B's own routes*). The B rows below come from that
-run.
+**B is signed off too: `signoff run signoff/oruro_rdc_b.toml` gives SIGNOFF PASS** (30 checks) on B of this A.
+B comes from `make eco` in three passes: the first at commit 5d73d0d (11 threads), the second at commit
+6ee876f (11 threads) and the third at commit b5461b5 (`make eco-b3`, 10 threads; `make eco` ends with it from
+the next commit). Its sign-off ran at 11 threads with the pending list of the landing commit (run record *B:
+new guides round the full SRAM corner, and passes on B's own routes*). The B rows below come from that run.
+The design as a whole is still not signed off, because the specification's 45 % utilization is not met.
 
 Figures from that run (run record *SRAM output on a new net: A signed off*, `runs/signoff.csv`) unless the row
 names another:
@@ -58,9 +58,9 @@ names another:
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-sram-output-net, closed |
 | scan: every chain flushes | 8 chains, 6,271 flops, all intact in gate simulation of the routed netlist | run 2026-12-25-sram-output-net, closed |
 | no control output unknown after reset | passes on the routed netlist | run 2026-12-25-sram-output-net, closed |
-| B: at most 2 % added or resized, 1 % moved | 0.95 % and 0.16 % (320 added, 113 resized, 72 moved of 45,387) | run 2026-12-26-b-corner, closed |
-| B: hold 60 ps, setup at ss | setup +0.433 ns at ss; hold +0.268 / +0.100 / +0.046 ns at ss / tt / ff; clk_smp port skew 0.448 ns at ss | run 2026-12-26-b-corner, closed |
-| B: 1.0 ns transition | 7 pins over at ss (worst 1.659 ns), 4 at tt (1.116 ns); was 47 at ss after the first pass | run 2026-12-26-b-corner, open |
+| B: at most 2 % added or resized, 1 % moved | 0.97 % and 0.16 % (325 added, 115 resized, 73 moved of 45,387) | run 2026-12-26-b-corner, closed |
+| B: hold 60 ps, setup at ss | setup +0.409 ns at ss; hold +0.262 / +0.095 / +0.046 ns at ss / tt / ff; clk_smp port skew 0.445 ns at ss | run 2026-12-26-b-corner, closed |
+| B: 1.0 ns transition | none over (0.948 ns worst at ss); 47 pins over after the first pass, 7 after the second | run 2026-12-26-b-corner, closed |
 | B: routed clean, frozen keys | detailed route 0; `drc` 0 markers, `lvs` 10 of 10, antenna 0; ports, logic, clock tree, pins and outline unchanged | run 2026-12-26-b-corner, closed |
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
@@ -73,17 +73,14 @@ and is listed. `make handoff` ran on this A (views in `build/handoff`, not commi
 
 Open items and weaknesses:
 
-- B is not signed off: 7 pins over 1.0 ns at ss and 4 at tt. Four of them are on `net6354`, from a buf_12
-  east of `delay_table[1]` to a register 600 um west, north of the table. B keeps its new routes off the
-  macro's north-east corner, where A's route uses every track, and this net's new route goes round that corner.
-  The second pass's repairs ran before that reroute, so they did not see it. The other three (up to
-  1.059 ns) are the inputs of two of the second pass's repeaters and one diode. A third pass on the second
-  pass's extracted parasitics is the next step: `make eco-b3` runs the second pass's script on the second
-  pass's routed database, as a trial outside `make eco` and B's sign-off. It was started at commit b5461b5
-  when these records were written; no result of it is recorded.
+- B takes three passes. The third runs the second pass's script again, on the second's routes: the second
+  pass's reroute took `net6354` round the kept corner, to 1.659 ns at ss, after its repairs had been judged.
+  Whether another A would need the third pass, or a fourth, is not known.
 - B's route at that corner needs its own rule: the changed nets whose guides cross it move to new nets and
   are routed again with the corner's capacity taken away (`flow/eco_b_reguide.tcl`, `flow/eco_renet.tcl`).
-  Without the rule, B's detailed route did not close there (3 to 21 violations on two A databases).
+  Without the rule, B's detailed route did not close there (3 to 21 violations on two A databases). The rule
+  is written for that one place on this A, found from the runs; another A needs its own reading. A net can
+  lose its wires in the repair session without being on the change list (`net7765`); the cause was not found.
 - Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.556 ns on three event
   register gates that the schedule moved up the tree; read on this A in a one-corner session with sign-off's tt
   parasitics); sign-off's clock slew counts register clock pins only, so this is not in its figure.
@@ -94,7 +91,8 @@ Open items and weaknesses:
   signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
   still judged against the B SDC's 60 ps and 1.0 ns.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
-  flow, 14 for the three A passes, 11 for both B passes); a stage repeats exactly only at its own count.
+  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third); a stage repeats exactly
+  only at its own count.
 - Stage stamps name their inputs by absolute path (`flow/stamp.sh`), so a build is reused only from the same
   clone path; a clone elsewhere redoes every stage.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
@@ -106,9 +104,9 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit fdc0add, with an empty environment and no home folder, passed 8 of 8
-steps in 18.0 minutes at 4 threads (B's second pass ran beside it at 11 threads). The later commits change
-only B's second pass (`flow/eco_b2.tcl`, `flow/eco_renet.tcl`, which CI does not run), records and documents.
+CI: `.ci/run` on a clean clone of commit b5461b5, with an empty environment and no home folder, passed 8 of 8
+steps in 17.5 minutes at 4 threads (B's third pass and its sign-off ran beside it). The later commits change
+the `eco` target of the Makefile, B's sign-off file, the pending list (B's row removed), records and documents.
 
 ## Tools
 
@@ -125,7 +123,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
 | `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database in three passes, sign-off with the own scripts, the hand-off views (`build/handoff`) |
-| `make eco`, `make eco-b1`, `make eco-b3`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A in two passes (`eco_b`, then `eco_b2`, the B database), the first pass finished on its own, a trial third pass, the change count estimate, B's sign-off |
+| `make eco`, `make eco-b1`, `make eco-b2`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A in three passes (`eco_b`, `eco_b2`, then `eco_b3`, the B database), the first and second passes finished on their own, the change count estimate, B's sign-off |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
 | `RDC_DB=DB openroad -exit -no_init tests/physical/hold_share.tcl` | hold-buffer share of the cell area |
