@@ -128,17 +128,22 @@ signoff: $(A_FINAL)/6_final.gds
 	NUM_CORES=$(NUM_CORES) RDC_A_RESULTS=$(A_FINAL) tests/signoff.sh
 
 # Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics and constraints
+# $(call handoff_views,RESULTS,OUT,SDC,LIBRARY)
+define handoff_views
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/oruro_rdc.gds
+	cp $(1)/6_final.v $(2)/oruro_rdc.v
+	cp $(1)/6_final.spef $(2)/oruro_rdc.spef
+	cp $(1)/6_final.sdc $(2)/oruro_rdc.sdc
+	for view in lef slow typical fast; do \
+	  RDC_VIEW=$$view RDC_DB=$(1)/6_final.odb RDC_SPEF=$(1)/6_final.spef RDC_SDC=$(PROJECT)/$(3) RDC_LIBRARY=$(4) \
+	    RDC_OUT=$(2) openroad -exit -no_init flow/handoff.tcl > $(2)/$$view.log 2>&1 || exit 1; \
+	done
+endef
+
 HANDOFF = build/handoff
 handoff: $(A_FINAL)/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp $(A_FINAL)/6_final.gds $(HANDOFF)/oruro_rdc.gds
-	cp $(A_FINAL)/6_final.v $(HANDOFF)/oruro_rdc.v
-	cp $(A_FINAL)/6_final.spef $(HANDOFF)/oruro_rdc.spef
-	cp $(A_FINAL)/6_final.sdc $(HANDOFF)/oruro_rdc.sdc
-	for view in lef slow typical fast; do \
-	  RDC_VIEW=$$view RDC_DB=$(A_FINAL)/6_final.odb RDC_SPEF=$(A_FINAL)/6_final.spef RDC_OUT=$(HANDOFF) \
-	    openroad -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$view.log 2>&1 || exit 1; \
-	done
+	$(call handoff_views,$(A_FINAL),$(HANDOFF),constraints/func.sdc,oruro_rdc)
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -293,6 +298,13 @@ eco-b1: $(ECO_RESULTS)/6_final.gds
 eco-b2: $(ECO_B2_RESULTS)/6_final.gds
 
 eco: $(ECO_B3_RESULTS)/6_final.gds
+
+# B's hand-off views, with its own constraints and the list of instances that it added, resized and moved
+HANDOFF_B = build/handoff_b
+.PHONY: handoff-b
+handoff-b: $(ECO_B3_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO_B3_RESULTS),$(HANDOFF_B),constraints/func_b.sdc,oruro_rdc_b)
+	cp $(ECO_B3_REPORTS)/eco_changes.txt $(HANDOFF_B)/eco_changes.txt
 
 # B's change count on routed A, to be run before A is frozen
 eco-count: $(A_FINAL)/6_final.gds

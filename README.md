@@ -68,7 +68,9 @@ parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exce
 lvs, drc, antenna, goals, slack, clocks and electrical (29). Own scripts that pass on the routed A: psum paths, hold share,
 floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before
 the freeze (`make eco-count`) legalizes, but its repairs leave 398 transition misses over 1.0 ns, so it fails
-and is listed. `make handoff` ran on this A (views in `build/handoff`, not committed). CI (`make ci` through
+and is listed. `make handoff` ran on this A (views in `build/handoff`, not committed), and `make handoff-b` on B (views in
+`build/handoff_b`; B's list of instances added, resized and moved against A is also committed as
+`runs/2026-12-26-b-corner-changes.txt`). CI (`make ci` through
 `.ci/run`): see the last line of this section.
 
 Open items and weaknesses:
@@ -123,7 +125,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
 | `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database in three passes, sign-off with the own scripts, the hand-off views (`build/handoff`) |
-| `make eco`, `make eco-b1`, `make eco-b2`, `make eco-count`, `make eco-signoff` | the B stepping: ECO on routed A in three passes (`eco_b`, `eco_b2`, then `eco_b3`, the B database), the first and second passes finished on their own, the change count estimate, B's sign-off |
+| `make eco`, `make eco-b1`, `make eco-b2`, `make eco-count`, `make eco-signoff`, `make handoff-b` | the B stepping: ECO on routed A in three passes (`eco_b`, `eco_b2`, then `eco_b3`, the B database), the first and second passes finished on their own, the change count estimate, B's sign-off, B's hand-off views with its list of instances added, resized and moved (`build/handoff_b`) |
 | `python3 model/gen_cases.py tests/cases/NAME` | regenerate one vector case from its scenario |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
 | `RDC_DB=DB openroad -exit -no_init tests/physical/hold_share.tcl` | hold-buffer share of the cell area |
