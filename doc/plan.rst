@@ -388,8 +388,8 @@ total                           1,776.52               2,499.68
 
 Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
 grid line, except row 1's, which stands 1.74 um above one (next section). The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
-2.845 mm2. Utilization is standard-cell area over core area less macro area. The placed design fills
-20.2% of the free 1.595 mm2. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
+2.845 mm2. Utilization is standard-cell area over core area less macro area. The synthesized cells fill
+16.5% of the free 1.595 mm2, the placed design 20.8% and the routed A 25.6%. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
 south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
 this RTL, as the section *RTL freeze* derives.
 
@@ -561,8 +561,13 @@ At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the
 it measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
 margins, and 185 um of height for the four channels and the north and south margins. The routed outline above
 needs 410 um and 417 um for the same strips, and the first outline of the plan, which had 220 um and 296 um,
-overflowed global routing by 169,135 GCell tracks. The 45% outline can't be routed, so the block keeps the
-outline above, and its 20.2% utilization stands as an open item against the specification.
+overflowed global routing by 169,135 GCell tracks. We placed the frozen RTL at the 45% outline three times with
+the present flow (run record *The specification's outline at 45 %*). With the plan's strip proportions and with
+the routed outline's, the wires asked for 101% and 102% of all the tracks and left 175,522 and 179,949 tracks
+of overflow. With every track of every layer given to the router and 60 rounds, 54,530 were left, over the rows
+around the tables. The routed outline uses 23.5% of its tracks at the same step. The 45% outline can't be
+routed, so the block keeps the outline above. Its utilization (16.5% at synthesis, 25.6% after routing)
+stands as an open item against the specification.
 
 Integration notes
 =================

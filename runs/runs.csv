@@ -46,3 +46,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-b-corner,eco B second pass tries 5 and 6 (stopped),,,,,,,commits 973e023 and e9762dc at 11 threads; nets to move chosen among the changed nets by their guides; net7765 lost its wires without being on the change list and was missed
 2026-12-26-b-corner,eco B second pass and sign-off (B),0.433,0.0,0.046,,0,411447,commit 6ee876f at 11 threads; 9 nets moved off the full corner by flow/eco_renet.tcl; detailed route 3297 to 0 in 12 rounds; one antenna round; 0.95 % added or resized 0.16 % moved; SIGNOFF OPEN 29 pass: electrical 7 pins over 1.0 ns at ss (1.659 ns worst on net6354 which goes round the corner) and 4 at tt
 2026-12-26-b-corner,eco B third pass and sign-off (B),0.409,0.0,0.046,,0,411526,commit b5461b5 at 10 threads (make eco-b3; make eco ends with it from the next commit); 5 nets repaired on the second pass's extracted parasitics; 16 changed nets; detailed route 1017 to 0 in 5 rounds; 0.97 % added or resized 0.16 % moved; SIGNOFF PASS 30 checks (pending row oruro_rdc_b:electrical removed)
+2026-12-26-outline-45,detailed placement and global route estimate (plan),-1.090,-2.052,0.447,175522,,336801,commit da0c915 with runs/2026-12-26-outline-45-plan.patch at 7 threads; 45 % outline (43.4 % at synthesis after the grid); 20 rounds; demand 101.4 % of the tracks
+2026-12-26-outline-45,detailed placement and global route estimate (flow),1.287,0.0,0.428,179949,,336518,commit da0c915 with runs/2026-12-26-outline-45-flow.patch at 7 threads; same core; 20 rounds; demand 102.3 % of the tracks
+2026-12-26-outline-45,global route estimate (all tracks),-1.090,-2.052,0.447,54530,,336801,placement of the plan run with runs/2026-12-26-outline-45-all-tracks.patch at 7 threads; no layer adjustment; 60 rounds; demand 74.8 % of the tracks
+2026-12-26-outline-45,global route estimate (flow's outline),2.230,0.0,0.407,0,,332316,same script on 3_place.odb of the A build at 8 threads; 20 rounds; demand 23.5 % of the tracks

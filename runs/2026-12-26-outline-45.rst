@@ -1,0 +1,106 @@
+The specification's outline at 45 %
+===================================
+
+The specification asks for a starting utilization of 45 %. With the 262,816 um2 of standard cells that the
+frozen RTL gives at synthesis, that is a core of about 1,512 x 2,268 um, with 146 um across for the spine and
+both margins and 185 um of height for the channels and the north and south margins. The flow's outline has
+410 and 417 um there. It was reached by widening during the placement runs of 2026-12-24, and none of those
+placed the design at 45 %. The flow has changed a good deal since (pin registers, clock layers, channel
+mouths, the frozen RTL), so we placed and globally routed the frozen RTL with the present flow at the 45 %
+outline, in three different ways.
+
+Each run is a fresh build of commit da0c915 with one patch from this folder applied (``git apply``), then
+``make place`` and ``flow/report_place.tcl`` (timing at ss on placement parasitics with ideal clocks, and a
+global route with the flow's ``flow/route.tcl``). The core comes out at 1,512.48 x 2,282.08 um (height over
+width 1.51) because the rows' grid adds 14 um of height, so the free core is 0.606 mm2 and the synthesized
+cells fill 43.4 % of it, a little less than 45 %. ``PLACE_DENSITY`` is 0.72, since the flow's 0.50 can't hold
+the 55 % that placement ends at.
+
+1. *Plan* (``2026-12-26-outline-45-plan.patch``): the strips of the plan's first outline, scaled down. Both
+   margins 39.8 um, spine 66.3 um, read channels 50.1 um, write channels 23.8 um, north and south margins
+   18.8 um.
+2. *Flow* (``2026-12-26-outline-45-flow.patch``): the strips in the proportions of the routed outline, with
+   the west margin at 40 um, the least that holds the 64 first-stage pattern registers of its half. A
+   21.3 um margin stopped placement (``[ERROR FLW-0941] pattern_north_west holds only 3 of 64 registers``),
+   and north and south margins of 13.6 um put the sample pins of row 5 outside the die (``[ERROR GRT-0209]
+   Pin smp_data[73] is completely outside the die area``), so they are 19 um. West 40 um, spine 50 um,
+   east 56 um, read and write channels 36.4 um, channel north of the tables 38 um.
+3. *All tracks* (``2026-12-26-outline-45-all-tracks.patch``): the placement of the first run, globally routed
+   with every track of every layer (the flow takes off 25 % of met1 and 15 % of met2) and 60 rounds instead
+   of 20.
+
+.. image:: 2026-12-26-outline-45-placement.png
+
+Results
+-------
+
+The routed outline's column is the same script on the flow's own placement (``3_place.odb`` of the A build,
+from the rebuild of commit 2f613d3).
+
+==========================  ===============  ===============  ===============  ===============
+Figure                      Flow's outline   Plan             Flow             All tracks
+==========================  ===============  ===============  ===============  ===============
+core (um)                   1,776.52 x       1,512.48 x       1,512.48 x       as Plan
+                            2,499.68         2,282.08         2,282.08
+free core                   1.595 mm2        0.606 mm2        0.606 mm2        0.606 mm2
+utilization at synthesis    16.5 %           43.4 %           43.4 %           43.4 %
+utilization after placing   20.8 %           55.6 %           55.5 %           55.6 %
+setup at ss (placement)     +2.230 ns        -1.090 ns        +1.287 ns        -1.090 ns
+global route resource       1,261,290        470,556          471,766          551,751
+demand                      296,190          477,151          482,827          412,539
+usage                       23.5 %           101.4 %          102.3 %          74.8 %
+overflow                    0                175,522          179,949          54,530
+wirelength                  2.61 m           4.34 m           4.43 m           3.96 m
+==========================  ===============  ===============  ===============  ===============
+
+The plan's run, 20 rounds::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  met1            131152        164555          125.47%            23 /  2 / 73710
+  met2            129683        177404          136.80%             2 / 16 / 80394
+  met3            129130         89091           68.99%            13 /  2 / 11365
+  met4             80591         46101           57.20%             1 /  8 / 10053
+  Total           470556        477151          101.40%            39 / 28 / 175522
+
+The same placement with every track, 60 rounds::
+
+  met1            181359        137377           75.75%            11 /  2 / 19382
+  met2            160671        158157           98.44%             1 / 13 / 29166
+  met3            129130         68682           53.19%             7 /  1 / 2290
+  met4             80591         48323           59.96%             1 /  7 / 3692
+  Total           551751        412539           74.77%            20 / 23 / 54530
+
+By area (``flow/congestion.py``), the all-tracks run has 47,911 of its overflow over the macros, 2,408 in the
+east margin, 1,868 in the two write channels and 1,362 in the spine. The map (left met1 and met3, right met2
+and met4) shows it over rows 2 to 4:
+
+.. image:: 2026-12-26-outline-45-congestion.png
+
+Diagnosis
+---------
+
+In the first two runs the wires ask for more tracks than the whole core has, so the router can't place them
+anywhere, and 95 % of the overflow ends over the macros, which have no tracks on met1 to met4. With every
+track given, demand still fills three quarters of the resource and 54,530 tracks stay over, in the rows
+around the tables. Those rows carry the table broadcast to the 32 delay engines, the register file and the
+adder tree, the same wires that needed the widened channels north of the tables and the 180 um east margin on
+the way to the flow's outline (run records *East margin and the channel north of the tables* and *Wider
+channels again*). The flow's outline routes at 23.5 % of its tracks with no overflow. The demand is set by
+the bus widths of the data flow (96 sample bits, 128 pattern bits, 32 table words to the engines, the
+contributions of eight lanes to the adder tree), so a smaller outline needs less wire, which means a change of the
+architecture, not of the floorplan.
+
+Placement itself fits at 55 %. The plan's run misses setup by 1.090 ns in a lane multiplier
+(``lanes[2].datapath.weight[6]`` to ``high_product[14]``), whose cells are strung along the 50 um read
+channel, while the flow's proportions leave +1.287 ns.
+
+Decision
+--------
+
+The 45 % outline can't be routed with this RTL, by three attempts. The flow keeps its outline, and the
+specification's 45 % stays an open item with its figures (25.6 % of the free core after routing, 16.5 % at
+synthesis).
+
+Not run: the clock tree, the flow's own global route after it, detailed routing and sign-off on any of the
+three outlines, since global routing was over by 54,530 to 179,949 tracks. The floorplan check failed on
+all three placements (utilization outside its 20 % to 50 % window), as expected.

@@ -52,7 +52,7 @@ names another:
 | pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-sram-output-net, closed |
 | psum paths inside 6.46 ns (DR-8) | psum_in 2.334 ns, psum_out 2.200 ns on extracted parasitics | run 2026-12-25-sram-output-net, closed |
 | about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,377 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-sram-output-net |
-| utilization 45 % of the free core | 25.6 % after routing (407,857 um2 of 1.595 mm2); the 45 % outline can't route (specification, *RTL freeze*) | run 2026-12-25-sram-output-net, open |
+| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % after routing (407,857 um2 of 1.595 mm2); three placements at the 45 % outline left 54,530 to 179,949 tracks of global-route overflow (specification, *RTL freeze*) | runs 2026-12-25-sram-output-net and 2026-12-26-outline-45, open |
 | hold buffers under 8 % of cell area | 1.59 % (648 cells) | run 2026-12-25-sram-output-net, closed |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-sram-output-net, closed |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-sram-output-net, closed |
@@ -87,7 +87,11 @@ Open items and weaknesses:
   register gates that the schedule moved up the tree; read on this A in a one-corner session with sign-off's tt
   parasitics); sign-off's clock slew counts register clock pins only, so this is not in its figure.
 - The specification's 45 % utilization can't be met with this RTL: the 45 % outline leaves 146 um across and
-  185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*).
+  185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*). Three
+  placements of the frozen RTL at that outline with the present flow, in the plan's strip proportions, in the
+  routed outline's, and the first again with every routing track, asked for 75 to 102 % of all the tracks and
+  left 54,530 to 179,949 tracks of overflow (run record *The specification's outline at 45 %*). They were not
+  taken past global routing.
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
   is refused as already set, and a tighter clock entry never binds after the locked one; tried again with
   signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
