@@ -97,5 +97,7 @@ command extracted:
 
 * the full sign-off run (DR-7): SIGNOFF PASS, 29 checks; setup +0.804 ns at ss, hold +0.100 ns at ff
 * the psum report (DR-8): 2.334 ns and 2.200 ns, passing
-* the count of B's changes (DR-9): 0.02 % added or resized and 0.01 % moved, but 398 transitions over 1.0 ns
-  are left after its repairs, which judge transitions on placement estimates only, so the count fails
+* the count of B's changes (DR-9), with B's own repair rounds on the extracted parasitics: 0.55 % added or
+  resized and 0.15 % moved, but 4 pins over 1.0 ns on two SRAM write data nets are left, so the count fails
+  (398 pins were left before those rounds). B itself, in three passes, changed 0.97 % and moved 0.16 % with
+  none left

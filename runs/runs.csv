@@ -50,3 +50,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-outline-45,detailed placement and global route estimate (flow),1.287,0.0,0.428,179949,,336518,commit da0c915 with runs/2026-12-26-outline-45-flow.patch at 7 threads; same core; 20 rounds; demand 102.3 % of the tracks
 2026-12-26-outline-45,global route estimate (all tracks),-1.090,-2.052,0.447,54530,,336801,placement of the plan run with runs/2026-12-26-outline-45-all-tracks.patch at 7 threads; no layer adjustment; 60 rounds; demand 74.8 % of the tracks
 2026-12-26-outline-45,global route estimate (flow's outline),2.230,0.0,0.407,0,,332316,same script on 3_place.odb of the A build at 8 threads; 20 rounds; demand 23.5 % of the tracks
+2026-12-26-eco-count,B change count on routed A (estimate),0.094,,0.051,,,,A of commit 919f2e3 at 4 threads; tests/physical/eco_count.tcl with B's three rounds on the extracted parasitics; 152 added 98 resized 67 moved (0.55 % and 0.15 %); 4 pins over 1.0 ns left (398 before)

@@ -111,9 +111,20 @@ if {[catch {
   if {!$instances} { error "no instances in $database" }
   timing before
 
-  # B repairs
+  # B repairs, in the order of B's first pass (flow/eco.tcl)
+  #
+  # repair_design judges transitions on its own estimates and, on the routed
+  # A of commit 919f2e3, left 398 pins over 1.0 ns on the extracted
+  # parasitics. B repairs those nets again with a margin and repeaters on
+  # long wires, so the count does too.
   if {$routed} { remove_fillers }
   repair_design -match_cell_footprint
+  if {$parasitics ne "placement"} {
+    source $root/flow/eco_lib.tcl
+    for {set round 1} {$round <= 3} {incr round} {
+      if {![rdc_repair_missed_slews $block 0.95 40 300]} break
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
   # Only new and resized cells, and tie cells, may move in legalization. With
@@ -136,6 +147,7 @@ if {[catch {
 
   if {$parasitics eq "placement"} { estimate_parasitics -placement }
   lassign [timing after] slew_after hold_after setup_after
+  if {$slew_after} { report_check_types -max_slew -violators }
 
   # Count
   set added 0
