@@ -4,7 +4,8 @@
 # Usage: stamp.sh STAMP ITEM...
 # An ITEM is a file, FILE:SECTION for one "# SECTION" block of a make file,
 # or =TEXT for a setting. Sections are the stage headings of config.mk. STAMP is rewritten only when the hash changes, so
-# make sees a newer stamp exactly when some input's content changed.
+# make sees a newer stamp exactly when some input's content changed. Names are
+# hashed relative to the project root, so a clone at another path reuses a build.
 set -eu
 stamp=$1
 shift
@@ -15,7 +16,7 @@ hash=$(
       *:*)
         file=${item%%:*}
         section=${item#*:}
-        printf '%s\n' "$item"
+        printf '%s\n' "${item#"$PWD"/}"
         awk -v want="# $section" '
           /^# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$/ { inside = ($0 == want) }
           inside
@@ -23,7 +24,7 @@ hash=$(
         ;;
       *)
         test -f "$item" || { echo "stamp.sh: missing input $item" >&2; exit 1; }
-        printf '%s\n' "$item"
+        printf '%s\n' "${item#"$PWD"/}"
         sha256sum <"$item"
         ;;
     esac
