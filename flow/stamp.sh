@@ -9,6 +9,12 @@
 set -eu
 stamp=$1
 shift
+for item in "$@"; do
+  case $item in
+    =*) ;;
+    *) file=${item%%:*}; test -f "$file" || { echo "stamp.sh: missing input $file" >&2; exit 1; } ;;
+  esac
+done
 hash=$(
   for item in "$@"; do
     case $item in
@@ -23,7 +29,6 @@ hash=$(
         ' "$file" | sha256sum
         ;;
       *)
-        test -f "$item" || { echo "stamp.sh: missing input $item" >&2; exit 1; }
         printf '%s\n' "${item#"$PWD"/}"
         sha256sum <"$item"
         ;;

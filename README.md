@@ -100,8 +100,6 @@ Open items and weaknesses:
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
   flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third); a stage repeats exactly
   only at its own count.
-- Stage stamps name their inputs by absolute path (`flow/stamp.sh`), so a build is reused only from the same
-  clone path; a clone elsewhere redoes every stage.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
