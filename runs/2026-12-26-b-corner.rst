@@ -222,8 +222,9 @@ IR drop, power                               0.046 %, 129.8 mW
 cell area, placed cells                      411,526 um2, 45,702
 ===========================================  =====================================================
 
-Layout picture: ``runs/2026-12-26-b-corner-layout.png`` is of the second pass's GDS; the third pass changed
-16 nets and 9 cells on it.
+Layout picture: ``runs/2026-12-26-b-corner-layout.png`` is of the third pass's GDS, the B database
+(``flow/layout_picture.py``; it was first made from the second pass's GDS, on which the third pass changed
+16 nets and 9 cells).
 
 Open
 ----
