@@ -389,8 +389,9 @@ total                           1,776.52               2,499.68
 Each channel plus a macro height is a whole number of 6.9 um grid steps, so every macro top lands 0.8 um above a
 grid line, except row 1's, which stands 1.74 um above one (next section). The core is 1,776.52 x 2,499.68 um (height over width 1.41), 4.441 mm2, of which the macros cover
 2.845 mm2. Utilization is standard-cell area over core area less macro area. The synthesized cells fill
-16.5% of the free 1.595 mm2, the placed design 20.8% and the routed A 25.6%. The die adds a ring of 9.66 um on the east and west and 10.88 um on the north and
-south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
+16.5% of the free 1.595 mm2, the placed design 20.8% (run record *The specification's outline at 45 %*) and
+the routed A 25.6% (run record *SRAM output on a new net: A signed off*). The die adds a ring of 9.66 um on the
+east and west and 10.88 um on the north and south for the pins, 1,795.84 x 2,521.44 um in all. The specification's utilization of 45% can't be met with
 this RTL, as the section *RTL freeze* derives.
 
 Macros and channels
