@@ -109,9 +109,8 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit b5461b5, with an empty environment and no home folder, passed 8 of 8
-steps in 17.5 minutes at 4 threads (B's third pass and its sign-off ran beside it). The later commits change
-the `eco` target of the Makefile, B's sign-off file, the pending list (B's row removed), records and documents.
+CI: `.ci/run` on a clean clone of commit e8e1487, with an empty environment and no home folder, passed 8 of 8
+steps in 17.2 minutes at 4 threads. The later commits change only records, pictures and documents.
 
 ## Tools
 
