@@ -96,7 +96,11 @@ Open items and weaknesses:
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
   is refused as already set, and a tighter clock entry never binds after the locked one; tried again with
   signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
-  still judged against the B SDC's 60 ps and 1.0 ns.
+  still judged against the B SDC's 60 ps and 1.0 ns. This stays open as the pending row `b_sdc_limits`
+  ('tool:'), and `tests/physical/b_limits.tcl` stands in: it reads each B constraint file through the timer
+  and fails unless every clock has 60 ps of hold uncertainty and the design 1.0 ns of transition. It passes
+  on both B files with the B database, runs in `make eco-signoff` and in CI (on the placed database), and
+  fails on the two bad files in `tests/cases/`, which CI also runs.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
   flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third); a stage repeats exactly
   only at its own count.
@@ -123,7 +127,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: function with mutants and coverage, vectors, flow through global placement, `--early`, scan flush, pattern stages, reset check on the synthesized and the stitched netlist |
+| `make ci` | the landing checks: function with mutants and coverage, vectors, flow through global placement, `--early`, scan flush, pattern stages, B's constraint limits, reset check on the synthesized and the stitched netlist |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make cts`, `make route`, `make gds`, `make layout-picture` | the later stages and the layout picture from the GDS |
 | `make eco-a`, `make signoff`, `make handoff` | the last repairs of A on the routed database in three passes, sign-off with the own scripts, the hand-off views (`build/handoff`) |
@@ -133,6 +137,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `RDC_DB=DB openroad -exit -no_init tests/physical/hold_share.tcl` | hold-buffer share of the cell area |
 | `RDC_DB=DB openroad -exit -no_init tests/physical/psum_paths.tcl` | internal psum path delays at ss against 6.46 ns |
 | `tests/scan/run.sh NETLIST_OR_ODB` | shift a pattern through every scan chain |
+| `RDC_DB=DB RDC_SDC=SDC openroad -exit -no_init tests/physical/b_limits.tcl` | B's hold uncertainty and transition limit in one B constraint file |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
 The test command is `make ci`. Set `NUM_CORES` to share the machine; runs repeat exactly at a fixed count.
