@@ -127,23 +127,22 @@ layout-picture: $(A_FINAL)/6_final.gds
 signoff: $(A_FINAL)/6_final.gds
 	NUM_CORES=$(NUM_CORES) RDC_A_RESULTS=$(A_FINAL) tests/signoff.sh
 
-# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics and constraints
-# $(call handoff_views,RESULTS,OUT,SDC,LIBRARY)
+# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, parasitics and constraints a mode
+# $(call handoff_views,RESULTS,OUT,STEPPING,LIBRARY), STEPPING empty for A and _b for B
 define handoff_views
 	mkdir -p $(2)
 	cp $(1)/6_final.gds $(2)/oruro_rdc.gds
 	cp $(1)/6_final.v $(2)/oruro_rdc.v
 	cp $(1)/6_final.spef $(2)/oruro_rdc.spef
-	cp $(1)/6_final.sdc $(2)/oruro_rdc.sdc
-	for view in lef slow typical fast; do \
-	  RDC_VIEW=$$view RDC_DB=$(1)/6_final.odb RDC_SPEF=$(1)/6_final.spef RDC_SDC=$(PROJECT)/$(3) RDC_LIBRARY=$(4) \
+	for view in lef slow typical fast func shift; do \
+	  RDC_VIEW=$$view RDC_DB=$(1)/6_final.odb RDC_SPEF=$(1)/6_final.spef RDC_STEPPING=$(3) RDC_LIBRARY=$(4) \
 	    RDC_OUT=$(2) openroad -exit -no_init flow/handoff.tcl > $(2)/$$view.log 2>&1 || exit 1; \
 	done
 endef
 
 HANDOFF = build/handoff
 handoff: $(A_FINAL)/6_final.gds
-	$(call handoff_views,$(A_FINAL),$(HANDOFF),constraints/func.sdc,oruro_rdc)
+	$(call handoff_views,$(A_FINAL),$(HANDOFF),,oruro_rdc)
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -303,7 +302,7 @@ eco: $(ECO_B3_RESULTS)/6_final.gds
 HANDOFF_B = build/handoff_b
 .PHONY: handoff-b
 handoff-b: $(ECO_B3_RESULTS)/6_final.gds
-	$(call handoff_views,$(ECO_B3_RESULTS),$(HANDOFF_B),constraints/func_b.sdc,oruro_rdc_b)
+	$(call handoff_views,$(ECO_B3_RESULTS),$(HANDOFF_B),_b,oruro_rdc_b)
 	cp $(ECO_B3_REPORTS)/eco_changes.txt $(HANDOFF_B)/eco_changes.txt
 
 # B's change count on routed A, to be run before A is frozen
