@@ -115,8 +115,9 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit e8e1487, with an empty environment and no home folder, passed 8 of 8
-steps in 17.2 minutes at 4 threads. The later commits change only records, pictures and documents.
+CI: `.ci/run` on a clean clone of commit 823caba, with an empty environment and no home folder, passed 9 of 9
+steps in 18.5 minutes at 4 threads. The later commits change only the hand-off targets and documents, which CI
+does not run.
 
 ## Tools
 
