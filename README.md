@@ -65,16 +65,16 @@ names another:
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
-lvs, drc, antenna, goals, slack, clocks and electrical (29). Own scripts that pass on the routed A: psum paths, hold share,
-floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's count before
-the freeze (`make eco-count`) now repairs as B's first pass does and counts 0.55 % added or resized and 0.15 %
-moved, but leaves 4 pins over 1.0 ns on two SRAM write data nets (398 before), so it fails and is listed (run
-record *B's change count on the routed A, repaired as B repairs*). `make handoff` ran on this A (views in `build/handoff`, not committed), and `make handoff-b` on B (views in
-`build/handoff_b`). Each holds the GDS, the abstract LEF, Liberty models at ss, tt and ff, the netlist, the
-SPEF, and the func and shift constraints of its stepping with every port budget resolved to its reference
-register. B's also holds its list of instances added, resized and moved against A, which is committed as
-`runs/2026-12-26-b-corner-changes.txt`. CI (`make ci` through
-`.ci/run`): see the last line of this section.
+lvs, drc, antenna, goals, slack, clocks and electrical (29). Own scripts that pass on the routed A: psum paths,
+hold share, floorplan rules, scan flush, pattern stages and the four-state reset check. The estimate of B's
+count before the freeze (`make eco-count`) now repairs as B's first pass does and counts 0.55 % added or resized
+and 0.15 % moved, but leaves 4 pins over 1.0 ns on two SRAM write data nets (398 before), so it fails and is
+listed (run record *B's change count on the routed A, repaired as B repairs*). `make handoff` ran on this A
+(views in `build/handoff`, not committed), and `make handoff-b` on B (views in `build/handoff_b`). Each holds
+the GDS, the abstract LEF, Liberty models at ss, tt and ff, the netlist, the SPEF, and the func and shift
+constraints of its stepping with every port budget resolved to its reference register. B's also holds its list
+of instances added, resized and moved against A, which is committed as `runs/2026-12-26-b-corner-changes.txt`.
+CI (`make ci` through `.ci/run`): see the last line of this section.
 
 Open items and weaknesses:
 
