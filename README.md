@@ -46,7 +46,7 @@ names another:
 | DRC and LVS clean | `drc` 0 markers, `lvs` 10 of 10 | run 2026-12-25-sram-output-net, closed |
 | antenna rule | 0 nets over the ratio | run 2026-12-25-sram-output-net, closed |
 | static IR drop within 2 % per rail | 0.046 % (0.821 mV), ideal supplies on the met5 pins | run 2026-12-25-sram-output-net, closed |
-| power | 129.6 mW at the sustained workload, 91.6 mW of it the macros at the specification's figures, clock 11.1 mW | run 2026-12-25-sram-output-net |
+| power | 129.6 mW at the sustained workload (estimate), 91.6 mW of it the macros at the specification's figures, clock 11.1 mW | run 2026-12-25-sram-output-net |
 | beam sample every 4 cycles | 4 (`FIGURE beam_cycles`) | run 2026-12-25-sram-output-net, bench, closed |
 | partial sum in to out at most 3 cycles | 3 | run 2026-12-25-sram-output-net, bench, closed |
 | pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-sram-output-net, closed |
@@ -62,6 +62,14 @@ names another:
 | B: hold 60 ps, setup at ss | setup +0.409 ns at ss; hold +0.262 / +0.095 / +0.046 ns at ss / tt / ff; clk_smp port skew 0.445 ns at ss | run 2026-12-26-b-corner, closed |
 | B: 1.0 ns transition | none over (0.948 ns worst at ss); 47 pins over after the first pass, 7 after the second | run 2026-12-26-b-corner, closed |
 | B: routed clean, frozen keys | detailed route 0; `drc` 0 markers, `lvs` 10 of 10, antenna 0; ports, logic, clock tree, pins and outline unchanged | run 2026-12-26-b-corner, closed |
+
+Some figures are estimates, and sign-off leaves some things unchecked, as its notes on both runs say. The SRAM
+macro has a typical Liberty view only, used at every corner with a 10 % derate, so slack on every path that
+touches a macro is an estimate. Power and IR drop count the macros at the specification's 5 mW each on top of
+their Liberty power, with activity from a simulation without cell delays (no glitch power), so both are
+estimates. DRC and LVS take the macros as the kit's black boxes, DRC does not check metal density (fill is
+inserted by the flow), and the router's checker skips some LEF58_ENCLOSURE rules. Equivalence and the RTL
+comparison hold scan_en at 0 and leave out the scan outputs, which the own scan flush covers.
 
 Checks that pass in A's sign-off run: lock, design, size, structure, equiv, placement, grid, crossings, macros,
 parasitics, corners, coverage, bench, gatesim, power, routing, constrained, exceptions, sdc, mutants, ir, rtl,
