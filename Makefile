@@ -1,6 +1,14 @@
 # Oruro-RDC build: sky130hd implementation through OpenROAD-flow-scripts
 
 NUM_CORES ?= 8
+# Threads of each stage, as the recorded A and B builds ran them: a stage
+# repeats exactly only at its own count. NUM_CORES sets sign-off and the checks.
+PLACE_CORES ?= 6
+ROUTE_CORES ?= 8
+ECO_A_CORES ?= 14
+ECO_B1_CORES ?= 11
+ECO_B2_CORES ?= 11
+ECO_B3_CORES ?= 10
 WORK ?= build/flow
 # Python with the klayout module, for the layout picture
 PYTHON_EXE ?= python3
@@ -19,7 +27,7 @@ VIEWS := $(WORK_HOME)/views
 
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) RDC_ROOT=$(PROJECT) \
-  RDC_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) LINES=$(LINES) \
+  RDC_VIEWS=$(VIEWS) LINES=$(LINES) \
   VERILOG_FILES="$(addprefix $(PROJECT)/,$(RTL_FILES))"
 STAMP = flow/stamp.sh
 CONSTRAINTS = flow/flow.sdc constraints/func.sdc
@@ -41,7 +49,7 @@ $(STAMPS)/synth: $(VIEWS)/.done FORCE
 	  $(CONSTRAINTS) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef =LINES=$(LINES)
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-yosys-canonicalize do-yosys do-1_synth
 
 synth: $(RESULTS)/1_synth.odb
 	@flow/cell_count.sh $(REPORTS)/synth_stat.txt $(LINES)
@@ -54,13 +62,13 @@ $(STAMPS)/floorplan_init: $(RESULTS)/1_synth.odb FORCE
 # The SDC is read afresh here, so a constraint change needs no new synthesis.
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan_init
 	cp $(PROJECT)/flow/flow.sdc $(RESULTS)/1_synth.sdc
-	$(ORFS) do-2_1_floorplan
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-2_1_floorplan
 
 $(STAMPS)/floorplan: $(STAMPS)/floorplan_init FORCE
 	@$(STAMP) $@ $(STAMPS)/floorplan_init flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(RESULTS)/2_1_floorplan.odb
-	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -70,10 +78,10 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	  flow/registers.tcl flow/placement.tcl flow/scan.tcl flow/padding.tcl
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	RDC_CHECK_DB=$(RESULTS)/3_3_place_gp.odb RDC_CHECK_SETTINGS=flow/config.mk RDC_CHECK_STAGE=global \
@@ -91,7 +99,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place flow/config.mk:Clock\ tree flow/clock.tcl flow/clock_repair.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
-	$(ORFS) do-cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-cts
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -100,7 +108,7 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts flow/config.mk:Routing flow/route.tcl flow/antenna.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 
 route: $(RESULTS)/5_route.odb
 
@@ -116,7 +124,7 @@ $(LYT): flow/lyt.sh
 	flow/lyt.sh $@
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish $(LYT) | $(RESULTS)/5_route.odb
-	$(ORFS) KLAYOUT_TECH_FILE=$(LYT) do-finish do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) KLAYOUT_TECH_FILE=$(LYT) do-finish do-gds
 
 gds: $(RESULTS)/6_final.gds
 
@@ -189,10 +197,10 @@ $(STAMPS)/eco_a: $(STAMPS)/finish FORCE
 $(ECO_A_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a | $(RESULTS)/6_final.gds
 	$(ECO_A_ENV) RDC_ECO_BALANCE="$(ECO_A_BALANCE)" RDC_ECO_DB=$(RESULTS)/6_final.odb \
 	  RDC_ECO_RESULTS=$(ECO_A1_RESULTS) RDC_ECO_REPORTS=$(ECO_A1_REPORTS) \
-	  flow/eco.sh $(NUM_CORES) $(ECO_A1_LOGS)
+	  flow/eco.sh $(ECO_A_CORES) $(ECO_A1_LOGS)
 	$(ECO_A_ENV) RDC_ECO_ROUTE=incremental RDC_ECO_BALANCE="$(ECO_A2_BALANCE)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_A1_RESULTS)/6_1_fill.odb \
 	  RDC_ECO_RESULTS=$(ECO_A_RESULTS) RDC_ECO_REPORTS=$(ECO_A_REPORTS) \
-	  flow/eco.sh $(NUM_CORES) $(ECO_A_LOGS)
+	  flow/eco.sh $(ECO_A_CORES) $(ECO_A_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A_RESULTS)/1_2_yosys.v
 
 # Third pass (flow/eco_fix.tcl) on the second pass's routed database, after
@@ -217,11 +225,11 @@ $(ECO_A3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_a3 $(ECO_A_RESULTS)/6_1_fill.odb
 	RDC_DB=$(ECO_A3_RESULTS)/eco_a.odb openroad -exit -no_init -log $(ECO_A3_LOGS)/unique_names.log flow/unique_names.tcl
 	RDC_ROOT=$(PROJECT) RDC_ECO_SDC=$(PROJECT)/flow/flow.sdc RDC_VIEWS=$(VIEWS) RDC_FIX_HOLD_MARGIN=$(ECO_A3_HOLD) \
 	  RDC_ECO_DB=$(ECO_A3_RESULTS)/eco_a.odb RDC_ECO_RESULTS=$(ECO_A3_RESULTS) RDC_ECO_REPORTS=$(ECO_A3_REPORTS) \
-	  flow/eco_fix.sh $(NUM_CORES) $(ECO_A3_LOGS)
+	  flow/eco_fix.sh $(ECO_A_CORES) $(ECO_A3_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_A3_RESULTS)/1_2_yosys.v
 
 $(ECO_A3_RESULTS)/6_final.gds: $(ECO_A3_RESULTS)/6_1_fill.odb $(LYT)
-	$(ORFS) FLOW_VARIANT=eco_a3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_A_CORES) FLOW_VARIANT=eco_a3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 eco-a: $(A_FINAL)/6_final.gds
 
@@ -244,11 +252,11 @@ $(STAMPS)/eco: $(STAMPS)/eco_a3 FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(A_FINAL)/6_final.gds
 	RDC_ECO_ROUTE=incremental RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(A_FINAL)/6_final.odb RDC_ECO_RESULTS=$(ECO_RESULTS) RDC_ECO_REPORTS=$(ECO_REPORTS) RDC_VIEWS=$(VIEWS) \
-	  flow/eco_b.sh $(NUM_CORES) $(ECO_LOGS)
+	  flow/eco_b.sh $(ECO_B1_CORES) $(ECO_LOGS)
 
 # ORFS finishes the variant: final report, DEF, netlist and GDS.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LYT)
-	$(ORFS) FLOW_VARIANT=eco_b KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_B1_CORES) FLOW_VARIANT=eco_b KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 # Second B pass (flow/eco_b2.tcl) on the first pass's routed database: the
 # transitions that the first pass left over 1.0 ns, repaired on the extracted
@@ -266,10 +274,10 @@ $(STAMPS)/eco_b2: $(STAMPS)/eco FORCE
 $(ECO_B2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b2 $(ECO_RESULTS)/6_1_fill.odb
 	RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
 	  RDC_ECO_START=$(ECO_RESULTS)/eco_start.tcl RDC_ECO_RESULTS=$(ECO_B2_RESULTS) RDC_ECO_REPORTS=$(ECO_B2_REPORTS) RDC_VIEWS=$(VIEWS) \
-	  flow/eco_b2.sh $(NUM_CORES) $(ECO_B2_LOGS)
+	  flow/eco_b2.sh $(ECO_B2_CORES) $(ECO_B2_LOGS)
 
 $(ECO_B2_RESULTS)/6_final.gds: $(ECO_B2_RESULTS)/6_1_fill.odb $(LYT)
-	$(ORFS) FLOW_VARIANT=eco_b2 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_B2_CORES) FLOW_VARIANT=eco_b2 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 # Third B pass: the second pass's script on the second pass's routed database,
 # for the transitions that the second pass's own reroute left (net6354 round
@@ -285,10 +293,10 @@ $(STAMPS)/eco_b3: $(STAMPS)/eco_b2 FORCE
 $(ECO_B3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_b3 $(ECO_B2_RESULTS)/6_1_fill.odb
 	RDC_ECO_MARGINS="$(ECO_B_MARGINS)" RDC_ECO_MAX_WIRE=$(ECO_MAX_WIRE) RDC_ECO_DB=$(ECO_B2_RESULTS)/6_1_fill.odb \
 	  RDC_ECO_START=$(ECO_B2_RESULTS)/eco_start.tcl RDC_ECO_RESULTS=$(ECO_B3_RESULTS) RDC_ECO_REPORTS=$(ECO_B3_REPORTS) RDC_VIEWS=$(VIEWS) \
-	  flow/eco_b2.sh $(NUM_CORES) $(ECO_B3_LOGS)
+	  flow/eco_b2.sh $(ECO_B3_CORES) $(ECO_B3_LOGS)
 
 $(ECO_B3_RESULTS)/6_final.gds: $(ECO_B3_RESULTS)/6_1_fill.odb $(LYT)
-	$(ORFS) FLOW_VARIANT=eco_b3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_B3_CORES) FLOW_VARIANT=eco_b3 KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 
 # make eco-b1 and make eco-b2 finish the first and second passes on their own, for reading.

@@ -52,7 +52,7 @@ b_limits() {
 
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
-step place make ci-place NUM_CORES="$cores"
+step place make ci-place PLACE_CORES="$cores"
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan
 step pattern python3 tests/pattern/check_pattern.py build/ci/scan/netlist.v

@@ -112,8 +112,8 @@ Open items and weaknesses:
   on both B files with the B database, runs in `make eco-signoff` and in CI (on the placed database), and
   fails on the two bad files in `tests/cases/`, which CI also runs.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
-  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third); a stage repeats exactly
-  only at its own count.
+  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third). The Makefile now runs
+  each stage at its recorded count, but no rebuild has been compared with the recorded databases.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
@@ -151,7 +151,11 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `RDC_DB=DB RDC_SDC=SDC openroad -exit -no_init tests/physical/b_limits.tcl` | B's hold uncertainty and transition limit in one B constraint file |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
-The test command is `make ci`. Set `NUM_CORES` to share the machine; runs repeat exactly at a fixed count.
+The test command is `make ci`. Set `NUM_CORES` to share the machine (CI places at that count too). The flow's
+stages keep the thread counts of the recorded build (`PLACE_CORES` 6 for synthesis to placement, `ROUTE_CORES`
+8 for the tree, route and finish, `ECO_A_CORES` 14, `ECO_B1_CORES` 11, `ECO_B2_CORES` 11, `ECO_B3_CORES` 10),
+since a stage repeats exactly only at its own count. A full rebuild at these counts has not been compared with
+the recorded databases.
 
 ## Layout of the repository
 
