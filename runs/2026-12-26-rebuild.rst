@@ -1,0 +1,48 @@
+Rebuild from a clean clone at another path
+==========================================
+
+The Makefile now runs every flow stage at the thread count of the recorded build, and stage stamps name their
+inputs relative to the project root. To see whether the recorded databases come back from the committed files
+alone, we cloned commit 02bc053 to another path, with an empty build folder, and ran ``make gds`` (synthesis to
+the routed and finished base database, 6 threads to placement and 8 after it, 47 minutes). Every database was
+then compared with the recorded build's, byte for byte with ``sha256sum``, and the GDS with KLayout's
+``LayoutDiff``.
+
+==========================  ==============================================================
+Result                      Against the recorded build
+==========================  ==============================================================
+``1_2_yosys.v``             identical
+``2_floorplan.odb``         identical
+``3_place.odb``             identical
+``4_cts.odb``               identical
+``5_route.odb``             identical
+``6_final.odb``, DEF        identical
+netlist, SDC                identical
+SPEF                        identical but for the ``*DATE`` line
+GDS                         equal by ``LayoutDiff``; the bytes differ only in the cells' time stamps
+==========================  ==============================================================
+
+``LayoutDiff`` was seen to tell the base GDS from the A database's (``GDS_DIFFERENT``, 296 against 304 cells).
+
+The three A passes take about four hours at 14 threads, so they were not run again. Their recorded results were
+copied into the new build, whose stamps accepted them (only the A database's final report and GDS were written
+again, because the rebuilt layer map was newer). ``make eco`` then ran B's three passes on that A (11, 11 and
+10 threads, 1 h 59 min). The first detailed route went through the same violation counts as the recorded run
+(10,862, 3,750, 2,969 and so on to 0 in 22 rounds, then the same antenna rounds)::
+
+  [INFO FLW-0957] 34 changed nets across the corner moved to new nets: net7194 net7167 net6709 net6358 ...
+
+==========================================  ==============================================================
+Result                                      Against the recorded build
+==========================================  ==============================================================
+first pass ``eco_b/6_1_fill.odb``           identical
+second pass ``eco_b2/6_1_fill.odb``         identical
+B ``eco_b3/6_final.odb``, DEF, netlist      identical
+B's list of instances changed               identical (325 added, 115 resized, 73 moved)
+B's SPEF                                    identical but for the ``*DATE`` line
+B's GDS                                     equal by ``LayoutDiff``
+written SDC of each pass                    identical but for the time stamp comment
+==========================================  ==============================================================
+
+So the base flow and B repeat exactly from the committed files, at the committed thread counts and from
+another clone path. Sign-off was not run again on the rebuilt databases, since they equal the signed-off ones.

@@ -112,8 +112,9 @@ Open items and weaknesses:
   on both B files with the B database, runs in `make eco-signoff` and in CI (on the placed database), and
   fails on the two bad files in `tests/cases/`, which CI also runs.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
-  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third). The Makefile now runs
-  each stage at its recorded count, but no rebuild has been compared with the recorded databases.
+  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third). The Makefile runs each
+  stage at its recorded count. A rebuild from a clean clone gave the base and B databases back unchanged, but
+  the three A passes (about four hours) were not run again, so their repeat is not shown.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
@@ -123,9 +124,9 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit 823caba, with an empty environment and no home folder, passed 9 of 9
-steps in 18.5 minutes at 4 threads. The later commits change only the hand-off targets and documents, which CI
-does not run.
+CI: `.ci/run` on a clean clone of commit 02bc053, with an empty environment and no home folder, passed 9 of 9
+steps in 19.3 minutes at 4 threads (a rebuild ran beside it). The later commits change only records and
+documents.
 
 ## Tools
 
@@ -154,8 +155,9 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 The test command is `make ci`. Set `NUM_CORES` to share the machine (CI places at that count too). The flow's
 stages keep the thread counts of the recorded build (`PLACE_CORES` 6 for synthesis to placement, `ROUTE_CORES`
 8 for the tree, route and finish, `ECO_A_CORES` 14, `ECO_B1_CORES` 11, `ECO_B2_CORES` 11, `ECO_B3_CORES` 10),
-since a stage repeats exactly only at its own count. A full rebuild at these counts has not been compared with
-the recorded databases.
+since a stage repeats exactly only at its own count. From a clean clone at another path, the base flow and B's
+three passes came out identical to the recorded databases (run record *Rebuild from a clean clone at another
+path*); the three A passes were not run again.
 
 ## Layout of the repository
 
