@@ -19,7 +19,7 @@ Result                      Against the recorded build
 ``6_final.odb``, DEF        identical
 netlist, SDC                identical
 SPEF                        identical but for the ``*DATE`` line
-GDS                         equal by ``LayoutDiff``; the bytes differ only in the cells' time stamps
+GDS                         equal by ``LayoutDiff``; 2,376 bytes differ, the first ones read in time stamps
 ==========================  ==============================================================
 
 ``LayoutDiff`` was seen to tell the base GDS from the A database's (``GDS_DIFFERENT``, 296 against 304 cells).
