@@ -37,8 +37,8 @@ def grid_maps(block, tech):
     return capacity, usage, edges_x, edges_y
 
 
-def area_names(block, edges_x, edges_y):
-    """Name of the floorplan area under each GCell centre."""
+def strip_namer(block):
+    """Function naming the floorplan area (strip) under a point in database units."""
     macros = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()),
                     key=lambda box: (-box.yMin(), box.xMin()))
     west = (macros[0].xMin(), macros[0].xMax())
@@ -65,6 +65,12 @@ def area_names(block, edges_x, edges_y):
                 return channels[k]
         return "spine"
 
+    return name
+
+
+def area_names(block, edges_x, edges_y):
+    """Name of the floorplan area under each GCell centre."""
+    name = strip_namer(block)
     centres_x = [(a + b) // 2 for a, b in zip(edges_x, edges_x[1:])]
     centres_y = [(a + b) // 2 for a, b in zip(edges_y, edges_y[1:])]
     return numpy.array([[name(x, y) for y in centres_y] for x in centres_x], dtype=object)

@@ -226,12 +226,47 @@ Layout picture: ``runs/2026-12-26-b-corner-layout.png`` is of the third pass's G
 (``flow/layout_picture.py``; it was first made from the second pass's GDS, on which the third pass changed
 16 nets and 9 cells).
 
+Nets that lose their wires
+--------------------------
+
+Later, on 2026-12-26, the second pass's script with printouts after each step
+(``2026-12-26-wireless-nets-probe.patch``) ran on the recorded first pass (``eco_b`` of the recorded build),
+11 threads, and was stopped after its incremental global route. Its lines ``FLW-0953`` and ``FLW-0954`` equal
+the recorded second pass's. The printouts, for all signal nets and for ``net7765``'s three pins::
+
+    PROBE after_start_incremental signal nets without wires: 0 of 33528
+    PROBE repair_round_1 signal nets without wires: 29 of 33557
+    PROBE at_changed_list signal nets without wires: 29 of 33557
+    PROBE in_changed 0
+    PROBE after_end_incremental signal nets without wires: 176 of 33557
+    PROBE lost without change: 85: net7188 net7180 net6817 ...
+    PROBE after_end_incremental net7765 place7766/X sky130_fd_sc_hd__buf_12 1285700 1028160 R0 wire=0 aps={4830 850}
+
+``net7765`` had its wires until ``global_route -end_incremental``, and lost them there. Its three instances
+(``place7766``, ``wire10453``, ``ANTENNA_13750``) kept their cells, places, orientations and preferred access
+points at every printout. 84 other nets that the change list does not name lost their wires in the same step
+(85 with the one that the pass itself takes off as still over the limit). The 29 nets without wires before it
+are the new nets of the repairs.
+
+The cause is in the incremental global router. In a copy of OpenROAD's source found by a code search
+(``GlobalRouter::updateDirtyNets`` and the database callbacks in ``src/grt``; its version was not matched
+with the installed 26Q2), the end of an incremental route takes the wires off every net that it holds as
+changed, and lays new guides only for those whose pins moved on its grid; the others keep their old guides.
+It holds a net as changed when an instance on it is moved or given another cell, when one of its pins is
+connected or disconnected, or when a pin gets its access points set, at the event itself, so a change that
+is undone later or leaves the same values counts too. Which event reached ``net7765`` was not found: the
+printouts only see the state between steps. The change list compares cells, places and pins before
+and after, so it cannot see such nets. The detailed route routes every net without wires on the guides that it
+has, so this is harmless except where old guides cross the corner, which ``flow/eco_renet.tcl`` handles.
+
 Open
 ----
 
 * The corner rule is written for one place on this A, found from the runs. Another A needs its own reading.
-* Nets can lose their wires in the repair session without being on the change list (``net7765``). The
-  cause was not found. ``flow/eco_renet.tcl`` now takes every net without wires that crosses the corner.
+* Nets lose their wires at the end of the incremental global route without being on the change list
+  (``net7765`` and 84 others; section *Nets that lose their wires*). The router's rule is known; which event
+  marked each of these nets was not found. ``flow/eco_renet.tcl`` takes every net without wires that crosses
+  the corner.
 * The second pass's route stopped twice on a pin without an access point and went on after
   ``flow/detail_route.sh`` freed the nets, about five minutes each time.
 * B now takes three passes, and the third is the second pass's script run again. Whether a pass would be

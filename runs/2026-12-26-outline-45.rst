@@ -94,6 +94,39 @@ Placement itself fits at 55 %. The plan's run misses setup by 1.090 ns in a lane
 (``lanes[2].datapath.weight[6]`` to ``high_product[14]``), whose cells are strung along the 50 um read
 channel, while the flow's proportions leave +1.287 ns.
 
+Wires over the macros, by source
+--------------------------------
+
+In the all-tracks run the channels are busy, with little overflow of their own, and 47,911 of the 54,530 tracks
+over lie over the macros. ``flow/over_macros.py`` (written after the runs, run on the all-tracks database,
+``openroad -python -no_init flow/over_macros.py global_route.odb``) adds up, for every signal net, the length of
+its guides that lies over a macro, and sorts it by the register or port at the start of the net (followed back
+through buffers and inverters) and by the strips of the net's pins::
+
+    guide length over macros: 954367 um on 4079 signal nets
+    by logical source:
+        393014 um  41.2 %  logic between registers
+         74057 um   7.8 %  pattern.first_stage[*]
+         51752 um   5.4 %  lanes[*].datapath.write_address[*]
+         37273 um   3.9 %  regs.table_access_write_data[*]
+         33136 um   3.5 %  delay_table[*].memory.port0_write_data[*]
+         32389 um   3.4 %  lanes[*].engine.lines[*]
+         27892 um   2.9 %  capture.frame_index[*]
+         26515 um   2.8 %  delay_table[*].memory.read_data[*]
+    by strips (driver -> loads):
+         48864 um   5.1 %  write channel 2-3 -> same strip
+         40108 um   4.2 %  east margin at row 2 -> east margin at row 3
+         36171 um   3.8 %  east margin at row 3 -> east margin at row 4
+         31235 um   3.3 %  write channel 3-4 -> write channel 2-3
+         26940 um   2.8 %  write channel 3-4 -> same strip
+         26000 um   2.7 %  write channel 3-4 -> SRAM pin at row 3
+
+No single bus carries much of it: the largest register source, the first pattern stage, has 7.8 %, and 41 % starts
+at logic between registers. Nets whose pins all stand in one strip (a write channel, or the east margin from row 2
+to row 4) still lie over the macros beside it, so the strips can't hold even their own wiring at 55 % cell
+density. This agrees with the diagnosis above: the overflow comes from the wiring of the whole data path around
+the tables, not from one bus that a narrower one could relieve.
+
 Decision
 --------
 

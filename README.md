@@ -89,11 +89,14 @@ Open items and weaknesses:
 - B takes three passes. The third runs the second pass's script again, on the second's routes: the second
   pass's reroute took `net6354` round the kept corner, to 1.659 ns at ss, after its repairs had been judged.
   Whether another A would need the third pass, or a fourth, is not known.
-- B's route at that corner needs its own rule: the changed nets whose guides cross it move to new nets and
-  are routed again with the corner's capacity taken away (`flow/eco_b_reguide.tcl`, `flow/eco_renet.tcl`).
-  Without the rule, B's detailed route did not close there (3 to 21 violations on two A databases). The rule
-  is written for that one place on this A, found from the runs; another A needs its own reading. A net can
-  lose its wires in the repair session without being on the change list (`net7765`); the cause was not found.
+- B's route at that corner needs its own rule: the changed nets whose guides cross it move to new nets and are
+  routed again with the corner's capacity taken away (`flow/eco_b_reguide.tcl`, `flow/eco_renet.tcl`). Without the
+  rule, B's detailed route did not close there (3 to 21 violations on two A databases). The rule is written for
+  that one place on this A, found from the runs; another A needs its own reading. Nets lose their wires at the end
+  of the pass's incremental global route without being on the change list (`net7765` and 84 others on B's second
+  pass): the router takes the wires off every net that an event marked as changed, even one undone later, and gives
+  new guides only where pins moved. Which event marked them was not found (run record *B: new guides round the full
+  SRAM corner, and passes on B's own routes*, section *Nets that lose their wires*).
 - Five clock gates' clock pins see more than 150 ps of clock transition at tt (up to 0.556 ns on three event
   register gates that the schedule moved up the tree; read on this A in a one-corner session with sign-off's tt
   parasitics); sign-off's clock slew counts register clock pins only, so this is not in its figure.
@@ -101,11 +104,14 @@ Open items and weaknesses:
   185 um of height for the strips that the wires need 410 and 417 um of (specification, *RTL freeze*). Three
   placements of the frozen RTL at that outline with the present flow, in the plan's strip proportions, in the
   routed outline's, and the first again with every routing track, asked for 75 to 102 % of all the tracks and
-  left 54,530 to 179,949 tracks of overflow (run record *The specification's outline at 45 %*). They were not
-  taken past global routing.
+  left 54,530 to 179,949 tracks of overflow (run record *The specification's outline at 45 %*). Most of the
+  overflow lies over the macros, and no single bus carries much of it: the largest register source, the first
+  pattern stage, has 7.8 % of the wire over the macros, and nets whose pins all stand in one strip spill over
+  too. The three placements were not taken past global routing.
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
-  is refused as already set, and a tighter clock entry never binds after the locked one; tried again with
-  signoff 1.6d), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
+  is refused as already set, and a tighter clock entry never binds after the locked one; tried again on
+  2026-12-26 with signoff 1.6d, when the `sdc` check with a second clk_smp entry of 60 ps passed a func SDC with
+  A's 40 ps), so its `sdc` check holds the B constraints only to A's 40 ps and 1.5 ns. Slack and slew are
   still judged against the B SDC's 60 ps and 1.0 ns. This stays open as the pending row `b_sdc_limits`
   ('tool:'), and `tests/physical/b_limits.tcl` stands in: it reads each B constraint file through the timer
   and fails unless every clock has 60 ps of hold uncertainty and the design 1.0 ns of transition. It passes
