@@ -46,3 +46,30 @@ written SDC of each pass                    identical but for the time stamp com
 
 So the base flow and B repeat exactly from the committed files, at the committed thread counts and from
 another clone path. Sign-off was not run again on the rebuilt databases, since they equal the signed-off ones.
+
+The three A passes
+------------------
+
+Later the same day the same clone, moved to commit 1902b4d (which changes only records from 02bc053), ran the
+three A passes again. The stamps of ``eco_a`` and ``eco_a3`` were taken out of its build, so ``make eco-a`` ran
+the first two passes (``flow/eco.sh``, 14 threads) on the rebuilt base database and then the third
+(``flow/eco_fix.sh``, 14 threads) and its finish: 3 h 29 min in all (13:45 to 17:14 UTC; first pass 1 h 24 min,
+second 1 h 46 min, third with its finish 19 min). The stamps it wrote equal the ones it replaced. Every log of the
+passes (repairs, each detailed route with its violation counts round by round, the third pass's repairs and
+route) equals the recorded build's line for line, apart from times, memory and paths.
+
+=========================================  ==============================================================
+Result                                     Against the recorded build
+=========================================  ==============================================================
+first pass ``eco_a1/6_1_fill.odb``         identical (and its global route and ``eco_start.tcl``)
+second pass ``eco_a/6_1_fill.odb``         identical (and its global route and ``eco_start.tcl``)
+A ``eco_a3/6_final.odb``, DEF, netlist     identical (and ``eco_a.odb``, ``6_1_fill.odb``)
+A's SPEF                                   identical but for the ``*DATE`` line
+A's GDS                                    equal by ``LayoutDiff`` (``GDS_EQUAL``, 304 cells each); 2,440 bytes differ
+written SDC of each pass                   identical but for the time stamp comment
+=========================================  ==============================================================
+
+Since the stamps kept their contents, ``make eco`` afterwards found B up to date and ran nothing (B's stages key
+on the A stamp's content, not on the dates of A's files). With this, every recorded database, base, A and B,
+comes back exactly from the committed files at the committed thread counts. Sign-off was not run on the rebuilt
+A, since it equals the signed-off one.

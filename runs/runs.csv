@@ -53,3 +53,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-eco-count,B change count on routed A (estimate),0.094,,0.051,,,,A of commit 919f2e3 at 4 threads; tests/physical/eco_count.tcl with B's three rounds on the extracted parasitics; 152 added 98 resized 67 moved (0.55 % and 0.15 %); 4 pins over 1.0 ns left (398 before)
 2026-12-26-rebuild,synthesis to finish (clean clone at another path),,,,,,,commit 02bc053; make gds at 6 and 8 threads in 47 min; every database identical to the recorded build (GDS equal by LayoutDiff)
 2026-12-26-rebuild,eco (B three passes on the recorded A),,,,,0,,commit 02bc053; make eco at 11 11 and 10 threads in 1 h 59 min; first pass second pass and B databases identical to the recorded ones
+2026-12-26-rebuild,eco-a (A three passes on the rebuilt base),,,,,0,,commit 1902b4d; make eco-a at 14 threads in 3 h 29 min; first pass second pass and A databases identical to the recorded ones (GDS equal by LayoutDiff)

@@ -19,7 +19,9 @@ The design is **not signed off**. The RTL is frozen at commit 915274a (see *RTL 
 The A database comes from one build: the flow of commit f8bd9c8 (clock tree, route and finish at 8 threads;
 synthesis to placement from the rebuild of commit 2f613d3 at 6 threads, whose inputs to those stages are the
 same), the first two passes of `make eco-a` at 14 threads with the scripts of commit b32e444, and the third
-pass (`flow/eco_fix.tcl`) at 14 threads with the scripts of commit 919f2e3. The scripts of the first two
+pass (`flow/eco_fix.tcl`) at 14 threads with the scripts of commit 919f2e3. A clean clone at another path
+rebuilt all of it to identical databases: the base flow and B at commit 02bc053, A's three passes at commit
+1902b4d, which changes only records (run record *Rebuild from a clean clone at another path*). The scripts of the first two
 passes at the last commit are those of commit b32e444, and every stage stamp up to them matched, so `make
 eco-a` ran only the third pass. **`signoff run signoff/oruro_rdc.toml` gives SIGNOFF PASS on this A** (29
 checks, run through `tests/signoff.sh` with the pending list of commit e2c3457). The design as a whole is not
@@ -118,9 +120,8 @@ Open items and weaknesses:
   on both B files with the B database, runs in `make eco-signoff` and in CI (on the placed database), and
   fails on the two bad files in `tests/cases/`, which CI also runs.
 - Thread counts differ between stages of the recorded run (6 for synthesis to placement, 8 for the rest of the
-  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third). The Makefile runs each
-  stage at its recorded count. A rebuild from a clean clone gave the base and B databases back unchanged, but
-  the three A passes (about four hours) were not run again, so their repeat is not shown.
+  flow, 14 for the three A passes, 11 for the first two B passes and 10 for the third), and a stage repeats
+  exactly only at its own count. The Makefile runs each stage at its recorded count.
 - Mutant survivors that no test at the ports can reach, each argued cycle by cycle: `rdc_capture.sv:46`
   (a per-lane beat copy without reset loads 0 at the first edge in reset anyway, and nothing valid reads it
   before), `rdc_sync.sv:13` (the clk_smp view of the hclk reset without reset differs only in the two edges after
@@ -161,9 +162,9 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 The test command is `make ci`. Set `NUM_CORES` to share the machine (CI places at that count too). The flow's
 stages keep the thread counts of the recorded build (`PLACE_CORES` 6 for synthesis to placement, `ROUTE_CORES`
 8 for the tree, route and finish, `ECO_A_CORES` 14, `ECO_B1_CORES` 11, `ECO_B2_CORES` 11, `ECO_B3_CORES` 10),
-since a stage repeats exactly only at its own count. From a clean clone at another path, the base flow and B's
-three passes came out identical to the recorded databases (run record *Rebuild from a clean clone at another
-path*); the three A passes were not run again.
+since a stage repeats exactly only at its own count. From a clean clone at another path, the base flow (47 min), the
+three A passes (3 h 29 min) and B's three passes (1 h 59 min) came out identical to the recorded databases
+(run record *Rebuild from a clean clone at another path*).
 
 ## Layout of the repository
 
