@@ -131,9 +131,8 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit 02bc053, with an empty environment and no home folder, passed 9 of 9
-steps in 19.3 minutes at 4 threads (a rebuild ran beside it). The later commits change only records and
-documents.
+CI: `.ci/run` on a clean clone of commit e6f2c73, with an empty environment and no home folder, passed 9 of 9
+steps in 18.6 minutes at 4 threads. The later commits change only records and documents.
 
 ## Tools
 
