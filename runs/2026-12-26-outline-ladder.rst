@@ -1,0 +1,88 @@
+Two outlines between the routed one and 45 %
+============================================
+
+The routed outline leaves the synthesized cells at 16.5 % of the free core, and the three runs at the 45 %
+outline (run record *The specification's outline at 45 %*) overflowed global routing by 54,530 to 179,949
+tracks. To find where between the two the wiring stops fitting, two fresh builds of commit b210d51 placed the
+frozen RTL at outlines whose strips lie a half and three quarters of the way from the routed outline's to those
+of the 45 % run in the routed outline's proportions, with ``make place`` and ``flow/report_place.tcl`` (timing
+at ss on placement parasitics with ideal clocks, then the flow's global route, 20 rounds) at 7 threads each.
+Synthesis was taken from the rebuilt build (same stamp). The patches are in this folder.
+
+==============================  ============  ============  ============  ============
+Strip (um)                      routed        halfway       three         45 % run
+                                outline                     quarters      (flow)
+==============================  ============  ============  ============  ============
+west margin                     60            50            45            40
+east margin                     180           118           87            56
+spine                           170           110           80            50
+north and south margins         30            24.5          21.75         19
+read and write channels         80.26         58.33         47.37         36.4
+channel north of the tables     107.86        72.93         55.47         38.0
+``PLACE_DENSITY``               0.50          0.50          0.60          0.72
+==============================  ============  ============  ============  ============
+
+The halfway run is ``2026-12-26-outline-24.patch`` and the three-quarters run ``2026-12-26-outline-31.patch``
+(``git apply``). The density of the three-quarters run leaves room over its 36.6 % after placing.
+
+Results
+-------
+
+The first and last columns come from the earlier runs (same script).
+
+==========================  ===============  ===============  ===============  ===============
+Figure                      Routed outline   Halfway          Three quarters   45 % (flow)
+==========================  ===============  ===============  ===============  ===============
+core (um)                   1,776.52 x       1,644.50 x       1,578.26 x       1,512.48 x
+                            2,499.68         2,390.88         2,347.36         2,282.08
+free core                   1.595 mm2        1.086 mm2        0.859 mm2        0.606 mm2
+utilization at synthesis    16.5 %           24.2 %           30.6 %           43.4 %
+utilization after placing   20.8 %           29.4 %           36.6 %           55.5 %
+setup at ss (placement)     +2.230 ns        +2.03 ns         +1.94 ns         +1.287 ns
+global route resource       1,261,290        849,370          675,496          471,766
+demand                      296,190          373,009          434,469          482,827
+usage                       23.5 %           43.9 %           64.3 %           102.3 %
+overflow                    0                6,109            59,091           179,949
+wirelength                  2.61 m           3.31 m           3.94 m           4.43 m
+==========================  ===============  ===============  ===============  ===============
+
+The halfway run, from the tool::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  met1            243685        103943           42.65%             6 /  1 / 1832
+  met2            235324        143969           61.18%             1 /  9 / 3474
+  met3            224827         72093           32.07%             4 /  1 / 507
+  met4            145534         53004           36.42%             0 /  5 / 296
+  Total           849370        373009           43.92%            11 / 16 / 6109
+
+By area (``flow/congestion.py``), 5,088 of its 6,105 tracks over lie over the macros, 278 and 241 in the two
+write channels and 251 in the east margin. The map (left met1 and met3, right met2 and met4) puts all of it over the
+east column of rows 2 to 4, round the east table ``delay_table[1]`` and the lane macros above and below it:
+
+.. image:: 2026-12-26-outline-ladder-congestion.png
+
+The three-quarters run overflowed by 59,091 (51,771 over the macros, 2,434 in the spine, 1,719 in the east
+margin), spread over every row and heaviest over the east column of rows 2 to 4.
+
+.. image:: 2026-12-26-outline-ladder-placement.png
+
+(placement of the halfway run)
+
+Diagnosis
+---------
+
+Placement fits and meets setup at every step, but the wiring demand grows as the outline shrinks (2.61 m of
+global route at the routed outline, 3.31 m halfway), because the same connections are squeezed into
+narrower strips and go round the macros. The first place to run out is the neighbourhood of the east table: its
+write data and address come from the register file in the east margin, and its read port feeds the delay
+engines in the spine, through the channels north and south of it. These are the two strips that the routed
+outline widened most (180 um east margin, 107.86 um channel north of the tables; run record *East margin and
+the channel north of the tables*).
+
+Decision
+--------
+
+With this RTL and flow, the routable utilization lies between the routed outline's 16.5 % and 24.2 % of the
+free core at synthesis: an outline halfway to the 45 % one already overflows global routing. The routed outline
+stays. Not run: the clock tree, detailed routing and sign-off on either outline, and no outline between 16.5 %
+and 24.2 % was tried.
