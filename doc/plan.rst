@@ -566,10 +566,10 @@ overflowed global routing by 169,135 GCell tracks. We placed the frozen RTL at t
 the present flow (run record *The specification's outline at 45 %*). With the plan's strip proportions and with
 the routed outline's, the wires asked for 101% and 102% of all the tracks and left 175,522 and 179,949 tracks
 of overflow. With every track of every layer given to the router and 60 rounds, 54,530 were left, over the rows
-around the tables. The routed outline uses 23.5% of its tracks at the same step. Two outlines in between
-(run record *Two outlines between the routed one and 45 %*), at 24.2% and 30.6% of the free core at synthesis,
-left 6,109 and 59,091 tracks, the first round the east table, so this RTL routes somewhere between 16.5% and
-24.2%. The 45% outline can't be routed, so the block keeps the outline above. Its utilization (16.5% at synthesis, 25.6% after routing)
+around the tables. The routed outline uses 23.5% of its tracks at the same step. Three outlines in between
+(run record *Outlines between the routed one and 45 %*), at 19.4%, 24.2% and 30.6% of the free core at
+synthesis, left 7, 6,109 and 59,091 tracks, first round the east table, so this RTL's wiring fits up to about
+19%. The 45% outline can't be routed, so the block keeps the outline above. Its utilization (16.5% at synthesis, 25.6% after routing)
 stands as an open item against the specification.
 
 Integration notes

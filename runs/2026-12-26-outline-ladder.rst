@@ -1,50 +1,55 @@
-Two outlines between the routed one and 45 %
-============================================
+Outlines between the routed one and 45 %
+========================================
 
 The routed outline leaves the synthesized cells at 16.5 % of the free core, and the three runs at the 45 %
 outline (run record *The specification's outline at 45 %*) overflowed global routing by 54,530 to 179,949
-tracks. To find where between the two the wiring stops fitting, two fresh builds of commit b210d51 placed the
-frozen RTL at outlines whose strips lie a half and three quarters of the way from the routed outline's to those
-of the 45 % run in the routed outline's proportions, with ``make place`` and ``flow/report_place.tcl`` (timing
-at ss on placement parasitics with ideal clocks, then the flow's global route, 20 rounds) at 7 threads each.
+tracks. To find where between the two the wiring stops fitting, fresh builds placed the frozen RTL at outlines
+whose strips lie a half and three quarters (commit b210d51) and then a quarter (commit 5d118c4, which changes
+only records) of the way from the routed outline's to those of the 45 % run in the routed outline's
+proportions, with ``make place`` and ``flow/report_place.tcl`` (timing at ss on placement parasitics with ideal
+clocks, then the flow's global route, 20 rounds) at 7 threads each.
 Synthesis was taken from the rebuilt build (same stamp). The patches are in this folder.
 
-==============================  ============  ============  ============  ============
-Strip (um)                      routed        halfway       three         45 % run
-                                outline                     quarters      (flow)
-==============================  ============  ============  ============  ============
-west margin                     60            50            45            40
-east margin                     180           118           87            56
-spine                           170           110           80            50
-north and south margins         30            24.5          21.75         19
-read and write channels         80.26         58.33         47.37         36.4
-channel north of the tables     107.86        72.93         55.47         38.0
-``PLACE_DENSITY``               0.50          0.50          0.60          0.72
-==============================  ============  ============  ============  ============
+==============================  ==========  ==========  ==========  ==========  ==========
+Strip (um)                      routed      quarter     halfway     three       45 % run
+                                outline                             quarters    (flow)
+==============================  ==========  ==========  ==========  ==========  ==========
+west margin                     60          55          50          45          40
+east margin                     180         149         118         87          56
+spine                           170         140         110         80          50
+north and south margins         30          27.25       24.5        21.75       19
+read and write channels         80.26       69.3        58.33       47.37       36.4
+channel north of the tables     107.86      90.4        72.93       55.47       38.0
+``PLACE_DENSITY``               0.50        0.50        0.50        0.60        0.72
+==============================  ==========  ==========  ==========  ==========  ==========
 
-The halfway run is ``2026-12-26-outline-24.patch`` and the three-quarters run ``2026-12-26-outline-31.patch``
-(``git apply``). The density of the three-quarters run leaves room over its 36.6 % after placing.
+The quarter run is ``2026-12-26-outline-19.patch``, the halfway run ``2026-12-26-outline-24.patch`` and the
+three-quarters run ``2026-12-26-outline-31.patch`` (``git apply``). The density of the three-quarters run leaves room over its 36.6 % after placing.
 
 Results
 -------
 
 The first and last columns come from the earlier runs (same script).
 
-==========================  ===============  ===============  ===============  ===============
-Figure                      Routed outline   Halfway          Three quarters   45 % (flow)
-==========================  ===============  ===============  ===============  ===============
-core (um)                   1,776.52 x       1,644.50 x       1,578.26 x       1,512.48 x
-                            2,499.68         2,390.88         2,347.36         2,282.08
-free core                   1.595 mm2        1.086 mm2        0.859 mm2        0.606 mm2
-utilization at synthesis    16.5 %           24.2 %           30.6 %           43.4 %
-utilization after placing   20.8 %           29.4 %           36.6 %           55.5 %
-setup at ss (placement)     +2.230 ns        +2.03 ns         +1.94 ns         +1.287 ns
-global route resource       1,261,290        849,370          675,496          471,766
-demand                      296,190          373,009          434,469          482,827
-usage                       23.5 %           43.9 %           64.3 %           102.3 %
-overflow                    0                6,109            59,091           179,949
-wirelength                  2.61 m           3.31 m           3.94 m           4.43 m
-==========================  ===============  ===============  ===============  ===============
+==========================  ============  ============  ============  ============  ============
+Figure                      Routed        Quarter       Halfway       Three         45 % (flow)
+                            outline                                   quarters
+==========================  ============  ============  ============  ============  ============
+core (um)                   1,776.52 x    1,710.28 x    1,644.50 x    1,578.26 x    1,512.48 x
+                            2,499.68      2,456.16      2,390.88      2,347.36      2,282.08
+free core                   1.595 mm2     1.355 mm2     1.086 mm2     0.859 mm2     0.606 mm2
+utilization at synthesis    16.5 %        19.4 %        24.2 %        30.6 %        43.4 %
+utilization after placing   20.8 %        26.1 %        29.4 %        36.6 %        55.5 %
+setup at ss (placement)     +2.230 ns     +2.27 ns      +2.03 ns      +1.94 ns      +1.287 ns
+global route resource       1,261,290     1,063,018     849,370       675,496       471,766
+demand                      296,190       308,745       373,009       434,469       482,827
+usage                       23.5 %        29.0 %        43.9 %        64.3 %        102.3 %
+overflow                    0             7             6,109         59,091        179,949
+wirelength                  2.61 m        2.73 m        3.31 m        3.94 m        4.43 m
+==========================  ============  ============  ============  ============  ============
+
+The quarter run's 7 tracks over are single GCells on met1 (1), met2 (5) and met4 (1); the flow starts detailed
+routing only with none.
 
 The halfway run, from the tool::
 
@@ -82,7 +87,6 @@ the channel north of the tables*).
 Decision
 --------
 
-With this RTL and flow, the routable utilization lies between the routed outline's 16.5 % and 24.2 % of the
-free core at synthesis: an outline halfway to the 45 % one already overflows global routing. The routed outline
-stays. Not run: the clock tree, detailed routing and sign-off on either outline, and no outline between 16.5 %
-and 24.2 % was tried.
+With this RTL and flow, the wiring fits up to about 19 % of the free core at synthesis: at 19.4 % the global
+route leaves 7 tracks over, and an outline halfway to the 45 % one (24.2 %) already leaves 6,109. The routed
+outline stays. Not run: the clock tree, detailed routing and sign-off on any of these outlines.

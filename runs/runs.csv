@@ -56,3 +56,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-rebuild,eco-a (A three passes on the rebuilt base),,,,,0,,commit 1902b4d; make eco-a at 14 threads in 3 h 29 min; first pass second pass and A databases identical to the recorded ones (GDS equal by LayoutDiff)
 2026-12-26-outline-ladder,detailed placement and global route estimate (24.2 %),2.03,0.0,0.45,6109,,319160,commit b210d51 with runs/2026-12-26-outline-24.patch at 7 threads; strips halfway between the routed outline and the 45 % flow run; core 1644.50 x 2390.88 um; 20 rounds; demand 43.9 % of the tracks
 2026-12-26-outline-ladder,detailed placement and global route estimate (30.6 %),1.94,0.0,0.40,59091,,314742,commit b210d51 with runs/2026-12-26-outline-31.patch at 7 threads; strips three quarters of the way; core 1578.26 x 2347.36 um; PLACE_DENSITY 0.60; 20 rounds; demand 64.3 % of the tracks
+2026-12-26-outline-ladder,detailed placement and global route estimate (19.4 %),2.27,0.0,0.42,7,,353926,commit 5d118c4 with runs/2026-12-26-outline-19.patch at 7 threads; strips a quarter of the way; core 1710.28 x 2456.16 um; 20 rounds; demand 29.0 % of the tracks
