@@ -133,8 +133,9 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit e6f2c73, with an empty environment and no home folder, passed 9 of 9
-steps in 18.6 minutes at 4 threads. The later commits change only records and documents.
+CI: `.ci/run` on a clean clone of commit 5d118c4, with an empty environment and no home folder, passed 9 of 9
+steps in 16.6 minutes at 4 threads (a placement trial ran beside it). The later commits change only records,
+documents and the wording of one pending row.
 
 ## Tools
 
