@@ -127,6 +127,43 @@ to row 4) still lie over the macros beside it, so the strips can't hold even the
 density. This agrees with the diagnosis above: the overflow comes from the wiring of the whole data path around
 the tables, not from one bus that a narrower one could relieve.
 
+Signals on met5, a relaxation outside the specification
+-------------------------------------------------------
+
+The specification keeps met5 for the chip's power stripes. To see whether that rule alone stops the 45 %
+outline, the placements of the *Plan* and *Flow* runs (``3_place.odb`` of their builds) were globally routed
+again with signals allowed on met5 as well, by ``runs/2026-12-26-outline-45-met5.tcl`` (written after the runs:
+the flow's ``flow/route.tcl``, then ``set_routing_layers -signal met1-met5`` and no adjustment on met5; 20
+rounds, 7 threads). The same commands ran twice on the *Plan* placement, first from a scratch copy and then as
+committed, with the same figures. The script is not part of the flow.
+
+==========================  ===============  ===============  ===============  ===============
+Figure                      Plan             Plan, met5       Flow             Flow, met5
+==========================  ===============  ===============  ===============  ===============
+global route resource       470,556          492,225          471,766          493,645
+of which met5               --               17,647           --               17,266
+demand                      477,151          482,034          482,827          483,650
+usage                       101.4 %          97.9 %           102.3 %          98.0 %
+overflow                    175,522          173,032          179,949          169,465
+wirelength                  4.34 m           4.40 m           4.43 m           4.44 m
+==========================  ===============  ===============  ===============  ===============
+
+The *Plan* placement with met5, from the tool::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  met1            131152        153702          117.19%            21 /  2 / 64314
+  met2            129683        162604          125.39%             2 / 16 / 68391
+  met3            129130         97096           75.19%            13 /  2 / 16084
+  met4             84613         60213           71.16%             2 /  9 / 21081
+  met5             17647          8419           47.71%             6 /  2 / 3162
+  Total           492225        482034           97.93%            44 / 31 / 173032
+
+met5 adds under 4 % to the tracks: it runs east to west only, its power stripes take part of every 27.2 um, and
+a wire that leaves it over a macro has no met4 to land on. met4's own count also rose, by 4,022 and 4,613
+tracks, which we did not trace. Overflow fell by 1.4 % and 5.8 %. Giving met5 to signals would not make the
+45 % outline routable, so the limit is the channels' area against the wiring of the data path, not the
+layer rule.
+
 Decision
 --------
 

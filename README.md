@@ -112,6 +112,10 @@ Open items and weaknesses:
   too. The three placements were not taken past global routing. Three outlines in between, at 19.4 %, 24.2 % and
   30.6 % of the free core at synthesis, left 7, 6,109 and 59,091 tracks over, round the east table first, so
   this RTL's wiring fits up to about 19 % (run record *Outlines between the routed one and 45 %*).
+  Letting signals use met5 too, which the specification keeps for power, took the overflow of the two 45 %
+  placements only from 175,522 and 179,949 to 173,032 and 169,465 tracks, since met5 adds under 4 % of the
+  tracks (run record *The specification's outline at 45 %*, section *Signals on met5, a relaxation outside
+  the specification*).
 - `signoff/oruro_rdc_b.toml` can't tighten the B stepping's limits over the included A limits (`max_slew_ns`
   is refused as already set, and a tighter clock entry never binds after the locked one; tried again on
   2026-12-26 with signoff 1.6d, when the `sdc` check with a second clk_smp entry of 60 ps passed a func SDC with
