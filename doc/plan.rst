@@ -558,20 +558,21 @@ The RTL is frozen at commit 915274a, the last change to ``rtl/``. Later RTL chan
 a failing test or a review finding. Synthesis of the frozen RTL at ``LINES`` = 32 gives 26,044 standard cells
 with 262,816 um2, besides the ten macros.
 
-At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the core is 3.429 mm2, and at 3:2
-it measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
-margins, and 185 um of height for the four channels and the north and south margins. The routed outline above
-needs 410 um and 417 um for the same strips, and the first outline of the plan, which had 220 um and 296 um,
-overflowed global routing by 169,135 GCell tracks. We placed the frozen RTL at the 45% outline three times with
-the present flow (run record *The specification's outline at 45 %*). With the plan's strip proportions and with
-the routed outline's, the wires asked for 101% and 102% of all the tracks and left 175,522 and 179,949 tracks
-of overflow. With every track of every layer given to the router and 60 rounds, 54,530 were left, over the rows
-around the tables. The routed outline uses 23.5% of its tracks at the same step. Three outlines in between
-(run record *Outlines between the routed one and 45 %*), at 19.4%, 24.2% and 30.6% of the free core at
-synthesis, left 7, 6,109 and 59,091 tracks, first round the east table, so this RTL's wiring fits up to about
-19%. Signals on met5 as well, which the specification does not allow, took the two 45% placements' overflow
-only to 173,032 and 169,465 tracks. The 45% outline can't be routed, so the block keeps the outline above. Its utilization (16.5% at synthesis, 25.6% after routing)
-stands as an open item against the specification.
+At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the core is 3.429 mm2, and at 3:2 it
+measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
+margins, and 185 um of height for the four channels and the north and south margins. The routed outline above needs
+410 um and 417 um for the same strips, and the first outline of the plan, which had 220 um and 296 um, overflowed
+global routing by 169,135 GCell tracks. We placed the frozen RTL at the 45% outline three times with the present
+flow (run record *The specification's outline at 45 %*). With the plan's strip proportions and with the routed
+outline's, the wires asked for 101% and 102% of all the tracks and left 175,522 and 179,949 tracks of overflow.
+With every track of every layer given to the router and 60 rounds, 54,530 were left, over the rows around the
+tables. The routed outline uses 23.5% of its tracks at the same step. Three outlines in between (run record
+*Outlines between the routed one and 45 %*), at 19.4%, 24.2% and 30.6% of the free core at synthesis, left 7, 6,109
+and 59,091 tracks, first round the east table, and the 19.4% one, taken on through the clock tree, stopped at the
+flow's global route with 149 tracks over beside the tables, so this RTL's wiring fits at 16.5% and not at 19.4%.
+Signals on met5 as well, which the specification does not allow, took the two 45% placements' overflow only to
+173,032 and 169,465 tracks. The 45% outline can't be routed, so the block keeps the outline above. Its utilization
+(16.5% at synthesis, 25.6% after routing) stands as an open item against the specification.
 
 Integration notes
 =================

@@ -84,9 +84,35 @@ engines in the spine, through the channels north and south of it. These are the 
 outline widened most (180 um east margin, 107.86 um channel north of the tables; run record *East margin and
 the channel north of the tables*).
 
+The quarter outline after the clock tree
+----------------------------------------
+
+Since the quarter run left only 7 tracks over, its build (commit 5d118c4 with ``2026-12-26-outline-19.patch``)
+was taken on with ``make route`` at 8 threads: the flow's clock tree, then its global route, 60 rounds with
+the clock nets held to met3 and met4. The clock tree was built; the global route ended over and stopped the
+flow, so detailed routing did not start::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  met1            306242         91038           29.73%             1 /  1 /  5
+  met2            296367        137776           46.49%             0 /  2 / 92
+  met3            277142         67128           24.22%             2 /  0 / 31
+  met4            183462         44289           24.14%             0 /  1 / 21
+  Total          1063213        340231           32.00%             3 /  4 / 149
+
+  [INFO GRT-0018] Total wirelength: 3025829 um
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The tool's congestion report (``congestion.rpt`` of that build) lists 103 GCells with 118 tracks over (the
+summary above counts 149; we did not trace the difference). Sorted by strip with the strip naming of
+``flow/congestion.py`` (a scratch script, not committed), 70 lie in the channel south of the tables, 39 in the
+one north of them, 8 where the spine crosses those two, and one in the read channel of rows 4 and 5; 109 are
+vertical. The placement's estimate had no clock tree. The routed outline went through the same steps with none
+over.
+
 Decision
 --------
 
-With this RTL and flow, the wiring fits up to about 19 % of the free core at synthesis: at 19.4 % the global
-route leaves 7 tracks over, and an outline halfway to the 45 % one (24.2 %) already leaves 6,109. The routed
-outline stays. Not run: the clock tree, detailed routing and sign-off on any of these outlines.
+With this RTL and flow, the wiring fits at 16.5 % of the free core at synthesis and not at 19.4 %: there the
+placement's global route leaves 7 tracks over and the flow's global route after the clock tree 149, and an
+outline halfway to the 45 % one (24.2 %) already leaves 6,109 at placement. The routed outline stays. Not run:
+detailed routing and sign-off on any of these outlines, and the clock tree on all but the quarter one.
