@@ -568,11 +568,12 @@ outline's, the wires asked for 101% and 102% of all the tracks and left 175,522 
 With every track of every layer given to the router and 60 rounds, 54,530 were left, over the rows around the
 tables. The routed outline uses 23.5% of its tracks at the same step. Three outlines in between (run record
 *Outlines between the routed one and 45 %*), at 19.4%, 24.2% and 30.6% of the free core at synthesis, left 7, 6,109
-and 59,091 tracks, first round the east table, and the 19.4% one, taken on through the clock tree, stopped at the
-flow's global route with 149 tracks over beside the tables, so this RTL's wiring fits at 16.5% and not at 19.4%.
-Signals on met5 as well, which the specification does not allow, took the two 45% placements' overflow only to
-173,032 and 169,465 tracks. The 45% outline can't be routed, so the block keeps the outline above. Its utilization
-(16.5% at synthesis, 25.6% after routing) stands as an open item against the specification.
+and 59,091 tracks, first round the east table, and the 19.4% one and one at 17.7%, taken on through the clock tree,
+stopped at the flow's global route with 149 and 114 tracks over beside the tables, so this RTL's wiring fits at
+16.5% and not at 17.7%. Signals on met5 as well, which the specification does not allow, took the two 45%
+placements' overflow only to 173,032 and 169,465 tracks. The 45% outline can't be routed, so the block keeps the
+outline above. Its utilization (16.5% at synthesis, 25.6% after routing) stands as an open item against the
+specification.
 
 Integration notes
 =================

@@ -2,13 +2,14 @@ Outlines between the routed one and 45 %
 ========================================
 
 The routed outline leaves the synthesized cells at 16.5 % of the free core, and the three runs at the 45 %
-outline (run record *The specification's outline at 45 %*) overflowed global routing by 54,530 to 179,949
-tracks. To find where between the two the wiring stops fitting, fresh builds placed the frozen RTL at outlines
-whose strips lie a half and three quarters (commit b210d51) and then a quarter (commit 5d118c4, which changes
-only records) of the way from the routed outline's to those of the 45 % run in the routed outline's
-proportions, with ``make place`` and ``flow/report_place.tcl`` (timing at ss on placement parasitics with ideal
-clocks, then the flow's global route, 20 rounds) at 7 threads each.
-Synthesis was taken from the rebuilt build (same stamp). The patches are in this folder.
+outline (run record *The specification's outline at 45 %*) overflowed global routing by 54,530 to 179,949 tracks.
+To find where between the two the wiring stops fitting, fresh builds placed the frozen RTL at outlines whose
+strips lie a half and three quarters (commit b210d51), then a quarter (commit 5d118c4, which changes only
+records) and later an eighth (commit 242afc4, section *Outlines after the clock tree*) of the way from the routed
+outline's to those of the 45 % run in the routed outline's proportions, with ``make place`` and
+``flow/report_place.tcl`` (timing at ss on placement parasitics with ideal clocks, then the flow's global route,
+20 rounds) at 7 threads each (the eighth at 8). Synthesis was taken from the rebuilt build (same stamp). The
+patches are in this folder.
 
 ==============================  ==========  ==========  ==========  ==========  ==========
 Strip (um)                      routed      quarter     halfway     three       45 % run
@@ -84,8 +85,8 @@ engines in the spine, through the channels north and south of it. These are the 
 outline widened most (180 um east margin, 107.86 um channel north of the tables; run record *East margin and
 the channel north of the tables*).
 
-The quarter outline after the clock tree
-----------------------------------------
+Outlines after the clock tree
+-----------------------------
 
 Since the quarter run left only 7 tracks over, its build (commit 5d118c4 with ``2026-12-26-outline-19.patch``)
 was taken on with ``make route`` at 8 threads: the flow's clock tree, then its global route, 60 rounds with
@@ -106,13 +107,40 @@ The tool's congestion report (``congestion.rpt`` of that build) lists 103 GCells
 summary above counts 149; we did not trace the difference). Sorted by strip with the strip naming of
 ``flow/congestion.py`` (a scratch script, not committed), 70 lie in the channel south of the tables, 39 in the
 one north of them, 8 where the spine crosses those two, and one in the read channel of rows 4 and 5; 109 are
-vertical. The placement's estimate had no clock tree. The routed outline went through the same steps with none
-over.
+vertical. The placement's estimate had no clock tree.
+
+A fresh build of commit 242afc4 with ``2026-12-26-outline-18.patch``, strips an eighth of the way (west margin
+57.5, east margin 164.5, spine 155, north and south margins 28.6, read and write channels 74.78, channel north
+of the tables 99.13 um; ``PLACE_DENSITY`` 0.50; synthesis taken from the rebuilt build, same stamp), ran
+``make place``, ``flow/report_place.tcl`` and ``make route``, all at 8 threads. It stopped the same way:
+
+==============================  ==============  ==============  ==============
+Figure                          Routed outline  Eighth          Quarter
+==============================  ==============  ==============  ==============
+core (um)                       1,776.52 x      1,743.40 x      1,710.28 x
+                                2,499.68        2,483.36        2,456.16
+free core                       1.595 mm2       1.484 mm2       1.355 mm2
+utilization at synthesis        16.5 %          17.7 %          19.4 %
+utilization after placing       20.8 %          22.4 %          26.1 %
+setup at ss (placement)         +2.230 ns       +2.335 ns       +2.27 ns
+placement's global route        0               1               7
+after the clock tree: usage     25.1 %          28.6 %          32.0 %
+after the clock tree: overflow  0               114             149
+after the clock tree: wire      2.81 m          2.96 m          3.03 m
+==============================  ==============  ==============  ==============
+
+The routed outline's column after the clock tree is the flow's own global route (``5_1_grt.log``) of the
+rebuilt build. In the eighth run's congestion report, 65 GCells with a track over each: 50 in the channel south
+of the tables, 13 in the one north of them and 2 over the macros of row 4, all but one vertical. Both runs
+run out first in the two channels beside the tables: the one south of them has the write ports of the tables
+and of row 4 face to face, and the one north the tables' read ports and the write ports of row 2 (macro
+orientations read from the eighth run's database).
 
 Decision
 --------
 
-With this RTL and flow, the wiring fits at 16.5 % of the free core at synthesis and not at 19.4 %: there the
-placement's global route leaves 7 tracks over and the flow's global route after the clock tree 149, and an
-outline halfway to the 45 % one (24.2 %) already leaves 6,109 at placement. The routed outline stays. Not run:
-detailed routing and sign-off on any of these outlines, and the clock tree on all but the quarter one.
+With this RTL and flow, the wiring fits at 16.5 % of the free core at synthesis and not at 17.7 %: there the
+placement's global route leaves 1 track over and the flow's global route after the clock tree 114, at 19.4 %
+7 and 149, and an outline halfway to the 45 % one (24.2 %) already leaves 6,109 at placement. Each shrink
+was even over all strips; the channels beside the tables run out first. The routed outline stays. Not run:
+detailed routing and sign-off on any of these outlines, and the clock tree on all but the eighth and quarter ones.

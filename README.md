@@ -54,7 +54,7 @@ names another:
 | pattern bus exactly 2 cycles | 2; two register stages on all 128 bits of the routed netlist | run 2026-12-25-sram-output-net, closed |
 | psum paths inside 6.46 ns (DR-8) | psum_in 2.334 ns, psum_out 2.200 ns on extracted parasitics | run 2026-12-25-sram-output-net, closed |
 | about 38,000 cells (planned, 76,000 the bar) | 26,044 cells at `LINES` = 32 after synthesis; 45,377 placed with scan, tree, repairs, SRAM output buffers and antenna diodes | commit 915274a; run 2026-12-25-sram-output-net |
-| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % after routing (407,857 um2 of 1.595 mm2); three placements at the 45 % outline left 54,530 to 179,949 tracks of global-route overflow, one at 24.2 % left 6,109 and one at 19.4 % left 7, and 149 after the clock tree (specification, *RTL freeze*) | runs 2026-12-25-sram-output-net, 2026-12-26-outline-45 and 2026-12-26-outline-ladder, open |
+| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % after routing (407,857 um2 of 1.595 mm2); three placements at the 45 % outline left 54,530 to 179,949 tracks of global-route overflow, one at 24.2 % left 6,109 and one at 19.4 % left 7, and 149 after the clock tree, and one at 17.7 % 114 after the clock tree (specification, *RTL freeze*) | runs 2026-12-25-sram-output-net, 2026-12-26-outline-45 and 2026-12-26-outline-ladder, open |
 | hold buffers under 8 % of cell area | 1.59 % (648 cells) | run 2026-12-25-sram-output-net, closed |
 | mutants: 85 % of 30, 70 % of 20 control | 93.3 % and 100 % | run 2026-12-25-sram-output-net, closed |
 | coverage 90 % of lines and branches | 100 % of lines, 98.8 % of branches; in CI from the freeze on | run 2026-12-25-sram-output-net, closed |
@@ -111,9 +111,9 @@ Open items and weaknesses:
   pattern stage, has 7.8 % of the wire over the macros, and nets whose pins all stand in one strip spill over
   too. The three placements were not taken past global routing. Three outlines in between, at 19.4 %, 24.2 % and
   30.6 % of the free core at synthesis, left 7, 6,109 and 59,091 tracks over, round the east table first. The
-  19.4 % one does not route either: taken on through the clock tree, that outline's build stopped at the
-  flow's global route with 149 tracks over, in the channels beside the tables (run record *Outlines between
-  the routed one and 45 %*). Of the outlines tried, only the flow's own, at 16.5 %, routed.
+  19.4 % one and one at 17.7 % do not route either: taken on through the clock tree, their builds stopped at
+  the flow's global route with 149 and 114 tracks over, in the channels beside the tables (run record
+  *Outlines between the routed one and 45 %*). Of the outlines tried, only the flow's own, at 16.5 %, routed.
   Letting signals use met5 too, which the specification keeps for power, took the overflow of the two 45 %
   placements only from 175,522 and 179,949 to 173,032 and 169,465 tracks, since met5 adds under 4 % of the
   tracks (run record *The specification's outline at 45 %*, section *Signals on met5, a relaxation outside
