@@ -114,33 +114,40 @@ A fresh build of commit 242afc4 with ``2026-12-26-outline-18.patch``, strips an 
 of the tables 99.13 um; ``PLACE_DENSITY`` 0.50; synthesis taken from the rebuilt build, same stamp), ran
 ``make place``, ``flow/report_place.tcl`` and ``make route``, all at 8 threads. It stopped the same way:
 
-==============================  ==============  ==============  ==============
-Figure                          Routed outline  Eighth          Quarter
-==============================  ==============  ==============  ==============
-core (um)                       1,776.52 x      1,743.40 x      1,710.28 x
-                                2,499.68        2,483.36        2,456.16
-free core                       1.595 mm2       1.484 mm2       1.355 mm2
-utilization at synthesis        16.5 %          17.7 %          19.4 %
-utilization after placing       20.8 %          22.4 %          26.1 %
-setup at ss (placement)         +2.230 ns       +2.335 ns       +2.27 ns
-placement's global route        0               1               7
-after the clock tree: usage     25.1 %          28.6 %          32.0 %
-after the clock tree: overflow  0               114             149
-after the clock tree: wire      2.81 m          2.96 m          3.03 m
-==============================  ==============  ==============  ==============
+==============================  ==============  ==============  ==============  ==============
+Figure                          Routed outline  Eighth          Quarter         Quarter, table
+                                                                                channels kept
+==============================  ==============  ==============  ==============  ==============
+core (um)                       1,776.52 x      1,743.40 x      1,710.28 x      1,710.28 x
+                                2,499.68        2,483.36        2,456.16        2,475.20
+free core                       1.595 mm2       1.484 mm2       1.355 mm2       1.388 mm2
+utilization at synthesis        16.5 %          17.7 %          19.4 %          18.9 %
+utilization after placing       20.8 %          22.4 %          26.1 %          24.0 %
+setup at ss (placement)         +2.230 ns       +2.335 ns       +2.27 ns        +2.304 ns
+placement's global route        0               1               7               62
+after the clock tree: usage     25.1 %          28.6 %          32.0 %          31.5 %
+after the clock tree: overflow  0               114             149             242
+after the clock tree: wire      2.81 m          2.96 m          3.03 m          3.03 m
+==============================  ==============  ==============  ==============  ==============
 
-The routed outline's column after the clock tree is the flow's own global route (``5_1_grt.log``) of the
-rebuilt build. In the eighth run's congestion report, 65 GCells with a track over each: 50 in the channel south
-of the tables, 13 in the one north of them and 2 over the macros of row 4, all but one vertical. Both runs
-run out first in the two channels beside the tables: the one south of them has the write ports of the tables
-and of row 4 face to face, and the one north the tables' read ports and the write ports of row 2 (macro
-orientations read from the eighth run's database).
+The routed outline's column after the clock tree is the flow's own global route (``5_1_grt.log``) of the rebuilt
+build. The last column is a fresh build of commit cbdb298 with ``2026-12-26-outline-19-tables.patch``, run the
+same way at 8 threads: the quarter outline's margins, spine and read channels, with the two channels beside the
+tables kept at the routed outline's widths (80.26 um south of them, 107.86 um north). In the eighth run's
+congestion report, 65 GCells with a track over each: 50 in the channel south of the tables, 13 in the one north
+of them and 2 over the macros of row 4, all but one vertical. With the two channels beside the tables kept wide,
+the report lists 138 GCells with 157 tracks over: 145 in those channels again (79 north, 66 south with the spine
+where it crosses), and 12 elsewhere (6 in read channels, 5 in the east margin by row 3, 1 in the spine by row 3).
+All three runs run out first in the two channels beside the tables: the one south of them has the write ports of
+the tables and of row 4 face to face, and the one north the tables' read ports and the write ports of row 2
+(macro orientations read from the eighth run's database).
 
 Decision
 --------
 
 With this RTL and flow, the wiring fits at 16.5 % of the free core at synthesis and not at 17.7 %: there the
-placement's global route leaves 1 track over and the flow's global route after the clock tree 114, at 19.4 %
-7 and 149, and an outline halfway to the 45 % one (24.2 %) already leaves 6,109 at placement. Each shrink
-was even over all strips; the channels beside the tables run out first. The routed outline stays. Not run:
-detailed routing and sign-off on any of these outlines, and the clock tree on all but the eighth and quarter ones.
+placement's global route leaves 1 track over and the flow's global route after the clock tree 114, at 19.4 % 7
+and 149, and an outline halfway to the 45 % one (24.2 %) already leaves 6,109 at placement. The channels beside
+the tables run out first, and keeping them at the routed outline's widths while the other strips shrink (18.9 %)
+left more, 62 and 242, in the same channels. The routed outline stays. Not run: detailed routing and sign-off on
+any of these outlines, and the clock tree on the halfway and three-quarters ones.

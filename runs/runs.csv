@@ -62,3 +62,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-outline-ladder,clock tree and global route (19.4 %),,,,149,,,build of the 19.4 % run (commit 5d118c4 with runs/2026-12-26-outline-19.patch) taken on with make route at 8 threads; the flow's global route after the clock tree (60 rounds) stopped with GRT-0116; 32.0 % of the tracks; no detailed route
 2026-12-26-outline-ladder,detailed placement and global route estimate (17.7 %),2.335,0.0,0.404,1,,332043,commit 242afc4 with runs/2026-12-26-outline-18.patch at 8 threads; strips an eighth of the way; core 1743.40 x 2483.36 um; 20 rounds; demand 25.5 % of the tracks
 2026-12-26-outline-ladder,clock tree and global route (17.7 %),,,,114,,,same build taken on with make route at 8 threads; the flow's global route after the clock tree (60 rounds) stopped with GRT-0116; 28.6 % of the tracks; no detailed route
+2026-12-26-outline-ladder,detailed placement and global route estimate (18.9 %; table channels kept),2.304,0.0,0.406,62,,332792,commit cbdb298 with runs/2026-12-26-outline-19-tables.patch at 8 threads; quarter-way margins spine and read channels with the channels beside the tables at the routed outline's widths; core 1710.28 x 2475.20 um; 20 rounds; demand 28.0 % of the tracks
+2026-12-26-outline-ladder,clock tree and global route (18.9 %; table channels kept),,,,242,,,same build taken on with make route at 8 threads; the flow's global route after the clock tree (60 rounds) stopped with GRT-0116; 31.5 % of the tracks; no detailed route

@@ -112,8 +112,9 @@ Open items and weaknesses:
   too. The three placements were not taken past global routing. Three outlines in between, at 19.4 %, 24.2 % and
   30.6 % of the free core at synthesis, left 7, 6,109 and 59,091 tracks over, round the east table first. The
   19.4 % one and one at 17.7 % do not route either: taken on through the clock tree, their builds stopped at
-  the flow's global route with 149 and 114 tracks over, in the channels beside the tables (run record
-  *Outlines between the routed one and 45 %*). Of the outlines tried, only the flow's own, at 16.5 %, routed.
+  the flow's global route with 149 and 114 tracks over, in the channels beside the tables, and keeping those two
+  channels wide while the rest shrank (18.9 %) left 242 there (run record *Outlines between the routed one and
+  45 %*). Of the outlines tried, only the flow's own, at 16.5 %, routed.
   Letting signals use met5 too, which the specification keeps for power, took the overflow of the two 45 %
   placements only from 175,522 and 179,949 to 173,032 and 169,465 tracks, since met5 adds under 4 % of the
   tracks (run record *The specification's outline at 45 %*, section *Signals on met5, a relaxation outside
