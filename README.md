@@ -140,8 +140,8 @@ Open items and weaknesses:
 - A transfer that a master starts in the first two hclk cycles after `hresetn` rises is not seen by the slave,
   which still shows `hreadyout` high; the interface description tells masters to wait.
 
-CI: `.ci/run` on a clean clone of commit 44f5d2e, with an empty environment and no home folder, passed 9 of 9
-steps in 15.5 minutes at 4 threads (a placement trial ran beside it). The later commits change only records,
+CI: `.ci/run` on a clean clone of commit cbdb298, with an empty environment and no home folder, passed 9 of 9
+steps in 16.5 minutes at 4 threads (a placement trial ran beside it). The later commits change only records,
 documents and the wording of one pending row.
 
 ## Tools
