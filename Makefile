@@ -317,10 +317,5 @@ handoff-b: $(ECO_B3_RESULTS)/6_final.gds
 eco-count: $(A_FINAL)/6_final.gds
 	RDC_DB=$(A_FINAL)/6_final.odb RDC_VIEWS=$(VIEWS) openroad -exit -no_init -threads $(NUM_CORES) tests/physical/eco_count.tcl
 
-# signoff holds B's constraints only to the included A limits, so an own
-# check reads B's limits from both B constraint files.
 eco-signoff: eco
 	signoff run signoff/oruro_rdc_b.toml --record
-	for sdc in constraints/func_b.sdc constraints/shift_b.sdc; do \
-	  RDC_DB=$(ECO_B3_RESULTS)/6_final.odb RDC_SDC=$$sdc openroad -exit -no_init tests/physical/b_limits.tcl || exit 1; \
-	done

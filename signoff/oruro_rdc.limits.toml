@@ -112,3 +112,10 @@ min = 2
 [[goal]]
 figure = "bench_max_pattern_latency"
 max = 2
+
+# Outline, fixed at RTL freeze: 262,816 um2 of standard cells at 45 % of the
+# free core, plus the ten macros, give a core of 3.429 mm2 (1,512 x 2,268 um
+# at 3:2) and, with the 10 um ring, a die of 3.507 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 3510000

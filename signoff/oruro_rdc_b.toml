@@ -1,4 +1,4 @@
-include = "signoff/oruro_rdc.limits.toml"
+include = "signoff/oruro_rdc_b.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -13,12 +13,6 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # Modes
-#
-# The B limits (60 ps of hold uncertainty, 1.0 ns of transition) are set in
-# the SDC only. The locked limits bind clk_smp and hclk first, with A's
-# 40 ps and 1.5 ns, and a second value for max_slew_ns is refused, so the sdc
-# check holds B's SDC to A's bars. Slack and electrical still judge the
-# layout against the SDC's own figures.
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b.sdc"]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages,
-# B's constraint limits, and the reset check on the synthesized and on the stitched netlist.
+# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages
+# and the reset check on the synthesized and on the stitched netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,28 +35,12 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-# The B constraints hold B's limits, and the check fails on a file that misses either
-b_limits() {
-  local status=0
-  for sdc in constraints/func_b.sdc constraints/shift_b.sdc; do
-    RDC_DB="$1" RDC_SDC=$sdc openroad -exit -no_init tests/physical/b_limits.tcl || status=1
-  done
-  for sdc in tests/cases/b_limits_hold_a.sdc tests/cases/b_limits_slew_a.sdc; do
-    if RDC_DB="$1" RDC_SDC=$sdc openroad -exit -no_init tests/physical/b_limits.tcl; then
-      echo "B_LIMITS SELF-TEST FAIL: $sdc passed"
-      status=1
-    fi
-  done
-  return $status
-}
-
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
 step place make ci-place PLACE_CORES="$cores"
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan
 step pattern python3 tests/pattern/check_pattern.py build/ci/scan/netlist.v
-step b_limits b_limits "$results/3_3_place_gp.odb"
 step reset_x tests/reset_x/run.sh "$results/1_2_yosys.v" build/ci/reset_x
 step reset_x_scan tests/reset_x/run.sh build/ci/scan/netlist.v build/ci/reset_x_scan
 
