@@ -6,6 +6,13 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
+# Clock tree transition
+# One figure serves every corner. 0.2 ns at ss holds a clock buffer's
+# output under the 150 ps that a clock pin may see at tt.
+# The timer's own slew check does not apply this limit to a propagated
+# clock, so tests/physical/clock_slew.tcl measures it on the layout.
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # Mode
 # Shift mode: every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -241,6 +241,28 @@ clocks to one period of the destination clock and drop hold checks on them.
 clk_smp enters at the east edge at mid height and is balanced over the whole core, macros included. hclk enters
 at the east edge beside the AHB pins and stays within the east margin.
 
+Clock transition
+----------------
+
+Every pin of the clock network must see at most 0.2 ns of transition at every corner and in both modes. This
+covers the clock ports, the inputs and outputs of the clock buffers, inverters and gates, the register clock pins
+and the SRAM ``clk0`` and ``clk1`` pins. The constraints of both steppings set it with ``set_max_transition
+-clock_path``.
+
+Sign-off allows 150 ps on the register clock pins at the typical corner, while one SDC figure has to serve all
+three corners, so the figure is set for ss 1.60 V 100 C. We compared the clkbuf_1 to clkbuf_16 tables of the two
+Liberty corners at the same input transition (10 to 282 ps) and load, over loads that give 40 to 400 ps at tt
+1.80 V 25 C. The output transition at ss is 1.485 to 1.97 times that at tt, so a buffer output of 150 ps at tt
+is at least 1.485 x 150 = 223 ps at ss. The clock delay cells and the ``sdlclkp_4`` gate scale by 1.47 or more.
+The SRAM Liberty sets no ``max_transition`` on ``clk0`` and ``clk1``, only a library default of 0.5 ns. We take
+0.2 ns, which holds a clock buffer's output to 135 ps at tt.
+
+Clock inverters scale by as little as 1.13 at the same input transition, so a tree that uses them needs the
+ratio worked out again. The SRAM's clock tables stop at 40 ps of input transition and do not change along it, so
+the model cannot show what a slower clock edge costs the macro. Note that OpenSTA's own slew check does not apply a
+clock-path limit to a propagated clock, so the limit is measured on the final layout by
+``tests/physical/clock_slew.tcl`` at each corner and mode.
+
 Resets
 ------
 
