@@ -7,10 +7,9 @@ set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
 # Clock tree transition
-# One figure serves every corner. 0.2 ns at ss holds a clock buffer's
-# output under the 150 ps that a clock pin may see at tt.
-# The timer's own slew check does not apply this limit to a propagated
-# clock, so tests/physical/clock_slew.tcl measures it on the layout.
+# 0.2 ns at ss holds a clock buffer's output under 150 ps at tt. The timer's
+# slew check skips this limit on propagated clocks, so
+# tests/physical/clock_slew.tcl measures it on the layout.
 set_max_transition -clock_path 0.2 [all_clocks]
 
 # Mode
