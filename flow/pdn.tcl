@@ -1,4 +1,5 @@
 # Power grid: met1 rails, met4 straps, met5 stripes as the supply pins
+source [file join [file dirname [info script]] setup.tcl]
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
@@ -25,6 +26,12 @@ add_pdn_connect -grid core -layers {met4 met5}
 #
 # Each macro's vccd1 and vssd1 rings have met4 sides that run north to
 # south in every R0-family orientation; the met5 stripes cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+#
+# The macro halo cuts the core grid's met4 straps, not its rails, so no strap
+# and no via stack to the rails lies within the strap halo of a macro edge.
+# With a 2 um halo a VDD strap ran 4.26 um east of a table macro, and its via
+# stacks took four met2 tracks at the corner where the macro's pins leave.
+set strap_halo [lrepeat 4 $rdc::strap_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $rdc::macro_master \
+  -orient {R0 R180 MX MY} -halo $strap_halo -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

@@ -23,11 +23,12 @@
 # database, clocks on met3 to met4 left 129 tracks over with 0.30/0.20/0/0,
 # and none with 0.25/0.15/0/0 (25.7 % of tracks; runs record
 # 2026-12-24-clock-layers).
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0
-set_global_routing_layer_adjustment met4 0
+set ::rdc_layer_adjustment [dict create met1 0.25 met2 0.15 met3 0.0 met4 0.0]
+dict for {layer adjustment} $::rdc_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal met1-met4 -clock met3-met4
+source [file join [file dirname [info script]] pdn_tracks.tcl]
 
 # The tree builder gives its root nets a non-default rule. The global router
 # drops such a rule one net at a time when a round leaves overflow, and then

@@ -34,6 +34,11 @@ namespace eval rdc {
 
   # halo kept free of rows around every macro (um)
   variable halo 4.14
+  # Band along every macro edge that no met4 strap enters (um): the row halo
+  # and one GCell, so the GCells at a macro's pins and corners have no via
+  # stack down to the rails and keep every met2 and met3 track that the
+  # global router counts there.
+  variable strap_halo 11.04
 
   # Rows from north to south. Sample rows face each other across a read
   # channel with their dout1 edges, and row 3 holds the two delay tables.
