@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages
-# and the reset check on the synthesized and on the stitched netlist.
+# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages,
+# the change-count check's own cases and the reset check on the synthesized and on the stitched netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,9 +35,19 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
+# B's change-count check passes an unchanged list and fails on the typed bad pair
+change_count_case() {
+  python3 tests/physical/change_count.py tests/cases/change_count/a.txt tests/cases/change_count/a.txt || return 1
+  if python3 tests/physical/change_count.py tests/cases/change_count/a.txt tests/cases/change_count/b_over.txt; then
+    echo "CHANGE COUNT SELF-TEST FAIL: the bad pair passed"
+    return 1
+  fi
+}
+
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
-step place make ci-place PLACE_CORES="$cores"
+step change_count change_count_case
+step place make ci-place
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan
 step pattern python3 tests/pattern/check_pattern.py build/ci/scan/netlist.v
