@@ -1,6 +1,11 @@
-# After the clock tree: SRAM clocks back on, budgets from the tree, repair
+# After the clock tree: SRAM clocks back on, the tree's own repairs, budgets from the tree
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 set block [ord::get_db_block]
+
+# Every net from a clock port through clock buffers and gates is a clock
+# net, the gated branches too, so the steps below find the whole tree.
+rdc_mark_clock_nets $block
 
 # Each SRAM clock pin joins the nearest ungated leaf net of its own clock's
 # tree, a net that drives flip-flops, so the macro is clocked with its registers.
@@ -40,6 +45,34 @@ utl::info FLW 962 "SRAM clock pins joined the register tree."
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(RDC_SDC)
+set clock_limit [rdc_clock_slew_limit]
+
+# Tree edits (flow/eco_lib.tcl gives each one's reason)
+rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
+rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
+rdc_flops_to_leaves $block
+estimate_parasitics -placement
+
+# Port registers toward the mean arrival
+#
+# Registers more than 0.25 ns from the mean at ss get a delay buffer or
+# an earlier gate clock, which leaves room within the 0.5 ns window for the
+# routed wires.
+rdc_port_skew_report $block clk_smp 0.5
+set delays [rdc_delay_early_registers $block clk_smp 0.25]
+rdc_advance_gates $block clk_smp 0.25
+rdc_remove_idle_clock_buffers $block
+estimate_parasitics -placement
+rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
+
+# Clock-tree transition at ss, with 10 % kept for the routed wires
+rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 8
+rdc_port_skew_report $block clk_smp 0.5
+
+# SRAM outputs and signal ports behind a buffer at the pin
+rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 0
+rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,10 +1,14 @@
-# Timing ECO on a routed database, first part: repairs on extracted parasitics
-# and a new global route
-# Usage: RDC_ECO_DB=6_final.odb RDC_ECO_RESULTS=DIR RDC_ECO_REPORTS=DIR RDC_VIEWS=DIR
+# Timing ECO on a routed database, first part of a pass: repairs on extracted
+# parasitics and an incremental global route
+# Usage: RDC_ECO_DB=6_1_fill.odb RDC_ECO_RESULTS=DIR RDC_ECO_REPORTS=DIR RDC_VIEWS=DIR RDC_ECO_SDC=SDC
+#   [RDC_ECO_START=eco_start.tcl] [RDC_ECO_MARGINS="SLEW% CAP% HOLD_NS"] [RDC_ECO_CLOCK=1]
+#   [RDC_ECO_SETUP=1] [RDC_ECO_MAX_WIRE=UM] [RDC_ECO_ROUTE=incremental]
 #   openroad -exit -no_init -threads N flow/eco.tcl
-# flow/eco.sh runs it, then the detailed route (flow/eco_route.tcl). This part
+# flow/eco_loop.sh runs it in each pass, then the detailed route. This part
 # writes the repaired, globally routed database (eco_groute.odb), its
-# constraints and the starting state of every instance (eco_start.tcl).
+# constraints, the nets to be given fresh guides (eco_renet.txt) and the
+# starting state that changes are counted against (eco_start.tcl): this
+# database's own, or the one that RDC_ECO_START names (the first pass's).
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
@@ -52,26 +56,22 @@ if {$routed} {
 # its old pins go.
 proc rdc_parasitics {} {
   global routed reports
+  sta::network_changed
   estimate_parasitics -placement
   if {$routed} {
     foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
   }
 }
 
-# Constraints: B's by default; RDC_ECO_SDC names another, such as the A
-# flow's own (flow/flow.sdc) for the last repairs of A on its routed database.
+# Constraints: RDC_ECO_SDC, the stepping's repair constraints (the A flow's
+# own, flow/flow.sdc, for A; B's func_b.sdc for B).
 #
 # The SDC is sourced after the parasitics, as sign-off reads it, so that the
 # port budgets count from the register that sign-off picks. The test controls
 # are freed as in the flow, so one repair covers both modes.
 proc rdc_constraints {} {
-  global root
   set ::clock_tree_built 1
-  if {[info exists ::env(RDC_ECO_SDC)]} {
-    uplevel #0 [list source $::env(RDC_ECO_SDC)]
-  } else {
-    uplevel #0 [list source $root/constraints/func_b.sdc]
-  }
+  uplevel #0 [list source $::env(RDC_ECO_SDC)]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   report_tns
@@ -92,28 +92,28 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst [list [$inst getLocation] [$inst getOrient]] }
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set count_start $start
+set count_macros [lmap {inst place} $macros { list [$inst getName] $place }]
+if {[info exists ::env(RDC_ECO_START)]} {
+  namespace eval first_pass [list source $::env(RDC_ECO_START)]
+  set count_start $first_pass::start
+  set count_macros $first_pass::macro_places
+}
 
-# A clock buffer at each clock port whose net runs far (flow/eco_lib.tcl), ahead
-# of the clock steps below, which read the arrivals behind it
-rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
-
-# Clock steps (flow/eco_lib.tcl): leaf nets over 400 um split under clock
-# buffers, then the port registers' clocks toward the tree's mean arrival.
-# RDC_ECO_BALANCE gives the window (ns at ss) past which an early port
-# register gets a delay buffer and a late one moves its clock gate. make eco-a
-# sets 0.25 on its first pass and 0.35 on its second, which reads the routed
-# first pass; B leaves the tree alone.
-if {[info exists ::env(RDC_ECO_BALANCE)] && $::env(RDC_ECO_BALANCE) ne ""} {
-  set window [lindex $::env(RDC_ECO_BALANCE) 0]
-  rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
-  rdc_flops_to_leaves $block
-  rdc_parasitics
+# Clock tree (RDC_ECO_CLOCK=1, the A stepping; B keeps A's tree): the port
+# registers' clocks toward the tree's mean arrival, then the transition at
+# every tree pin, both on this session's parasitics (flow/eco_lib.tcl). The
+# window of 0.35 ns leaves 0.15 ns of sign-off's 0.5 ns for the reroute.
+if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
+  set clock_limit [rdc_clock_slew_limit]
   rdc_port_skew_report $block clk_smp 0.5
-  set delays [rdc_delay_early_registers $block clk_smp $window]
-  rdc_advance_gates $block clk_smp $window
+  set delays [rdc_delay_early_registers $block clk_smp 0.35]
+  rdc_advance_gates $block clk_smp 0.35
   rdc_remove_idle_clock_buffers $block
   rdc_parasitics
-  rdc_tune_delay_buffers $block clk_smp $delays 0.25
+  rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
+  rdc_parasitics
+  rdc_repair_clock_slews $block $clock_limit 3 rdc_parasitics
   rdc_port_skew_report $block clk_smp 0.5
 }
 
@@ -178,11 +178,11 @@ if {$incremental} {
 repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The nets that still come within 5 % of the constraints' transition limit on
-# the extracted parasitics (RDC_ECO_SLEW_LIMIT ns, B's 1.0 unless set), with a
-# 40 % margin, in up to three rounds: on the B of commit 339354a one round
-# took 48 nets (427 pins over) down to 54 pins between 1.01 and 1.24 ns.
-# RDC_ECO_MAX_WIRE (um) puts repeaters on those nets' long wires.
-set slew_limit [expr {[info exists ::env(RDC_ECO_SLEW_LIMIT)] ? $::env(RDC_ECO_SLEW_LIMIT) : 1.0}]
+# the extracted parasitics, with a 40 % margin, in up to three rounds: on the
+# B of commit 339354a one round took 48 nets (427 pins over) down to 54 pins
+# between 1.01 and 1.24 ns. RDC_ECO_MAX_WIRE (um) puts repeaters on those
+# nets' long wires.
+set slew_limit [rdc_slew_limit]
 set max_wire [expr {[info exists ::env(RDC_ECO_MAX_WIRE)] ? $::env(RDC_ECO_MAX_WIRE) : ""}]
 for {set round 1} {$round <= 3} {incr round} {
   rdc_parasitics
@@ -192,13 +192,25 @@ for {set round 1} {$round <= 3} {incr round} {
 
 rdc_parasitics
 rdc_constraints
-# Setup first where asked (RDC_ECO_SETUP=1, make eco-a): the clock steps move
-# the register file's control gate 0.8 ns earlier, and its enable and scan
-# enable paths lose that much.
+# Setup first where asked (RDC_ECO_SETUP=1, the A stepping)
 if {[info exists ::env(RDC_ECO_SETUP)] && $::env(RDC_ECO_SETUP)} {
   repair_timing -setup -setup_margin 0.05 -match_cell_footprint
 }
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+# Nets still over the limit after the repairs have detoured wires, which
+# sizing can't mend: they are routed again on fresh guides (flow/eco_renet.tcl).
+rdc_parasitics
+rdc_constraints
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[get_property [get_pins [$iterm getName]] slew_max] > 0.95 * $slew_limit} { lappend detoured [$net getName]; break }
+  }
+}
+utl::info FLW 953 "[llength $detoured] nets still over [expr {0.95 * $slew_limit}] ns get fresh guides: $detoured"
 foreach object $held { $object setDoNotTouch 0 }
 
 set locked [lock_unchanged]
@@ -206,28 +218,21 @@ detailed_placement
 unlock $locked
 check_placement -verbose
 
-# Routing afresh on the repaired placement
+# Routing
 #
-# An incremental global route of the nets that the repairs touched ended
-# with congestion (GRT-0115) on the first routed A: nets that cross the table
-# row found the spine and margins full and were routed over the east table
-# macro (a met2 guide straight across it), and the incremental detailed route
-# stood at 77 shorts with that macro after 30 rounds. The same happened with
-# every layer adjustment at 0. The ECO therefore routes the whole design
-# again as the flow does: every wire off, the flow's global route (its
-# settings from flow/route.tcl), antenna repair on the global routes, and a
-# full detailed route in a session of its own (flow/eco_route.tcl). Only
-# wires change for the cells that the repairs left alone.
-#
-# B's route is incremental: only the changed nets lose their wires and are
-# routed again, so that the stepping adds no diodes on nets that it leaves
-# alone (the full route of B on the A of commit 0dac05b added 2,267 cells,
-# most of them diodes: 5.24 % against the 2 % allowed). Its antennas are
-# repaired after the detailed route only (flow/eco_route.tcl).
+# The incremental route keeps the wires of every net that the repairs leave
+# alone, so that the stepping adds no diodes on nets that it leaves alone
+# (a full route of B on the A of commit 0dac05b added 2,267 cells, most of
+# them diodes: 5.24 % against the 2 % allowed). Antennas are repaired after
+# the detailed route (flow/eco_detail.tcl).
 if {$incremental} {
   set changed [rdc_changed_nets $block $signatures $start]
   foreach net $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach name $detoured {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   utl::info FLW 991 "[llength $changed] changed nets routed again."
   # No second pin_access here: after one, the incremental route takes every
@@ -241,36 +246,20 @@ if {$incremental} {
   global_route -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion \
     -congestion_report_file $reports/eco_congestion.rpt
 }
+set out [open $reports/eco_renet.txt w]
+foreach name $detoured { puts $out "always $name" }
+close $out
 
-# Antennas on the global routes, with every placed cell locked so that only
-# the diodes are legalized, as flow/antenna.tcl does in the flow. With only
-# the unchanged cells locked, the repair's own incremental reroute stopped on
-# GRT-0232 on the first routed A (5,609 diodes in its first round).
-# RDC_ECO_ANTENNAS=0 leaves them out.
-set antennas [expr {!$incremental && (![info exists ::env(RDC_ECO_ANTENNAS)] || $::env(RDC_ECO_ANTENNAS))}]
-if {$antennas} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas -iterations 5 -ratio_margin 30
-  unlock $locked
-  check_placement -verbose
-}
 estimate_parasitics -global_routing
 report_tns
 report_worst_slack -max
 report_worst_slack -min
 puts "max slew violations: [sta::max_slew_violation_count]"
 
-# The detailed route runs in sessions of its own (flow/eco_route.tcl), so that
-# it can be run again from this database (flow/eco.sh gives the reason).
+# The detailed route runs in sessions of its own (flow/detail_route.sh).
 set out [open $results/eco_start.tcl w]
-puts $out "set start [list $start]"
-puts $out "set macro_places [list [lmap {inst place} $macros { list [$inst getName] $place }]]"
+puts $out "set start [list $count_start]"
+puts $out "set macro_places [list $count_macros]"
 close $out
 write_db $results/eco_groute.odb
 write_sdc $results/6_1_fill.sdc

@@ -1,7 +1,5 @@
-# Detailed route, antenna check, fill and the count of changes of A's third
-# pass and of B, on the database that flow/eco_fix.tcl or flow/eco.tcl wrote.
-# It is flow/eco_route.tcl with clean-up rounds that widen (below); A's first
-# two passes keep flow/eco_route.tcl, with which they were run.
+# Detailed route, antenna check, fill and the count of changes of an ECO pass,
+# on the database that flow/eco.tcl wrote
 # Usage: RDC_ECO_RESULTS=DIR RDC_ECO_REPORTS=DIR
 #   openroad -exit -no_init -threads N flow/eco_detail.tcl
 # flow/detail_route.sh runs it, and runs it again when the route stops on a
@@ -117,7 +115,8 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route {*}$route_args
   rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
 }
-check_antennas -report_file $reports/eco_antennas.log
+set antennas [check_antennas -report_file $reports/eco_antennas.log]
+utl::info FLW 986 "Antennas after the route: $antennas nets over the ratio."
 
 # Fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

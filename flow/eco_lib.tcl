@@ -1,4 +1,8 @@
-# Procedures that the ECO's sessions share (flow/eco.tcl, flow/eco_route.tcl)
+# Procedures that the flow's clock step and the ECO's sessions share
+#
+# Cells and nets made through the database reach the timer only after
+# sta::network_changed: until then their pins have no slew and the loads they
+# took keep the old net's values. Each procedure that makes them calls it.
 
 # Only new and resized cells may move. Every other cell is locked around
 # each legalization and set back to its own status afterwards. Tie cells stay
@@ -69,6 +73,7 @@ proc rdc_buffer_ports {block master_name} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 980 "[llength $buffered] ports buffered: $buffered"
+  sta::network_changed
 }
 
 # A buffer at each SRAM output whose net reaches far from the pin. The
@@ -112,6 +117,7 @@ proc rdc_buffer_macro_outputs {block master_name min_span_um} {
     }
   }
   utl::info FLW 986 "$count SRAM outputs buffered at the pin."
+  sta::network_changed
 }
 
 # A clock buffer at each clock port whose net runs far. The clk_smp port drove
@@ -152,6 +158,7 @@ proc rdc_buffer_clock_ports {block master_name min_span_um} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
+  sta::network_changed
 }
 
 # Port registers' clocks toward the mean of the tree
@@ -311,13 +318,14 @@ proc rdc_port_skew_report {block port window} {
 }
 
 # A clock buffer named NAME between NET and the pins LOADS, at X Y (dbu),
-# driving a new clock net of the same name. It is made in the database
+# driving a new clock net NAME_net (a Verilog module holds nets and
+# instances in one name space). It is made in the database
 # directly: the resizer's insert_buffer refuses to run once a cell has
 # changed since the last estimates (EST-0104).
 proc rdc_clock_buffer {block master_name name net loads x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -327,6 +335,7 @@ proc rdc_clock_buffer {block master_name name net loads x y} {
   [$inst findITerm X] connect $out
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  sta::network_changed
   return $inst
 }
 
@@ -367,12 +376,13 @@ proc rdc_delay_early_registers {block port window} {
   }
   utl::info FLW 984 [format "%s: %d early port registers on %d leaves got a delay buffer (mean %.3f ns)." \
     $port [llength [concat {*}[dict values $groups]]] $count $mean]
+  sta::network_changed
   return $buffers
 }
 
 # Each delay buffer takes the cell of the ladder that brings its registers'
-# mean arrival nearest the clock's mean, with their clock transition at the
-# slow corner within SLEW ns (sign-off's 150 ps is at the typical corner).
+# mean arrival nearest the clock's mean, with the transition at every pin
+# that it drives within SLEW ns, the clock-path limit, at the slow corner.
 # A buffer whose registers stay more than 0.2 ns early, with the slowest cell
 # that keeps the transition, gets a clock delay cell ahead of it, chosen the
 # same way.
@@ -385,9 +395,10 @@ proc rdc_pick_cell {inst loads mean ladder slew} {
     set worst_slew 0.0
     set sum 0.0
     foreach iterm $loads {
-      set pin [get_pins [$iterm getName]]
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+      set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set worst_slew [expr {max($worst_slew, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
     set offset [expr {$sum / [llength $loads] - $mean}]
     if {$worst_slew <= $slew && abs($offset) < abs($best_offset)} { set best $cell; set best_offset $offset }
@@ -408,7 +419,7 @@ proc rdc_tune_delay_buffers {block port buffers slew} {
       set input [$inst findITerm A]
       lassign [$inst getLocation] x y
       set ahead [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$inst getName]_ahead [$input getNet] [list $input] $x $y]
-      rdc_pick_cell $ahead $loads $mean $delays 10.0
+      rdc_pick_cell $ahead $loads $mean $delays $slew
       set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
     }
     set offsets [lmap iterm $loads { expr {[rdc_arrival $iterm] - $mean} }]
@@ -455,6 +466,7 @@ proc rdc_advance_gates {block port window} {
     $pin connect $target
     utl::info FLW 981 [format "%s: clock pin from %.3f ns moved up to %s for %.3f ns." $name $now [$target getName] $excess]
   }
+  sta::network_changed
 }
 # Flip-flops that the tree builder left on an upper net of the tree, among its
 # buffers, get the transition of a long net (470 ps at tt on the first A,
@@ -501,6 +513,7 @@ proc rdc_flops_to_leaves {block} {
     incr moved
   }
   utl::info FLW 989 "[llength $upper] flip-flops on upper tree nets; $moved moved to the nearest leaf."
+  sta::network_changed
 }
 
 # Clock buffers left driving nothing once their registers moved (a leaf whose
@@ -530,6 +543,7 @@ proc rdc_remove_idle_clock_buffers {block} {
     }
   }
   utl::info FLW 990 "[llength $removed] idle clock buffers removed: $removed"
+  sta::network_changed
 }
 
 # Pins of every net, to find the nets that the repairs changed
@@ -667,4 +681,230 @@ proc rdc_split_long_clock_nets {block master_name max_span_um} {
     }
   }
   utl::info FLW 992 "[llength $split] long clock nets split with $added buffers: $split"
+  sta::network_changed
+}
+
+# Clock-tree transition
+#
+# Every pin of the tree (buffer and gate inputs, SRAM clock pins, register
+# clock pins) is held to the constraints' clock-path limit at the slow
+# corner. The tree builder leaves nets that a clkbuf_16 drives over up to
+# 1.8 mm to a few far leaf buffers (0.4 to 0.9 ns at ss on the first try).
+# Each net over the limit is rebuilt, nets nearest the root first: a smaller
+# clock buffer as driver becomes a clkbuf_16, and otherwise the sinks are
+# grouped by place (SPAN um across at most) and each group gets a chain of
+# clkbuf_16 that starts at the driver and has a buffer every SEGMENT um on
+# the way to the group. Buffers that would land on a macro go to its nearest
+# edge. The repair reads the session's parasitics (PARASITICS) and stops
+# after ROUNDS rounds.
+proc rdc_clock_nets_over {block limit} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    if {$worst > $limit} { lappend over [list $net $worst] }
+  }
+  return $over
+}
+
+# A point moved off every macro and its halo, to the nearest edge
+proc rdc_off_macros {block x y} {
+  set halo [expr {round(($rdc::halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 3000)}]
+}
+
+proc rdc_chain_buffer {block net x y} {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set name clock_chain_[incr ::rdc_clock_chain_count]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  lassign [rdc_off_macros $block $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
+# Position at distance STEP along the Manhattan path from (X0, Y0) to (X1, Y1), x first
+proc rdc_along {x0 y0 x1 y1 step} {
+  set dx [expr {abs($x1 - $x0)}]
+  if {$step <= $dx} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $step : -$step)}] $y0]
+  }
+  set rest [expr {$step - $dx}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+}
+
+proc rdc_repair_clock_slews {block limit rounds {parasitics {estimate_parasitics -placement}} {segment_um 300} {span_um 150}} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set segment [expr {$segment_um * $dbu}]
+  set span [expr {$span_um * $dbu}]
+  set added 0
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The timer sees cells made in the database only after this.
+    sta::network_changed
+    uplevel #0 $parasitics
+    set over [rdc_clock_nets_over $block $limit]
+    utl::info FLW 993 [format "Clock-tree transition, round %d: %d nets over %.3f ns." $round [llength $over] $limit]
+    if {![llength $over]} break
+    set names [lmap entry $over { [lindex $entry 0] getName }]
+    set changed 0
+    foreach entry $over {
+      lassign $entry net worst
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      # upstream first
+      set upstream 0
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] in $names} { set upstream 1 }
+      }
+      if {$upstream} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf_[0-9]+|clkdlybuf4s[0-9]+_[0-9]+)$} $master -> size] && $size ne "clkbuf_16"} {
+        $inst swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+        incr resized
+        incr changed
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set sinks {}
+      set far 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+        set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+      }
+      set groups [rdc_split_group $sinks $span]
+      if {[llength $groups] == 1 && [llength $sinks] > 1} {
+        set groups [rdc_split_group $sinks [expr {[rdc_group_span [lmap sink $sinks { lrange $sink 1 2 }]] / 2}]]
+      } elseif {[llength $sinks] == 1 && $far <= $segment} {
+        utl::warn FLW 998 [format "Clock net %s at %.3f ns has one near sink and a clkbuf_16 or a gate as driver; left as it is." \
+          [$net getName] $worst]
+        continue
+      }
+      foreach group $groups {
+        set cx 0
+        set cy 0
+        foreach sink $group {
+          incr cx [lindex $sink 1]
+          incr cy [lindex $sink 2]
+        }
+        set cx [expr {$cx / [llength $group]}]
+        set cy [expr {$cy / [llength $group]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        set steps [expr {max(1, int(ceil(double($distance) / $segment)))}]
+        # a near group gets its buffer among its sinks, a far one a chain from the driver
+        if {$steps == 1} {
+          set chain [rdc_chain_buffer $block $net $cx $cy]
+        } else {
+          set chain [rdc_chain_buffer $block $net $dx $dy]
+        }
+        incr added
+        for {set step 1} {$step < $steps} {incr step} {
+          lassign [rdc_along $dx $dy $cx $cy [expr {$distance * $step / $steps}]] x y
+          set chain [rdc_chain_buffer $block $chain $x $y]
+          incr added
+        }
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $chain
+        }
+      }
+      incr changed
+    }
+    if {!$changed} break
+  }
+  sta::network_changed
+  uplevel #0 $parasitics
+  set left [rdc_clock_nets_over $block $limit]
+  utl::info FLW 994 "Clock-tree transition: $resized drivers resized, $added clock buffers added, [llength $left] nets still over."
+  return [llength $left]
+}
+
+# Clock nets by tracing: from each clock port through clock buffers,
+# inverters, delay cells and clock gates
+proc rdc_mark_clock_nets {block} {
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+    }
+  }
+  set marked 0
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]+s)_[0-9]+$} $cell] && $pin eq "A"} {
+        set out [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+      } elseif {[regexp {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$} $cell] && $pin eq "CLK"} {
+        set out [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {$out ne "" && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+    }
+  }
+  utl::info FLW 996 "Clock tree traced over [dict size $seen] nets; $marked marked as clock nets."
+}
+
+# Transition limits in force, read back from the timer's own constraints:
+# the design's, and the smallest clock-path limit of any clock
+proc rdc_written_sdc {} {
+  set path [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] rdc_limits.[pid].sdc]
+  write_sdc $path
+  set text [read [set file [open $path]]]
+  close $file
+  file delete $path
+  return $text
+}
+
+proc rdc_slew_limit {} {
+  if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} [rdc_written_sdc] -> limit]} {
+    utl::error FLW 997 "The constraints set no transition limit on the design."
+  }
+  return $limit
+}
+
+proc rdc_clock_slew_limit {} {
+  set limits [regexp -all -inline -line {^set_max_transition -clock_path ([0-9.]+) } [rdc_written_sdc]]
+  if {![llength $limits]} { utl::error FLW 995 "The constraints set no clock-path transition limit." }
+  return [tcl::mathfunc::min {*}[lmap {line value} $limits { set value }]]
 }

@@ -1,6 +1,6 @@
 # Take the wires off the nets of the pins listed in RDC_ECO_PINS (one
 # instance/pin a line, as DRT-1231 names them) in the ECO's globally routed
-# database, so that the detailed route routes them afresh (flow/eco.sh).
+# database, so that the detailed route routes them afresh (flow/detail_route.sh).
 set results $::env(RDC_ECO_RESULTS)
 read_db $results/eco_groute.odb
 set block [ord::get_db_block]

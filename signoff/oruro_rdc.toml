@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 # The A database after its last repairs on the routed layout (make eco-a)
-results = "build/flow/results/sky130hd/oruro_rdc/eco_a3"
+results = "build/flow/results/sky130hd/oruro_rdc/eco_a"
 odb = "6_final.odb"
 
 [files]

@@ -3,8 +3,8 @@ design = "design.json"
 patience = 4
 
 [vars]
-start = "build/flow/results/sky130hd/oruro_rdc/eco_a3"
-results = "build/flow/results/sky130hd/oruro_rdc/eco_b3"
+start = "build/flow/results/sky130hd/oruro_rdc/eco_a"
+results = "build/flow/results/sky130hd/oruro_rdc/eco_b"
 
 # B is a timing ECO, so its netlist is compared with A's synthesis.
 [files]
@@ -32,7 +32,7 @@ keep = [
   "pin_order",
   "outline",     # die and core, so the macro slots stay
 ]
-reason = "The B stepping is a timing ECO on the routed A database with macros, pins and the clock tree frozen. The placement key is left out because the ECO may move up to 1% of the instances; flow/eco.tcl stops if a macro's place or orientation changes."
+reason = "The B stepping is a timing ECO on the routed A database with macros, pins and the clock tree frozen. The placement key is left out because the ECO may move up to 1% of the instances; flow/eco_detail.tcl stops if a macro's place or orientation changes."
 
 # Memories
 # The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area.

@@ -1,0 +1,50 @@
+# Misses of an ECO pass's routed database in one mode, on its extracted parasitics
+# Usage: RDC_DB=6_1_fill.odb RDC_SPEF_DIR=DIR RDC_SDC=SDC RDC_VIEWS=DIR RDC_CHECK_OUT=FILE
+#   openroad -exit -no_init flow/eco_check.tcl
+# Appends one line to RDC_CHECK_OUT: the mode's SDC, then the worst setup and
+# hold slack (ns) and the counts of setup and hold endpoints, transition and
+# capacitance pins, and clock nets over the clock-path transition limit, at
+# the slow, typical and fast corners together. flow/eco_loop.sh adds the
+# router's and the antenna check's counts and decides on the next pass.
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/eco_lib.tcl
+
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set views [glob $::env(RDC_VIEWS)/*.lib]
+define_corners slow typical fast
+foreach lib [concat $cells/sky130_fd_sc_hd__ss_100C_1v60.lib $views] { read_liberty -corner slow $lib }
+foreach lib [concat $cells/sky130_fd_sc_hd__tt_025C_1v80.lib $views] { read_liberty -corner typical $lib }
+foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $views] { read_liberty -corner fast $lib }
+
+read_db $::env(RDC_DB)
+set block [ord::get_db_block]
+foreach corner {slow typical fast} {
+  set spef $::env(RDC_SPEF_DIR)/eco_start_$corner.spef
+  if {![file exists $spef]} { utl::error FLW 940 "No parasitics at $spef." }
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(RDC_SDC)
+set clock_limit [rdc_clock_slew_limit]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_count [sta::endpoint_violation_count max]
+set hold_count [sta::endpoint_violation_count min]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+set clock_over [rdc_clock_nets_over $block $clock_limit]
+foreach entry $clock_over {
+  lassign $entry net worst
+  utl::info FLW 941 [format "Clock net %s at %.3f ns, over %.3f ns." [$net getName] $worst $clock_limit]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set line [format "%s setup %.3f hold %.3f setup_misses %d hold_misses %d slew_misses %d cap_misses %d clock_misses %d" \
+  [file tail $::env(RDC_SDC)] $setup $hold $setup_count $hold_count $slew_count $cap_count [llength $clock_over]]
+set out [open $::env(RDC_CHECK_OUT) a]
+puts $out $line
+close $out
+utl::info FLW 942 $line

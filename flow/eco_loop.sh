@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# Timing ECO on a routed database in passes: repair, incremental route,
+# extraction and check, until the check finds no miss.
+# Usage: RDC_ECO_DB=START.odb RDC_ECO_NAME=NAME RDC_ECO_REPAIR_SDC=SDC RDC_ECO_CHECK_SDC="FUNC.sdc SHIFT.sdc" RDC_VIEWS=DIR
+#   [RDC_ECO_MARGINS="SLEW% CAP% HOLD_NS"] [RDC_ECO_MAX_WIRE=UM] [RDC_ECO_CLOCK=1] [RDC_ECO_SETUP=1]
+#   [RDC_ECO_PASSES=N] flow/eco_loop.sh THREADS WORK_DIR
+#
+# Pass k reads pass k-1's routed database (the first reads RDC_ECO_DB) and
+# writes results/NAME_pK; changes are always counted against RDC_ECO_DB.
+# RDC_ECO_REPAIR_SDC drives the repairs (test controls freed, so one repair
+# covers both modes), and the pass is checked against each mode's SDC in
+# RDC_ECO_CHECK_SDC.
+#
+# Stopping rule: the loop ends after the first pass whose check finds no
+# miss (setup, hold, transition, capacitance, clock-tree transition, router
+# violations, antennas), or after a pass that leaves no fewer misses than
+# the pass before, or after RDC_ECO_PASSES passes (4 unless set). The pass
+# with the fewest misses becomes results/NAME. Misses left there are printed
+# and do not stop make: sign-off judges that database.
+set -euo pipefail
+threads="$1"
+work="$(cd "$2" && pwd)"
+flow="$(cd "$(dirname "$0")" && pwd)"
+name="$RDC_ECO_NAME"
+passes="${RDC_ECO_PASSES:-4}"
+read -r -a sdcs <<< "$RDC_ECO_CHECK_SDC"
+root="$(cd "$flow/.." && pwd)"
+results_root="$work/results/sky130hd/oruro_rdc"
+reports_root="$work/reports/sky130hd/oruro_rdc"
+logs_root="$work/logs/sky130hd/oruro_rdc"
+summary="$reports_root/$name/eco_loop.txt"
+mkdir -p "$reports_root/$name"
+: > "$summary"
+
+start_db="$RDC_ECO_DB"
+best=""
+best_misses=""
+previous=""
+for pass in $(seq 1 "$passes"); do
+  variant="${name}_p$pass"
+  results="$results_root/$variant"
+  reports="$reports_root/$variant"
+  logs="$logs_root/$variant"
+  rm -rf "$results" "$reports" "$logs"
+  mkdir -p "$results" "$reports" "$logs"
+
+  # Repairs and incremental global route
+  start_state=()
+  [ "$pass" -gt 1 ] && start_state=(RDC_ECO_START="$results_root/${name}_p1/eco_start.tcl")
+  env "${start_state[@]}" RDC_ECO_DB="$start_db" RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" \
+    RDC_ECO_SDC="$root/$RDC_ECO_REPAIR_SDC" RDC_ECO_ROUTE=incremental \
+    openroad -exit -no_init -threads "$threads" -log "$logs/eco.log" "$flow/eco.tcl"
+
+  # Fresh guides for the nets that the repairs left over the limit
+  RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet.txt" \
+    openroad -exit -no_init -threads "$threads" -log "$logs/eco_renet.log" "$flow/eco_renet.tcl"
+
+  # Detailed route, antennas, fill and the change count
+  RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" "$flow/detail_route.sh" "$threads" "$logs"
+
+  # Check on extracted parasitics, each mode
+  mkdir -p "$reports/check"
+  RDC_DB="$results/6_1_fill.odb" RDC_SPEF_DIR="$reports/check" \
+    openroad -exit -no_init -log "$logs/check_extract.log" "$flow/extract.tcl"
+  check="$reports/check.txt"
+  : > "$check"
+  for sdc in "${sdcs[@]}"; do
+    RDC_DB="$results/6_1_fill.odb" RDC_SPEF_DIR="$reports/check" RDC_SDC="$root/$sdc" \
+      RDC_CHECK_OUT="$check" openroad -exit -no_init -threads "$threads" -log "$logs/check_$(basename "$sdc" .sdc).log" \
+      "$flow/eco_check.tcl"
+  done
+  [ "$(wc -l < "$check")" -eq "${#sdcs[@]}" ] || { echo "ECO check of $variant wrote no line for some mode" >&2; exit 1; }
+  router=$(grep -c "violation type:" "$reports/eco_route_drc.rpt" || true)
+  final_antennas=$(sed -n 's/.*Antennas after the route: \([0-9]*\) nets over the ratio.*/\1/p' "$logs"/eco_route_*.log | tail -n 1)
+  [ -n "$final_antennas" ] || { echo "ECO check of $variant: no antenna count in its route log" >&2; exit 1; }
+  [ -f "$reports/eco_route_drc.rpt" ] || { echo "ECO check of $variant: no router report" >&2; exit 1; }
+  misses=$(awk -v router="$router" -v antennas="$final_antennas" '
+    { for (i = 2; i <= NF; i += 2) if ($i ~ /_misses$/) total += $(i + 1) }
+    END { print total + router + antennas }' "$check")
+  {
+    echo "pass $pass: $misses misses (router $router, antennas $final_antennas)"
+    sed 's/^/  /' "$check"
+    tail -n 1 "$reports/eco_changes.txt" | sed 's/^/  changes: /'
+  } | tee -a "$summary"
+
+  if [ -z "$best_misses" ] || [ "$misses" -lt "$best_misses" ]; then
+    best="$variant"
+    best_misses="$misses"
+  fi
+  [ "$misses" -eq 0 ] && break
+  if [ -n "$previous" ] && [ "$misses" -ge "$previous" ]; then
+    echo "pass $pass left no fewer misses than pass $((pass - 1)); the loop stops" | tee -a "$summary"
+    break
+  fi
+  previous="$misses"
+  start_db="$results/6_1_fill.odb"
+done
+
+# The chosen pass becomes the stepping's database
+rm -rf "$results_root/$name"
+mkdir -p "$results_root/$name"
+cp "$results_root/$best/6_1_fill.odb" "$results_root/$best/6_1_fill.sdc" "$results_root/$best/eco_start.tcl" "$results_root/$name/"
+cp "$reports_root/$best/eco_changes.txt" "$reports_root/$name/eco_changes.txt"
+echo "$best chosen, $best_misses misses" | tee -a "$summary"
+[ "$best_misses" -eq 0 ] || echo "ECO $name ended with $best_misses misses; sign-off judges its database"
