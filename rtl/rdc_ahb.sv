@@ -2,7 +2,8 @@
 // We accept a transfer, latch its address and then its write data, flip the request toggle and hold hreadyout
 // low until the acknowledge toggle comes back through four flops with an OKAY or an ERROR. While our view of
 // the clk_smp reset shows that domain in reset, the handshake is held clear and every transfer gets the
-// two-cycle ERROR response.
+// two-cycle ERROR response. A transfer that arrives while the reset synchronizer still holds us is kept in two
+// flops without reset and waits until we are out of reset and that view has settled.
 
 module rdc_ahb (
   input  logic        hclk,
@@ -28,15 +29,21 @@ module rdc_ahb (
   input  logic [31:0] response_read_data
 );
 
-  logic smp_running;
-  logic acknowledge_seen;
-  logic waiting;
-  logic accept;
-  logic latch_phase;
-  logic wait_phase;
-  logic acknowledged;
-  logic fail;
-  logic finish;
+  logic       smp_running;
+  logic       acknowledge_seen;
+  logic [1:0] settle_stages;
+  logic       settled;
+  logic       early_accept;
+  logic       early_held;
+  logic       early_pending;
+  logic       ready;
+  logic       waiting;
+  logic       accept;
+  logic       latch_phase;
+  logic       wait_phase;
+  logic       acknowledged;
+  logic       fail;
+  logic       finish;
 
   // View of the clk_smp side
   rdc_sync #(.STAGES(2)) smp_reset_view (
@@ -55,10 +62,35 @@ module rdc_ahb (
     .q       (acknowledge_seen)
   );
 
+  // Settling of the clk_smp view
+  // The view restarts from reset with us, so no transfer is judged before it has had its two edges.
+  always_ff @(posedge hclk or negedge hreset_n) begin
+    if (!hreset_n) begin
+      settle_stages <= '0;
+    end else begin
+      settle_stages <= {settle_stages[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_stages[1];
+
+  // Transfers while held in reset
+  // These flops have no reset because they must work at hclk edges 1 and 2 after hresetn rises, while the
+  // synchronizer still holds the rest of the slave. An accept at edge 1 is kept over edge 2 while the bus stalls
+  // its data phase, and both flops clear at the first edge out of reset. In reset they clear within two edges,
+  // because masters drive IDLE there.
+  always_ff @(posedge hclk) begin
+    early_accept <= accept & !hreset_n;
+    early_held <= early_accept & !hready & !hreset_n;
+  end
+
+  assign early_pending = early_accept | early_held;
+  assign hreadyout = ready & !early_pending;
+
   // Data phase decode
   assign accept = hsel & htrans[1] & hready;
-  assign latch_phase = !hreadyout & !hresp & !waiting;
-  assign wait_phase = !hreadyout & !hresp & waiting;
+  assign latch_phase = !ready & !hresp & !waiting & settled;
+  assign wait_phase = !ready & !hresp & waiting;
   assign acknowledged = acknowledge_seen == request_toggle;
   assign fail = (latch_phase | wait_phase) & (!smp_running | wait_phase & acknowledged & response_error);
   assign finish = wait_phase & smp_running & acknowledged & !response_error;
@@ -66,13 +98,13 @@ module rdc_ahb (
   // Response sequence
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
       hresp <= 1'b0;
       waiting <= 1'b0;
       hrdata <= '0;
     end else begin
-      hreadyout <= hreadyout ? !accept : hresp | finish;
-      hresp <= fail | hresp & !hreadyout;
+      ready <= ready ? !(accept | early_pending) : hresp | finish;
+      hresp <= fail | hresp & !ready;
       waiting <= (latch_phase | wait_phase & !acknowledged) & smp_running;
       hrdata <= finish ? response_read_data : '0;
     end
