@@ -4,9 +4,10 @@ Oruro-RDC design review
 
 The plan was reviewed against the requirements before any design work, and again after the architecture changed.
 Each finding below was shown with a failing case, and the plan, *Oruro-RDC receive delay-and-sum slice*, carries
-its fix. Findings DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second. Severity is high when
-the slice would compute wrong beam samples or lose configuration in normal use, and medium when it would fail in a
-corner case or miss a target.
+its fix. Findings DR-1 to DR-10 come from the first review, R2-1 to R2-4 from the second, and R3-1 from a reading
+of the frozen RTL and testbench. R3-1 is fixed in the RTL after the freeze, and the plan describes the fix.
+Severity is high when the slice would compute wrong beam samples or lose configuration in normal use, and medium
+when it would fail in a corner case or miss a target.
 
 =====  ========  ==============================================  ==================================  ==========================
 ID     Severity  Failing case                                    Fix                                 Covered by
@@ -68,6 +69,12 @@ R2-3   medium    The slice left RUN with own sums still in       Stay in RUN unt
 R2-4   medium    ARM cleared in a run and seq_start in the last  A cleared ARM wins. The seq_start   test=sequences
                  frame. The plan allowed both a return to IDLE   is ignored and sets START_IGNORED.
                  and a back-to-back start.
+R3-1   high      A transfer sampled at hclk edge 1 or 2 after    Two flops without reset keep a      test=reset_access,
+                 hresetn rose got OKAY with no wait state and    transfer from edges 1 and 2 with    test=reset_ahb,
+                 no effect, since the reset synchronizer still   hreadyout low until the slave is    test=reset_both,
+                 held the slave with hreadyout high. One at      out of reset. A settle flag holds   test=reset_smp
+                 edge 3 got ERROR, since the view of the         the latch phase until the view is
+                 clk_smp reset had not settled.                  valid.
 =====  ========  ==============================================  ==================================  ==========================
 
 Coverage

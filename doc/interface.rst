@@ -112,7 +112,8 @@ The number of wait states depends on the phase of the two clocks and on the regi
 7 to 10 hclk wait states, a weight read about 1 more and a table read about 2 more. A table read shares port 1 of
 its table with the prefetch, so a read that arrives while the prefetch of that table runs waits until the prefetch
 has ended. That adds up to 32 clk_smp cycles (about 22 hclk wait states), so a table read in PREFETCH or RUN can
-take up to about 33 wait states. The testbench must not count on an exact number. It may treat more than 20 wait
+take up to about 33 wait states. A transfer in the first three hclk cycles after ``hresetn`` rises waits up to 3
+cycles more (see Resets). The testbench must not count on an exact number. It may treat more than 20 wait
 states as a fault, or more than 40 for a table read.
 
 An OKAY read puts its data on ``hrdata`` in the last cycle of its data phase, the one with ``hreadyout`` = 1.
@@ -238,34 +239,75 @@ and sent.
 Resets
 ======
 
-What each reset does alone is given in the plan under Resets. Both pins must stay low for at least 160 ns with both
-clocks running. Edge numbers below count rising edges after the pin rises, for a pin that rises at least a setup
-time before an edge.
+What each reset does inside the slice is given in the plan under Resets. Both pins must stay low for at least
+160 ns with both clocks running, and the order in which they rise is free. Edge numbers below count rising edges
+after the pin rises, for a pin that rises at least a setup time before an edge. They are clk_smp edges for the
+clk_smp ports and hclk edges for the AHB.
 
-==============================  ===========================================================================
-Situation                       Outcome
-==============================  ===========================================================================
-``rst_smp_n`` low               Sample bus, ``psum_in``, ``pat_in`` and ``seq_start`` ignored.
-                                ``psum_out_*`` and ``pat_out`` are 0. Every AHB transfer ends in ERROR
-``rst_smp_n`` rises             clk_smp edges 1 and 2 still ignore the pins. From edge 3 they are sampled,
-                                and the first valid beat counts as beat 0. ``pat_out`` shows the
-                                ``pat_in`` sampled at edge 3 after edge 4
-AHB after ``rst_smp_n`` rises   A transfer accepted at the first hclk edge ends in ERROR. The hclk side
-                                sees clk_smp out of reset at most 2 clk_smp and 2 hclk periods (66.7 ns)
-                                after the pin rises, and a transfer accepted after that is served
-``hresetn`` low                 No transfer accepted, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0.
-                                The clk_smp logic runs on, and its registers and sequence are untouched
-AHB after ``hresetn`` rises     hclk edges 1 and 2 accept nothing. The slave is still in reset there and
-                                shows ``hreadyout`` = 1, so a transfer started then is lost without an
-                                error, and a master must not start one. A transfer accepted at edge 3
-                                ends in ERROR, because the slave's view of the clk_smp reset starts from
-                                reset and needs two edges to clear. From edge 4 transfers are served
-                                normally
-both low                        Each as above. The order in which they rise is free
-==============================  ===========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
 
-After a clk_smp reset the registers hold their reset values and STATE is IDLE. The sample memories keep their
-contents against a sample index that restarts at 0, so the testbench streams 128 frames before the next sequence.
+   * - Ports
+     - ``rst_smp_n`` alone
+     - ``hresetn`` alone
+     - Both
+   * - AHB
+     - A transfer judged while the hclk side sees clk_smp in reset ends in ERROR and changes nothing. The hclk
+       side sees the reset within 2 hclk edges after the pin falls, and sees clk_smp out of reset at most 2
+       clk_smp and 2 hclk periods (66.7 ns) after the pin rises. A transfer accepted at hclk edge 1 therefore
+       ends in ERROR, and every transfer accepted after the 66.7 ns is served
+     - While low, no transfer is accepted and the slave drives ``hreadyout`` = 1, ``hresp`` = 0 and ``hrdata``
+       = 0. After the rise every transfer is served. One sampled at edge 1, 2 or 3 gets 3, 2 or 1 extra wait
+       states, and one from edge 4 on gets none
+     - Transfers at hclk edges 1 to 3 after ``hresetn`` rises get the extra wait states and are then judged as
+       under ``rst_smp_n``. None is answered OKAY without taking effect
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - Ignored while low and at edges 1 and 2. Sampled from edge 3 on, and the first valid beat counts as beat 0
+       of sample index 0
+     - Untouched
+     - As under ``rst_smp_n``
+   * - ``psum_in_*``, ``psum_out_*``
+     - ``psum_in`` is ignored while low and at edges 1 and 2, and ``psum_out_*`` stays 0 through edge 4. A
+       partial sum sampled at edge 3 passes unchanged, because CHAIN_HEAD is 0 and no own sum is due, and
+       leaves from the register loaded at edge 5
+     - Untouched
+     - As under ``rst_smp_n``
+   * - ``seq_start``
+     - Ignored while low and at edges 1 and 2, and START_IGNORED stays 0. A 1 sampled at edge 3 or later finds
+       the state IDLE, so it is ignored and sets START_IGNORED
+     - Untouched
+     - As under ``rst_smp_n``
+   * - ``pat_in``, ``pat_out``
+     - ``pat_out`` is 0 while low and through edge 3. ``pat_in`` is ignored at edges 1 and 2, and the
+       ``pat_in`` sampled at edge 3 shows on ``pat_out`` after edge 4
+     - Untouched
+     - As under ``rst_smp_n``
+
+While ``hresetn`` is low the clk_smp logic runs on, and its registers and sequence are untouched. After a clk_smp
+reset the registers hold their reset values and STATE is IDLE. The sample memories keep their contents against a
+sample index that restarts at 0, so the testbench streams 128 frames before the next sequence.
+
+AHB in the first cycles after hresetn
+-------------------------------------
+
+The reset synchronizer holds the slave for hclk edges 1 and 2 after ``hresetn`` rises, and the slave's view of
+the clk_smp reset starts from reset and needs edges 3 and 4 to settle. A transfer sampled at edge 1 or 2 is
+therefore kept in two flops without reset, which pull ``hreadyout`` low from the next cycle on. At edge 3 the
+slave takes it up as if it had been accepted there, and it latches the transfer only at edge 5, once the view has
+settled. A transfer sampled at edge 3 also waits for edge 5, and one sampled at edge 4 reaches it in the usual
+way. For example, an ID read sampled at edge 1 sees ``hreadyout`` low from edge 1 on, is latched at edge 5 and
+from there goes on exactly as a read sampled at edge 4.
+
+Such a transfer waits at most 3 hclk cycles more than it would at edge 4. A register access in the first cycles
+therefore takes at most 13 wait states, and a table read that meets a prefetch about 36. It ends like any other
+transfer, with OKAY and its effect, or with ERROR for one of the reasons under AHB-Lite, among them a clk_smp
+logic that the hclk side still sees in reset.
+
+This relies on the bus keeping to AMBA in reset. Masters must drive ``htrans`` IDLE while ``hresetn`` is low, so
+that the two flops are cleared by the second hclk edge of the reset, or by the first if the bus holds ``hready``
+high. If ``hresetn`` falls again within two hclk cycles of rising while such a transfer waits, ``hreadyout`` stays
+low for up to two hclk edges of the new reset.
 
 Transfers cut by a reset
 ------------------------

@@ -266,7 +266,13 @@ its half of the handshake cleared (its toggle, its last-seen toggle and its togg
    * - ``hresetn`` alone
      - Keeps running. Clears its half of the handshake while it sees hclk in reset. A request that has already
        crossed completes whole
-     - Slave reset, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0, no transfer accepted
+     - Slave reset, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0, no transfer accepted. After the release
+       every transfer is served, and one in the first three hclk cycles gets up to 3 extra wait states
+
+The slave's synchronizer holds it for two hclk edges after ``hresetn`` rises, and its view of the clk_smp reset
+then needs two more edges. A transfer that a master starts in those first cycles is kept with ``hreadyout`` low
+by two flops without reset, and it is latched once the slave is out of reset and the view has settled. A
+transfer started at edge 3 waits for the view in the same way.
 
 A reset never replays a latched transfer. After a clk_smp reset the memories still hold old samples against a
 sample index that restarts at 0, so the testbench streams 128 frames again before it starts a sequence.
@@ -554,9 +560,14 @@ on the second pass's routed database (``eco_b3``), and its result is the B datab
 RTL freeze
 ==========
 
-The RTL is frozen at commit 915274a, the last change to ``rtl/``. Later RTL changes need a reason from a report,
-a failing test or a review finding. Synthesis of the frozen RTL at ``LINES`` = 32 gives 26,044 standard cells
-with 262,816 um2, besides the ten macros.
+The RTL was frozen at commit 915274a. It changed after the freeze for review finding R3-1, in which a transfer in
+the first two hclk cycles after ``hresetn`` rose was answered OKAY and dropped, and commit 8b21856 is now the last
+change to ``rtl/``. Later RTL changes need a reason from a report, a failing test or a review finding. Synthesis of
+the RTL of commit 8b21856 at ``LINES`` = 32 (``make synth``) gives 26,146 standard cells with 263,439 um2, besides
+the ten macros. That is 102 cells (4 of them flip-flops) and 623 um2 more than the 26,044 cells and 262,816 um2 of
+commit 915274a, and the derivation below keeps the figures of commit 915274a, on which the outline goal rests. The
+A and B databases and their sign-off runs were built from the RTL of commit 915274a and have not been built again
+from commit 8b21856.
 
 At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the core is 3.429 mm2, and at 3:2 it
 measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
