@@ -4,8 +4,9 @@ Oruro-RDC design review
 
 The plan was reviewed against the requirements before any design work, and again after the architecture changed.
 Each finding below was shown with a failing case, and the plan, *Oruro-RDC receive delay-and-sum slice*, carries
-its fix. Findings DR-1 to DR-10 come from the first review, R2-1 to R2-4 from the second, and R3-1 from a reading
-of the frozen RTL and testbench. R3-1 is fixed in the RTL after the freeze, and the plan describes the fix.
+its fix. Findings DR-1 to DR-10 come from the first review, R2-1 to R2-4 from the second, and R3-1 to R3-5 from a reading
+of the frozen RTL, testbench, flow and signed-off databases. R3-1 is fixed in the RTL after the freeze, and the plan
+describes the fix.
 Severity is high when the slice would compute wrong beam samples or lose configuration in normal use, and medium
 when it would fail in a corner case or miss a target.
 
@@ -75,6 +76,25 @@ R3-1   high      A transfer sampled at hclk edge 1 or 2 after    Two flops witho
                  held the slave with hreadyout high. One at      out of reset. A settle flag holds   test=reset_smp
                  edge 3 got ERROR, since the view of the         the latch phase until the view is
                  clk_smp reset had not settled.                  valid.
+R3-2   high      B's route closed only through a box cut round   The macro grid's halo keeps every   make eco on the rebuilt A,
+                 one table macro's corner and notes on single    met4 strap 11.04 um off each macro  one script for every pass
+                 nets, measured on one A. A VDD strap 4.26 um    edge. Every grid via within reach   (flow/eco_loop.sh) with no
+                 east of the macro put a via stack every 5.44    of a macro lowers its GCell's met2  coordinate or net name
+                 um in the corner's met2 tracks, which the       or met3 capacity by the tracks its
+                 global router counted as free.                  pads block. A and B each run one
+                                                                 ECO loop that finds its objects by
+                                                                 query.
+R3-3   medium    Five clock gates saw up to 0.556 ns of clock    One clock-path limit of 0.2 ns at   tests/physical/clock_slew.tcl
+                 transition at tt (301 tree pins over 0.2 ns),   every corner in both modes' SDC,    in make signoff, at every
+                 since sign-off's clock slew counts register     derived from sign-off's 150 ps at   corner and mode
+                 clock pins only.                                tt. The tree is rebuilt to it
+                                                                 after the tree builder.
+R3-4   medium    The recorded build ran its stages at six        One thread count, set once in the   the runs table's thread
+                 different thread counts, and a stage repeats    Makefile, for every stage.          column
+                 exactly only at its own count.
+R3-5   low       The README had grown long with build history,   A short README with both            reading
+                 and its 16.5 % utilization read as a sparse     utilization figures named.
+                 layout.
 =====  ========  ==============================================  ==================================  ==========================
 
 Coverage

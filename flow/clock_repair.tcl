@@ -51,22 +51,24 @@ set clock_limit [rdc_clock_slew_limit]
 rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
 rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
 rdc_flops_to_leaves $block
-estimate_parasitics -placement
 
-# Port registers toward the mean arrival
+# Clock-tree transition at ss, with 10 % kept for the routed wires
+rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 8
+
+# Leaves toward one arrival, then the port registers still late
 #
-# Registers more than 0.25 ns from the mean at ss get a delay buffer or
-# an earlier gate clock, which leaves room within the 0.5 ns window for the
-# routed wires.
+# Leaves more than 0.25 ns before the target at ss get delay cells, and port
+# registers still more than 0.25 ns from the mean a delay buffer of their own
+# or an earlier clock pin, which leaves room within sign-off's 0.5 ns window
+# for the routed wires. The transition is checked again after them.
+rdc_port_skew_report $block clk_smp 0.5
+rdc_balance_leaves $block clk_smp 0.25
 rdc_port_skew_report $block clk_smp 0.5
 set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
-estimate_parasitics -placement
-rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
-
-# Clock-tree transition at ss, with 10 % kept for the routed wires
-rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 8
+rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
+rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 4
 rdc_port_skew_report $block clk_smp 0.5
 
 # SRAM outputs and signal ports behind a buffer at the pin

@@ -62,6 +62,7 @@ proc rdc_parasitics {} {
     foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
   }
 }
+proc rdc_refresh {} { rdc_parasitics }
 
 # Constraints: RDC_ECO_SDC, the stepping's repair constraints (the A flow's
 # own, flow/flow.sdc, for A; B's func_b.sdc for B).
@@ -113,7 +114,7 @@ if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
   rdc_parasitics
   rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
   rdc_parasitics
-  rdc_repair_clock_slews $block $clock_limit 3 rdc_parasitics
+  rdc_repair_clock_slews $block $clock_limit 3
   rdc_port_skew_report $block clk_smp 0.5
 }
 

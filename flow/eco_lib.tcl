@@ -2,7 +2,14 @@
 #
 # Cells and nets made through the database reach the timer only after
 # sta::network_changed: until then their pins have no slew and the loads they
-# took keep the old net's values. Each procedure that makes them calls it.
+# took keep the old net's values, and a query right after it, before the
+# parasitics are made again, crashes the timer. Each procedure that makes
+# them therefore ends with rdc_refresh, which does both: on placement
+# estimates here, and as the ECO's sessions redefine it (flow/eco.tcl).
+proc rdc_refresh {} {
+  sta::network_changed
+  estimate_parasitics -placement
+}
 
 # Only new and resized cells may move. Every other cell is locked around
 # each legalization and set back to its own status afterwards. Tie cells stay
@@ -73,7 +80,7 @@ proc rdc_buffer_ports {block master_name} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 980 "[llength $buffered] ports buffered: $buffered"
-  sta::network_changed
+  rdc_refresh
 }
 
 # A buffer at each SRAM output whose net reaches far from the pin. The
@@ -117,7 +124,7 @@ proc rdc_buffer_macro_outputs {block master_name min_span_um} {
     }
   }
   utl::info FLW 986 "$count SRAM outputs buffered at the pin."
-  sta::network_changed
+  rdc_refresh
 }
 
 # A clock buffer at each clock port whose net runs far. The clk_smp port drove
@@ -158,7 +165,7 @@ proc rdc_buffer_clock_ports {block master_name min_span_um} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
-  sta::network_changed
+  rdc_refresh
 }
 
 # Port registers' clocks toward the mean of the tree
@@ -335,7 +342,6 @@ proc rdc_clock_buffer {block master_name name net loads x y} {
   [$inst findITerm X] connect $out
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  sta::network_changed
   return $inst
 }
 
@@ -376,7 +382,7 @@ proc rdc_delay_early_registers {block port window} {
   }
   utl::info FLW 984 [format "%s: %d early port registers on %d leaves got a delay buffer (mean %.3f ns)." \
     $port [llength [concat {*}[dict values $groups]]] $count $mean]
-  sta::network_changed
+  rdc_refresh
   return $buffers
 }
 
@@ -419,6 +425,7 @@ proc rdc_tune_delay_buffers {block port buffers slew} {
       set input [$inst findITerm A]
       lassign [$inst getLocation] x y
       set ahead [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$inst getName]_ahead [$input getNet] [list $input] $x $y]
+      rdc_refresh
       rdc_pick_cell $ahead $loads $mean $delays $slew
       set offset [rdc_pick_cell $inst $loads $mean $ladder $slew]
     }
@@ -428,9 +435,9 @@ proc rdc_tune_delay_buffers {block port buffers slew} {
   }
 }
 
-# Late port registers behind a clock gate: the gate's clock pin moves up the
-# tree until its latest port register is within WINDOW ns of the mean,
-# estimated from the arrivals along the way.
+# Late port registers: the clock pin of their clock gate, or their own where
+# they have none, moves up the tree until the latest of them is within
+# WINDOW ns of the mean, estimated from the arrivals along the way.
 proc rdc_advance_gates {block port window} {
   set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
   set gates {}
@@ -439,15 +446,16 @@ proc rdc_advance_gates {block port window} {
     if {$excess <= 0} continue
     set gate [rdc_clock_gate $clk]
     if {$gate eq "NULL"} {
-      utl::info FLW 982 [format "%s late by %.3f ns on an ungated leaf." [$clk getName] $excess]
+      # an ungated register moves its own clock pin
+      dict set gates [$clk getName] $excess
       continue
     }
-    set name [$gate getName]
+    set name [[$gate findITerm CLK] getName]
     if {![dict exists $gates $name] || [dict get $gates $name] < $excess} { dict set gates $name $excess }
   }
   dict for {name excess} $gates {
-    set gate [$block findInst $name]
-    set pin [$gate findITerm CLK]
+    set slash [string last / $name]
+    set pin [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
     set now [rdc_arrival $pin]
     set net [$pin getNet]
     set target ""
@@ -466,7 +474,7 @@ proc rdc_advance_gates {block port window} {
     $pin connect $target
     utl::info FLW 981 [format "%s: clock pin from %.3f ns moved up to %s for %.3f ns." $name $now [$target getName] $excess]
   }
-  sta::network_changed
+  rdc_refresh
 }
 # Flip-flops that the tree builder left on an upper net of the tree, among its
 # buffers, get the transition of a long net (470 ps at tt on the first A,
@@ -513,7 +521,7 @@ proc rdc_flops_to_leaves {block} {
     incr moved
   }
   utl::info FLW 989 "[llength $upper] flip-flops on upper tree nets; $moved moved to the nearest leaf."
-  sta::network_changed
+  rdc_refresh
 }
 
 # Clock buffers left driving nothing once their registers moved (a leaf whose
@@ -543,7 +551,7 @@ proc rdc_remove_idle_clock_buffers {block} {
     }
   }
   utl::info FLW 990 "[llength $removed] idle clock buffers removed: $removed"
-  sta::network_changed
+  rdc_refresh
 }
 
 # Pins of every net, to find the nets that the repairs changed
@@ -681,7 +689,7 @@ proc rdc_split_long_clock_nets {block master_name max_span_um} {
     }
   }
   utl::info FLW 992 "[llength $split] long clock nets split with $added buffers: $split"
-  sta::network_changed
+  rdc_refresh
 }
 
 # Clock-tree transition
@@ -695,7 +703,7 @@ proc rdc_split_long_clock_nets {block master_name max_span_um} {
 # grouped by place (SPAN um across at most) and each group gets a chain of
 # clkbuf_16 that starts at the driver and has a buffer every SEGMENT um on
 # the way to the group. Buffers that would land on a macro go to its nearest
-# edge. The repair reads the session's parasitics (PARASITICS) and stops
+# edge. The repair reads the session's parasitics (rdc_refresh) and stops
 # after ROUNDS rounds.
 proc rdc_clock_nets_over {block limit} {
   set over {}
@@ -754,7 +762,7 @@ proc rdc_along {x0 y0 x1 y1 step} {
   return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
 }
 
-proc rdc_repair_clock_slews {block limit rounds {parasitics {estimate_parasitics -placement}} {segment_um 300} {span_um 150}} {
+proc rdc_repair_clock_slews {block limit rounds {segment_um 300} {span_um 150}} {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set segment [expr {$segment_um * $dbu}]
@@ -762,9 +770,7 @@ proc rdc_repair_clock_slews {block limit rounds {parasitics {estimate_parasitics
   set added 0
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    # The timer sees cells made in the database only after this.
-    sta::network_changed
-    uplevel #0 $parasitics
+    rdc_refresh
     set over [rdc_clock_nets_over $block $limit]
     utl::info FLW 993 [format "Clock-tree transition, round %d: %d nets over %.3f ns." $round [llength $over] $limit]
     if {![llength $over]} break
@@ -839,8 +845,7 @@ proc rdc_repair_clock_slews {block limit rounds {parasitics {estimate_parasitics
     }
     if {!$changed} break
   }
-  sta::network_changed
-  uplevel #0 $parasitics
+  rdc_refresh
   set left [rdc_clock_nets_over $block $limit]
   utl::info FLW 994 "Clock-tree transition: $resized drivers resized, $added clock buffers added, [llength $left] nets still over."
   return [llength $left]
@@ -907,4 +912,60 @@ proc rdc_clock_slew_limit {} {
   set limits [regexp -all -inline -line {^set_max_transition -clock_path ([0-9.]+) } [rdc_written_sdc]]
   if {![llength $limits]} { utl::error FLW 995 "The constraints set no clock-path transition limit." }
   return [tcl::mathfunc::min {*}[lmap {line value} $limits { set value }]]
+}
+
+# Leaf balance
+#
+# The transition repair gives far groups of registers more buffer stages than
+# near ones (the mean arrival at ss rose from 3.5 to 5.7 ns on the first
+# placement, with port registers up to 1.9 ns late), so the registers on
+# port paths fall out of sign-off's window round the mean. Every leaf whose
+# registers arrive more than WINDOW ns before the target (the 90th
+# percentile of all the clock's register arrivals) gets clock delay cells
+# ahead of its buffer, chosen by their delay at ss for the load of one clock
+# buffer input, up to the target. A delay cell drives only the buffer beside
+# it, so its output transition stays near 0.1 ns.
+proc rdc_balance_leaves {block port window} {
+  set delays {clkdlybuf4s50_1 0.76 clkdlybuf4s25_1 0.43 clkdlybuf4s15_1 0.29 clkbuf_2 0.14}
+  set sinks [rdc_clock_sinks $block $port]
+  set arrivals [lsort -real [lmap iterm $sinks { rdc_arrival $iterm }]]
+  set target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+  set added 0
+  # Two rounds, each adding only delay that stays under the target: a cell's
+  # delay in place, behind another delay cell, is a little over its table value.
+  for {set round 1} {$round <= 2} {incr round} {
+    set leaves [dict create]
+    foreach iterm [rdc_clock_sinks $block $port] {
+      dict lappend leaves [[$iterm getNet] getName] [rdc_arrival $iterm]
+    }
+    set balanced 0
+    dict for {name values} $leaves {
+      set net [$block findNet $name]
+      set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+      set need [expr {$target - $mean}]
+      if {$need <= $window} continue
+      set driver ""
+      set pure 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf|s?dlclkp)} [[[$iterm getInst] getMaster] getName]]} { set pure 0 }
+      }
+      # only a leaf that drives no other part of the tree, so no delay counts twice
+      if {!$pure || $driver eq "" || ![regexp {^sky130_fd_sc_hd__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
+      set input [[$driver getInst] findITerm A]
+      lassign [[$driver getInst] getLocation] x y
+      foreach {cell delay} $delays {
+        while {$need >= $delay} {
+          set name [regsub -all {[^A-Za-z0-9_]} [[$driver getInst] getName] _]_delay_[incr ::rdc_balance_count]
+          rdc_clock_buffer $block sky130_fd_sc_hd__$cell $name [$input getNet] [list $input] $x $y
+          set need [expr {$need - $delay}]
+          incr added
+        }
+      }
+      incr balanced
+    }
+    rdc_refresh
+    utl::info FLW 999 [format "%s, round %d: %d leaves balanced toward %.3f ns at ss, %d delay cells so far." $port $round $balanced $target $added]
+  }
+  return $target
 }
