@@ -71,8 +71,7 @@ rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
 rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 4
 rdc_port_skew_report $block clk_smp 0.5
 
-# SRAM outputs and signal ports behind a buffer at the pin
-rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 0
+# Signal ports that the scan stitching added, behind a buffer at the pin
 rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
 
 estimate_parasitics -placement

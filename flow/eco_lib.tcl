@@ -87,8 +87,9 @@ proc rdc_buffer_ports {block master_name} {
 # macro's Liberty allows 27.6 fF on its data outputs, and the resizer does not
 # repair nets that a macro drives: the first A kept 28 such pins at sign-off,
 # up to 152.7 fF. The buffer is placed at the pin and legalized with the other
-# new cells; the resizer then treats the rest of the net as any other.
-proc rdc_buffer_macro_outputs {block master_name min_span_um} {
+# new cells (or left to global placement, PLACED 0); the resizer then treats
+# the rest of the net as any other.
+proc rdc_buffer_macro_outputs {block master_name min_span_um {placed 1}} {
   set master [[ord::get_db] findMaster $master_name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
@@ -118,8 +119,10 @@ proc rdc_buffer_macro_outputs {block master_name min_span_um} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $out
-      $buffer setLocation $pin_x $pin_y
-      $buffer setPlacementStatus PLACED
+      if {$placed} {
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+      }
       incr count
     }
   }
@@ -920,16 +923,15 @@ proc rdc_clock_slew_limit {} {
 # near ones (the mean arrival at ss rose from 3.5 to 5.7 ns on the first
 # placement, with port registers up to 1.9 ns late), so the registers on
 # port paths fall out of sign-off's window round the mean. Every leaf whose
-# registers arrive more than WINDOW ns before the target (the 90th
-# percentile of all the clock's register arrivals) gets clock delay cells
+# registers arrive more than WINDOW ns before the target (the latest
+# register on a port path, less WINDOW) gets clock delay cells
 # ahead of its buffer, chosen by their delay at ss for the load of one clock
 # buffer input, up to the target. A delay cell drives only the buffer beside
 # it, so its output transition stays near 0.1 ns.
 proc rdc_balance_leaves {block port window} {
   set delays {clkdlybuf4s50_1 0.76 clkdlybuf4s25_1 0.43 clkdlybuf4s15_1 0.29 clkbuf_2 0.14}
-  set sinks [rdc_clock_sinks $block $port]
-  set arrivals [lsort -real [lmap iterm $sinks { rdc_arrival $iterm }]]
-  set target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+  set latest [tcl::mathfunc::max {*}[lmap iterm [rdc_port_clock_pins $block $port] { rdc_arrival $iterm }]]
+  set target [expr {$latest - $window}]
   set added 0
   # Two rounds, each adding only delay that stays under the target: a cell's
   # delay in place, behind another delay cell, is a little over its table value.

@@ -8,6 +8,7 @@
 # and released afterwards. Global placement regions were tried first and
 # made the placer diverge (GPL-0305).
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 # Flop behind a port through at most a few buffers, at its D or Q pin
 proc rdc::port_flop {bterm} {
@@ -130,3 +131,13 @@ lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_north \
   [list $spine_x0 [expr {$core_y1 - 60.0}] $spine_x1 $core_y1] $psum_in 1]
 lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_south \
   [list $spine_x0 $core_y0 $spine_x1 [expr {$core_y0 + 60.0}]] [string map {psum_in psum_out} $psum_in] 0]
+
+# SRAM outputs
+#
+# The resizer does not repair nets that a macro drives, and the macro allows
+# 27.6 fF on a data output (routes that detoured reached 126 fF), so every
+# output gets a buffer. They are made here, before global placement, so that
+# the placer makes room for them: added after the clock tree, the 640 buffers
+# crowded the channels beside the tables, and global routing ended with 692
+# tracks over there.
+rdc_buffer_macro_outputs [ord::get_db_block] sky130_fd_sc_hd__buf_4 0 0
