@@ -69,7 +69,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement: global placement with scan stitching, then detailed placement
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $(STAMPS)/floorplan flow/config.mk:Placement \
-	  flow/registers.tcl flow/eco_lib.tcl flow/placement.tcl flow/scan.tcl flow/padding.tcl
+	  flow/registers.tcl flow/placement.tcl flow/scan.tcl flow/padding.tcl
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
 	$(ORFS) NUM_CORES=$(THREADS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -70,9 +70,16 @@ proc rdc_refresh {} { rdc_parasitics }
 # The SDC is sourced after the parasitics, as sign-off reads it, so that the
 # port budgets count from the register that sign-off picks. The test controls
 # are freed as in the flow, so one repair covers both modes.
+#
+# It is sourced once a session: the port budgets hang on a reference register
+# near the mean clock arrival, which an edit can move to another register, and
+# OpenSTA can't replace an input delay with a reference pin.
 proc rdc_constraints {} {
-  set ::clock_tree_built 1
-  uplevel #0 [list source $::env(RDC_ECO_SDC)]
+  if {![info exists ::rdc_constraints_read]} {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(RDC_ECO_SDC)]
+    set ::rdc_constraints_read 1
+  }
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   report_tns
@@ -82,6 +89,7 @@ proc rdc_constraints {} {
 }
 rdc_parasitics
 rdc_constraints
+set slew_limit [rdc_slew_limit]
 
 # Frozen objects, and the pins of every net for an incremental route
 set incremental [expr {[info exists ::env(RDC_ECO_ROUTE)] && $::env(RDC_ECO_ROUTE) eq "incremental"}]
@@ -183,7 +191,6 @@ repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_m
 # B of commit 339354a one round took 48 nets (427 pins over) down to 54 pins
 # between 1.01 and 1.24 ns. RDC_ECO_MAX_WIRE (um) puts repeaters on those
 # nets' long wires.
-set slew_limit [rdc_slew_limit]
 set max_wire [expr {[info exists ::env(RDC_ECO_MAX_WIRE)] ? $::env(RDC_ECO_MAX_WIRE) : ""}]
 for {set round 1} {$round <= 3} {incr round} {
   rdc_parasitics

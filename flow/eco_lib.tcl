@@ -905,8 +905,10 @@ proc rdc_written_sdc {} {
 }
 
 proc rdc_slew_limit {} {
-  if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} [rdc_written_sdc] -> limit]} {
-    utl::error FLW 997 "The constraints set no transition limit on the design."
+  set text [rdc_written_sdc]
+  if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} $text -> limit]} {
+    set lines [regexp -all -inline -line {^set_max_transition.*$} $text]
+    utl::error FLW 997 "The constraints set no transition limit on the design ([string length $text] characters written; [join $lines {; }])."
   }
   return $limit
 }

@@ -2,5 +2,8 @@
 foreach flop $::rdc_pin_registers {
   $flop setPlacementStatus PLACED
 }
+foreach buffer $::rdc_macro_buffers {
+  $buffer setDoNotTouch 0
+}
 
 source [file join [file dirname [info script]] scan.tcl]

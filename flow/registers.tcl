@@ -8,7 +8,6 @@
 # and released afterwards. Global placement regions were tried first and
 # made the placer diverge (GPL-0305).
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] eco_lib.tcl]
 
 # Flop behind a port through at most a few buffers, at its D or Q pin
 proc rdc::port_flop {bterm} {
@@ -139,5 +138,24 @@ lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_south \
 # output gets a buffer. They are made here, before global placement, so that
 # the placer makes room for them: added after the clock tree, the 640 buffers
 # crowded the channels beside the tables, and global routing ended with 692
-# tracks over there.
-rdc_buffer_macro_outputs [ord::get_db_block] sky130_fd_sc_hd__buf_4 0 0
+# tracks over there. The resizer's insert_buffer makes them, so that the
+# timer knows them, and they are held dont_touch until global placement has
+# ended, since its timing-driven passes take out and remake plain buffers.
+set ::rdc_macro_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # insert_buffer appends a number to the names that it is given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -net [get_nets -of_objects [get_pins [$iterm getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_buffer_$name -net_name macro_out_$name]]
+    $buffer setDoNotTouch 1
+    lappend ::rdc_macro_buffers $buffer
+  }
+}
+utl::info FLW 914 "[llength $::rdc_macro_buffers] SRAM outputs buffered at the pin."

@@ -1,0 +1,109 @@
+Rebuild after review R3
+=======================
+
+Review findings R3-1 to R3-4 (*Oruro-RDC design review*) changed the RTL, the power grid, the clock tree and
+both ECO stages, so A and B are rebuilt from a clean checkout. This record covers the trials that shaped the
+changes and the rebuild as far as it has run. Every run here used 8 threads unless it says otherwise; trials ran
+in scratch folders outside the repository on the synthesized netlist of the earlier rebuild (RTL 915274a), and
+the rebuild itself (``make route`` in a clean clone) on the RTL of commit 8b21856.
+
+Power grid at the macro edges
+-----------------------------
+
+Cause (R3-2). A VDD met4 strap ran 4.26 um east of a table macro, and its via stacks down to the met1 rails put
+met2 and met3 pads into the tracks at the macro's corner. The pads cross no GCell edge, so the global router
+counted those tracks as free.
+
+Fix. The macro grid's halo, which cuts the core grid's straps round each macro, grew from 2 um to 11.04 um (the
+row halo of 4.14 um and one 6.9 um GCell). A session on the tapcell database of the earlier rebuild ran the grid
+both ways and read the shapes back:
+
+=====================================  ==================  ==================
+                                       halo 2 um           halo 11.04 um
+=====================================  ==================  ==================
+met4 straps within 12 um of a macro    2 beside the west   none
+                                       table, 2.65 and
+                                       4.72 um from it
+met1 rails beside a macro              end at the row      unchanged
+                                       halo, 4.14 um
+met5 stripes                           full width          full width
+PDN-0110 (no via met4 to met5)         117                 81
+check_power_grid, VDD and VSS          connected           connected
+=====================================  ==================  ==================
+
+``flow/pdn_tracks.tcl`` then reads every grid via within the strap halo and two GCells of a macro from the grid
+and lowers its GCell's met2 or met3 capacity by the share of tracks that its pads block: 14,825 vias and 7,606
+GCell layers on the trial placement (met3 GCells lose 0.197 of their tracks, met2 GCells 0.24 to 0.33 on top of
+the layer's 0.15).
+
+Clock tree at 0.2 ns
+--------------------
+
+The clock-path limit of 0.2 ns at every corner (R3-3, derived in the specification) binds at ss. On the trial
+placement the tree builder's tree had 47 nets over 0.18 ns at ss on placement estimates, up to 0.9 ns, nearly all
+of them nets that a clkbuf_16 drives over 0.9 to 1.8 mm to 5 to 17 leaf buffers. The tree builder's own
+settings did not change that (each run is the clock stage alone):
+
+============================================================  ===============  =============
+CTS_ARGS added to the flow's                                  nets over 0.18   clock buffers
+============================================================  ===============  =============
+none                                                          38               1,006
+-distance_between_buffers 200                                 33               1,038
+-distance_between_buffers 200, clusters of 10 within 40 um    51               1,222
+-branching_point_buffers_distance 150, ... 150, 3 levels      36               1,150
+-obstruction_aware, clusters of 12 within 60 um, balanced     37               1,016
+configure_cts_characterization -max_slew 0.18 (two units)     38               1,006
+============================================================  ===============  =============
+
+So the flow rebuilds every net over the limit after the tree builder (``rdc_repair_clock_slews``). A first form
+that upsized drivers and split nets did not converge: 45, 126, 263 and 322 nets over in rounds 1 to 6. The cause
+was the timer, not the repair. Cells made through the database reach OpenSTA only after
+``sta::network_changed``: until then the new buffers' pins had no slew and the moved loads kept the old net's
+0.685 ns, so every round saw more nets over. With the network change and new estimates after each edit (and
+queries only after both, since a property query right after the network change alone crashed the timer with
+signal 11 in ``Graph::pinVertices``), the form that groups each over net's sinks by place and runs a chain of
+clkbuf_16 every 300 um to each far group took the nets over 0.18 ns from 47 to 0 in six rounds with 452 buffers.
+Segments of 400 and 500 um left 13 and 70 nets over after eight rounds.
+
+The chains give far groups more stages than near ones. The mean register arrival at ss rose from 3.47 to 5.66 ns,
+and the port registers outside 0.5 ns of it went from 155 to 247. Every leaf that drives no other part of the
+tree is therefore brought toward one arrival with clock delay cells ahead of its buffer. With the 90th
+percentile of all arrivals as the target, 583 leaves took 1,075 delay cells and 24 port registers were left out
+of the window on the trial placement; on the rebuild's placement the same left 76 (the latest pattern and sample
+registers at the north and west edges), so the target became the latest port register less 0.25 ns.
+
+Global route of the trials
+--------------------------
+
+The flow stops when global routing leaves any overflow (GRT-0116 at the incremental route after its
+power recovery step). Two trial builds, taken on with ``make route`` from the clock stage:
+
+=========================================================  ====================  ===========================
+clock stage                                                overflow (tracks)     where
+=========================================================  ====================  ===========================
+first repair (473 buffers, 478 resized), SRAM outputs      304                   channels beside the tables
+buffered after the tree
+chain repair (452 buffers), port schedule, SRAM outputs    692                   channels beside the tables
+buffered after the tree                                                          (write channels 2-3, 3-4)
+=========================================================  ====================  ===========================
+
+Of the 74 GCells over in the first, 18 lie in GCells whose capacity ``flow/pdn_tracks.tcl`` lowered. The 640 SRAM
+output buffers, which A's ECO used to add on the routed database before its full reroute, now come before global
+placement (``flow/registers.tcl``), so that the placer makes room for them in those channels.
+
+ECO loop
+--------
+
+A first run of ``flow/eco_loop.sh`` as B on the last signed-off A (4 threads, one pass) stopped in its repair
+session: the constraints were sourced again after the edits, and the budget helper's reference register had
+moved, so OpenSTA refused to replace an input delay with a reference pin. The constraints are now sourced once a
+session.
+
+Rebuild
+-------
+
+Synthesis of the RTL of commit 8b21856 gave 26,146 standard cells (and the ten macros). Placement of commit
+89f8927 took 12 min 55 s and left 20.9 % of the free core used (332,934 um2), with 8 scan chains and the floorplan
+rules holding.
+
+Not run yet: the clock stage, routing, both ECO stages and both sign-off runs of the rebuild.
