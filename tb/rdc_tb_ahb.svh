@@ -16,9 +16,8 @@
 
   // hclk edges and reset times, to tell which answer a transfer may get
   localparam int CLASS_NORMAL = 0;
-  localparam int CLASS_DROPPED = 1;
-  localparam int CLASS_ERROR = 2;
-  localparam int CLASS_EITHER = 3;
+  localparam int CLASS_ERROR = 1;
+  localparam int CLASS_EITHER = 2;
 
   int      hclk_rise_count = 0;
   int      hreset_release_rise = -1000;
@@ -84,7 +83,7 @@
       @(negedge hclk);
       ahb_wait_cycles++;
       if (ahb_wait_cycles > 400) begin
-        miss($sformatf("AHB %s of %04h: no response after 400 hclk cycles", write ? "write" : "read", address));
+        miss($sformatf("AHB %s of %04h: no response after 400 hclk cycles", direction_name(write), address));
         response = RESP_TIMEOUT;
         return;
       end
@@ -129,7 +128,7 @@
       end else begin
         if (hrdata !== 32'h0 && !(hreadyout && !hresp && !phase_write)) begin
           miss($sformatf("hrdata %08h outside the last cycle of an OKAY read (address %04h, %s, hreadyout %b, hresp %b)",
-                         hrdata, phase_address, phase_write ? "write" : "read", hreadyout, hresp));
+                         hrdata, phase_address, direction_name(phase_write), hreadyout, hresp));
         end
         if (hresp && !hreadyout) begin
           if (error_first_seen) miss($sformatf("ERROR response to %04h holds hreadyout low for more than one cycle", phase_address));
@@ -145,18 +144,14 @@
     end
   end
 
-  // The answer that the last transfer may get. After hresetn rises, hclk edges
-  // 1 and 2 take nothing and edge 3 gives ERROR. After rst_smp_n rises, the
-  // first hclk edge gives ERROR and transfers are served from 66.7 ns on.
+  // The answer that the last transfer may get. A transfer sampled at any hclk
+  // edge after hresetn rises is served. After rst_smp_n rises, the first hclk
+  // edge gives ERROR and transfers are served from 66.7 ns on.
   function automatic int transfer_class();
     realtime accepted;
-    int      after_ahb;
     int      after_smp;
     accepted = ahb_address_time + hclk_period / 2.0;
-    after_ahb = ahb_address_rise - hreset_release_rise;
     after_smp = ahb_address_rise - smp_release_rise;
-    if (after_ahb == 1 || after_ahb == 2) return CLASS_DROPPED;
-    if (after_ahb == 3) return CLASS_ERROR;
     if (smp_assert_time > smp_release_time || accepted < smp_release_time) begin
       if (accepted >= smp_assert_time + 2.0 * hclk_period) return CLASS_ERROR;
       if (ahb_done_time >= smp_assert_time) return CLASS_EITHER;
@@ -172,16 +167,9 @@
                                         input logic [31:0] expected, input logic [31:0] data, input int response,
                                         input string what);
     string text;
-    text = $sformatf("%s %s %04h (hclk edge %0d after hresetn, %0d after rst_smp_n)", what, write ? "write" : "read",
+    text = $sformatf("%s %s %04h (hclk edge %0d after hresetn, %0d after rst_smp_n)", what, direction_name(write),
                      address, ahb_address_rise - hreset_release_rise, ahb_address_rise - smp_release_rise);
     case (kind)
-      CLASS_DROPPED: begin
-        if (response != RESP_OKAY || ahb_wait_cycles != 0 || (!write && data !== 32'h0)) begin
-          miss($sformatf("%s: expected no wait state, OKAY and hrdata 0, seen %s after %0d waits with %08h", text,
-                         response_name(response), ahb_wait_cycles, data));
-        end
-        return 0;
-      end
       CLASS_ERROR: begin
         if (response != RESP_ERROR) miss($sformatf("%s: expected ERROR, seen %s with %08h", text, response_name(response), data));
         return 0;
@@ -252,6 +240,11 @@
     end
     index = (address - ADDRESS_TABLE0) >> 2;
     return table_model[index / 512][index % 512];
+  endfunction
+
+  function automatic string direction_name(bit write);
+    if (write) return "write";
+    return "read";
   endfunction
 
   function automatic string response_name(int response);
