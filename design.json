@@ -38,7 +38,9 @@
       "+test=reset_ahb",
       "+test=reset_both +seed=7",
       "+test=table_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=reset_access",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/plan.rst",

@@ -107,6 +107,7 @@ module oruro_rdc_tb;
   `include "rdc_tb_ahb.svh"
   `include "rdc_tb_cases.svh"
   `include "rdc_tb_tests.svh"
+  `include "rdc_tb_reset.svh"
 
   // clocks
   initial begin
@@ -145,6 +146,8 @@ module oruro_rdc_tb;
       "reset_both":  test_reset_both();
       "table_reset": test_table_reset();
       "errors":      test_errors();
+      "reset_access":test_reset_access();
+      "reset_ports": test_reset_ports();
       default:       miss($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -102,6 +102,12 @@
   int smp_release_edge;
   bit smp_reset_seen;
 
+  // Pins driven live in reset and at edges 1 and 2 after it, which the slice
+  // must ignore; seq_start and psum_in then also come at edge 3
+  bit        drive_ignored_edges;
+  bit        start_at_first_sampled_edge;
+  bit [23:0] first_sampled_psum;
+
   // pattern history by sampling edge
   bit [127:0] pattern_history [16];
 
@@ -209,6 +215,9 @@
     checks_on = 0;
     smp_release_edge = -100;
     smp_reset_seen = 0;
+    drive_ignored_edges = 0;
+    start_at_first_sampled_edge = 0;
+    first_sampled_psum = 0;
     psum_latency_min = 1000;
     psum_latency_max = -1;
     pattern_latency_min = 1000;
@@ -452,6 +461,10 @@
     end else begin
       valid = psum_noise && ($urandom_range(0, 2) == 0);
     end
+    if (drive_ignored_edges && clock_edge == smp_release_edge + 2) begin
+      valid = 1;
+      first_sampled_psum = data;
+    end
     psum_in_valid = valid;
     psum_in_data = data;
     if (hold) return;
@@ -515,19 +528,31 @@
     if (!rst_smp_n) begin
       if (!smp_reset_seen) model_reset_smp();
       smp_reset_seen = 1;
-      smp_valid = $urandom_range(0, 1);
+      smp_valid = drive_ignored_edges | 1'($urandom_range(0, 1));
       smp_first = $urandom_range(0, 1);
       smp_data = {$urandom, $urandom, $urandom};
-      psum_in_valid = $urandom_range(0, 1);
+      psum_in_valid = drive_ignored_edges | 1'($urandom_range(0, 1));
       psum_in_data = $urandom;
-      seq_start = $urandom_range(0, 1);
+      seq_start = drive_ignored_edges | 1'($urandom_range(0, 1));
       return;
     end
     smp_reset_seen = 0;
     hold = (clock_edge <= smp_release_edge + 1);
 
+    // edges 1 and 2 after the release
+    if (hold && drive_ignored_edges) begin
+      smp_valid = 1;
+      smp_first = $urandom_range(0, 1);
+      smp_data = {$urandom, $urandom, $urandom};
+      psum_in_valid = 1;
+      psum_in_data = $urandom;
+      seq_start = 1;
+      return;
+    end
+
     // seq_start, then the beat, then the frame end
-    start_now = (clock_edge == seq_start_edge || seq_start_edges.exists(clock_edge)) && !hold;
+    start_now = (clock_edge == seq_start_edge || seq_start_edges.exists(clock_edge) ||
+                 (start_at_first_sampled_edge && clock_edge == smp_release_edge + 2)) && !hold;
     seq_start = start_now;
     started = 0;
     if (start_now) started = start_in_ready();

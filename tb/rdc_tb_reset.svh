@@ -1,0 +1,297 @@
+// Bus accesses and clk_smp ports in the first cycles after each reset
+
+  // reset situations
+  localparam int PINS_SMP = 0;
+  localparam int PINS_AHB = 1;
+  localparam int PINS_TOGETHER = 2;
+  localparam int PINS_SMP_FIRST = 3;
+  localparam int PINS_AHB_FIRST = 4;
+
+  // wait states allowed for a register access, and for a table read
+  localparam int WAIT_LIMIT = 20;
+  localparam int TABLE_WAIT_LIMIT = 40;
+
+  function automatic string pins_name(int pins, int gap);
+    case (pins)
+      PINS_SMP:       return "rst_smp_n alone";
+      PINS_AHB:       return "hresetn alone";
+      PINS_TOGETHER:  return "both together";
+      PINS_SMP_FIRST: return $sformatf("rst_smp_n, then hresetn %0.0f ns later", gap * hclk_period);
+      default:        return $sformatf("hresetn, then rst_smp_n %0.0f ns later", gap * hclk_period);
+    endcase
+  endfunction
+
+  // Each pin is low for exactly the minimum length. The leading pin falls on a
+  // falling hclk edge and the other one `gap` hclk cycles later.
+  task automatic minimum_resets(input int pins, input int gap = 0);
+    bit      smp;
+    bit      ahb;
+    bit      smp_leads;
+    realtime start;
+
+    smp = pins != PINS_AHB;
+    ahb = pins != PINS_SMP;
+    smp_leads = pins == PINS_SMP_FIRST;
+    if (pins != PINS_SMP_FIRST && pins != PINS_AHB_FIRST) gap = 0;
+    if (real'(gap) * hclk_period >= RESET_MIN_NS) miss($sformatf("bench: %0d hclk cycles between the pins", gap));
+
+    @(negedge hclk);
+    start = $realtime;
+    if (smp && (smp_leads || gap == 0)) assert_smp_reset();
+    if (ahb && (!smp_leads || gap == 0)) assert_ahb_reset();
+    if (gap > 0) begin
+      repeat (gap) @(negedge hclk);
+      if (smp_leads) assert_ahb_reset();
+      else assert_smp_reset();
+    end
+
+    while ($realtime - start < RESET_MIN_NS - 0.001) @(negedge hclk);
+    if (ahb && (!smp_leads || gap == 0)) release_ahb_reset();
+    if (smp && (smp_leads || gap == 0)) release_smp_reset();
+    if (gap > 0) begin
+      repeat (gap) @(negedge hclk);
+      if (smp_leads) release_ahb_reset();
+      else release_smp_reset();
+    end
+  endtask
+
+  // The resets and the output watch run here, beside the test process.
+  bit    resets_busy = 0;
+  int    resets_pins = PINS_SMP;
+  int    resets_gap = 0;
+  bit    watch_busy = 0;
+  string watch_what = "";
+
+  initial begin
+    forever begin
+      wait (resets_busy);
+      minimum_resets(resets_pins, resets_gap);
+      resets_busy = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (watch_busy);
+      watch_release(watch_what);
+      watch_busy = 0;
+    end
+  end
+
+  task automatic start_resets(input int pins, input int gap = 0);
+    resets_pins = pins;
+    resets_gap = gap;
+    resets_busy = 1;
+  endtask
+
+  // One read or write whose address phase is sampled at hclk edge `hclk_edge`
+  // after hresetn rises, or after rst_smp_n when hresetn stays high. A write
+  // is read back once both sides are out of reset.
+  task automatic access_at_edge(input int pins, input int gap, input int hclk_edge, input bit write);
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          response;
+    int          kind;
+    int          after;
+    int          limit;
+    int          line;
+    string       what;
+
+    what = $sformatf("%s, %s at hclk edge %0d", pins_name(pins, gap), direction_name(write), hclk_edge);
+    value = 0;
+    if (write) begin
+      line = 8 * hclk_edge + 1;
+      address = weight_address(0, line);
+      do value = $urandom_range(1, 255); while (value[7:0] == weight_model[0][line]);
+    end else if (hclk_edge == 2) begin
+      address = ADDRESS_ID;
+    end else if (hclk_edge == 1 && pins == PINS_AHB) begin
+      address = weight_address(1, 3);
+    end else begin
+      address = table_address(1, 100);
+    end
+
+    start_resets(pins, gap);
+    if (pins == PINS_SMP) @(posedge rst_smp_n);
+    else @(posedge hresetn);
+    repeat (hclk_edge - 1) @(negedge hclk);
+    ahb_now = 1;
+    ahb_transfer(write, address, value, 3'b010, data, response);
+    wait (!resets_busy);
+
+    after = ahb_address_rise - (pins == PINS_SMP ? smp_release_rise : hreset_release_rise);
+    if (after != hclk_edge) miss($sformatf("bench: %s sampled at hclk edge %0d", what, after));
+    kind = transfer_class();
+    if (check_transfer(kind, write, address, mirror_read(address), data, response, what) && write) begin
+      mirror_write(address, value);
+    end
+    limit = (!write && address >= ADDRESS_TABLE0) ? TABLE_WAIT_LIMIT : WAIT_LIMIT;
+    if (ahb_wait_cycles > limit) miss($sformatf("%s: %0d wait states, at most %0d allowed", what, ahb_wait_cycles, limit));
+    $display("[%0.3f ns] %s: class %0d, %s after %0d wait states", $realtime, what, kind, response_name(response),
+             ahb_wait_cycles);
+
+    smp_cycles(8);
+    if (write) check_register(address, {what, ", read back"});
+  endtask
+
+  // address phases driven while hresetn is low are not taken
+  task automatic bus_during_reset(input int pins);
+    logic [31:0] value;
+    value = {24'h0, ~weight_model[0][5]};
+    start_resets(pins);
+    @(negedge hresetn);
+    repeat (2) @(negedge hclk);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = weight_address(0, 5);
+    hwrite = 1;
+    hsize = 3'b010;
+    hwdata = value;
+    repeat (3) @(negedge hclk);
+    hsel = 0;
+    htrans = 2'b00;
+    wait (!resets_busy);
+    smp_cycles(8);
+    check_register(weight_address(0, 5), {pins_name(pins, 0), ", write driven during hresetn"});
+  endtask
+
+  // 10. AHB read and write at hclk edges 1, 2 and 3 after every reset situation
+  task automatic test_reset_access();
+    int pins_list [7] = '{PINS_AHB, PINS_SMP, PINS_TOGETHER, PINS_SMP_FIRST, PINS_SMP_FIRST, PINS_AHB_FIRST,
+                          PINS_AHB_FIRST};
+    int gap_list [7] = '{0, 0, 0, 1, 4, 1, 4};
+
+    stream_on = 1;
+    psum_noise = 1;
+    write_register(table_address(1, 100), $urandom | 32'h1);
+    write_register(weight_address(0, 5), 32'h3c);
+    bus_during_reset(PINS_AHB);
+
+    foreach (pins_list[i]) begin
+      for (int hclk_edge = 1; hclk_edge <= 3; hclk_edge++) begin
+        for (int write = 0; write < 2; write++) begin
+          if (weight_model[1][3] == 0) write_register(weight_address(1, 3), $urandom_range(1, 255));
+          access_at_edge(pins_list[i], gap_list[i], hclk_edge, write[0]);
+        end
+      end
+    end
+    report_outputs("reset_access");
+    print_figures();
+  endtask
+
+  // Outputs after clk_smp edges 1 to 5 after rst_smp_n rises. The pins driven
+  // at edges 1 and 2 must leave no trace, pat_out shows the pat_in of edge 3
+  // after edge 4, and the psum_in of edge 3 passes to psum_out at edge 5.
+  task automatic watch_release(input string what);
+    int         after;
+    bit [127:0] pattern;
+    @(posedge rst_smp_n);
+    do begin
+      @(negedge clk_smp);
+      after = smp_edge - smp_release_edge + 1;
+      pattern = after >= 4 ? pattern_history[(smp_edge - 1) % 16] : 128'h0;
+      if (pat_out !== pattern) begin
+        miss($sformatf("%s: pat_out after clk_smp edge %0d: expected %032h, seen %032h", what, after, pattern, pat_out));
+      end
+      if (after == 5) begin
+        if (psum_out_valid !== 1'b1 || psum_out_data !== first_sampled_psum) begin
+          miss($sformatf("%s: psum_out after clk_smp edge 5: expected the psum_in of edge 3, valid %06h, seen valid=%b data=%06h",
+                         what, first_sampled_psum, psum_out_valid, psum_out_data));
+        end
+      end else if (psum_out_valid !== 1'b0 || psum_out_data !== 24'h0) begin
+        miss($sformatf("%s: psum_out after clk_smp edge %0d: expected valid 0 and data 0, seen valid=%b data=%06h", what,
+                       after, psum_out_valid, psum_out_data));
+      end
+    end while (after < 5);
+  endtask
+
+  // Sample bus, psum_in and seq_start driven live in the reset and at edges 1
+  // and 2, then STATUS read. With `start` a seq_start at edge 3 in IDLE must
+  // set START_IGNORED, and without it the flag stays clear.
+  task automatic ports_after_reset(input int pins, input int gap, input bit start);
+    string what;
+    what = pins_name(pins, gap);
+    $display("[%0.3f ns] clk_smp ports after %s, seq_start %s edge 3", $realtime, what, start ? "also at" : "not at");
+    drive_ignored_edges = 1;
+    start_at_first_sampled_edge = start;
+    watch_what = what;
+    watch_busy = 1;
+    start_resets(pins, gap);
+    wait (!resets_busy && !watch_busy);
+    drive_ignored_edges = 0;
+    start_at_first_sampled_edge = 0;
+    smp_cycles(4);
+    check_status($sformatf("after %s, seq_start in the reset, at edges 1 and 2%s", what, start ? " and 3" : ""));
+  endtask
+
+  // A sequence soon after the reset in which lines 0, 8, 16 and 24 read the
+  // first frames written after it, so a beat taken at edge 1 or 2, or a first
+  // beat not counted as beat 0, changes the sums. The other lines read two
+  // frames back.
+  task automatic sequence_after_reset(input string what);
+    int start_edge;
+    int first_frame;
+    int pointer;
+
+    clear_status();
+    start_edge = smp_edge + 400;
+    first_frame = int'(sample_index) + (start_edge - smp_edge) / 4 + 1;
+    pointer = first_frame + 4;
+    if (pointer > 126) miss($sformatf("bench: pointer %0d for the sequence after %s", pointer, what));
+    for (int p = 0; p < 4; p++) write_register(weight_address(0, 8 * p), 200 - 20 * p);
+    for (int p = 0; p < 4; p++) write_register(table_address(0, 8 * p), {13'(64 * pointer), 12'h0, 7'h0});
+    write_ctrl({19'h0, 5'd3, 4'd0, 2'b00, 1'b0, 1'b1});
+    wait_state(STATE_READY);
+    if (smp_edge > start_edge - 3) miss($sformatf("bench: configuration after %s ended at edge %0d, after the start", what, smp_edge));
+    pulse_seq_start(start_edge);
+    wait_sequence_end();
+    check_status({"after the sequence that follows ", what});
+  endtask
+
+  // hresetn alone over the last frame of a sequence: the back-to-back start
+  // sampled under it is taken, a STATUS read at hclk edge 1 after it is
+  // served, and stream, pattern and psum chain run on
+  task automatic hresetn_in_last_frame();
+    logic [31:0] data;
+    int          response;
+    int          started;
+
+    configure(0, 6, 1, 16, 20);
+    started = sequences_started;
+    pulse_seq_start();
+    wait_last_frame();
+    start_resets(PINS_AHB);
+    pulse_seq_start(smp_edge + 2);
+    if (hresetn) miss("bench: seq_start of the last frame sampled outside hresetn");
+    @(posedge hresetn);
+    ahb_now = 1;
+    ahb_transfer(0, ADDRESS_STATUS, 0, 3'b010, data, response);
+    void'(check_transfer(transfer_class(), 0, ADDRESS_STATUS, mirror_read(ADDRESS_STATUS), data, response,
+                         "STATUS read at hclk edge 1 after hresetn in a sequence"));
+    wait (!resets_busy);
+    wait_sequence_end();
+    if (sequences_started != started + 2) begin
+      miss($sformatf("%0d sequences after a back-to-back seq_start under hresetn, expected 2", sequences_started - started));
+    end
+    check_status("after hresetn over the last frame of a sequence");
+  endtask
+
+  // 11. clk_smp ports after rst_smp_n alone and with hresetn, and across hresetn alone
+  task automatic test_reset_ports();
+    stream_on = 1;
+    psum_chain = 1;
+    psum_noise = 1;
+    for (int l = 0; l < LINES; l++) write_register(table_address(0, l), {13'(64 * 2), 12'h0, 7'h0});
+    start_stream();
+
+    ports_after_reset(PINS_SMP, 0, 0);
+    sequence_after_reset("rst_smp_n alone");
+    ports_after_reset(PINS_TOGETHER, 0, 1);
+    sequence_after_reset("both together");
+    ports_after_reset(PINS_SMP_FIRST, 2, 0);
+    ports_after_reset(PINS_AHB_FIRST, 2, 1);
+    hresetn_in_last_frame();
+    report_outputs("reset_ports");
+    print_figures();
+  endtask
