@@ -144,14 +144,20 @@
     end
   end
 
-  // The answer that the last transfer may get. A transfer sampled at any hclk
-  // edge after hresetn rises is served. After rst_smp_n rises, the first hclk
-  // edge gives ERROR and transfers are served from 66.7 ns on.
+  // The answer that the last transfer may get. After hresetn rises, every
+  // transfer is served, and one sampled at hclk edge 1, 2 or 3 waits in the
+  // slave and is judged as one sampled at edge 4. After rst_smp_n rises, a
+  // transfer taken up at the first hclk edge gets ERROR, and transfers are
+  // served from 66.7 ns on.
   function automatic int transfer_class();
     realtime accepted;
+    int      after_ahb;
     int      after_smp;
-    accepted = ahb_address_time + hclk_period / 2.0;
-    after_smp = ahb_address_rise - smp_release_rise;
+    int      held;
+    after_ahb = ahb_address_rise - hreset_release_rise;
+    held = (after_ahb >= 1 && after_ahb <= 3) ? 4 - after_ahb : 0;
+    accepted = ahb_address_time + hclk_period / 2.0 + held * hclk_period;
+    after_smp = ahb_address_rise + held - smp_release_rise;
     if (smp_assert_time > smp_release_time || accepted < smp_release_time) begin
       if (accepted >= smp_assert_time + 2.0 * hclk_period) return CLASS_ERROR;
       if (ahb_done_time >= smp_assert_time) return CLASS_EITHER;

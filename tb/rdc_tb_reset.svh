@@ -135,7 +135,8 @@
     if (write) check_register(address, {what, ", read back"});
   endtask
 
-  // address phases driven while hresetn is low are not taken
+  // Masters drive IDLE in reset, as AHB-Lite requires, but the slave is
+  // selected with a weight write on the other pins.
   task automatic bus_during_reset(input int pins);
     logic [31:0] value;
     value = {24'h0, ~weight_model[0][5]};
@@ -143,14 +144,13 @@
     @(negedge hresetn);
     repeat (2) @(negedge hclk);
     hsel = 1;
-    htrans = 2'b10;
+    htrans = 2'b00;
     haddr = weight_address(0, 5);
     hwrite = 1;
     hsize = 3'b010;
     hwdata = value;
     repeat (3) @(negedge hclk);
     hsel = 0;
-    htrans = 2'b00;
     wait (!resets_busy);
     smp_cycles(8);
     check_register(weight_address(0, 5), {pins_name(pins, 0), ", write driven during hresetn"});
