@@ -22,8 +22,10 @@
   endfunction
 
   // Each pin is low for exactly the minimum length. The leading pin falls on a
-  // falling hclk edge and the other one `gap` hclk cycles later.
-  task automatic minimum_resets(input int pins, input int gap = 0);
+  // falling hclk edge and the other one `gap` hclk cycles later. rst_smp_n
+  // alone can fall and rise `lag` ns after the hclk edge, which moves it
+  // against clk_smp, since 3 clk_smp periods are almost exactly 2 hclk periods.
+  task automatic minimum_resets(input int pins, input int gap = 0, input real lag = 0.0);
     bit      smp;
     bit      ahb;
     bit      smp_leads;
@@ -37,6 +39,7 @@
 
     @(negedge hclk);
     start = $realtime;
+    if (pins == PINS_SMP) #(lag);
     if (smp && (smp_leads || gap == 0)) assert_smp_reset();
     if (ahb && (!smp_leads || gap == 0)) assert_ahb_reset();
     if (gap > 0) begin
@@ -46,6 +49,7 @@
     end
 
     while ($realtime - start < RESET_MIN_NS - 0.001) @(negedge hclk);
+    if (pins == PINS_SMP) #(lag);
     if (ahb && (!smp_leads || gap == 0)) release_ahb_reset();
     if (smp && (smp_leads || gap == 0)) release_smp_reset();
     if (gap > 0) begin
@@ -59,13 +63,14 @@
   bit    resets_busy = 0;
   int    resets_pins = PINS_SMP;
   int    resets_gap = 0;
+  real   resets_lag = 0.0;
   bit    watch_busy = 0;
   string watch_what = "";
 
   initial begin
     forever begin
       wait (resets_busy);
-      minimum_resets(resets_pins, resets_gap);
+      minimum_resets(resets_pins, resets_gap, resets_lag);
       resets_busy = 0;
     end
   end
@@ -78,16 +83,17 @@
     end
   end
 
-  task automatic start_resets(input int pins, input int gap = 0);
+  task automatic start_resets(input int pins, input int gap = 0, input real lag = 0.0);
     resets_pins = pins;
     resets_gap = gap;
+    resets_lag = lag;
     resets_busy = 1;
   endtask
 
   // One read or write whose address phase is sampled at hclk edge `hclk_edge`
   // after hresetn rises, or after rst_smp_n when hresetn stays high. A write
   // is read back once both sides are out of reset.
-  task automatic access_at_edge(input int pins, input int gap, input int hclk_edge, input bit write);
+  task automatic access_at_edge(input int pins, input int gap, input real lag, input int hclk_edge, input bit write);
     logic [12:0] address;
     logic [31:0] value;
     logic [31:0] data;
@@ -99,6 +105,7 @@
     string       what;
 
     what = $sformatf("%s, %s at hclk edge %0d", pins_name(pins, gap), direction_name(write), hclk_edge);
+    if (lag > 0.0) what = $sformatf("%s, %0.1f ns after the falling hclk edge", what, lag);
     value = 0;
     if (write) begin
       line = 8 * hclk_edge + 1;
@@ -112,7 +119,7 @@
       address = table_address(1, 100);
     end
 
-    start_resets(pins, gap);
+    start_resets(pins, gap, lag);
     if (pins == PINS_SMP) @(posedge rst_smp_n);
     else @(posedge hresetn);
     repeat (hclk_edge - 1) @(negedge hclk);
@@ -158,9 +165,10 @@
 
   // 10. AHB read and write at hclk edges 1, 2 and 3 after every reset situation
   task automatic test_reset_access();
-    int pins_list [7] = '{PINS_AHB, PINS_SMP, PINS_TOGETHER, PINS_SMP_FIRST, PINS_SMP_FIRST, PINS_AHB_FIRST,
-                          PINS_AHB_FIRST};
-    int gap_list [7] = '{0, 0, 0, 1, 4, 1, 4};
+    int  pins_list [9] = '{PINS_AHB, PINS_SMP, PINS_SMP, PINS_SMP, PINS_TOGETHER, PINS_SMP_FIRST, PINS_SMP_FIRST,
+                           PINS_AHB_FIRST, PINS_AHB_FIRST};
+    int  gap_list [9] = '{0, 0, 0, 0, 0, 1, 4, 1, 4};
+    real lag_list [9] = '{0.0, 0.0, 4.0, 8.0, 0.0, 0.0, 0.0, 0.0, 0.0};
 
     stream_on = 1;
     psum_noise = 1;
@@ -172,7 +180,7 @@
       for (int hclk_edge = 1; hclk_edge <= 3; hclk_edge++) begin
         for (int write = 0; write < 2; write++) begin
           if (weight_model[1][3] == 0) write_register(weight_address(1, 3), $urandom_range(1, 255));
-          access_at_edge(pins_list[i], gap_list[i], hclk_edge, write[0]);
+          access_at_edge(pins_list[i], gap_list[i], lag_list[i], hclk_edge, write[0]);
         end
       end
     end
@@ -222,7 +230,8 @@
     drive_ignored_edges = 0;
     start_at_first_sampled_edge = 0;
     smp_cycles(4);
-    check_status($sformatf("after %s, seq_start in the reset, at edges 1 and 2%s", what, start ? " and 3" : ""));
+    if (start) check_status({"after ", what, ", seq_start in the reset and at edges 1 to 3"});
+    else check_status({"after ", what, ", seq_start in the reset and at edges 1 and 2"});
   endtask
 
   // A sequence soon after the reset in which lines 0, 8, 16 and 24 read the
