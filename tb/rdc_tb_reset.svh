@@ -39,7 +39,7 @@
 
     @(negedge hclk);
     start = $realtime;
-    if (pins == PINS_SMP) #(lag);
+    if (pins == PINS_SMP && lag > 0.0) #(lag);
     if (smp && (smp_leads || gap == 0)) assert_smp_reset();
     if (ahb && (!smp_leads || gap == 0)) assert_ahb_reset();
     if (gap > 0) begin
@@ -49,7 +49,7 @@
     end
 
     while ($realtime - start < RESET_MIN_NS - 0.001) @(negedge hclk);
-    if (pins == PINS_SMP) #(lag);
+    if (pins == PINS_SMP && lag > 0.0) #(lag);
     if (ahb && (!smp_leads || gap == 0)) release_ahb_reset();
     if (smp && (smp_leads || gap == 0)) release_smp_reset();
     if (gap > 0) begin
