@@ -137,18 +137,18 @@ module oruro_rdc_tb;
     bench_init();
     power_up();
     case (test_name)
-      "workload":    test_workload();
-      "head":        test_head();
-      "sequences":   test_sequences();
-      "write_table": test_write_table();
-      "reset_smp":   test_reset_smp();
-      "reset_ahb":   test_reset_ahb();
-      "reset_both":  test_reset_both();
-      "table_reset": test_table_reset();
-      "errors":      test_errors();
-      "reset_access":test_reset_access();
-      "reset_ports": test_reset_ports();
-      default:       miss($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "head":         test_head();
+      "sequences":    test_sequences();
+      "write_table":  test_write_table();
+      "reset_smp":    test_reset_smp();
+      "reset_ahb":    test_reset_ahb();
+      "reset_both":   test_reset_both();
+      "table_reset":  test_table_reset();
+      "errors":       test_errors();
+      "reset_access": test_reset_access();
+      "reset_ports":  test_reset_ports();
+      default:        miss($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
