@@ -103,8 +103,8 @@ Coverage
 These covering items exist and run in CI at every landing:
 
 * the testbench runs test=workload, test=head, test=sequences, test=write_table, test=reset_smp, test=reset_ahb,
-  test=reset_both, test=table_reset and test=errors, selected with ``+test=NAME`` and checked against the
-  reference model
+  test=reset_both, test=table_reset, test=errors, test=reset_access and test=reset_ports, selected with
+  ``+test=NAME`` and checked against the reference model
 * ``signoff run --early`` on the globally placed database, and the floorplan check of pin sides, macro
   orientations, halos, layers and scan chains (DR-1, DR-7)
 

@@ -39,12 +39,12 @@ rebuilt from this commit. The table gives their figures, and the rebuilt ones wh
 | clock port skew 0.5 ns | A 0.430 ns; B 0.445 ns at ss | placed design: 24 of 432 port registers over 0.5 ns |
 | routable on met1 to met4, DRC and LVS clean, antenna rule | A and B: 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | not yet routed |
 | static IR drop within 2 % per rail | A 0.046 % | not yet routed |
-| beam sample every 4 cycles; psum in to out at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | bench on the new RTL: see below |
+| beam sample every 4 cycles; psum in to out at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | bench passes all 11 runs on the RTL of 8b21856, with the new runs `reset_access` and `reset_ports` (function run of commit 537e071) |
 | utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % routed (A); the place-and-route tools' figure, cells and macros over the whole core, is 73.3 % | 20.9 % placed (run *Rebuild after review R3*) |
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2 | 4,528,100 um2, open |
 | hold buffers under 8 % of cell area | A 1.59 % | not yet routed |
 | B: at most 2 % added or resized, 1 % moved | 0.97 % and 0.16 % | not yet run |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.8 % branches | see CI below |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.8 % branches | 93.3 % (28 of 30) and 100 %; 100 % lines, 98.9 % branches (function run of commit 537e071) |
 | about 38,000 cells | 26,044 at synthesis (RTL 915274a) | 26,146 at synthesis (RTL 8b21856) |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
@@ -56,8 +56,16 @@ Closed in this commit: the first AHB transfer after `hresetn` rises is served (R
 straps and via stacks off the macro edges and the global router is told what the via stacks take (R3-2); B and A
 each run one generic ECO loop with no coordinates or net names (R3-2); one thread count for every stage (R3-4).
 Open: the rebuild and its sign-off, the outline goal, the clock-transition and port-skew figures on a routed
-database, the pre-freeze estimate of B's count (`eco_count`, listed in `signoff/pending`), and the mutant
-survivors argued in the run records.
+database, and the pre-freeze estimate of B's count (`eco_count`, listed in `signoff/pending`). Weaknesses:
+
+- The first AHB transfer after `hresetn` relies on AMBA's rule that masters drive IDLE in reset. A bench trial
+  with a NONSEQ transfer driven while `hresetn` was low saw `hreadyout` low in reset, and a reset that falls again
+  within two hclk cycles of rising while such a transfer waits keeps `hreadyout` low for up to two edges of the
+  new reset (*Oruro-RDC ports and registers*, Resets). Neither case has a bench run.
+- Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
+  minimum 160 ns gives the same result, so no legal test can kill them.
+- The reset runs release the two resets at few phases of the two clocks (three lags for `rst_smp_n` alone, one
+  for the rest).
 
 ## Tools
 
