@@ -80,7 +80,7 @@ proc rdc_buffer_ports {block master_name} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 980 "[llength $buffered] ports buffered: $buffered"
-  rdc_refresh
+  if {[llength $buffered]} { rdc_refresh }
 }
 
 # A buffer at each SRAM output whose net reaches far from the pin. The
@@ -127,7 +127,7 @@ proc rdc_buffer_macro_outputs {block master_name min_span_um {placed 1}} {
     }
   }
   utl::info FLW 986 "$count SRAM outputs buffered at the pin."
-  rdc_refresh
+  if {$count} { rdc_refresh }
 }
 
 # A clock buffer at each clock port whose net runs far. The clk_smp port drove
@@ -168,7 +168,7 @@ proc rdc_buffer_clock_ports {block master_name min_span_um} {
     lappend buffered [$bterm getName]
   }
   utl::info FLW 987 "[llength $buffered] clock ports buffered: $buffered"
-  rdc_refresh
+  if {[llength $buffered]} { rdc_refresh }
 }
 
 # Port registers' clocks toward the mean of the tree

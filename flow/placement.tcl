@@ -4,6 +4,7 @@ foreach flop $::rdc_pin_registers {
 }
 foreach buffer $::rdc_macro_buffers {
   $buffer setDoNotTouch 0
+  [[$buffer findITerm A] getNet] setDoNotTouch 0
 }
 
 source [file join [file dirname [info script]] scan.tcl]

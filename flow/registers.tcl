@@ -139,8 +139,9 @@ lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_south \
 # the placer makes room for them: added after the clock tree, the 640 buffers
 # crowded the channels beside the tables, and global routing ended with 692
 # tracks over there. The resizer's insert_buffer makes them, so that the
-# timer knows them, and they are held dont_touch until global placement has
-# ended, since its timing-driven passes take out and remake plain buffers.
+# timer knows them. They and the short nets from the pins are held dont_touch
+# until global placement has ended, since its timing-driven passes take out
+# and remake plain buffers, and stop (RSZ-3006) on a net whose load is held.
 set ::rdc_macro_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -155,6 +156,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name macro_buffer_$name -net_name macro_out_$name]]
     $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
     lappend ::rdc_macro_buffers $buffer
   }
 }
