@@ -37,8 +37,8 @@ signoff_partial() {
 
 # B's change-count check passes an unchanged list and fails on the typed bad pair
 change_count_case() {
-  python3 tests/physical/change_count.py tests/cases/change_count/a.txt tests/cases/change_count/a.txt || return 1
-  if python3 tests/physical/change_count.py tests/cases/change_count/a.txt tests/cases/change_count/b_over.txt; then
+  python3 tests/physical/change_count.py tests/cases/change_count_a.txt tests/cases/change_count_a.txt || return 1
+  if python3 tests/physical/change_count.py tests/cases/change_count_a.txt tests/cases/change_count_b_over.txt; then
     echo "CHANGE COUNT SELF-TEST FAIL: the bad pair passed"
     return 1
   fi
