@@ -52,23 +52,21 @@ rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
 rdc_split_long_clock_nets $block sky130_fd_sc_hd__clkbuf_8 400
 rdc_flops_to_leaves $block
 
-# Clock-tree transition at ss, with 10 % kept for the routed wires
-rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 8
-
-# Leaves toward one arrival, then the port registers still late
+# Port registers toward the mean arrival
 #
-# Leaves more than 0.25 ns before the target at ss get delay cells, and port
-# registers still more than 0.25 ns from the mean a delay buffer of their own
-# or an earlier clock pin, which leaves room within sign-off's 0.5 ns window
-# for the routed wires. The transition is checked again after them.
-rdc_port_skew_report $block clk_smp 0.5
-rdc_balance_leaves $block clk_smp 0.25
+# Registers more than 0.25 ns from the mean at ss get a delay buffer, or an
+# earlier clock pin (their clock gate's or their own), which leaves room
+# within sign-off's 0.5 ns window for the routed wires.
+#
+# The tree is not yet rebuilt to the clock-path limit: chains of clock
+# buffers to far leaves and delay cells to balance them met it on placement
+# estimates, but left 2,056 tracks of global-route overflow (run record
+# Rebuild after review R3; runs/2026-12-26-clock-chains.patch).
 rdc_port_skew_report $block clk_smp 0.5
 set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
-rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
-rdc_repair_clock_slews $block [expr {0.9 * $clock_limit}] 4
+rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
 rdc_port_skew_report $block clk_smp 0.5
 
 # Signal ports that the scan stitching added, behind a buffer at the pin

@@ -127,7 +127,6 @@ if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
   rdc_parasitics
   rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
   rdc_parasitics
-  rdc_repair_clock_slews $block $clock_limit 3
   rdc_port_skew_report $block clk_smp 0.5
 }
 

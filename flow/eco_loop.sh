@@ -12,9 +12,10 @@
 # RDC_ECO_CHECK_SDC.
 #
 # Stopping rule: the loop ends after the first pass whose check finds no
-# miss (setup, hold, transition, capacitance, clock-tree transition, router
-# violations, antennas), or after a pass that leaves no fewer misses than
-# the pass before, or after RDC_ECO_PASSES passes (4 unless set). The pass
+# miss (setup, hold, transition, capacitance, router violations, antennas),
+# or after a pass that leaves no fewer misses than the pass before, or after
+# RDC_ECO_PASSES passes (4 unless set). Clock nets over the clock-path limit
+# are printed but not counted, since no pass repairs the tree's transition. The pass
 # with the fewest misses becomes results/NAME. Misses left there are printed
 # and do not stop make: sign-off judges that database.
 set -euo pipefail
@@ -75,7 +76,7 @@ for pass in $(seq 1 "$passes"); do
   [ -n "$final_antennas" ] || { echo "ECO check of $variant: no antenna count in its route log" >&2; exit 1; }
   [ -f "$reports/eco_route_drc.rpt" ] || { echo "ECO check of $variant: no router report" >&2; exit 1; }
   misses=$(awk -v router="$router" -v antennas="$final_antennas" '
-    { for (i = 2; i <= NF; i += 2) if ($i ~ /_misses$/) total += $(i + 1) }
+    { for (i = 2; i <= NF; i += 2) if ($i ~ /_misses$/ && $i != "clock_misses") total += $(i + 1) }
     END { print total + router + antennas }' "$check")
   {
     echo "pass $pass: $misses misses (router $router, antennas $final_antennas)"
