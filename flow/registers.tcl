@@ -135,10 +135,10 @@ lappend ::rdc_pin_registers {*}[rdc::pin_registers psum_south \
 #
 # The resizer does not repair nets that a macro drives, and the macro allows
 # 27.6 fF on a data output (routes that detoured reached 126 fF), so every
-# output gets a buffer. They are made here, before global placement, so that
-# the placer makes room for them: added after the clock tree, the 640 buffers
-# crowded the channels beside the tables, and global routing ended with 692
-# tracks over there. The resizer's insert_buffer makes them, so that the
+# output that drives logic gets a buffer (256 of the 640). They are made here, before global placement, so that
+# the placer makes room for them: added after the clock tree, buffers at all
+# 640 outputs crowded the channels beside the tables, and global routing
+# ended with 692 tracks over there. The resizer's insert_buffer makes them, so that the
 # timer knows them. They and the short nets from the pins are held dont_touch
 # until global placement has ended, since its timing-driven passes take out
 # and remake plain buffers, and stop (RSZ-3006) on a net whose load is held.
@@ -147,6 +147,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    # an output that nothing reads (every dout0, and dout1 bits of unused lines) needs none
+    if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] < 2} continue
     set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
     lassign [$iterm getAvgXY] found x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
