@@ -104,6 +104,29 @@ Rebuild
 
 Synthesis of the RTL of commit 8b21856 gave 26,146 standard cells (and the ten macros). Placement of commit
 89f8927 took 12 min 55 s and left 20.9 % of the free core used (332,934 um2), with 8 scan chains and the floorplan
-rules holding.
+rules holding. The clean clone was then taken on stage by stage, each attempt from the stage that changed
+(attempts named by their commit):
 
-Not run yet: the clock stage, routing, both ECO stages and both sign-off runs of the rebuild.
+============  ==========================================================  ==================================
+attempt       change                                                      result
+============  ==========================================================  ==================================
+5058651       tree rebuilt to the limit, leaves balanced to the 90th      76 port registers out of the
+              percentile                                                  window; stopped
+13b45a6       SRAM output buffers made in the database before global      the timer lost the clock network:
+              placement, with a network change                            placement's repair buffered the
+                                                                          clock nets as data, tree 27 ns
+                                                                          deep; stopped
+13b45a6       the same with the resizer's insert_buffer, held dont_touch  global placement stopped, RSZ-3006
+                                                                          on the held load
+01ee58b       short nets from the pins held too; tree to the limit,       7 port registers out; global route
+              leaves balanced to the latest port register less 0.25 ns    2,056 tracks over (met3 1,042)
+              (478 chain buffers, 2,905 delay cells)
+6bdc28b       tree left as the tree builder and the port schedule make    0 port registers out (worst -0.262
+              it                                                          ns at ss); global route 235 over,
+                                                                          beside the tables
+34ad7fd       SRAM output buffers only on the 256 outputs that drive      running
+              logic (384 of the 640 drove nothing)
+============  ==========================================================  ==================================
+
+The tree rebuilt to the clock-path limit is kept as ``runs/2026-12-26-clock-chains.patch``. The limit stays open:
+the present tree misses it, as the last signed-off A did (416 pins over at ss on that A).
