@@ -3,8 +3,9 @@
 # A via stack from a met4 strap down to a met1 rail has met2 and met3 pads
 # that lie inside one GCell and cross none of its edges, so the global router
 # counts their tracks as free. Beside a macro those tracks are the ones that
-# the macro's pins and the nets round its corners need. Every stack within
-# reach of a macro edge is read from the grid here, and the GCell that holds
+# the macro's pins and the nets round its corners need. Every stack in the
+# GCells next to the strap halo of a macro (the halo and one GCell) is read
+# from the grid here, and the GCell that holds
 # it loses the share of its met2 (vertical) or met3 (horizontal) tracks that
 # the pads block, on top of the layer's own adjustment.
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set gcell [expr {round($rdc::macro_grid * $dbu)}]
-set reach [expr {round(($rdc::strap_halo + 2 * $rdc::macro_grid) * $dbu)}]
+set reach [expr {round(($rdc::strap_halo + $rdc::macro_grid) * $dbu)}]
 
 # Layer adjustments set by route.tcl before this file is sourced
 set base_adjustment [dict create met2 0.15 met3 0.0]

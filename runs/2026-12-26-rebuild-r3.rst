@@ -87,6 +87,11 @@ chain repair (452 buffers), port schedule, SRAM outputs    692                  
 buffered after the tree                                                          (write channels 2-3, 3-4)
 =========================================================  ====================  ===========================
 
+A third trial took the tree rebuilt to the limit (chains and balanced leaves) to global routing with clock nets
+allowed on met1 to met4 instead of met3 and met4 (all 640 SRAM outputs buffered before placement, as in attempt
+01ee58b below): 1,139 tracks over (met2 743), so the layers the clock nets
+may use are not what overflows; the tree's own 3,000 or so added cells and nets are.
+
 Of the 74 GCells over in the first, 18 lie in GCells whose capacity ``flow/pdn_tracks.tcl`` lowered. The 640 SRAM
 output buffers, which A's ECO used to add on the routed database before its full reroute, now come before global
 placement (``flow/registers.tcl``), so that the placer makes room for them in those channels.
