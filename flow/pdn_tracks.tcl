@@ -5,9 +5,14 @@
 # counts their tracks as free. Beside a macro those tracks are the ones that
 # the macro's pins and the nets round its corners need. Every stack in the
 # GCells next to the strap halo of a macro (the halo and one GCell) is read
-# from the grid here, and the GCell that holds
-# it loses the share of its met2 (vertical) or met3 (horizontal) tracks that
-# the pads block, on top of the layer's own adjustment.
+# from the grid here, and the GCell that holds it loses the share of its met2
+# tracks that the pads block, on top of the layer's own adjustment.
+#
+# Only met2 counts. Its pads lie 1.6 um across the vertical tracks at every
+# rail under a strap, so a vertical wire on those tracks can't pass the GCell.
+# A met3 pad is 1.6 um along one horizontal track, and a wire steps past it
+# on the next track. With met3 counted as well (one track in ten), the
+# antenna repair's reroute on the rebuild stopped on congestion (GRT-0232).
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -17,7 +22,7 @@ set gcell [expr {round($rdc::macro_grid * $dbu)}]
 set reach [expr {round(($rdc::strap_halo + $rdc::macro_grid) * $dbu)}]
 
 # Layer adjustments set by route.tcl before this file is sourced
-set base_adjustment [dict create met2 0.15 met3 0.0]
+set base_adjustment [dict create met2 0.15]
 if {[info exists ::rdc_layer_adjustment]} { set base_adjustment $::rdc_layer_adjustment }
 
 # Macro outlines grown by the reach
@@ -45,7 +50,7 @@ proc rdc::via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-# Pads per GCell and layer: met2 blocks by its x extent, met3 by its y extent
+# Pads per GCell: a met2 pad blocks by its x extent
 set pads [dict create]
 set stacks 0
 foreach net [$block getNets] {
@@ -60,14 +65,10 @@ foreach net [$block getNets] {
       if {![rdc::in_zone $zones $x0 $y0 $x1 $y1]} continue
       incr stacks
       foreach layer [rdc::via_layers $box] {
-        if {$layer ni {met2 met3}} continue
+        if {$layer ne "met2"} continue
         set column [expr {($x0 + $x1) / 2 / $gcell}]
         set row [expr {($y0 + $y1) / 2 / $gcell}]
-        if {$layer eq "met2"} {
-          dict lappend pads [list $layer $column $row] [list $x0 $x1]
-        } else {
-          dict lappend pads [list $layer $column $row] [list $y0 $y1]
-        }
+        dict lappend pads [list $layer $column $row] [list $x0 $x1]
       }
     }
   }
@@ -79,7 +80,7 @@ proc rdc::blocked_tracks {layer spans} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set clearance [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
-  set tracks [expr {$layer eq "met2" ? [$grid getGridX] : [$grid getGridY]}]
+  set tracks [$grid getGridX]
   set blocked {}
   foreach span $spans {
     lassign $span low high
