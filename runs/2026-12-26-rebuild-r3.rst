@@ -31,10 +31,10 @@ PDN-0110 (no via met4 to met5)         117                 81
 check_power_grid, VDD and VSS          connected           connected
 =====================================  ==================  ==================
 
-``flow/pdn_tracks.tcl`` then reads every grid via within the strap halo and two GCells of a macro from the grid
-and lowers its GCell's met2 or met3 capacity by the share of tracks that its pads block: 14,825 vias and 7,606
-GCell layers on the trial placement (met3 GCells lose 0.197 of their tracks, met2 GCells 0.24 to 0.33 on top of
-the layer's 0.15).
+``flow/pdn_tracks.tcl`` then reads every grid via in the GCells next to a macro's strap halo from the grid and
+lowers its GCell's met2 capacity by the share of tracks that its pads block (0.24 to 0.33 on top of the layer's
+0.15): 9,064 vias and 2,339 GCells in the final form. The first form took two GCells beyond the halo and met3
+too (14,825 vias, 7,606 GCell layers, met3 GCells losing 0.197); the rebuild below shows why each was cut back.
 
 Clock tree at 0.2 ns
 --------------------
@@ -129,8 +129,17 @@ attempt       change                                                      result
 6bdc28b       tree left as the tree builder and the port schedule make    0 port registers out (worst -0.262
               it                                                          ns at ss); global route 235 over,
                                                                           beside the tables
-34ad7fd       SRAM output buffers only on the 256 outputs that drive      running
-              logic (384 of the 640 drove nothing)
+34ad7fd       SRAM output buffers only on the 256 outputs that drive      port registers all within 0.5 ns
+              logic (384 of the 640 drove nothing)                        (worst +0.235 ns); global route
+                                                                          149 over (met3 110), beside the
+                                                                          tables
+751ebae       via-stack capacity for the GCells next to the strap halo    global route clean; the antenna
+              only (4,678 GCell layers, from 7,606)                       repair's reroute stopped on
+                                                                          congestion (GRT-0232) after 2,150
+                                                                          diodes
+ef24c9a       via-stack capacity on met2 only (2,339 GCell layers); a     running
+              scratch global route of the same clock database at 4
+              threads ended clean
 ============  ==========================================================  ==================================
 
 The tree rebuilt to the clock-path limit is kept as ``runs/2026-12-26-clock-chains.patch``. The limit stays open:
