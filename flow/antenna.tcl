@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The reroute of the diodes' nets may leave some overflow for the detailed
+# router, as the first route may (GLOBAL_ROUTE_ARGS): on the rebuild after
+# review R3 the first round's 5,774 diodes, beside the SRAM output buffers
+# that placement now holds, stopped it on GRT-0232 with a clean first route.
+grt::set_allow_congestion 1
 repair_antennas -iterations 5 -ratio_margin 30
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
