@@ -29,12 +29,10 @@ foreach inst [$block getInsts] {
 # The reroute of the diodes' nets may leave some overflow for the detailed
 # router, as the first route may (GLOBAL_ROUTE_ARGS): on the rebuild after
 # review R3 the first round's 5,774 diodes, beside the SRAM output buffers
-# that placement now holds, stopped it on GRT-0232 with a clean first route,
-# also with the router's congestion allowance set alone. The repair runs
-# inside an incremental route opened with the allowance.
-global_route -start_incremental -allow_congestion
-repair_antennas -iterations 5 -ratio_margin 30
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_antennas.rpt
+# that placement now holds, stopped it on GRT-0232 with a clean first route.
+# The repair's own allowance lets it go on; the router's set from outside
+# did not reach it.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set diodes 0

@@ -137,9 +137,15 @@ attempt       change                                                      result
               only (4,678 GCell layers, from 7,606)                       repair's reroute stopped on
                                                                           congestion (GRT-0232) after 2,150
                                                                           diodes
-ef24c9a       via-stack capacity on met2 only (2,339 GCell layers); a     running
-              scratch global route of the same clock database at 4
-              threads ended clean
+ef24c9a       via-stack capacity on met2 only (2,339 GCell layers)        global route clean (6 min); the
+                                                                          antenna repair's reroute stopped
+                                                                          on GRT-0232 after 5,774 diodes in
+                                                                          its first round (880 nets over the
+                                                                          ratio)
+eae091c       the router's congestion allowance set before the antenna    the same stop
+              repair
+9bffbcf       the antenna repair inside an incremental route opened with  the same stop
+              the allowance
 ============  ==========================================================  ==================================
 
 The tree rebuilt to the clock-path limit is kept as ``runs/2026-12-26-clock-chains.patch``. The limit stays open:
