@@ -61,13 +61,8 @@ proc rdc_parasitics {} {
     foreach corner {slow typical fast} { read_spef -corner $corner $reports/eco_start_$corner.spef }
   }
 }
-# After edits made through the database (the clock steps). The resizer's own
-# edits need no network change, and one between two repairs crashed the
-# second (ORD-2018).
-proc rdc_refresh {} {
-  sta::network_changed
-  rdc_parasitics
-}
+# After edits made through the database (the clock steps)
+proc rdc_refresh {} { rdc_parasitics }
 
 # Constraints: RDC_ECO_SDC, the stepping's repair constraints (the A flow's
 # own, flow/flow.sdc, for A; B's func_b.sdc for B).

@@ -1,13 +1,11 @@
 # Procedures that the flow's clock step and the ECO's sessions share
 #
-# Cells and nets made through the database reach the timer only after
-# sta::network_changed: until then their pins have no slew and the loads they
-# took keep the old net's values, and a query right after it, before the
-# parasitics are made again, crashes the timer. Each procedure that makes
-# them therefore ends with rdc_refresh, which does both: on placement
-# estimates here, and as the ECO's sessions redefine it (flow/eco.tcl).
+# Procedures that make or move cells through the database end with
+# rdc_refresh, which estimates the parasitics again: on placement here, and as
+# the ECO's sessions redefine it (flow/eco.tcl). sta::network_changed is not
+# used: it clears the constraints too, so that the clock stage of one rebuild
+# wrote its database with no clock and repaired no hold.
 proc rdc_refresh {} {
-  sta::network_changed
   estimate_parasitics -placement
 }
 
