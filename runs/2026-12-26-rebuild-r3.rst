@@ -146,7 +146,60 @@ eae091c       the router's congestion allowance set before the antenna    the sa
               repair
 9bffbcf       the antenna repair inside an incremental route opened with  the same stop
               the allowance
+trial         the last, without the via-stack capacity                    global route clean; the same
+                                                                          antenna stop after 5,647 diodes
+trial         the last, antenna ratio margin 10 % in place of 30 %        the same stop after 4,352 diodes
+a837e34       the antenna repair's own congestion allowance               global route clean; 880 nets over
+              (repair_antennas -allow_congestion)                         the antenna ratio down to 22 in
+                                                                          five rounds, 9,979 diodes; but the
+                                                                          clock stage's database had no
+                                                                          clock (below); stopped in detailed
+                                                                          routing
+cf59dda       no network change in the clock steps                        port registers within 0.5 ns
+                                                                          (worst +0.246 ns), 499 hold
+                                                                          buffers; running
 ============  ==========================================================  ==================================
 
-The tree rebuilt to the clock-path limit is kept as ``runs/2026-12-26-clock-chains.patch``. The limit stays open:
+The rows marked trial ran in scratch copies of the clean clone at 5 threads. Attempts from 5058651 to
+a837e34 ran the clock steps with ``sta::network_changed`` after each edit made through the database. That call
+also clears the constraints: the clock stage of a837e34 wrote ``4_cts.sdc`` with no clock, its hold repair found
+nothing, and the global route's slack read INF. Every later stage of those attempts is therefore unconstrained,
+though their congestion and antenna figures stand. The tree rebuilt to the clock-path limit is kept as
+``runs/2026-12-26-clock-chains.patch``; it, too, used the network change, so its port-skew figures above are
+from a timer whose constraints may already have been cleared. The limit stays open:
 the present tree misses it, as the last signed-off A did (416 pins over at ss on that A).
+
+Routed base
+-----------
+
+Attempt cf59dda went through. The flow's lines:
+
+.. code-block:: text
+
+   [INFO FLW-0988] clk_smp: mean arrival 3.763 ns at the slow corner; 431 port registers, 0 early and 0 late
+                   by more than 0.50 ns; worst capture.copy[5].lane_copy[1] at +0.246 ns.
+   [INFO RSZ-0032] Inserted 499 hold buffers.
+   Total          1255066        320068           25.50%             0 /  0 /  0
+   [INFO FLW-0982] 10186 antenna diodes in the design.
+   [INFO DRT-0199]   Number of violations = 0.
+
+========================================  ==============================  ==================================
+figure                                    last signed-off A, before ECO   rebuild, before ECO
+========================================  ==============================  ==================================
+global-route overflow                     0                               0
+antenna diodes after the global route     9,298                           10,186 (17 nets over left)
+detailed route                            0 violations, 22 min 43 s       0 violations, 22 min 26 s
+setup / hold at the flow's final report   not kept                        +0.032 / -0.111 ns (flow SDC,
+                                                                          two corners)
+standard-cell area                        not kept                        415,420 um2 (26.0 % of the free
+                                                                          core)
+========================================  ==============================  ==================================
+
+The last signed-off A column is the base of the earlier rebuild (run record *Rebuild from a clean clone at another
+path*). The picture ``runs/2026-12-26-rebuild-r3-base-layout.png`` shows the routed base (metals only). A's ECO loop
+(``make eco-a``, started by ``make signoff``) then began on this database; the sections below are added as the
+rebuild goes on.
+
+Not run yet: A's ECO beyond its first pass's repairs, B's ECO, both sign-off runs, the own scripts on the rebuilt
+databases, ``eco_count`` on the new A, and the clock-tree transition check on a routed database of this commit.
+

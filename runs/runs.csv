@@ -64,3 +64,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-outline-ladder,clock tree and global route (17.7 %),,,,114,,,same build taken on with make route at 8 threads; the flow's global route after the clock tree (60 rounds) stopped with GRT-0116; 28.6 % of the tracks; no detailed route
 2026-12-26-outline-ladder,detailed placement and global route estimate (18.9 %; table channels kept),2.304,0.0,0.406,62,,332792,commit cbdb298 with runs/2026-12-26-outline-19-tables.patch at 8 threads; quarter-way margins spine and read channels with the channels beside the tables at the routed outline's widths; core 1710.28 x 2475.20 um; 20 rounds; demand 28.0 % of the tracks
 2026-12-26-outline-ladder,clock tree and global route (18.9 %; table channels kept),,,,242,,,same build taken on with make route at 8 threads; the flow's global route after the clock tree (60 rounds) stopped with GRT-0116; 31.5 % of the tracks; no detailed route
+2026-12-26-rebuild-r3,synthesis (RTL 8b21856),,,,,,263439,clean clone at commit 89f8927; 26146 standard cells and 10 macros
+2026-12-26-rebuild-r3,detailed placement,,,,,,333980,commit 34ad7fd at 8 threads; 256 SRAM output buffers before global placement; utilization 20.9 %; floorplan rules hold
+2026-12-26-rebuild-r3,clock tree to the 0.2 ns clock-path limit and global route,,,,2056,,,commit 01ee58b at 8 threads; 478 chain buffers and 2905 delay cells; the flow stopped (GRT-0116); constraints cleared by the network change
+2026-12-26-rebuild-r3,clock tree and global route (via-stack capacity two GCells; met2 and met3),,,,149,,,commit 34ad7fd at 8 threads; GRT-0116 beside the tables
+2026-12-26-rebuild-r3,global route and antenna repair (via-stack capacity on met2 next to the halo),,,,0,,,commit ef24c9a at 8 threads; antenna repair stopped on GRT-0232 after 5774 diodes
+2026-12-26-rebuild-r3,clock tree,,,,,,,commit cf59dda at 8 threads; port registers within 0.5 ns of the mean (worst +0.246 ns at ss); 499 hold buffers
+2026-12-26-rebuild-r3,global route and antennas,0.37,0.0,0.07,0,,,commit cf59dda at 8 threads; flow SDC at ss and ff on global-route parasitics; 10186 diodes; 17 nets over the antenna ratio left
+2026-12-26-rebuild-r3,detailed route and finish,0.032,0.0,-0.111,,0,415420,commit cf59dda at 8 threads; detailed route 22 min 26 s to 0 violations; the flow's final report (flow SDC; 3480 transition misses against its 1.0 ns limit); repairs follow in make eco-a

@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-<img src="runs/2026-12-25-sram-output-net-layout.png" alt="Routed A database, metals only (run 2026-12-25-sram-output-net)" width="360">
+<img src="runs/2026-12-26-rebuild-r3-base-layout.png" alt="Routed base of the rebuild of commit cf59dda, before the ECO, metals only (run 2026-12-26-rebuild-r3)" width="360">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
@@ -22,8 +22,9 @@ The design is **not signed off**. Two things stand between it and sign-off:
   *RTL freeze*). It stands in `signoff/pending` for both steppings.
 - The RTL, the power grid, the clock tree and both ECO stages changed after the last signed-off databases, for
   review findings R3-1 to R3-4 (*Oruro-RDC design review*). The rebuild of both steppings from a clean checkout
-  with these changes has not finished (run record *Rebuild after review R3*), so no database of the present
-  commit has been signed off yet.
+  with these changes has reached the routed base (commit cf59dda: global route clean, detailed route 0
+  violations); A's and B's ECO stages and both sign-off runs have not finished (run record *Rebuild after review
+  R3*), so no database of the present commit has been signed off yet.
 
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner, built
 with the RTL of commit 915274a and the flow of commits f8bd9c8 to b5461b5. Both gave SIGNOFF PASS (29 and 30
@@ -32,17 +33,17 @@ rebuilt from this commit. The table gives their figures, and the rebuilt ones wh
 
 | target (specification) | last signed-off A and B | rebuild of this commit |
 |---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | A setup +0.804 ns, TNS 0; B +0.409 ns | not yet routed |
-| no hold violation | A +0.100 ns at ff; B +0.046 ns at ff | not yet routed |
-| transition 1.5 ns (B 1.0 ns) | A 1.341 ns worst; B 0.948 ns | not yet routed |
-| clock transition 0.2 ns at every tree pin, every corner (added for R3-3) | not met: 416 pins over at ss on A, up to 0.951 ns | placed design: 0 nets over 0.18 ns after the tree repair |
-| clock port skew 0.5 ns | A 0.430 ns; B 0.445 ns at ss | placed design: 24 of 432 port registers over 0.5 ns |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | A and B: 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | not yet routed |
-| static IR drop within 2 % per rail | A 0.046 % | not yet routed |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | A setup +0.804 ns, TNS 0; B +0.409 ns | routed base +0.032 ns (flow's own report, before the ECO) |
+| no hold violation | A +0.100 ns at ff; B +0.046 ns at ff | routed base -0.111 ns (flow's own report, before the ECO) |
+| transition 1.5 ns (B 1.0 ns) | A 1.341 ns worst; B 0.948 ns | not measured yet (ECO not finished) |
+| clock transition 0.2 ns at every tree pin, every corner (added for R3-3) | not met: 416 pins over at ss on A, up to 0.951 ns | not met: a tree rebuilt to it (patch kept in runs/) left 2,056 tracks of global-route overflow; the rebuild keeps the tree builder's tree, not yet measured routed |
+| clock port skew 0.5 ns | A 0.430 ns; B 0.445 ns at ss | after the clock stage, every port register within 0.5 ns of the mean (worst +0.246 ns at ss, placement estimates) |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | A and B: 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | routed base: global route 0 overflow, detailed route 0 violations, 17 nets over the antenna ratio before the ECO; DRC and LVS not run |
+| static IR drop within 2 % per rail | A 0.046 % | not measured yet |
 | beam sample every 4 cycles; psum in to out at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | bench passes all 11 runs on the RTL of 8b21856, with the new runs `reset_access` and `reset_ports` (function run of commit 537e071) |
-| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % routed (A); the place-and-route tools' figure, cells and macros over the whole core, is 73.3 % | 20.9 % placed (run *Rebuild after review R3*) |
+| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % routed (A); the place-and-route tools' figure, cells and macros over the whole core, is 73.3 % | 20.9 % placed, 26.0 % routed base (415,420 um2); 73.4 % as the tools report it |
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2 | 4,528,100 um2, open |
-| hold buffers under 8 % of cell area | A 1.59 % | not yet routed |
+| hold buffers under 8 % of cell area | A 1.59 % | not measured yet |
 | B: at most 2 % added or resized, 1 % moved | 0.97 % and 0.16 % | not yet run |
 | mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.8 % branches | 93.3 % (28 of 30) and 100 %; 100 % lines, 98.9 % branches (function run of commit 537e071) |
 | about 38,000 cells | 26,044 at synthesis (RTL 915274a) | 26,146 at synthesis (RTL 8b21856) |
