@@ -195,6 +195,18 @@ standard-cell area                        not kept                        415,42
                                                                           core)
 ========================================  ==============================  ==================================
 
+``tests/physical/clock_slew.tcl`` on the routed base, with the parasitics that A's first ECO pass extracted (the
+flow's extraction with the kit's calibre rules, not sign-off's own run), fails as expected, since the tree is the
+tree builder's:
+
+======  ============================  ======================================
+corner  pins over 0.2 ns (of 8,829)   worst
+======  ============================  ======================================
+ss      439 (45 register, 5 gate)     1.048 ns at the input of a leaf buffer
+tt      274 (5 gate, no register)     0.679 ns at the same pin
+ff      129                           0.482 ns
+======  ============================  ======================================
+
 The last signed-off A column is the base of the earlier rebuild (run record *Rebuild from a clean clone at another
 path*). The picture ``runs/2026-12-26-rebuild-r3-base-layout.png`` shows the routed base (metals only). A's ECO loop
 (``make eco-a``, started by ``make signoff``) then began on this database; the sections below are added as the

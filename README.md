@@ -36,7 +36,7 @@ rebuilt from this commit. The table gives their figures, and the rebuilt ones wh
 | clk_smp 13.333 ns at ss 1.60 V 100 C | A setup +0.804 ns, TNS 0; B +0.409 ns | routed base +0.032 ns (flow's own report, before the ECO) |
 | no hold violation | A +0.100 ns at ff; B +0.046 ns at ff | routed base -0.111 ns (flow's own report, before the ECO) |
 | transition 1.5 ns (B 1.0 ns) | A 1.341 ns worst; B 0.948 ns | not measured yet (ECO not finished) |
-| clock transition 0.2 ns at every tree pin, every corner (added for R3-3) | not met: 416 pins over at ss on A, up to 0.951 ns | not met: a tree rebuilt to it (patch kept in runs/) left 2,056 tracks of global-route overflow; the rebuild keeps the tree builder's tree, not yet measured routed |
+| clock transition 0.2 ns at every tree pin, every corner (added for R3-3) | not met: 416 pins over at ss on A, up to 0.951 ns | not met: routed base 439 pins over at ss (worst 1.048 ns), 274 at tt; a tree rebuilt to it (patch in runs/) left 2,056 tracks of global-route overflow |
 | clock port skew 0.5 ns | A 0.430 ns; B 0.445 ns at ss | after the clock stage, every port register within 0.5 ns of the mean (worst +0.246 ns at ss, placement estimates) |
 | routable on met1 to met4, DRC and LVS clean, antenna rule | A and B: 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | routed base: global route 0 overflow, detailed route 0 violations, 17 nets over the antenna ratio before the ECO; DRC and LVS not run |
 | static IR drop within 2 % per rail | A 0.046 % | not measured yet |
