@@ -212,6 +212,23 @@ path*). The picture ``runs/2026-12-26-rebuild-r3-base-layout.png`` shows the rou
 (``make eco-a``, started by ``make signoff``) then began on this database; the sections below are added as the
 rebuild goes on.
 
-Not run yet: A's ECO beyond its first pass's repairs, B's ECO, both sign-off runs, the own scripts on the rebuilt
-databases, ``eco_count`` on the new A, and the clock-tree transition check on a routed database of this commit.
+A's first ECO pass
+------------------
 
+``make signoff`` went on from the routed base into ``make eco-a`` (``flow/eco_loop.sh``, 8 threads). Its first
+pass, on the flow's extracted parasitics with the A flow's constraints:
+
+* clock schedule: 39 port registers late by more than 0.5 ns on the routed tree took earlier clock pins, which
+  left 2 early and none late (mean 4.342 ns at ss); 3 idle clock buffers came out
+* transition: repair_design resized 269 cells and added 117 buffers (3,935 pins over 1.0 ns before, 440 after),
+  and the rounds on the nets still over added 193 more (122 left); 39 nets that stayed over get fresh guides
+* setup and hold: 11 setup and 81 hold endpoints repaired, to +0.11 ns and +0.08 ns on those parasitics
+* 1,315 changed nets routed again: the incremental detailed route went from 6,227 violations to 0 in 31 rounds
+  (about 30 minutes), and the first antenna round found 151 nets over the ratio and added 566 diodes
+
+The pass was in that antenna round's detailed route when this record was last written. Its check, and any
+further pass, are not recorded here.
+
+Not run yet: A's ECO beyond its first pass's first antenna round, B's ECO, both sign-off runs, the own scripts
+on the rebuilt databases (the clock-tree transition check ran on the routed base only), and ``eco_count`` on the
+new A.

@@ -23,8 +23,9 @@ The design is **not signed off**. Two things stand between it and sign-off:
 - The RTL, the power grid, the clock tree and both ECO stages changed after the last signed-off databases, for
   review findings R3-1 to R3-4 (*Oruro-RDC design review*). The rebuild of both steppings from a clean checkout
   with these changes has reached the routed base (commit cf59dda: global route clean, detailed route 0
-  violations); A's and B's ECO stages and both sign-off runs have not finished (run record *Rebuild after review
-  R3*), so no database of the present commit has been signed off yet.
+  violations) and the first pass of A's ECO loop, whose incremental detailed route reached 0 violations before
+  its antenna rounds. A's and B's ECO stages and both sign-off runs have not finished (run record *Rebuild after
+  review R3*), so no database of the present commit has been signed off yet.
 
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner, built
 with the RTL of commit 915274a and the flow of commits f8bd9c8 to b5461b5. Both gave SIGNOFF PASS (29 and 30
