@@ -100,9 +100,13 @@ ECO loop
 --------
 
 A first run of ``flow/eco_loop.sh`` as B on the last signed-off A (4 threads, one pass) stopped in its repair
-session: the constraints were sourced again after the edits, and the budget helper's reference register had
+session: the constraints were sourced again after the edits, and the port-budget procedure's reference register had
 moved, so OpenSTA refused to replace an input delay with a reference pin. The constraints are now sourced once a
-session.
+session. A second run got through the repairs, the incremental global route (410 nets) and the fresh guides of 9
+nets, but its detailed route on that A still had over 30 violations after two hours on about one core and was
+stopped; it had also run with the network change that clears the constraints (below). After that fix, the
+repair sessions of both steppings' first pass (``flow/eco.tcl``, A with the clock schedule) ran through on that A
+at 3 threads each.
 
 Rebuild
 -------
