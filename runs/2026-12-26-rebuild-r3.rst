@@ -230,9 +230,10 @@ pass, on the flow's extracted parasitics with the A flow's constraints:
 * 1,315 changed nets routed again: the incremental detailed route went from 6,227 violations to 0 in 31 rounds
   (about 30 minutes), and the first antenna round found 151 nets over the ratio and added 566 diodes
 
-The pass was in that antenna round's detailed route when this record was last written. Its check, and any
+The detailed route after that round came back to 0 violations, and the second antenna round found 37 nets over
+the ratio. The pass was in that round's detailed route when this record was last written. Its check, and any
 further pass, are not recorded here.
 
-Not run yet: A's ECO beyond its first pass's first antenna round, B's ECO, both sign-off runs, the own scripts
+Not run yet: A's ECO beyond its first pass's second antenna round, B's ECO, both sign-off runs, the own scripts
 on the rebuilt databases (the clock-tree transition check ran on the routed base only), and ``eco_count`` on the
 new A.
