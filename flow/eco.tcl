@@ -122,10 +122,12 @@ if {[info exists ::env(RDC_ECO_START)]} {
 if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
   set clock_limit [rdc_clock_slew_limit]
   rdc_port_skew_report $block clk_smp 0.5
+  rdc_retune_late_delays $block clk_smp 0.35 $clock_limit
   set delays [rdc_delay_early_registers $block clk_smp 0.35]
   rdc_advance_gates $block clk_smp 0.35
   rdc_remove_idle_clock_buffers $block
   rdc_remove_idle_delay_cells $block
+  rdc_split_far_clock_sinks $block sky130_fd_sc_hd__clkbuf_16 400
   rdc_parasitics
   # The registers that move up onto a delay cell's output leave the buffer
   # after it idle and hang on the weak cell itself: on the rebuild's first
