@@ -180,6 +180,14 @@ foreach object $held { $object setDoNotTouch 1 }
 remove_fillers
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 
+# The cells made so far are legalized before the router's pin access sees
+# them. Left where the steps put them, at their loads' centre, three clock
+# buffers and a delay cell of the rebuild's third pass had no access point
+# (DRT-0073), and the incremental route stopped.
+set locked [lock_unchanged]
+detailed_placement
+unlock $locked
+
 source $root/flow/route.tcl
 
 # Repairs
