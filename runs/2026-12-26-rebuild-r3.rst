@@ -358,7 +358,54 @@ antenna nets after the route       0                          1
 added or resized, moved            3.77 %, 0.52 %             4.07 %, 0.53 %
 =================================  =========================  =========================
 
-Its second pass had just started when this record was last written.
+A's second and third passes
+---------------------------
+
+The session that ran the loop ended while its second pass was starting. The next one refreshed the ``eco_a``
+stamp with ``make build/flow/stamps/eco_a`` and ran ``RDC_ECO_FIRST_PASS=2 make eco-a`` in the same clone, so the
+first pass of commit 74ff3f2 was taken from its results and the second ran with the scripts of commit dcfaa81
+(8 threads, about 1 h 50 min). Its check:
+
+.. code-block:: text
+
+   pass 2: 110 misses (router 0, antennas 0)
+     func.sdc setup 0.632 hold 0.030 setup_misses 0 hold_misses 0 slew_misses 55 cap_misses 0 clock_misses 42 unrouted_misses 0
+     shift.sdc setup 15.305 hold 0.030 setup_misses 0 hold_misses 0 slew_misses 55 cap_misses 0 clock_misses 42 unrouted_misses 0
+     changes: added 1521 resized 400 moved 237 removed 11 of 41201 instances: 4.66 % added or resized, 0.58 % moved
+
+Hold and capacitance were clean, and the detailed route reached 0 violations, with two antenna rounds after it
+(5 and 3 nets). All 55 transition misses were on one clock net. The pass's schedule had found 51 port registers
+late by more than 0.5 ns and moved 66 clock pins up the tree. Fifty of them were pattern registers behind a chain
+of two clock delay cells (``clock_delay_0_ahead`` and ``clock_delay_0``), and they went up past both cells onto
+``clknet_5_31_0_clk_smp``, an upper net of the tree builder's H-tree whose clkbuf_16 stands at (909, 884) um,
+1.6 mm from the registers at the north edge. That net then carried 56 pins:
+
+.. code-block:: text
+
+   pattern.first_stage[100]$_DFF_PN0_/CLK    1.50    1.84   -0.34 (VIOLATED)
+   ...
+   clkbuf_leaf_122_clk_smp/A               1.50    1.80   -0.30 (VIOLATED)
+
+The moves also overshot: the schedule's report after them gave 51 registers early by more than 0.5 ns, worst
+-0.839 ns.
+
+The third pass stopped at its first clock step, with ``invalid command name "NULL"`` from
+``rdc_clock_buffer``. The schedule names its new delay cells ``clock_delay_0``, ``clock_delay_1`` and so on from 0
+in every session, and this time it needed one while the clock stage's ``clock_delay_0`` still stood, so
+``dbNet_create`` returned NULL. Earlier passes had made none. Three changes followed (commit dd3c5d8), all in the
+ECO's own scripts, so the tree and the routed base stay as built:
+
+* Clock cells that an ECO pass makes take a free name (``flow/eco_nets.tcl`` wraps ``rdc_clock_buffer``).
+* Before any register moves, every clock delay cell whose registers are late by more than the schedule's window
+  is retuned, together with the cell ahead of it, along the same ladder of cells that tunes new delay cells. A
+  register then moves up only when its own delay cells can't make it early enough.
+* After the moves, registers and gates more than 400 um (Manhattan) from the driver of their clock net, at any
+  level of the tree, go behind a clkbuf_16 placed at their centre.
+
+A run of the third pass's clock steps on the second pass's database (``flow/eco.tcl`` cut after the clock steps,
+4 threads) completed: no delay cell was late, 4 early registers got delay cells, and 3 upper nets
+(``clknet_3_6_0``, ``clknet_5_15_0`` and ``clknet_5_31_0``) had their far registers put behind new buffers. The
+loop was then started again at its third pass (``RDC_ECO_FIRST_PASS=3``).
 
 Not run yet: the rest of A's loop, B's ECO, both whole sign-off runs, the own scripts on the rebuilt databases
 (the clock-tree transition check ran on the routed base only), and ``eco_count`` on the new A.
