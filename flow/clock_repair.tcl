@@ -1,6 +1,7 @@
 # After the clock tree: SRAM clocks back on, the tree's own repairs, budgets from the tree
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
 
 # Every net from a clock port through clock buffers and gates is a clock
@@ -46,6 +47,13 @@ utl::info FLW 962 "SRAM clock pins joined the register tree."
 set ::clock_tree_built 1
 source $::env(RDC_SDC)
 set clock_limit [rdc_clock_slew_limit]
+
+# Distribution along the channels in place of the tree builder's upper
+# levels, its leaf buffers kept (flow/clock_tree.tcl). Drivers take 85 fF at
+# most, about 0.17 ns of transition for a clkbuf_16 at ss, which leaves room
+# under the clock-path limit for the routed wires.
+rdc_build_clock_distribution $block clk_smp sky130_fd_sc_hd__clkbuf_16 \
+  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} [expr {0.85 * $clock_limit}] 0.085 12
 
 # Tree edits (flow/eco_lib.tcl gives each one's reason)
 rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200

@@ -1,0 +1,496 @@
+# Clock distribution along the channels between the macros
+#
+# The tree builder's own levels above its leaf buffers are replaced by a
+# distribution laid on the channel lines: the centre lines of the strips
+# between and around the macros. The root stands at the clock port, the trunk
+# runs in the channel nearest the middle of the core, and branches follow the
+# other channels. Repeaters go wherever the wire and pins below a driver would
+# exceed one clock buffer's load budget, every leaf buffer hangs on a tap
+# buffer, and every tap sits the same number of stages below the root.
+
+proc rdc_is_clock_buffer {inst} {
+  regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc rdc_pin_capacitance {iterm} {
+  global rdc_pin_caps
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists rdc_pin_caps($key)]} {
+    set pins [get_lib_pins -quiet */$key]
+    set rdc_pin_caps($key) [expr {[llength $pins] ? [get_property [lindex $pins 0] capacitance] : 0.005}]
+  }
+  return $rdc_pin_caps($key)
+}
+
+proc rdc_master_capacitance {master_name pin} {
+  get_property [lindex [get_lib_pins */$master_name/$pin] 0] capacitance
+}
+
+# Free strips of the core along one axis: the intervals that no macro with
+# its halo covers, from MIN_UM wide
+proc rdc_channels {block axis min_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($rdc::halo * $dbu)}]
+  set core [$block getCoreArea]
+  if {$axis eq "x"} {
+    set low [$core xMin]
+    set high [$core xMax]
+  } else {
+    set low [$core yMin]
+    set high [$core yMax]
+  }
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$axis eq "x"} {
+      lappend covered [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    } else {
+      lappend covered [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set free {}
+  set at $low
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span start end
+    if {$start - $at >= $min_um * $dbu} { lappend free [list $at $start] }
+    set at [expr {max($at, $end)}]
+  }
+  if {$high - $at >= $min_um * $dbu} { lappend free [list $at $high] }
+  return $free
+}
+
+# A point outside every macro and its halo, moved to the nearest edge
+proc rdc_free_point {block x y} {
+  set halo [expr {round(($rdc::halo + 2.0) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 3000)}]
+}
+
+# The point of the channel lines nearest to X Y: on the line of the strip
+# that holds it, or else on the nearest line
+proc rdc_project {x y verticals horizontals} {
+  foreach span $horizontals {
+    lassign $span low high
+    if {$y >= $low && $y <= $high} { return [list $x [expr {($low + $high) / 2}]] }
+  }
+  foreach span $verticals {
+    lassign $span low high
+    if {$x >= $low && $x <= $high} { return [list [expr {($low + $high) / 2}] $y] }
+  }
+  set best {}
+  set best_distance inf
+  foreach span $horizontals {
+    set line [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    if {abs($y - $line) < $best_distance} { set best_distance [expr {abs($y - $line)}]; set best [list $x $line] }
+  }
+  foreach span $verticals {
+    set line [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    if {abs($x - $line) < $best_distance} { set best_distance [expr {abs($x - $line)}]; set best [list $line $y] }
+  }
+  return $best
+}
+
+# The tree builder's tree of one clock port, ahead of the clock gates:
+# buffers that drive other buffers (upper), buffers that drive only sinks
+# (leaves), and sinks hung directly on the upper nets
+proc rdc_clock_levels {block port} {
+  set upper {}
+  set leaves {}
+  set stray {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[rdc_is_clock_buffer [$iterm getInst]]} { lappend buffers [$iterm getInst] } else { lappend sinks $iterm }
+    }
+    lappend stray {*}$sinks
+    foreach buffer $buffers {
+      set out [[$buffer findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      set drives_buffer 0
+      foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal] && [rdc_is_clock_buffer [$iterm getInst]]} { set drives_buffer 1 }
+      }
+      if {$drives_buffer} {
+        lappend upper $buffer
+        lappend pending $out
+      } else {
+        lappend leaves $buffer
+      }
+    }
+  }
+  list $upper $leaves $stray
+}
+
+# Each leaf buffer takes the smallest cell of SIZES whose output transition
+# stays within LIMIT ns on the session's parasitics.
+proc rdc_size_clock_leaves {leaves sizes limit} {
+  set db [ord::get_db]
+  set counts {}
+  foreach inst $leaves {
+    set chosen [[$inst getMaster] getName]
+    foreach size $sizes {
+      $inst swapMaster [$db findMaster $size]
+      set slew [get_property [get_pins [[$inst findITerm X] getName]] slew_max]
+      if {$slew <= $limit} { set chosen $size; break }
+    }
+    $inst swapMaster [$db findMaster $chosen]
+    dict incr counts $chosen
+  }
+  return $counts
+}
+
+proc rdc_new_clock_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc rdc_new_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Corner points of the shortest path along the channel lines from P to Q,
+# both of them on a line. Every line spans the core, so one or two turns do.
+proc rdc_channel_path {p q v_lines h_lines} {
+  lassign $p px py
+  lassign $q qx qy
+  if {$px == $qx && $py == $qy} { return [list $p] }
+  set p_h [expr {$py in $h_lines}]
+  set p_v [expr {$px in $v_lines}]
+  set q_h [expr {$qy in $h_lines}]
+  set q_v [expr {$qx in $v_lines}]
+  if {($p_h && $q_h && $py == $qy) || ($p_v && $q_v && $px == $qx)} { return [list $p $q] }
+  if {$p_h && $q_v} { return [list $p [list $qx $py] $q] }
+  if {$p_v && $q_h} { return [list $p [list $px $qy] $q] }
+  if {$p_h && $q_h} {
+    set best [lindex [lsort -integer -index 1 [lmap x $v_lines { list $x [expr {abs($px - $x) + abs($x - $qx)}] }]] 0 0]
+    return [list $p [list $best $py] [list $best $qy] $q]
+  }
+  set best [lindex [lsort -integer -index 1 [lmap y $h_lines { list $y [expr {abs($py - $y) + abs($y - $qy)}] }]] 0 0]
+  return [list $p [list $px $best] [list $qx $best] $q]
+}
+
+proc rdc_path_length {path} {
+  set length 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc rdc_point_along {path distance} {
+  set distance [expr {round($distance)}]
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step} {
+      if {$x1 != $x0} { return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0] }
+      return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $path end]
+}
+
+# A clock buffer at X Y with a new clock net on its output
+proc rdc_clock_node {role x y} {
+  upvar #0 rdc_tree tree
+  set name [dict get $tree prefix]_${role}_[dict incr tree count]
+  set inst [odb::dbInst_create [dict get $tree block] [[ord::get_db] findMaster [dict get $tree master]] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [dict get $tree block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  dict incr tree $role
+  return $inst
+}
+
+proc rdc_drive {driver inst} {
+  [$inst findITerm A] connect [[$driver findITerm X] getNet]
+}
+
+# Load in pF that a driver at ROOT sees from LOADS on one net, the wire taken
+# as 1.2 times the half perimeter for the branches of a Steiner tree
+proc rdc_net_load {loads root} {
+  upvar #0 rdc_tree tree
+  lassign $root x0 y0
+  set xs [concat [list $x0] [lmap load $loads { lindex $load 1 }]]
+  set ys [concat [list $y0] [lmap load $loads { lindex $load 2 }]]
+  set cap 0.0
+  foreach load $loads { set cap [expr {$cap + [lindex $load 3]}] }
+  expr {$cap + 1.2 * [dict get $tree wire_cap] * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+# Two groups of loads, cut across X or Y where the halves' spans add up
+# least, so that a cut tends to fall between channels. Neither half may hold
+# less than 35 % of the loads: with a quarter, the uneven halves took the
+# deepest path from 25 to 32 stages on the rebuild's placement.
+proc rdc_split_loads {loads} {
+  set count [llength $loads]
+  set low [expr {max(1, int($count * 0.35))}]
+  set high [expr {max($low, $count - $low)}]
+  set best ""
+  set best_cost inf
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $loads]
+    set spans {}
+    set x0 inf; set x1 -inf; set y0 inf; set y1 -inf
+    foreach load $sorted {
+      lassign $load pin x y
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      lappend spans [expr {$x1 - $x0 + $y1 - $y0}]
+    }
+    set x0 inf; set x1 -inf; set y0 inf; set y1 -inf
+    set back {}
+    foreach load [lreverse $sorted] {
+      lassign $load pin x y
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      set back [linsert $back 0 [expr {$x1 - $x0 + $y1 - $y0}]]
+    }
+    for {set cut $low} {$cut <= $high && $cut < $count} {incr cut} {
+      set cost [expr {[lindex $spans [expr {$cut - 1}]] + [lindex $back $cut]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+      }
+    }
+  }
+  return $best
+}
+
+# The subtree of a group of leaf buffers, driven from ROOT on a channel line:
+# one driver for the whole group where its load allows, otherwise two halves
+# split at the median of the longer side, each reached along the lines with
+# the same number of repeaters as its sibling. A shallower half gets pads at
+# its head so that both end at the same depth. Returns the driver and the
+# stages from it to the leaf buffers.
+proc rdc_clock_subtree {loads root} {
+  upvar #0 rdc_tree tree
+  lassign $root rx ry
+  set driver [rdc_clock_node node $rx $ry]
+  set budget [dict get $tree budget]
+  set input_cap [dict get $tree input_cap]
+  set wire_cap [dict get $tree wire_cap]
+  if {[llength $loads] <= [dict get $tree fanout] && [rdc_net_load $loads $root] <= $budget} {
+    foreach load $loads { [lindex $load 0] connect [[$driver findITerm X] getNet] }
+    return [list $driver 1]
+  }
+  if {[llength $loads] == 1} {
+    set halves [list $loads]
+  } else {
+    set halves [rdc_split_loads $loads]
+  }
+  set paths {}
+  foreach group $halves {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set centre [rdc_project [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] \
+      [dict get $tree verticals] [dict get $tree horizontals]]
+    if {[llength $halves] == 1 && $centre eq $root} {
+      # a lone far load that is already at the root's line point
+      foreach load $loads { [lindex $load 0] connect [[$driver findITerm X] getNet] }
+      return [list $driver 1]
+    }
+    lappend paths [rdc_channel_path $root $centre [dict get $tree v_lines] [dict get $tree h_lines]]
+  }
+
+  # Repeaters: the fewest that keep every segment, and the first segments
+  # together, within the budget. Where that takes more stages than a branch
+  # buffer of its own at the split for each half, the halves get those.
+  set lengths [lmap path $paths { rdc_path_length $path }]
+  for {set shared 0} {$shared < 64} {incr shared} {
+    set first [expr {[llength $paths] * $input_cap}]
+    foreach length $lengths { set first [expr {$first + $wire_cap * $length / ($shared + 1)}] }
+    if {$first <= $budget} break
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set own [expr {max(0, int(ceil($wire_cap * $longest / ($budget - $input_cap))) - 1)}]
+  set branch [expr {[llength $paths] > 1 && $own + 1 < $shared}]
+  set repeaters [expr {$branch ? $own : $shared}]
+
+  set heads {}
+  foreach group $halves path $paths length $lengths {
+    set head $driver
+    if {$branch} {
+      lassign [rdc_point_along $path [expr {min($length, 5000)}]] x y
+      set head [rdc_clock_node branch $x $y]
+      rdc_drive $driver $head
+    }
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      lassign [rdc_point_along $path [expr {double($length) * $step / ($repeaters + 1)}]] x y
+      set repeater [rdc_clock_node repeater $x $y]
+      rdc_drive $head $repeater
+      set head $repeater
+    }
+    lassign [rdc_clock_subtree $group [lindex $path end]] child height
+    lappend heads [list $head $child $height]
+  }
+  set deepest [tcl::mathfunc::max {*}[lmap entry $heads { lindex $entry 2 }]]
+  foreach entry $heads {
+    lassign $entry head child height
+    lassign [$child getLocation] x y
+    for {set pad $height} {$pad < $deepest} {incr pad} {
+      set padding [rdc_clock_node pad $x $y]
+      rdc_drive $head $padding
+      set head $padding
+    }
+    rdc_drive $head $child
+  }
+  list $driver [expr {1 + $branch + $repeaters + $deepest}]
+}
+
+# The distribution of one clock port
+#
+# MASTER is the cell of every driver, repeater and pad, BUDGET the load in pF
+# that one of them may drive and FANOUT the most leaf buffers on one driver.
+# Leaf buffers take the smallest of LEAF_SIZES that keeps their output within
+# LEAF_LIMIT ns. SRAM clock pins get a leaf buffer of their own beside the
+# pin, so that the macro is clocked at the same stage as the registers.
+proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budget fanout} {
+  global rdc_tree
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [rdc_clock_levels $block $port] upper leaves stray
+  set prefix clock_[regsub -all {[^A-Za-z0-9_]} $port _]
+
+  # Sinks on the upper nets join the nearest leaf; SRAM clock pins get a
+  # leaf buffer of their own.
+  set sram_pins {}
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm }
+    }
+  }
+  set leaf_points [lmap leaf $leaves { concat [list $leaf] [[$leaf findITerm A] getAvgXY] }]
+  foreach iterm $stray {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm; continue }
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance inf
+    foreach point $leaf_points {
+      lassign $point leaf found x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+  }
+  set count 0
+  foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found px py
+    lassign [rdc_free_point $block $px $py] x y
+    set name ${prefix}_macro_leaf_$count
+    set inst [rdc_new_clock_buffer $block [lindex $leaf_sizes 0] $name $x $y]
+    set net [rdc_new_clock_net $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm X] connect $net
+    lappend leaves $inst
+    incr count
+  }
+
+  # Leaf buffers as small as their loads allow, then the old upper levels out
+  rdc_refresh
+  set sizes [rdc_size_clock_leaves $leaves $leaf_sizes $leaf_limit]
+  foreach inst $upper {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+
+  # Channel lines
+  set verticals [rdc_channels $block x 10]
+  set horizontals [rdc_channels $block y 10]
+  set v_lines [lmap span $verticals { expr {([lindex $span 0] + [lindex $span 1]) / 2} }]
+  set h_lines [lmap span $horizontals { expr {([lindex $span 0] + [lindex $span 1]) / 2} }]
+
+  # pF per database unit
+  set wire_cap [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e12 * 1e-6 / $dbu}]
+  set input_cap [rdc_master_capacitance $master A]
+  set rdc_tree [dict create block $block prefix $prefix master $master budget $budget fanout $fanout \
+    input_cap $input_cap wire_cap $wire_cap verticals $verticals horizontals $horizontals \
+    v_lines $v_lines h_lines $h_lines count 0 node 0 branch 0 repeater 0 pad 0 feeder 0]
+
+  # Subtree from the centre of the leaf buffers
+  set loads {}
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    lassign [$input getAvgXY] found x y
+    lappend loads [list $input $x $y [rdc_pin_capacitance $input]]
+  }
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    incr sx [lindex $load 1]
+    incr sy [lindex $load 2]
+  }
+  set centre [rdc_project [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}] $verticals $horizontals]
+  lassign [rdc_clock_subtree $loads $centre] top depth
+
+  # Feeder from the port to the centre
+  set box [[$block findBTerm $port] getBBox]
+  lassign [rdc_free_point $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+  set root [rdc_project $x $y $verticals $horizontals]
+  set path [rdc_channel_path $root $centre $v_lines $h_lines]
+  set length [rdc_path_length $path]
+  set segments [expr {max(1, int(ceil($wire_cap * $length / ($budget - $input_cap))))}]
+  set head $top
+  for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
+    lassign [rdc_point_along $path [expr {double($length) * $step / $segments}]] x y
+    set feeder [rdc_clock_node feeder $x $y]
+    rdc_drive $feeder $head
+    set head $feeder
+  }
+  [$head findITerm A] connect [[$block findBTerm $port] getNet]
+  incr depth $segments
+
+  utl::info FLW 963 [format "%s: %d leaf buffers (%s) on %d vertical and %d horizontal channels; %d feeder stages, %d drivers, %d branch buffers, %d repeaters and %d pads, %d stages from the port to every leaf buffer; %d SRAM clock pins on leaf buffers of their own; %d tree-builder buffers removed." \
+    $port [llength $leaves] $sizes [llength $v_lines] [llength $h_lines] [dict get $rdc_tree feeder] [dict get $rdc_tree node] \
+    [dict get $rdc_tree branch] [dict get $rdc_tree repeater] [dict get $rdc_tree pad] $depth [llength $sram_pins] [llength $upper]]
+  rdc_refresh
+}
+
+# Clock-network pins over LIMIT ns on the session's parasitics, by kind
+proc rdc_clock_pins_over {limit} {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    if {$slew > $limit} { incr over }
+  }
+  list $over $worst $worst_pin
+}
