@@ -218,7 +218,8 @@ proc rdc_point_along {path distance} {
 # A clock buffer at X Y with a new clock net on its output
 proc rdc_clock_node {role x y} {
   upvar #0 rdc_tree tree
-  set name [dict get $tree prefix]_${role}_[dict incr tree count]
+  dict incr tree count
+  set name [dict get $tree prefix]_${role}_[dict get $tree count]
   set inst [odb::dbInst_create [dict get $tree block] [[ord::get_db] findMaster [dict get $tree master]] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
