@@ -64,17 +64,14 @@ rdc_flops_to_leaves $block
 #
 # Registers more than 0.25 ns from the mean at ss get a delay buffer, or an
 # earlier clock pin (their clock gate's or their own), which leaves room
-# within sign-off's 0.5 ns window for the routed wires.
-#
-# The tree is not yet rebuilt to the clock-path limit: chains of clock
-# buffers to far leaves and delay cells to balance them met it on placement
-# estimates, but left 2,056 tracks of global-route overflow (run record
-# Rebuild after review R3; runs/2026-12-26-clock-chains.patch).
+# within sign-off's 0.5 ns window for the routed wires. The delay buffers are
+# picked for 90 % of the clock-path limit: at the limit itself, one of them
+# drove its 12 registers at 0.206 ns once legalized.
 rdc_port_skew_report $block clk_smp 0.5
 set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
-rdc_tune_delay_buffers $block clk_smp $delays $clock_limit
+rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
 rdc_port_skew_report $block clk_smp 0.5
 
 # Signal ports that the scan stitching added, behind a buffer at the pin
@@ -84,3 +81,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Clock-path transition as the stage leaves it
+estimate_parasitics -placement
+lassign [rdc_clock_pins_over $clock_limit] over worst pin
+utl::info FLW 966 [format "Clock network on placement estimates, worst corner: %d pins over %.3f ns, worst %.3f ns at %s." \
+  $over $clock_limit $worst $pin]

@@ -1,12 +1,4 @@
 # Clock distribution along the channels between the macros
-#
-# The tree builder's own levels above its leaf buffers are replaced by a
-# distribution laid on the channel lines: the centre lines of the strips
-# between and around the macros. The root stands at the clock port, the trunk
-# runs in the channel nearest the middle of the core, and branches follow the
-# other channels. Repeaters go wherever the wire and pins below a driver would
-# exceed one clock buffer's load budget, every leaf buffer hangs on a tap
-# buffer, and every tap sits the same number of stages below the root.
 
 proc rdc_is_clock_buffer {inst} {
   regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$inst getMaster] getName]
@@ -249,8 +241,9 @@ proc rdc_net_load {loads root} {
 
 # Two groups of loads, cut across X or Y where the halves' spans add up
 # least, so that a cut tends to fall between channels. Neither half may hold
-# less than 35 % of the loads: with a quarter, the uneven halves took the
-# deepest path from 25 to 32 stages on the rebuild's placement.
+# less than 35 % of the loads: on the rebuild's placement a quarter gave 20
+# stages and 112 repeaters, 35 % 17 stages and 89 repeaters, and 45 % 17
+# stages and 118 repeaters.
 proc rdc_split_loads {loads} {
   set count [llength $loads]
   set low [expr {max(1, int($count * 0.35))}]
@@ -286,12 +279,67 @@ proc rdc_split_loads {loads} {
   return $best
 }
 
+# Paths along the lines from ROOT to the centre of each group, or nothing
+# for a single group whose centre is ROOT itself
+proc rdc_group_paths {groups root} {
+  upvar #0 rdc_tree tree
+  set paths {}
+  foreach group $groups {
+    set centre [rdc_centre $group $root]
+    if {[llength $groups] == 1 && $centre eq $root} { return {} }
+    lappend paths [rdc_channel_path $root $centre [dict get $tree v_lines] [dict get $tree h_lines]]
+  }
+  return $paths
+}
+
+# Load on a driver of PATHS with REPEATERS on each: its first segments and
+# the inputs at their ends
+proc rdc_first_segments {paths repeaters} {
+  upvar #0 rdc_tree tree
+  set load [expr {[llength $paths] * [dict get $tree input_cap]}]
+  foreach path $paths { set load [expr {$load + [dict get $tree wire_cap] * [rdc_path_length $path] / ($repeaters + 1)}] }
+  return $load
+}
+
+# Head of a group: the point of the channel lines, among those nearest its
+# loads and its centroid, that puts the group's farthest load nearest ROOT
+# along the lines. The centroid alone can fall on the far one of two
+# parallel channels that the group straddles.
+proc rdc_centre {loads root} {
+  upvar #0 rdc_tree tree
+  set verticals [dict get $tree verticals]
+  set horizontals [dict get $tree horizontals]
+  set v_lines [dict get $tree v_lines]
+  set h_lines [dict get $tree h_lines]
+  set sx 0
+  set sy 0
+  set points {}
+  foreach load $loads {
+    incr sx [lindex $load 1]
+    incr sy [lindex $load 2]
+    dict set points [rdc_project [lindex $load 1] [lindex $load 2] $verticals $horizontals] 1
+  }
+  set points [dict keys $points]
+  set candidates [list [rdc_project [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}] $verticals $horizontals]]
+  set step [expr {max(1, [llength $points] / 24)}]
+  for {set i 0} {$i < [llength $points]} {incr i $step} { lappend candidates [lindex $points $i] }
+  set best ""
+  set best_score inf
+  foreach candidate $candidates {
+    set reach 0
+    foreach point $points {
+      set reach [expr {max($reach, [rdc_path_length [rdc_channel_path $candidate $point $v_lines $h_lines]])}]
+    }
+    set score [expr {[rdc_path_length [rdc_channel_path $root $candidate $v_lines $h_lines]] + $reach}]
+    if {$score < $best_score} { set best $candidate; set best_score $score }
+  }
+  return $best
+}
+
 # The subtree of a group of leaf buffers, driven from ROOT on a channel line:
-# one driver for the whole group where its load allows, otherwise two halves
-# split at the median of the longer side, each reached along the lines with
-# the same number of repeaters as its sibling. A shallower half gets pads at
-# its head so that both end at the same depth. Returns the driver and the
-# stages from it to the leaf buffers.
+# one driver for the whole group where its load allows, otherwise two to
+# four parts, each reached along the lines from ROOT. Returns the driver and
+# the stages from it to the leaf buffers.
 proc rdc_clock_subtree {loads root} {
   upvar #0 rdc_tree tree
   lassign $root rx ry
@@ -308,72 +356,88 @@ proc rdc_clock_subtree {loads root} {
   } else {
     set halves [rdc_split_loads $loads]
   }
-  set paths {}
-  foreach group $halves {
-    set sx 0
-    set sy 0
-    foreach load $group {
-      incr sx [lindex $load 1]
-      incr sy [lindex $load 2]
-    }
-    set centre [rdc_project [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] \
-      [dict get $tree verticals] [dict get $tree horizontals]]
-    if {[llength $halves] == 1 && $centre eq $root} {
-      # a lone far load that is already at the root's line point
-      foreach load $loads { [lindex $load 0] connect [[$driver findITerm X] getNet] }
-      return [list $driver 1]
-    }
-    lappend paths [rdc_channel_path $root $centre [dict get $tree v_lines] [dict get $tree h_lines]]
+  set paths [rdc_group_paths $halves $root]
+  if {$paths eq ""} {
+    # a lone far load that is already at the root's line point
+    foreach load $loads { [lindex $load 0] connect [[$driver findITerm X] getNet] }
+    return [list $driver 1]
   }
 
-  # Repeaters: the fewest that keep every segment, and the first segments
-  # together, within the budget. Where that takes more stages than a branch
-  # buffer of its own at the split for each half, the halves get those.
-  set lengths [lmap path $paths { rdc_path_length $path }]
-  for {set shared 0} {$shared < 64} {incr shared} {
-    set first [expr {[llength $paths] * $input_cap}]
-    foreach length $lengths { set first [expr {$first + $wire_cap * $length / ($shared + 1)}] }
-    if {$first <= $budget} break
+  # Up to four groups on one driver while their wires need no repeater
+  while {[llength $halves] < 4 && [rdc_first_segments $paths 0] <= $budget} {
+    set largest [lindex [lsort -integer -decreasing -index 1 [lmap group $halves { list $group [llength $group] }]] 0 0]
+    if {[llength $largest] < 2} break
+    set index [lsearch -exact $halves $largest]
+    set trial [lreplace $halves $index $index {*}[rdc_split_loads $largest]]
+    set trial_paths [rdc_group_paths $trial $root]
+    if {$trial_paths eq "" || [rdc_first_segments $trial_paths 0] > $budget} break
+    set halves $trial
+    set paths $trial_paths
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set own [expr {max(0, int(ceil($wire_cap * $longest / ($budget - $input_cap))) - 1)}]
-  set branch [expr {[llength $paths] > 1 && $own + 1 < $shared}]
-  set repeaters [expr {$branch ? $own : $shared}]
 
-  set heads {}
-  foreach group $halves path $paths length $lengths {
+  # Subtrees first, then the repeaters on each path: every path gets as
+  # many as make it end at the same depth as the deepest, so that no pads
+  # are needed, and that depth is the least at which each segment and the
+  # driver's first segments keep within the budget. Where branch buffers of
+  # their own at the split reach a smaller depth, the paths get those.
+  set built {}
+  foreach group $halves path $paths {
+    lassign [rdc_clock_subtree $group [lindex $path end]] child height
+    lappend built [list $child $height $path [rdc_path_length $path]]
+  }
+  set tallest [tcl::mathfunc::max {*}[lmap entry $built { lindex $entry 1 }]]
+  set count [llength $built]
+  for {set shared $tallest} {$shared < $tallest + 64} {incr shared} {
+    set first [expr {$count * $input_cap}]
+    set fits 1
+    foreach entry $built {
+      lassign $entry child height path length
+      set segment [expr {$wire_cap * $length / ($shared - $height + 1)}]
+      set first [expr {$first + $segment}]
+      if {$segment + $input_cap > $budget} { set fits 0 }
+    }
+    if {$fits && $first <= $budget} break
+  }
+  for {set own $tallest} {$own < $tallest + 64} {incr own} {
+    set fits 1
+    foreach entry $built {
+      lassign $entry child height path length
+      if {$wire_cap * $length / ($own - $height + 1) + $input_cap > $budget} { set fits 0 }
+    }
+    if {$fits} break
+  }
+  set branch [expr {$count > 1 && $own + 1 < $shared && $count * $input_cap <= $budget}]
+  set depth [expr {$branch ? $own : $shared}]
+
+  foreach entry $built {
+    lassign $entry child height path length
     set head $driver
     if {$branch} {
       lassign [rdc_point_along $path [expr {min($length, 5000)}]] x y
       set head [rdc_clock_node branch $x $y]
       rdc_drive $driver $head
     }
+    set repeaters [expr {$depth - $height}]
     for {set step 1} {$step <= $repeaters} {incr step} {
       lassign [rdc_point_along $path [expr {double($length) * $step / ($repeaters + 1)}]] x y
       set repeater [rdc_clock_node repeater $x $y]
       rdc_drive $head $repeater
       set head $repeater
     }
-    lassign [rdc_clock_subtree $group [lindex $path end]] child height
-    lappend heads [list $head $child $height]
-  }
-  set deepest [tcl::mathfunc::max {*}[lmap entry $heads { lindex $entry 2 }]]
-  foreach entry $heads {
-    lassign $entry head child height
-    lassign [$child getLocation] x y
-    for {set pad $height} {$pad < $deepest} {incr pad} {
-      set padding [rdc_clock_node pad $x $y]
-      rdc_drive $head $padding
-      set head $padding
-    }
     rdc_drive $head $child
   }
-  list $driver [expr {1 + $branch + $repeaters + $deepest}]
+  list $driver [expr {1 + $branch + $depth}]
 }
 
 # The distribution of one clock port
 #
-# MASTER is the cell of every driver, repeater and pad, BUDGET the load in pF
+# The tree builder's levels above its leaf buffers come out, and a tree laid
+# on the channel lines (the centre lines of the strips between and around the
+# macros) takes their place. Every wire runs along those lines, so no
+# repeater lands on a macro, and every leaf buffer sits the same number of
+# stages below the port.
+#
+# MASTER is the cell of every driver and repeater, BUDGET the load in pF
 # that one of them may drive and FANOUT the most leaf buffers on one driver.
 # Leaf buffers take the smallest of LEAF_SIZES that keeps their output within
 # LEAF_LIMIT ns. SRAM clock pins get a leaf buffer of their own beside the
@@ -440,9 +504,9 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
   set input_cap [rdc_master_capacitance $master A]
   set rdc_tree [dict create block $block prefix $prefix master $master budget $budget fanout $fanout \
     input_cap $input_cap wire_cap $wire_cap verticals $verticals horizontals $horizontals \
-    v_lines $v_lines h_lines $h_lines count 0 node 0 branch 0 repeater 0 pad 0 feeder 0]
+    v_lines $v_lines h_lines $h_lines count 0 node 0 branch 0 repeater 0 feeder 0]
 
-  # Subtree from the centre of the leaf buffers
+  # Subtree from its head near the port, and a feeder to it
   set loads {}
   foreach leaf $leaves {
     set input [$leaf findITerm A]
@@ -450,19 +514,12 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
     lassign [$input getAvgXY] found x y
     lappend loads [list $input $x $y [rdc_pin_capacitance $input]]
   }
-  set sx 0
-  set sy 0
-  foreach load $loads {
-    incr sx [lindex $load 1]
-    incr sy [lindex $load 2]
-  }
-  set centre [rdc_project [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}] $verticals $horizontals]
-  lassign [rdc_clock_subtree $loads $centre] top depth
-
-  # Feeder from the port to the centre
   set box [[$block findBTerm $port] getBBox]
   lassign [rdc_free_point $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
   set root [rdc_project $x $y $verticals $horizontals]
+  set centre [rdc_centre $loads $root]
+  lassign [rdc_clock_subtree $loads $centre] top depth
+
   set path [rdc_channel_path $root $centre $v_lines $h_lines]
   set length [rdc_path_length $path]
   set segments [expr {max(1, int(ceil($wire_cap * $length / ($budget - $input_cap))))}]
@@ -476,9 +533,9 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
   [$head findITerm A] connect [[$block findBTerm $port] getNet]
   incr depth $segments
 
-  utl::info FLW 963 [format "%s: %d leaf buffers (%s) on %d vertical and %d horizontal channels; %d feeder stages, %d drivers, %d branch buffers, %d repeaters and %d pads, %d stages from the port to every leaf buffer; %d SRAM clock pins on leaf buffers of their own; %d tree-builder buffers removed." \
+  utl::info FLW 963 [format "%s: %d leaf buffers (%s) on %d vertical and %d horizontal channels; %d feeder stages, %d drivers, %d branch buffers and %d repeaters, %d stages from the port to every leaf buffer; %d SRAM clock pins on leaf buffers of their own; %d tree-builder buffers removed." \
     $port [llength $leaves] $sizes [llength $v_lines] [llength $h_lines] [dict get $rdc_tree feeder] [dict get $rdc_tree node] \
-    [dict get $rdc_tree branch] [dict get $rdc_tree repeater] [dict get $rdc_tree pad] $depth [llength $sram_pins] [llength $upper]]
+    [dict get $rdc_tree branch] [dict get $rdc_tree repeater] $depth [llength $sram_pins] [llength $upper]]
   rdc_refresh
 }
 
