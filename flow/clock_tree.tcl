@@ -429,13 +429,94 @@ proc rdc_clock_subtree {loads root} {
   list $driver [expr {1 + $branch + $depth}]
 }
 
+# Latest leaf-buffer input under a cell of the distribution
+proc rdc_latest_leaf {name children_name latest_name} {
+  upvar $children_name children $latest_name latest
+  if {[dict exists $latest $name]} { return [dict get $latest $name] }
+  set value -inf
+  foreach iterm [dict get $children $name] {
+    set child [[$iterm getInst] getName]
+    if {[dict exists $children $child]} {
+      set value [expr {max($value, [rdc_latest_leaf $child children latest])}]
+    } else {
+      set value [expr {max($value, [rdc_arrival $iterm])}]
+    }
+  }
+  dict set latest $name $value
+  return $value
+}
+
+# Earliest and latest leaf-buffer input of the distribution
+proc rdc_leaf_spread {block prefix} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match ${prefix}* [[$input getNet] getName]]} continue
+    lappend arrivals [rdc_arrival $input]
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Delay balance
+#
+# The same number of stages does not give the same delay: a repeater on a
+# short path drives little wire and is faster than one on a long one (0.21
+# against 0.35 ns at ss), and the leaf buffers of the rebuild's placement
+# came 0.70 ns apart. From the leaves up, every branch of a driver is brought
+# to the latest leaf-buffer input among its siblings with stages at its head,
+# each counted at the delay of the lightest stage in the tree, read at the
+# slow corner on the session's parasitics. A second round on fresh estimates
+# takes up what the first one's count left.
+proc rdc_balance_clock_distribution {block prefix rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nodes {}
+    foreach inst [$block getInsts] {
+      if {[string match ${prefix}* [$inst getName]] && ![string match ${prefix}macro_leaf_* [$inst getName]]} { lappend nodes $inst }
+    }
+    set children {}
+    set lightest inf
+    foreach inst $nodes {
+      dict set children [$inst getName] [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+      set lightest [expr {min($lightest, [rdc_arrival [$inst findITerm X]] - [rdc_arrival [$inst findITerm A]])}]
+    }
+    set latest {}
+    set count 0
+    foreach inst $nodes {
+      set branches [lmap iterm [dict get $children [$inst getName]] { expr {[dict exists $children [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+      if {[llength $branches] < 2} continue
+      set values [lmap iterm $branches { rdc_latest_leaf [[$iterm getInst] getName] children latest }]
+      set target [tcl::mathfunc::max {*}$values]
+      foreach iterm $branches value $values {
+        set stages [expr {int(round(($target - $value) / $lightest))}]
+        if {$stages < 1} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set head [[$inst findITerm X] getNet]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set filler [rdc_clock_node balance $x $y]
+          [$filler findITerm A] connect $head
+          set head [[$filler findITerm X] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $head
+        incr count $stages
+      }
+    }
+    incr added $count
+    rdc_refresh
+    if {!$count} break
+  }
+  return $added
+}
+
 # The distribution of one clock port
 #
 # The tree builder's levels above its leaf buffers come out, and a tree laid
 # on the channel lines (the centre lines of the strips between and around the
 # macros) takes their place. Every wire runs along those lines, so no
 # repeater lands on a macro, and every leaf buffer sits the same number of
-# stages below the port.
+# stages below the port before the delay balance.
 #
 # MASTER is the cell of every driver and repeater, BUDGET the load in pF
 # that one of them may drive and FANOUT the most leaf buffers on one driver.
@@ -504,7 +585,7 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
   set input_cap [rdc_master_capacitance $master A]
   set rdc_tree [dict create block $block prefix $prefix master $master budget $budget fanout $fanout \
     input_cap $input_cap wire_cap $wire_cap verticals $verticals horizontals $horizontals \
-    v_lines $v_lines h_lines $h_lines count 0 node 0 branch 0 repeater 0 feeder 0]
+    v_lines $v_lines h_lines $h_lines count 0 node 0 branch 0 repeater 0 feeder 0 balance 0]
 
   # Subtree from its head near the port, and a feeder to it
   set loads {}
@@ -537,6 +618,12 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
     $port [llength $leaves] $sizes [llength $v_lines] [llength $h_lines] [dict get $rdc_tree feeder] [dict get $rdc_tree node] \
     [dict get $rdc_tree branch] [dict get $rdc_tree repeater] $depth [llength $sram_pins] [llength $upper]]
   rdc_refresh
+
+  lassign [rdc_leaf_spread $block ${prefix}_] early late
+  set added [rdc_balance_clock_distribution $block ${prefix}_ 2]
+  lassign [rdc_leaf_spread $block ${prefix}_] balanced_early balanced_late
+  utl::info FLW 964 [format "%s: leaf buffers from %.3f to %.3f ns at the slow corner; %d balance stages; then from %.3f to %.3f ns." \
+    $port $early $late $added $balanced_early $balanced_late]
 }
 
 # Clock-network pins over LIMIT ns on the session's parasitics, by kind
