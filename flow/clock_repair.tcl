@@ -50,10 +50,11 @@ set clock_limit [rdc_clock_slew_limit]
 
 # Distribution along the channels in place of the tree builder's upper
 # levels, its leaf buffers kept (flow/clock_tree.tcl). Drivers take 85 fF at
-# most, about 0.17 ns of transition for a clkbuf_16 at ss, which leaves room
-# under the clock-path limit for the routed wires.
+# most, about 0.17 ns of transition for a clkbuf_16 at ss. Leaf buffers are
+# sized for 60 % of the limit on placement estimates: a clkbuf_8 leaf sized
+# for 85 % reached 0.252 ns on the global route's parasitics.
 rdc_build_clock_distribution $block clk_smp sky130_fd_sc_hd__clkbuf_16 \
-  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} [expr {0.85 * $clock_limit}] 0.085 12
+  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} [expr {0.6 * $clock_limit}] 0.085 12
 
 # Tree edits (flow/eco_lib.tcl gives each one's reason)
 rdc_buffer_clock_ports $block sky130_fd_sc_hd__clkbuf_16 200
@@ -65,13 +66,15 @@ rdc_flops_to_leaves $block
 # Registers more than 0.25 ns from the mean at ss get a delay buffer, or an
 # earlier clock pin (their clock gate's or their own), which leaves room
 # within sign-off's 0.5 ns window for the routed wires. The delay buffers are
-# picked for 90 % of the clock-path limit: at the limit itself, one of them
-# drove its 12 registers at 0.206 ns once legalized.
+# picked for 70 % of the clock-path limit on placement estimates: at the limit
+# itself, one of them drove its 12 registers at 0.206 ns once legalized, and
+# at 90 % a clkbuf_4 reached 0.267 ns on the global route's parasitics.
 rdc_port_skew_report $block clk_smp 0.5
 set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
-rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
+rdc_tune_delay_buffers $block clk_smp $delays [expr {0.7 * $clock_limit}]
+rdc_mend_clock_slews $block [expr {0.7 * $clock_limit}]
 rdc_port_skew_report $block clk_smp 0.5
 
 # Signal ports that the scan stitching added, behind a buffer at the pin
