@@ -646,7 +646,7 @@ proc rdc_mend_clock_slews {block limit} {
     set cell [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}]
     foreach ladder $ladders {
       set at [lsearch -exact $ladder $cell]
-      if {$at < 0} continue
+      if {$at < 0 || $at == [llength $ladder] - 1} continue
       foreach stronger [lrange $ladder [expr {$at + 1}] end] {
         $driver swapMaster [$db findMaster sky130_fd_sc_hd__$stronger]
         set worst 0.0
