@@ -66,15 +66,18 @@ rdc_flops_to_leaves $block
 # Registers more than 0.25 ns from the mean at ss get a delay buffer, or an
 # earlier clock pin (their clock gate's or their own), which leaves room
 # within sign-off's 0.5 ns window for the routed wires. The delay buffers are
-# picked for 70 % of the clock-path limit on placement estimates: at the limit
-# itself, one of them drove its 12 registers at 0.206 ns once legalized, and
-# at 90 % a clkbuf_4 reached 0.267 ns on the global route's parasitics.
+# picked for 90 % of the clock-path limit on placement estimates (at the
+# limit itself, one of them drove its 12 registers at 0.206 ns once
+# legalized), and every clock net still over 75 % then gets a stronger
+# driver: at 90 % a clkbuf_4 reached 0.267 ns on the global route's
+# parasitics. Picked for 70 % instead, six delay buffers of 13 to 15 early
+# registers each stayed 0.35 to 0.56 ns early.
 rdc_port_skew_report $block clk_smp 0.5
 set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
-rdc_tune_delay_buffers $block clk_smp $delays [expr {0.7 * $clock_limit}]
-rdc_mend_clock_slews $block [expr {0.7 * $clock_limit}]
+rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
+rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4
 rdc_port_skew_report $block clk_smp 0.5
 
 # Signal ports that the scan stitching added, behind a buffer at the pin

@@ -627,40 +627,46 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
 }
 
 # Clock nets over LIMIT ns on the session's parasitics get a stronger driver:
-# a faster clock delay cell, or the next clock buffer up. The port schedule
-# picks a delay cell ahead of a buffer before it picks the buffer again, and
-# the larger buffer's input then loads the delay cell past the limit (0.268 ns
-# at ss on the rebuild's placement).
-proc rdc_mend_clock_slews {block limit} {
+# a faster clock delay cell, or the next clock buffer up, in rounds, since a
+# stronger cell loads the net ahead of it more. The port schedule picks the
+# delay cell ahead of a buffer before it picks the buffer again, and the
+# larger buffer's input then loads the delay cell past the limit (0.268 ns at
+# ss on the rebuild's placement).
+proc rdc_mend_clock_slews {block limit rounds} {
   set db [ord::get_db]
   set ladders {
     {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
   }
   set mended {}
-  foreach entry [rdc_clock_nets_over $block $limit] {
-    set net [lindex $entry 0]
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq ""} continue
-    set cell [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}]
-    foreach ladder $ladders {
-      set at [lsearch -exact $ladder $cell]
-      if {$at < 0 || $at == [llength $ladder] - 1} continue
-      foreach stronger [lrange $ladder [expr {$at + 1}] end] {
-        $driver swapMaster [$db findMaster sky130_fd_sc_hd__$stronger]
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-          if {![$iterm isOutputSignal]} { set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}] }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count 0
+    foreach entry [rdc_clock_nets_over $block $limit] {
+      set net [lindex $entry 0]
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq ""} continue
+      set cell [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}]
+      foreach ladder $ladders {
+        set at [lsearch -exact $ladder $cell]
+        if {$at < 0 || $at == [llength $ladder] - 1} continue
+        foreach stronger [lrange $ladder [expr {$at + 1}] end] {
+          $driver swapMaster [$db findMaster sky130_fd_sc_hd__$stronger]
+          set worst 0.0
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}] }
+          }
+          if {$worst <= $limit} break
         }
-        if {$worst <= $limit} break
+        lappend mended "[$driver getName] $cell>$stronger"
+        incr count
+        break
       }
-      lappend mended "[$driver getName] $cell>$stronger"
-      break
     }
+    rdc_refresh
+    if {!$count} break
   }
-  utl::info FLW 965 "[llength $mended] clock nets over $limit ns given a stronger driver: $mended"
-  rdc_refresh
+  utl::info FLW 965 [format "%d clock-net drivers made stronger for %.3f ns: %s" [llength $mended] $limit $mended]
 }
 
 # Clock-network pins over LIMIT ns on the session's parasitics, by kind
