@@ -88,6 +88,14 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Legalization pulls a delay cell and the buffer that it drives apart, so the
+# clock nets are mended once more on the legal placement (0.285 ns at ss
+# before this step on the rebuild's placement).
+estimate_parasitics -placement
+rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4
+detailed_placement
+check_placement -verbose
+
 # Clock-path transition as the stage leaves it
 estimate_parasitics -placement
 lassign [rdc_clock_pins_over $clock_limit] over worst pin
