@@ -88,16 +88,19 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Legalization pulls a delay cell and the buffer that it drives apart, so the
-# clock nets are mended once more on the legal placement (0.285 ns at ss
-# before this step on the rebuild's placement).
-estimate_parasitics -placement
-rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4
-detailed_placement
+# Legalization pulls a delay cell and the buffer that it drives apart (0.285
+# ns at ss on the rebuild's placement), and a stronger cell takes more room,
+# so the clock nets are mended on the legal placement until legalization
+# leaves them within the margin.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  if {![rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4]} break
+  detailed_placement
+}
 check_placement -verbose
 
 # Clock-path transition as the stage leaves it
 estimate_parasitics -placement
-lassign [rdc_clock_pins_over $clock_limit] over worst pin
+lassign [rdc_clock_pins_over $block $clock_limit] over worst pin
 utl::info FLW 966 [format "Clock network on placement estimates, worst corner: %d pins over %.3f ns, worst %.3f ns at %s." \
   $over $clock_limit $worst $pin]

@@ -667,18 +667,24 @@ proc rdc_mend_clock_slews {block limit rounds} {
     if {!$count} break
   }
   utl::info FLW 965 [format "%d clock-net drivers made stronger for %.3f ns: %s" [llength $mended] $limit $mended]
+  return [llength $mended]
 }
 
-# Clock-network pins over LIMIT ns on the session's parasitics, by kind
-proc rdc_clock_pins_over {limit} {
+# Pins of the clock nets over LIMIT ns on the session's parasitics. The nets
+# are taken from the database: the timer's own clock network leaves out pins
+# of cells made through the database until it is built again, and so missed
+# a delay cell at 0.333 ns at ss.
+proc rdc_clock_pins_over {block limit} {
   set over 0
   set worst 0.0
   set worst_pin ""
-  foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
-    if {$slew > $limit} { incr over }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $worst} { set worst $slew; set worst_pin [$iterm getName] }
+      if {$slew > $limit} { incr over }
+    }
   }
   list $over $worst $worst_pin
 }
