@@ -90,11 +90,14 @@ check_placement -verbose
 
 # Legalization pulls a delay cell and the buffer that it drives apart (0.285
 # ns at ss on the rebuild's placement), and a stronger cell takes more room,
-# so the clock nets are mended on the legal placement until legalization
-# leaves them within the margin.
+# so the pairs are joined again and the clock nets mended on the legal
+# placement until legalization leaves them alone.
 for {set round 0} {$round < 3} {incr round} {
+  set joined [rdc_join_clock_pairs $block 20]
   estimate_parasitics -placement
-  if {![rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4]} break
+  set mended [rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4]
+  utl::info FLW 967 "Legal placement, round [expr {$round + 1}]: $joined clock cells joined to the buffer that they drive, $mended drivers made stronger."
+  if {!$joined && !$mended} break
   detailed_placement
 }
 check_placement -verbose

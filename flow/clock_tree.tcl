@@ -626,6 +626,30 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
     $port $early $late $added $balanced_early $balanced_late]
 }
 
+# Clock delay cells and small clock buffers that drive a single clock buffer
+# go back beside it where legalization left them more than MAX_UM away. On
+# the rebuild's placement a delay cell ahead of a port-schedule buffer ended
+# 80 um from it, 0.333 ns at ss, and the session's timer still read it
+# within the margin after the move, so the distance is checked and not the
+# transition.
+proc rdc_join_clock_pairs {block max_um} {
+  set limit [expr {$max_um * [$block getDbUnitsPerMicron]}]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__(clkdlybuf4s[0-9]+_1|clkbuf_[124])$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1 || ![rdc_is_clock_buffer [[lindex $loads 0] getInst]]} continue
+    lassign [$inst getLocation] x y
+    lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    if {abs($x - $lx) + abs($y - $ly) <= $limit} continue
+    $inst setLocation $lx $ly
+    incr joined
+  }
+  return $joined
+}
+
 # Clock nets over LIMIT ns on the session's parasitics get a stronger driver:
 # a faster clock delay cell, or the next clock buffer up, in rounds, since a
 # stronger cell loads the net ahead of it more. The port schedule picks the
