@@ -102,8 +102,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 check_placement -verbose
 
-# Clock-path transition as the stage leaves it
+# The session's timer read a delay cell 68 um from its buffer within the
+# margin after this legalization, 0.301 ns at ss when the database was read
+# afresh, so the distance decides what is left.
+rdc_strengthen_far_delay_cells $block 20 sky130_fd_sc_hd__clkbuf_4
+
+# Clock-path transition and port registers as the stage leaves them
 estimate_parasitics -placement
 lassign [rdc_clock_pins_over $block $clock_limit] over worst pin
 utl::info FLW 966 [format "Clock network on placement estimates, worst corner: %d pins over %.3f ns, worst %.3f ns at %s." \
   $over $clock_limit $worst $pin]
+rdc_port_skew_report $block clk_smp 0.5

@@ -650,6 +650,31 @@ proc rdc_join_clock_pairs {block max_um} {
   return $joined
 }
 
+# A clock delay cell that legalization still leaves more than MAX_UM from the
+# one buffer it drives becomes MASTER, a clock buffer that carries the wire.
+# The delay cells are 3.68 um wide and a clkbuf_4 2.76 um, so the cell keeps
+# its legal place. The registers behind it then come earlier by the delay
+# cell's own delay, which the port-skew report after it shows.
+proc rdc_strengthen_far_delay_cells {block max_um master} {
+  set limit [expr {$max_um * [$block getDbUnitsPerMicron]}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__clkdlybuf4s[0-9]+_1$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    if {abs($x - $lx) + abs($y - $ly) <= $limit} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend changed [$inst getName]
+  }
+  utl::info FLW 968 "[llength $changed] clock delay cells left far from their buffer made $master: $changed"
+  rdc_refresh
+  return [llength $changed]
+}
+
 # Clock nets over LIMIT ns on the session's parasitics get a stronger driver:
 # a faster clock delay cell, or the next clock buffer up, in rounds, since a
 # stronger cell loads the net ahead of it more. The port schedule picks the
