@@ -9,7 +9,8 @@ proc rdc_pin_capacitance {iterm} {
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
   if {![info exists rdc_pin_caps($key)]} {
     set pins [get_lib_pins -quiet */$key]
-    set rdc_pin_caps($key) [expr {[llength $pins] ? [get_property [lindex $pins 0] capacitance] : 0.005}]
+    if {![llength $pins]} { utl::error FLW 969 "No Liberty pin for $key, so its load is unknown." }
+    set rdc_pin_caps($key) [get_property [lindex $pins 0] capacitance]
   }
   return $rdc_pin_caps($key)
 }
@@ -52,7 +53,9 @@ proc rdc_channels {block axis min_um} {
   return $free
 }
 
-# A point outside every macro and its halo, moved to the nearest edge
+# A point outside every macro and its halo, moved to the nearest edge, and
+# kept 20 um inside the core's east edge and 3 um inside its north edge so
+# that a clock buffer placed there lies in the core
 proc rdc_free_point {block x y} {
   set halo [expr {round(($rdc::halo + 2.0) * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
