@@ -49,7 +49,7 @@ Every trial ran the flow's clock stage (``make cts THREADS=4``, 4 threads) on th
 flow as it was (commit 8ce8173) on the same placement. Added cells are the distribution with the SRAM leaf buffers,
 then the port schedule's delay buffers and the delay cells ahead of them. Port registers are those outside the 0.5
 ns window round the mean at ss, as ``rdc_port_skew_report`` gives them before the schedule and at the end of the
-stage. Slacks are on the flow's own constraints.
+stage. Slacks are on the flow's own constraints, and the setup TNS is 0 in every row.
 
 =====  =========  ============  =================  ===================  ==============  ======  ================
 trial  commit     cells added   pins over 0.2 ns   register arrival     port registers  hold    slack (ns):
