@@ -1,12 +1,17 @@
 Clock distribution along the channels
 =====================================
 
-The clock stage now keeps only the lowest level of the tree builder's tree for ``clk_smp``: its 296 leaf buffers,
+This trial clock stage keeps only the lowest level of the tree builder's tree for ``clk_smp``: its 296 leaf buffers,
 each driving a cluster of about eight registers or clock gates, and the gated branches below the clock gates.
 Everything above the leaf buffers comes out. That was the H-tree whose 32 last-level buffers stood in the spine
 and drove leaf buffers up to 2,483 um away (run record *Tree builder options against the clock-path limit*). In its
 place ``flow/clock_tree.tcl`` lays a distribution of its own along the channels. ``hclk`` keeps the tree builder's
 tree, which meets the limit as it is (0.181 ns at worst at ss on placement estimates).
+
+The trial's clock stage (``flow/clock_tree.tcl``, the changes to ``flow/clock_repair.tcl`` and the Makefile's
+stamp) is kept as ``runs/2026-12-27-clock-distribution.patch``, made by ``git diff`` against commit 8ce8173; ``git
+apply`` puts it back. The flow itself keeps the tree builder's tree, since the rebuild's databases are made with it
+and the trial has not been taken through detailed routing, the ECO and sign-off (see the last section).
 
 How the distribution is built
 -----------------------------

@@ -73,7 +73,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-rebuild-r3,global route and antennas,0.37,0.0,0.07,0,,,commit cf59dda at 8 threads; flow SDC at ss and ff on global-route parasitics; 10186 diodes; 17 nets over the antenna ratio left
 2026-12-26-rebuild-r3,detailed route and finish,0.032,0.0,-0.111,,0,415420,commit cf59dda at 8 threads; detailed route 22 min 26 s to 0 violations; the flow's final report (flow SDC; 3480 transition misses against its 1.0 ns limit); repairs follow in make eco-a
 2026-12-27-clock-tree-options,clock tree,,,,,,,rebuild placement of commit cf59dda at 2 threads; tree builder only on placement estimates; 331 to 985 clock pins over 0.2 ns in seven option sets (flow's 349); none meets the clock-path limit
-2026-12-26-rebuild-r3,ECO A pass 1,0.680,0.0,-0.068,,0,,commit 74ff3f2 scripts at 8 threads; ECO check on flow extraction at three corners (func.sdc); 15 hold endpoints, 62 transition and 5 capacitance pins over, 1 antenna net, 0 unrouted nets; 4.07 % added or resized, 0.53 % moved
+2026-12-26-rebuild-r3,ECO A pass 1,0.680,0.0,-0.068,,0,,"commit 74ff3f2 scripts at 8 threads; ECO check on flow extraction at three corners (func.sdc); 15 hold endpoints, 62 transition and 5 capacitance pins over, 1 antenna net, 0 unrouted nets; 4.07 % added or resized, 0.53 % moved"
 2026-12-27-clock-distribution,clock tree,0.866,0.0,0.101,,,,flow of commit 8ce8173 at 4 threads on the rebuild placement of commit cf59dda; setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); 372 clock pins over 0.2 ns at ss (0.915 ns); 499 hold buffers
 2026-12-27-clock-distribution,clock tree,0.324,0.0,0.061,,,,commit 89f3013 at 4 threads on the same placement; distribution along the channels (323 cells); setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); 0 clock pins over 0.2 ns at ss tt and ff on placement estimates (0.181 ns); 594 hold buffers; 3 port registers 0.53 ns early
 2026-12-27-clock-distribution,global route and antennas,0.37,0.0,0.07,0,,,flow of commit 8ce8173 at 4 threads; flow SDC at ss and ff on global-route parasitics; 10186 diodes; 425 clock pins over 0.2 ns at ss
