@@ -26,7 +26,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 STAMP = flow/stamp.sh
 CONSTRAINTS = flow/flow.sdc constraints/func.sdc
 
-.PHONY: ci all synth floorplan ci-place place picture cts route gds layout-picture signoff handoff clean FORCE
+.PHONY: ci all synth floorplan ci-place place picture cts route gds layout-picture layout-picture-b signoff handoff clean FORCE
 all: route
 
 # Kit views
@@ -123,9 +123,6 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish $(LYT) | $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds
 
 # Routed layout picture (metals only) from the A database's GDS
-layout-picture: $(A_FINAL)/6_final.gds
-	$(PYTHON_EXE) flow/layout_picture.py $(A_FINAL)/6_final.gds $(WORK_HOME)/layout.png 1200
-
 clean:
 	rm -rf $(WORK_HOME)
 
@@ -172,6 +169,10 @@ $(A_FINAL)/6_final.gds: $(A_FINAL)/6_1_fill.odb $(LYT)
 
 eco-a: $(A_FINAL)/6_final.gds
 
+# Layout picture of A, metals only
+layout-picture: $(A_FINAL)/6_final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $(A_FINAL)/6_final.gds $(WORK_HOME)/layout.png 1200
+
 # B: repairs and checks to B's constraints, the clock tree left as A has it.
 # Hold margin (ns) over B's 60 ps: with 0.02 the B on the A of commit 339354a
 # missed hold at tt by 0.7 ps on one endpoint.
@@ -194,6 +195,9 @@ $(B_FINAL)/6_final.gds: $(B_FINAL)/6_1_fill.odb $(LYT)
 	$(ORFS) NUM_CORES=$(THREADS) FLOW_VARIANT=eco_b KLAYOUT_TECH_FILE=$(LYT) do-6_report do-gds
 
 eco: $(B_FINAL)/6_final.gds
+
+layout-picture-b: $(B_FINAL)/6_final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $(B_FINAL)/6_final.gds $(WORK_HOME)/layout_b.png 1200
 
 # B's change count on routed A, to be run before A is frozen
 eco-count: $(A_FINAL)/6_final.gds

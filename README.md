@@ -93,7 +93,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh` |
 | `make signoff` | everything above, then `signoff run` on both steppings and the own scripts |
-| `make handoff`, `make handoff-b`, `make eco-count`, `make layout-picture` | hand-off views, B's count estimate on A, the layout picture |
+| `make handoff`, `make handoff-b`, `make eco-count`, `make layout-picture`, `make layout-picture-b` | hand-off views, B's count estimate on A, the layout pictures of A and B |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
 | `tests/scan/run.sh NETLIST_OR_ODB` | shift a pattern through every scan chain |
 | `RDC_DB=DB RDC_SPEF_DIR=DIR RDC_SDC="SDC..." RDC_VIEWS=DIR openroad -exit -no_init tests/physical/clock_slew.tcl` | clock transition at every clock-tree pin, each corner and mode |
