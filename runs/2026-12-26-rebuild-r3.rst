@@ -407,5 +407,42 @@ A run of the third pass's clock steps on the second pass's database (``flow/eco.
 (``clknet_3_6_0``, ``clknet_5_15_0`` and ``clknet_5_31_0``) had their far registers put behind new buffers. The
 loop was then started again at its third pass (``RDC_ECO_FIRST_PASS=3``).
 
-Not run yet: the rest of A's loop, B's ECO, both whole sign-off runs, the own scripts on the rebuilt databases
-(the clock-tree transition check ran on the routed base only), and ``eco_count`` on the new A.
+That run stopped too, in the incremental global route's pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for clock_far_0/A (sky130_fd_sc_hd__clkbuf_16).
+   [ERROR DRT-0073] No access point for clock_delay_1/A (sky130_fd_sc_hd__clkdlybuf4s18_1).
+
+The clock steps place each new cell at the centre of its loads, and the pass legalized new cells only after the
+repairs, well after ``pin_access``. The cells of the first two passes had happened to stand where the router could
+reach their pins. The new cells are now legalized (unchanged cells locked, as for the later legalization) right
+after the fill is removed and before the route starts (commit 802c8a1). The same cut of the pass, run up to
+``pin_access`` on the second pass's database, then ran without an error, and the loop was started at its third
+pass once more.
+
+A's third pass and the A database
+---------------------------------
+
+The third pass (scripts of commit 802c8a1, 8 threads) took 1 h 22 min, and the A database with its GDS was written
+two minutes later. Its clock steps retuned no delay cell (none was late), gave 4 early registers two delay cells,
+and put the far registers of 3 upper clock nets behind new clkbuf_16 cells. The port-skew report at the end of the
+steps gave no register more than 0.5 ns from the mean (worst +0.408 ns). 60 changed nets were routed again, the
+detailed route reached 0 violations, and three antenna rounds (2, 1 and 0 nets) followed. Its check:
+
+.. code-block:: text
+
+   pass 3: 0 misses (router 0, antennas 0)
+     func.sdc setup 0.651 hold 0.029 setup_misses 0 hold_misses 0 slew_misses 0 cap_misses 0 clock_misses 43 unrouted_misses 0
+     shift.sdc setup 15.297 hold 0.029 setup_misses 0 hold_misses 0 slew_misses 0 cap_misses 0 clock_misses 43 unrouted_misses 0
+     changes: added 1551 resized 408 moved 242 removed 10 of 41201 instances: 4.75 % added or resized, 0.59 % moved
+   eco_a_p3 chosen, 0 misses
+
+The loop counts no clock misses, by design: the 43 clock nets over 0.2 ns are the tree builder's upper nets, which
+only a tree built to the limit can mend (run record *Clock distribution along the channels*). The A database
+therefore comes from three passes run with three sets of scripts (commits 74ff3f2, dcfaa81 and 802c8a1); a run of
+``make eco-a`` from a clean build with the present scripts has not been made. The picture
+``runs/2026-12-26-rebuild-r3-a-layout.png`` shows it (metals only, ``make layout-picture``).
+
+Not run yet: B's ECO, both whole sign-off runs, the own scripts on the rebuilt databases (the clock-tree
+transition check ran on the routed base only), and ``eco_count`` on the new A.

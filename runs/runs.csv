@@ -78,3 +78,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27-clock-distribution,clock tree,0.324,0.0,0.061,,,,commit 89f3013 at 4 threads on the same placement; distribution along the channels (323 cells); setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); 0 clock pins over 0.2 ns at ss tt and ff on placement estimates (0.181 ns); 594 hold buffers; 3 port registers 0.53 ns early
 2026-12-27-clock-distribution,global route and antennas,0.37,0.0,0.07,0,,,flow of commit 8ce8173 at 4 threads; flow SDC at ss and ff on global-route parasitics; 10186 diodes; 425 clock pins over 0.2 ns at ss
 2026-12-27-clock-distribution,global route and antennas,-0.30,-1.69,0.03,0,,,commit 89f3013 at 4 threads; flow SDC at ss and ff on global-route parasitics; 10461 diodes; 15 clock pins over 0.2 ns at every corner on one leaf net that the antenna repair rerouted
+2026-12-26-rebuild-r3,ECO A pass 2,0.632,0.0,0.030,,0,,commit dcfaa81 scripts at 8 threads; ECO check on flow extraction at three corners (func.sdc); 55 transition pins over on one upper clock net; 4.66 % added or resized and 0.58 % moved
+2026-12-26-rebuild-r3,ECO A pass 3,0.651,0.0,0.029,,0,,commit 802c8a1 scripts at 8 threads; ECO check on flow extraction at three corners (func.sdc); 0 misses; 43 clock nets over 0.2 ns (not counted); 4.75 % added or resized and 0.59 % moved; chosen as A
