@@ -77,7 +77,15 @@ set delays [rdc_delay_early_registers $block clk_smp 0.25]
 rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
 rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
+
+# SRAM clock pins to the mean, within 0.15 ns, with cells picked for 75 %
+# of the limit so that the mend below leaves them alone
+rdc_delay_macro_leaves $block clk_smp 0.15 [expr {0.75 * $clock_limit}]
 rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4
+
+# Port registers that the mend left more than 0.3 ns early get a later
+# clock, which keeps them inside the ECO's 0.35 ns window.
+rdc_trim_early_registers $block clk_smp 0.3 0.2 [expr {0.75 * $clock_limit}]
 rdc_port_skew_report $block clk_smp 0.5
 
 # Signal ports that the scan stitching added, behind a buffer at the pin
@@ -96,8 +104,9 @@ for {set round 0} {$round < 3} {incr round} {
   set joined [rdc_join_clock_pairs $block 20]
   estimate_parasitics -placement
   set mended [rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4]
-  utl::info FLW 967 "Legal placement, round [expr {$round + 1}]: $joined clock cells joined to the buffer that they drive, $mended drivers made stronger."
-  if {!$joined && !$mended} break
+  set trimmed [rdc_trim_early_registers $block clk_smp 0.3 0.2 [expr {0.75 * $clock_limit}]]
+  utl::info FLW 967 "Legal placement, round [expr {$round + 1}]: $joined clock cells joined to the buffer that they drive, $mended drivers made stronger, $trimmed port-register nets given later clocks."
+  if {!$joined && !$mended && !$trimmed} break
   detailed_placement
 }
 check_placement -verbose

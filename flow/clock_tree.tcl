@@ -630,7 +630,7 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
 }
 
 # Clock delay cells and small clock buffers that drive a single clock buffer
-# go back beside it where legalization left them more than MAX_UM away. On
+# or delay cell go back beside it where legalization left them more than MAX_UM away. On
 # the rebuild's placement a delay cell ahead of a port-schedule buffer ended
 # 80 um from it, 0.333 ns at ss, and the session's timer still read it
 # within the margin after the move, so the distance is checked and not the
@@ -643,9 +643,11 @@ proc rdc_join_clock_pairs {block max_um} {
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-    if {[llength $loads] != 1 || ![rdc_is_clock_buffer [[lindex $loads 0] getInst]]} continue
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![rdc_is_clock_buffer $load] && ![string match sky130_fd_sc_hd__clkdlybuf4s* [[$load getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    lassign [$load getLocation] lx ly
     if {abs($x - $lx) + abs($y - $ly) <= $limit} continue
     $inst setLocation $lx $ly
     incr joined
@@ -739,4 +741,107 @@ proc rdc_clock_pins_over {block limit} {
     }
   }
   list $over $worst $worst_pin
+}
+
+# Mean clock arrival at the slow corner over the pins LOADS
+proc rdc_loads_mean {loads} {
+  set sum 0.0
+  foreach iterm $loads { set sum [expr {$sum + [rdc_arrival $iterm]}] }
+  expr {$sum / max(1, [llength $loads])}
+}
+
+# Clock cells ahead of DRIVER, each placed beside it, until the mean arrival
+# of LOADS is within TOLERANCE ns of MEAN, at most MOST of them. Each cell is
+# picked as the port schedule picks its delay cells (rdc_pick_cell), with the
+# transition at every pin that it drives within SLEW ns.
+proc rdc_delay_ahead {block driver loads mean tolerance slew most} {
+  set ladder {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  lassign [$driver getLocation] x y
+  set head $driver
+  set added {}
+  set offset [expr {[rdc_loads_mean $loads] - $mean}]
+  while {$offset < -$tolerance && [llength $added] < $most} {
+    set index 0
+    while {[$block findInst [$driver getName]_delay_$index] ne "NULL"} { incr index }
+    set input [$head findITerm A]
+    set cell [rdc_clock_buffer $block sky130_fd_sc_hd__clkdlybuf4s25_1 [$driver getName]_delay_$index \
+      [$input getNet] [list $input] $x $y]
+    rdc_refresh
+    set offset [rdc_pick_cell $cell $loads $mean $ladder $slew]
+    lappend added $cell
+    set head $cell
+  }
+  return $added
+}
+
+# SRAM leaves at the mean register arrival
+#
+# An SRAM leaf buffer stands at the same depth as the register leaf buffers,
+# but most registers sit behind a clock gate or a port-schedule buffer, so
+# the macros were clocked 0.55 to 0.95 ns before the mean at ss. The port
+# budgets count from that mean, and an input port path into csb0 then missed
+# setup by 0.30 ns on the global route. Delay cells ahead of each SRAM leaf
+# buffer bring its clock pins to the mean. The read paths launch on the
+# falling edge and had 3.4 ns of slack, so they can take the delay.
+proc rdc_delay_macro_leaves {block port tolerance slew} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set leaves 0
+  set cells 0
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![rdc_is_clock_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {![llength $loads]} continue
+    set macro 1
+    foreach iterm $loads {
+      if {![[[$iterm getInst] getMaster] isBlock] || [rdc::clock_port $iterm] ne $port} { set macro 0 }
+    }
+    if {!$macro} continue
+    incr cells [llength [rdc_delay_ahead $block $inst $loads $mean $tolerance $slew 3]]
+    lappend offsets [expr {[rdc_loads_mean $loads] - $mean}]
+    incr leaves
+  }
+  if {!$leaves} { utl::error FLW 959 "No SRAM leaf buffer on $port." }
+  utl::info FLW 955 [format "%s: %d SRAM leaf buffers got %d clock cells ahead; SRAM clock pins from %+.3f to %+.3f ns of the mean %.3f ns at the slow corner." \
+    $port $leaves $cells [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  return $cells
+}
+
+# Early port registers, once more
+#
+# A delay buffer that the slew mend made stronger runs its registers early
+# again (three registers 0.53 ns early at ss on the rebuild's placement).
+# Every clock net whose loads are all port registers, with some of them more
+# than WINDOW ns early, gets clock cells ahead of its driver.
+proc rdc_trim_early_registers {block port window tolerance slew} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set port_pins {}
+  foreach clk [rdc_port_clock_pins $block $port] { dict set port_pins [$clk getName] 1 }
+  set nets {}
+  foreach clk [rdc_port_clock_pins $block $port] {
+    if {[rdc_arrival $clk] - $mean < -$window} { dict set nets [[$clk getNet] getName] 1 }
+  }
+  set trimmed {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    set foreign 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      lappend loads $iterm
+      if {![dict exists $port_pins [$iterm getName]]} { incr foreign }
+    }
+    if {$driver eq "" || $foreign || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} {
+      utl::warn FLW 956 "Early port registers on $name left as they are: its driver is no buffer or it clocks other registers too."
+      continue
+    }
+    set before [expr {[rdc_loads_mean $loads] - $mean}]
+    set added [rdc_delay_ahead $block $driver $loads $mean $tolerance $slew 2]
+    lappend trimmed [format "%s %+.3f>%+.3f ns (%d)" [$driver getName] $before [expr {[rdc_loads_mean $loads] - $mean}] [llength $added]]
+  }
+  utl::info FLW 957 "[llength $trimmed] port-register clock nets given later clocks: $trimmed"
+  return [llength $trimmed]
 }
