@@ -783,8 +783,9 @@ proc rdc_delay_ahead {block driver loads mean tolerance slew most} {
 # setup by 0.30 ns on the global route. Delay cells ahead of each SRAM leaf
 # buffer bring its clock pins to the mean. The read paths launch on the
 # falling edge and had 3.4 ns of slack, so they can take the delay.
-proc rdc_delay_macro_leaves {block port tolerance slew} {
+proc rdc_delay_macro_leaves {block port lead tolerance slew} {
   set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  set target [expr {$mean - $lead}]
   set leaves 0
   set cells 0
   set offsets {}
@@ -799,13 +800,13 @@ proc rdc_delay_macro_leaves {block port tolerance slew} {
       if {![[[$iterm getInst] getMaster] isBlock] || [rdc::clock_port $iterm] ne $port} { set macro 0 }
     }
     if {!$macro} continue
-    incr cells [llength [rdc_delay_ahead $block $inst $loads $mean $tolerance $slew 3]]
+    incr cells [llength [rdc_delay_ahead $block $inst $loads $target $tolerance $slew 3]]
     lappend offsets [expr {[rdc_loads_mean $loads] - $mean}]
     incr leaves
   }
   if {!$leaves} { utl::error FLW 959 "No SRAM leaf buffer on $port." }
-  utl::info FLW 955 [format "%s: %d SRAM leaf buffers got %d clock cells ahead; SRAM clock pins from %+.3f to %+.3f ns of the mean %.3f ns at the slow corner." \
-    $port $leaves $cells [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  utl::info FLW 955 [format "%s: %d SRAM leaf buffers got %d clock cells ahead; SRAM clock pins from %+.3f to %+.3f ns of the mean %.3f ns at the slow corner (target %+.3f ns)." \
+    $port $leaves $cells [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean [expr {-$lead}]]
   return $cells
 }
 
