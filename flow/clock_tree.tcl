@@ -639,7 +639,7 @@ proc rdc_join_clock_pairs {block max_um} {
   set limit [expr {$max_um * [$block getDbUnitsPerMicron]}]
   set joined 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__(clkdlybuf4s[0-9]+_1|clkbuf_[124])$} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sky130_fd_sc_hd__(clkdlybuf4s[0-9]+_[12]|clkbuf_[124])$} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
@@ -664,7 +664,7 @@ proc rdc_strengthen_far_delay_cells {block max_um master} {
   set limit [expr {$max_um * [$block getDbUnitsPerMicron]}]
   set changed {}
   foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__clkdlybuf4s[0-9]+_1$} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sky130_fd_sc_hd__clkdlybuf4s[0-9]+_[12]$} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
@@ -690,6 +690,7 @@ proc rdc_mend_clock_slews {block limit rounds} {
   set db [ord::get_db]
   set ladders {
     {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+    {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
   }
   set mended {}
@@ -753,9 +754,12 @@ proc rdc_loads_mean {loads} {
 # Clock cells ahead of DRIVER, each placed beside it, until the mean arrival
 # of LOADS is within TOLERANCE ns of MEAN, at most MOST of them. Each cell is
 # picked as the port schedule picks its delay cells (rdc_pick_cell), with the
-# transition at every pin that it drives within SLEW ns.
+# transition at every pin that it drives within SLEW ns. The delay cells are
+# the double-strength ones: the global router takes even a 5 um net between
+# clock cells up to met3 and met4, and a clkdlybuf4s50_1 beside an SRAM leaf
+# buffer then reached 0.292 ns at ss on a 70 um detour.
 proc rdc_delay_ahead {block driver loads mean tolerance slew most} {
-  set ladder {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  set ladder {clkbuf_1 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
   lassign [$driver getLocation] x y
   set head $driver
   set added {}
