@@ -78,10 +78,11 @@ rdc_advance_gates $block clk_smp 0.25
 rdc_remove_idle_clock_buffers $block
 rdc_tune_delay_buffers $block clk_smp $delays [expr {0.9 * $clock_limit}]
 
-# SRAM clock pins to 0.3 ns ahead of the mean, within 0.15 ns, with cells
-# picked for 75 % of the limit so that the mend below leaves them alone. At
-# the mean itself the hold repair put 314 buffers ahead of SRAM inputs.
-rdc_delay_macro_leaves $block clk_smp 0.3 0.15 [expr {0.75 * $clock_limit}]
+# SRAM clock pins to 0.3 ns ahead of the mean, within 0.15 ns. The cells are
+# picked for 60 % of the limit, as the leaf buffers are, so that the mend
+# below leaves them alone. At the mean itself the hold repair put 314 buffers
+# ahead of SRAM inputs.
+rdc_delay_macro_leaves $block clk_smp 0.3 0.15 [expr {0.6 * $clock_limit}]
 rdc_mend_clock_slews $block [expr {0.75 * $clock_limit}] 4
 
 # Port registers that the mend left more than 0.3 ns early get a later

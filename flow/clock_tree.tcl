@@ -668,7 +668,7 @@ proc rdc_strengthen_far_delay_cells {block max_um master} {
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-    if {[llength $loads] != 1} continue
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     lassign [[[lindex $loads 0] getInst] getLocation] lx ly
     if {abs($x - $lx) + abs($y - $ly) <= $limit} continue
@@ -778,21 +778,27 @@ proc rdc_delay_ahead {block driver loads mean tolerance slew most} {
   return $added
 }
 
-# SRAM leaves at the mean register arrival
+# SRAM leaves ahead of the mean register arrival
 #
 # An SRAM leaf buffer stands at the same depth as the register leaf buffers,
 # but most registers sit behind a clock gate or a port-schedule buffer, so
 # the macros were clocked 0.55 to 0.95 ns before the mean at ss. The port
 # budgets count from that mean, and an input port path into csb0 then missed
-# setup by 0.30 ns on the global route. Delay cells ahead of each SRAM leaf
-# buffer bring its clock pins to the mean. The read paths launch on the
-# falling edge and had 3.4 ns of slack, so they can take the delay.
+# setup by 0.30 ns on the global route. Each SRAM leaf buffer therefore
+# becomes the cell of LADDER that brings its clock pins nearest LEAD ns ahead
+# of the mean, and only a leaf still more than TOLERANCE ns early gets one
+# clock cell ahead of it. Cells ahead of a leaf buffer were tried first: the
+# global router takes even a 5 um net between clock cells up to met3 and
+# met4, and such nets beside the macros came out up to 70 um long, which
+# gave a clkdlybuf4s50_1 0.292 ns at ss and a chain of two 0.3 ns more delay
+# than on placement estimates.
 proc rdc_delay_macro_leaves {block port lead tolerance slew} {
+  set ladder {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
   set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
   set target [expr {$mean - $lead}]
-  set leaves 0
   set cells 0
   set offsets {}
+  set masters {}
   foreach inst [$block getInsts] {
     if {![rdc_is_clock_buffer $inst]} continue
     set net [[$inst findITerm X] getNet]
@@ -804,13 +810,14 @@ proc rdc_delay_macro_leaves {block port lead tolerance slew} {
       if {![[[$iterm getInst] getMaster] isBlock] || [rdc::clock_port $iterm] ne $port} { set macro 0 }
     }
     if {!$macro} continue
-    incr cells [llength [rdc_delay_ahead $block $inst $loads $target $tolerance $slew 3]]
+    rdc_pick_cell $inst $loads $target $ladder $slew
+    incr cells [llength [rdc_delay_ahead $block $inst $loads $target $tolerance $slew 1]]
     lappend offsets [expr {[rdc_loads_mean $loads] - $mean}]
-    incr leaves
+    dict incr masters [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
   }
-  if {!$leaves} { utl::error FLW 959 "No SRAM leaf buffer on $port." }
-  utl::info FLW 955 [format "%s: %d SRAM leaf buffers got %d clock cells ahead; SRAM clock pins from %+.3f to %+.3f ns of the mean %.3f ns at the slow corner (target %+.3f ns)." \
-    $port $leaves $cells [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean [expr {-$lead}]]
+  if {![llength $offsets]} { utl::error FLW 959 "No SRAM leaf buffer on $port." }
+  utl::info FLW 955 [format "%s: %d SRAM leaf buffers (%s), %d clock cells ahead of them; SRAM clock pins from %+.3f to %+.3f ns of the mean %.3f ns at the slow corner (target %+.3f ns)." \
+    $port [llength $offsets] $masters $cells [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean [expr {-$lead}]]
   return $cells
 }
 
