@@ -630,11 +630,11 @@ proc rdc_build_clock_distribution {block port master leaf_sizes leaf_limit budge
 }
 
 # Clock delay cells and small clock buffers that drive a single clock buffer
-# or delay cell go back beside it where legalization left them more than MAX_UM away. On
-# the rebuild's placement a delay cell ahead of a port-schedule buffer ended
-# 80 um from it, 0.333 ns at ss, and the session's timer still read it
-# within the margin after the move, so the distance is checked and not the
-# transition.
+# or delay cell go back beside it where legalization left them more than
+# MAX_UM away. On the rebuild's placement a delay cell ahead of a
+# port-schedule buffer ended 80 um from it, 0.333 ns at ss, and the session's
+# timer still read it within the margin after the move, so the distance is
+# checked and not the transition.
 proc rdc_join_clock_pairs {block max_um} {
   set limit [expr {$max_um * [$block getDbUnitsPerMicron]}]
   set joined 0
@@ -785,9 +785,9 @@ proc rdc_delay_ahead {block driver loads mean tolerance slew most} {
 # the macros were clocked 0.55 to 0.95 ns before the mean at ss. The port
 # budgets count from that mean, and an input port path into csb0 then missed
 # setup by 0.30 ns on the global route. Each SRAM leaf buffer therefore
-# becomes the cell of LADDER that brings its clock pins nearest LEAD ns ahead
-# of the mean, and only a leaf still more than TOLERANCE ns early gets one
-# clock cell ahead of it. Cells ahead of a leaf buffer were tried first: the
+# becomes the cell, from clkbuf_8 to clkdlybuf4s50_2, that brings its clock
+# pins nearest LEAD ns ahead of the mean, and only a leaf still more than
+# TOLERANCE ns early gets one clock cell ahead of it. Cells ahead of a leaf buffer were tried first: the
 # global router takes even a 5 um net between clock cells up to met3 and
 # met4, and such nets beside the macros came out up to 70 um long, which
 # gave a clkdlybuf4s50_1 0.292 ns at ss and a chain of two 0.3 ns more delay

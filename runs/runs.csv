@@ -78,3 +78,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27-clock-distribution,clock tree,0.324,0.0,0.061,,,,commit 89f3013 at 4 threads on the same placement; distribution along the channels (323 cells); setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); 0 clock pins over 0.2 ns at ss tt and ff on placement estimates (0.181 ns); 594 hold buffers; 3 port registers 0.53 ns early
 2026-12-27-clock-distribution,global route and antennas,0.37,0.0,0.07,0,,,flow of commit 8ce8173 at 4 threads; flow SDC at ss and ff on global-route parasitics; 10186 diodes; 425 clock pins over 0.2 ns at ss
 2026-12-27-clock-distribution,global route and antennas,-0.30,-1.69,0.03,0,,,commit 89f3013 at 4 threads; flow SDC at ss and ff on global-route parasitics; 10461 diodes; 15 clock pins over 0.2 ns at every corner on one leaf net that the antenna repair rerouted
+2026-12-27-clock-distribution,clock tree,0.506,0.0,0.028,,,,commit 0028b59 at 4 threads on the rebuild placement of commit cf59dda; setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); SRAM clock pins 0.18 to 0.50 ns ahead of the mean at ss; 0 clock pins over 0.2 ns (0.181 ns); 735 hold buffers; every port register within 0.27 ns of the mean
+2026-12-27-clock-distribution,global route and antennas,0.06,0.0,-0.01,0,,,"commit 0028b59 at 4 threads; flow SDC on global-route parasitics (flow report); 10,591 diodes, clock nets repaired first; 0 clock pins over 0.2 ns at ss, tt and ff in both modes (0.187 ns)"
