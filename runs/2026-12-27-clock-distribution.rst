@@ -196,36 +196,34 @@ What was not run, and open points
 Second round: SRAM clocks, clock antennas and port registers
 ------------------------------------------------------------
 
-Trials 11 to 14 ran the same way as trials 1 to 10 (clock stage, then the flow's global route with the hook),
-each on its own commit, and trial 14b is the same commit as trial 14 run again. The hook now also lists the
-endpoints under 0.1 ns in its own session (trials 14 and 14b). Their rows are in the two tables above. The SRAM leaf cells are counted with the distribution in the first
-table (25, 21, 21 and 20 of them).
+Trials 11 to 14 ran the same way as trials 1 to 10 (clock stage, then the flow's global route with the hook), each
+on its own commit, and trial 14b is the same commit as trial 14 run again. The hook now also lists the endpoints
+under 0.1 ns in its own session (trials 14 and 14b). Their rows are in the two tables above. The SRAM leaf cells
+are counted with the distribution in the first table (25, 21, 21 and 20 of them).
 
-**SRAM clocks.** The setup failures of trial 10 on the global route were six ``csb0`` endpoints, all on paths
-from ``test_mode``, which the flow's constraints leave free. The SRAM clock pins came 5.70 to 6.02 ns at ss
-on those parasitics against a register mean of 6.60 ns, and ``csb0`` is checked on the rising edge, so the
-port budget lost up to 0.9 ns to clock skew alone. The SRAM read paths launch on the falling edge and had
-3.4 ns of slack. The clock stage now brings each SRAM leaf to a target ahead of the mean register arrival
-(``rdc_delay_macro_leaves``). Trial 11 aimed at the mean itself and removed every ``csb`` failure, but the
-hold repair then put 314 of its 874 buffers ahead of SRAM inputs, and hold on the global route fell to
--0.04 ns on SRAM address pins. The registers that drive those pins hang directly on leaf buffers (1.35 ns
-ahead of the SRAM clock on the worst hold path of trial 13). From trial 12 on, the target is 0.3 ns ahead of the mean, which leaves 178
-to 260 hold buffers ahead of SRAM inputs. The worst setup endpoint of trial 14 in the hook's own session is
-still a ``csb0``:
+**SRAM clocks.** The setup failures of trial 10 on the global route were six ``csb0`` endpoints, all on paths from
+``test_mode``, which the flow's constraints leave free. The SRAM clock pins came 5.70 to 6.02 ns at ss on those
+parasitics against a register mean of 6.60 ns, and ``csb0`` is checked on the rising edge, so the port budget lost
+up to 0.9 ns to clock skew alone. The SRAM read paths launch on the falling edge and had 3.4 ns of slack. The clock
+stage now brings each SRAM leaf to a target ahead of the mean register arrival (``rdc_delay_macro_leaves``). Trial
+11 aimed at the mean itself and removed every ``csb`` failure, but the hold repair then put 314 of its 874 buffers
+ahead of SRAM inputs, and hold on the global route fell to -0.04 ns on SRAM address pins. The registers that drive
+those pins hang directly on leaf buffers (1.35 ns ahead of the SRAM clock on the worst hold path of trial 13). From
+trial 12 on, the target is 0.3 ns ahead of the mean, which leaves 178 to 260 hold buffers ahead of SRAM inputs. The
+worst setup endpoint of trial 14 in the hook's own session is still a ``csb0``:
 
 .. code-block:: text
 
    lanes[0].datapath.memory.macro/csb0 (sky130_sram_2kbyte_1rw1r_32x512_8)   18.56   18.49    0.06 (MET)
    lanes[1].datapath.memory.macro/addr1[8] (sky130_sram_2kbyte_1rw1r_32x512_8)    2.57    2.56   -0.01 (VIOLATED)
 
-How the delay is added mattered more than expected. The global router holds every clock net between tree
-cells to met3 and met4, even a 5 um one, and beside the macros such a net came out up to 70 um long. In
-trials 11 and 12 a clkdlybuf4s50_1 ahead of one SRAM leaf then reached 0.292 ns at ss on the global route,
-and in trial 13, with the double-strength delay cells, a chain of two cells ran 0.3 ns slower than on
-placement estimates, so an SRAM address pin missed hold by 0.21 ns at ss. Trial 14 resizes the SRAM leaf
-buffer itself along clkbuf_8 to clkdlybuf4s50_2, picked for 60 % of the limit, and puts one cell ahead
-only where the leaf is still more than 0.15 ns early. Its SRAM clock pins lie 0.18 to 0.50 ns ahead of the
-mean at ss on placement estimates:
+How the delay is added mattered more than expected. The global router holds every clock net between tree cells to
+met3 and met4, even a 5 um one, and beside the macros such a net came out up to 70 um long. In trials 11 and 12 a
+clkdlybuf4s50_1 ahead of one SRAM leaf then reached 0.292 ns at ss on the global route, and in trial 13, with the
+double-strength delay cells, a chain of two cells ran 0.3 ns slower than on placement estimates, so an SRAM address
+pin missed hold by 0.21 ns at ss. Trial 14 resizes the SRAM leaf buffer itself along clkbuf_8 to clkdlybuf4s50_2,
+picked for 60 % of the limit, and puts one cell ahead only where the leaf is still more than 0.15 ns early. Its
+SRAM clock pins lie 0.18 to 0.50 ns ahead of the mean at ss on placement estimates:
 
 .. code-block:: text
 
@@ -233,62 +231,60 @@ mean at ss on placement estimates:
                    cells ahead of them; SRAM clock pins from -0.497 to -0.176 ns of the mean 6.654 ns at the
                    slow corner (target -0.300 ns).
 
-The other setup failures read in this round were not on the clock. Trial 11's worst path (-1.56 ns) runs
-from ``pat_in[23]`` through a hold buffer whose net of 112 um half perimeter the first global route took
-2.3 mm round in the north-west corner. The same hold buffer stands in trial 10, where that net was short and
-``pat_in[1]`` took the detour instead. In trials 10 and 11, 63 and 59 signal nets have guides more than twice
-their half perimeter plus 200 um, most of them at the pattern ports and on the write data of one delay
-table. Trial 11's second path (-0.16 ns) is a multiplier path in lane 1 whose last net was routed 545 um for a
-47 um span. Trial 13's -0.06 ns endpoint in the hook was not identified, since that hook did not list
-endpoints, and the same database read afresh with the flow's constraints gave +0.17 ns.
+The other setup failures read in this round were not on the clock. Trial 11's worst path (-1.56 ns) runs from
+``pat_in[23]`` through a hold buffer whose net of 112 um half perimeter the first global route took 2.3 mm round in
+the north-west corner. The same hold buffer stands in trial 10, where that net was short and ``pat_in[1]`` took the
+detour instead. In trials 10 and 11, 63 and 59 signal nets have guides more than twice their half perimeter plus
+200 um, most of them at the pattern ports and on the write data of one delay table. Trial 11's second path (-0.16
+ns) is a multiplier path in lane 1 whose last net was routed 545 um for a 47 um span. Trial 13's -0.06 ns endpoint
+in the hook was not identified, since that hook did not list endpoints, and the same database read afresh with the
+flow's constraints gave +0.17 ns.
 
-**Clock antennas.** The detoured leaf net of trials 8 and 10 is made by the repair's reroute, not by the
-diodes' places. The seven diodes sit beside its seven registers, but the database guides after the repair
-run about 300 um west on met3 and back on met1, while the first route kept within the net's 55 um span.
-``repair_antennas`` reroutes every net that it gives a diode, and late in its five rounds the channels near
-the macro edge are full. ``flow/antenna.tcl`` now repairs the clock nets first, on the first route, with
-every other net marked special, which the repair skips. It then holds the clock nets special while it
-repairs the rest. The clock pass puts 9 to 11 diodes on clock nets. No leaf net of the tree builder's
-clusters is over the limit on the global route in trials 11 to 14, and trial 14 is within 0.2 ns at every
-corner and in both modes (0.187 ns worst at ss, tests/physical/clock_slew.tcl: PASS 6 of 6), though its
-second run is not (below). The diode
-count and the nets left over the ratio stay as before (9,885 to 10,591 diodes, 16 to 23 nets).
+**Clock antennas.** The detoured leaf net of trials 8 and 10 is made by the repair's reroute, not by the diodes'
+places. The seven diodes sit beside its seven registers, but the database guides after the repair run about 300 um
+west on met3 and back on met1, while the first route kept within the net's 55 um span. ``repair_antennas`` reroutes
+every net that it gives a diode, and late in its five rounds the channels near the macro edge are full.
+``flow/antenna.tcl`` now repairs the clock nets first, on the first route, with every other net marked special,
+which the repair skips. It then holds the clock nets special while it repairs the rest. The clock pass puts 9 to 11
+diodes on clock nets. No leaf net of the tree builder's clusters is over the limit on the global route in trials 11
+to 14, and trial 14 is within 0.2 ns at every corner and in both modes (0.187 ns worst at ss,
+tests/physical/clock_slew.tcl: PASS 6 of 6), though its second run is not (below). The diode count and the nets
+left over the ratio stay as before (9,885 to 10,591 diodes, 16 to 23 nets).
 
-**Port registers.** The three registers that ended 0.53 ns early sat on a delay buffer that the slew mend
-had made a clkbuf_2, and a second group of 14 ended 0.38 ns early behind a mended delay cell. After the mend
-and in every legalization round, each clock net whose loads are all port registers and some of them more
-than 0.3 ns early now gets a cell ahead of its driver (``rdc_trim_early_registers``). Every trial of this
-round ends with all 431 port registers within 0.27 ns of the mean at ss, inside the ECO's 0.35 ns window.
+**Port registers.** The three registers that ended 0.53 ns early sat on a delay buffer that the slew mend had made
+a clkbuf_2, and a second group of 14 ended 0.38 ns early behind a mended delay cell. After the mend and in every
+legalization round, each clock net whose loads are all port registers and some of them more than 0.3 ns early now
+gets a cell ahead of its driver (``rdc_trim_early_registers``). Every trial of this round ends with all 431 port
+registers within 0.27 ns of the mean at ss, inside the ECO's 0.35 ns window.
 
-Trial 14 meets the conditions for detailed routing (no overflow, setup +0.06 ns, clock transition within
-the limit on the global route), so its global route was taken on through the flow's detailed route
-(``do-5_2_route`` at 4 threads). That run had not ended when this record was written. It stood at 29,551
-violations after the first pass (10 min) and 14,169 after the second.
+Trial 14 meets the conditions for detailed routing (no overflow, setup +0.06 ns, clock transition within the limit
+on the global route), so its global route was taken on through the flow's detailed route (``do-5_2_route`` at 4
+threads). That run had not ended when this record was written. It stood at 29,551 violations after the first pass
+(10 min) and 14,169 after the second.
 
 What was not run in this round, and open points
 ------------------------------------------------
 
-* Two runs of commit 0028b59 at 4 threads (trials 14 and 14b) did not give the same database. The logs agree
-  line by line up to the SRAM leaf step, which picked 4, 11 and 5 leaves of clkdlybuf4s18_2, clkbuf_8 and
-  clkdlybuf4s15_2 in the first run and 9, 2 and 9 in the second (SRAM clock pins -0.497 to -0.176 against
-  -0.461 to -0.236 ns of the mean). The hold repair then inserted 735 and 777 buffers. The picks read the
-  timer after each resize, and why they differ between runs is not known. Trials 11 to 13 were run once.
-* The clock-path limit on the global route is met by trial 14 but not by trial 14b: at ss, six pins reach
-  0.207 to 0.221 ns. One is an SRAM clock pin driven by a leaf resized to a clkdlybuf4s cell, and five are
-  on one net of the tree builder's gated tree behind a clock gate in lane 3 (the same kind of net reached
-  0.193 ns in trial 13). The margin of the SRAM leaf pick (60 % of the limit on placement estimates) is too
-  thin for a delay cell on the global route, and the gated tree has no margin of its own there.
-* The global-route setup slack still rests on detours of the first global route. Those are not caused by the
-  clock stage, and no trial of this round changes them. Trial 11 shows that one such detour on a weak
-  driver costs 1.6 ns. Hold on the global route is -0.01 to -0.22 ns, on SRAM address pins driven by registers
-  directly on leaf buffers, and is left to the repair on the routed database.
-* The SRAM clock target (0.3 ns ahead of the mean) was chosen from trials 11 and 12 only. A target per macro
-  from its own input and output slacks was not tried.
-* The flow's own figures on the global route and the same parasitics read afresh with the flow's constraints
-  differ by up to 0.23 ns (trial 13: -0.06 against +0.17 ns), since the port budgets are measured again in
-  each session.
-* The antenna repair of the clock nets relies on the repair skipping special nets. That holds for this
-  OpenROAD build and is not documented for the command.
-* The run was at 4 threads throughout, against the flow's 8. The detailed route of trial 14 did not finish
-  in this round, so its violations and the flow's final timing report are not known. Extraction, the ECO
-  loop and sign-off were not run on any database of this round.
+* Two runs of commit 0028b59 at 4 threads (trials 14 and 14b) did not give the same database. The logs agree line
+  by line up to the SRAM leaf step, which picked 4, 11 and 5 leaves of clkdlybuf4s18_2, clkbuf_8 and
+  clkdlybuf4s15_2 in the first run and 9, 2 and 9 in the second (SRAM clock pins -0.497 to -0.176 against -0.461 to
+  -0.236 ns of the mean). The hold repair then inserted 735 and 777 buffers. The picks read the timer after each
+  resize, and why they differ between runs is not known. Trials 11 to 13 were run once.
+* The clock-path limit on the global route is met by trial 14 but not by trial 14b: at ss, six pins reach 0.207 to
+  0.221 ns. One is an SRAM clock pin driven by a leaf resized to a clkdlybuf4s cell, and five are on one net of the
+  tree builder's gated tree behind a clock gate in lane 3 (the same kind of net reached 0.193 ns in trial 13). The
+  margin of the SRAM leaf pick (60 % of the limit on placement estimates) is too thin for a delay cell on the
+  global route, and the gated tree has no margin of its own there.
+* The global-route setup slack still rests on detours of the first global route. Those are not caused by the clock
+  stage, and no trial of this round changes them. Trial 11 shows that one such detour on a weak driver costs 1.6
+  ns. Hold on the global route ranges from -0.22 to +0.02 ns in this round, on SRAM address pins driven by
+  registers directly on leaf buffers, and is left to the repair on the routed database.
+* The SRAM clock target (0.3 ns ahead of the mean) was chosen from trials 11 and 12 only. A target per macro from
+  its own input and output slacks was not tried.
+* The flow's own figures on the global route and the same parasitics read afresh with the flow's constraints differ
+  by up to 0.23 ns (trial 13: -0.06 against +0.17 ns). The cause was not read.
+* The antenna repair of the clock nets relies on the repair skipping special nets. That holds for this OpenROAD
+  build and is not documented for the command.
+* The run was at 4 threads throughout, against the flow's 8. The detailed route of trial 14 did not finish in this
+  round, so its violations and the flow's final timing report are not known. Extraction, the ECO loop and sign-off
+  were not run on any database of this round.
