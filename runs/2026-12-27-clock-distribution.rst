@@ -259,8 +259,25 @@ registers within 0.27 ns of the mean at ss, inside the ECO's 0.35 ns window.
 
 Trial 14 meets the conditions for detailed routing (no overflow, setup +0.06 ns, clock transition within the limit
 on the global route), so its global route was taken on through the flow's detailed route (``do-5_2_route`` at 4
-threads). That run had not ended when this record was written. It stood at 29,551 violations after the first pass
-(10 min) and 14,169 after the second.
+threads). It ended with 0 violations after 46 min 45 s, from 29,551 after the first pass and 3,310 after the
+fourth, with 2,271,236 um of wire (met1 to met4) and 286,129 vias. Its own antenna check found 105 nets over the
+ratio, since the flow repairs antennas only on the global routes. The flow's finishing steps (``do-5_3_fillcell``
+to ``do-6_report``, 2 min 33 s) then gave the final report on extracted parasitics, whose worst setup path is again
+a ``csb0`` from ``test_mode``, behind an SRAM leaf with a clock cell ahead:
+
+.. code-block:: text
+
+   tns max -0.06
+   wns max -0.04
+   clk_smp period_min = 13.37 fmax = 74.79
+   max slew violation count 3867
+   max cap violation count 69
+   setup violation count 2
+   hold violation count 24
+
+The worst hold path of that report is a removal check from ``test_mode`` at -0.13 ns, and the worst
+register-to-register hold path is at -0.05 ns. The clock stage took 9 min 21 s to 9 min 38 s at 4 threads in trials
+11 to 14b (6 min 23 s in trial 9), and each global route with the hook 8 min 55 s to 9 min 50 s.
 
 What was not run in this round, and open points
 ------------------------------------------------
@@ -285,6 +302,6 @@ What was not run in this round, and open points
   by up to 0.23 ns (trial 13: -0.06 against +0.17 ns). The cause was not read.
 * The antenna repair of the clock nets relies on the repair skipping special nets. That holds for this OpenROAD
   build and is not documented for the command.
-* The run was at 4 threads throughout, against the flow's 8. The detailed route of trial 14 did not finish in this
-  round, so its violations and the flow's final timing report are not known. Extraction, the ECO loop and sign-off
-  were not run on any database of this round.
+* The run was at 4 threads throughout, against the flow's 8. The 105 antenna nets after the detailed route were not
+  repaired, and the ECO loop and sign-off were not run on any database of this round. The flow's final report reads
+  its own extraction, which was not checked against sign-off's.
