@@ -12,7 +12,8 @@ edge of every slice, and the clocks, resets, ``seq_start`` and an AHB-Lite port 
 These notes are for ``LINES`` = 32. The slice is specified in *Oruro-RDC receive delay-and-sum slice*, and its
 ports and registers are given in *Oruro-RDC ports and registers*. Figures measured on a layout name their run.
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner. The
-databases of the present flow have not been signed off yet, and their figures replace these once they are.
+databases of the present flow (run 2026-12-26-rebuild-r3) fail sign-off on their clock tree, so both sets of
+figures are given where they differ.
 
 Abutment
 ========
@@ -185,12 +186,12 @@ Database                                 ``psum_in``    ``psum_out``
 =======================================  =============  ==============
 A of run 2026-12-25-sram-output-net      2.334 ns       2.200 ns
 B of run 2026-12-26-b-corner             not recorded   not recorded
-rebuilt databases                        not measured   not measured
+A and B of run 2026-12-26-rebuild-r3     2.399 ns       1.735 ns
 =======================================  =============  ==============
 
-With the A's figures, a link between two slices takes 2.334 + 2.200 + 0.4 = 4.93 ns of the 13.333 ns. Because
-every minimum is 0 ns, the slices' own sign-off covers hold on the link only when both slices see the same mean
-clk_smp arrival. Any skew of clk_smp between neighbouring slices comes off the setup margin when the lower slice
+With the first A's figures, a link between two slices takes 2.334 + 2.200 + 0.4 = 4.93 ns of the 13.333 ns, and with
+the rebuild's 2.399 + 1.735 + 0.4 = 4.53 ns. Because every minimum is 0 ns, the slices' own sign-off covers hold
+on the link only when both slices see the same mean clk_smp arrival. Any skew of clk_smp between neighbouring slices comes off the setup margin when the lower slice
 is clocked early and off the hold margin when it is clocked late. The specification sets no limit on that skew.
 
 The pattern link needs no rule of its own. Its budgets leave 6.233 ns inside each slice, and
@@ -271,17 +272,17 @@ table macro (two)                  1 mW assumed, charged 5 mW in sign-off, since
 slice at tt, workload run          129.6 mW for A (run 2026-12-25-sram-output-net), 129.8 mW for B
                                    (run 2026-12-26-b-corner)
 static IR drop limit               2 % per rail
-block's own static IR drop         0.046 % on both rails (0.821 mV on VDD, 0.82 mV on VSS) with
+block's own static IR drop         0.293 % on VDD (5.28 mV) and 0.219 % on VSS (3.95 mV) with
                                    ideal supplies at its met5 pins, A of run
-                                   2026-12-25-sram-output-net, and the same on B
+                                   2026-12-26-rebuild-r3; 0.046 % on the grid of run
+                                   2026-12-25-sram-output-net
 =================================  =================================================================
 
 Sign-off reports the slice's power as an estimate, because the macros' power is only what their Liberty and the
 assumed figures give. The drop is measured with every met5 pin shape of the slice held ideal at 1.8 V or 0 V,
 so it assumes that the chip's grid brings both supplies to every stripe without loss. The drop of the chip's own
 grid down to the stripes adds to it. The specification gives 2 % per rail and does not divide it between the
-chip's grid and the block, whose own drop is checked against the whole 2 %. Once the rebuilt databases are
-signed off, their figure replaces the one above.
+chip's grid and the block, whose own drop is checked against the whole 2 %.
 
 The B stepping
 ==============
@@ -353,5 +354,5 @@ The parasitics are extracted once for each corner, in a session of their own, wi
 that corner. Each timing model is written on its own corner's parasitics, and the constraint files on the slow
 ones.
 
-``make handoff`` and ``make handoff-b`` last ran on the signed-off A and B, and have not yet run on the rebuilt
-databases.
+``make handoff`` and ``make handoff-b`` ran on the A and B of run 2026-12-26-rebuild-r3, which fail sign-off on
+their clock tree, so their views are not for release.

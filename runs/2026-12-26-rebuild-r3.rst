@@ -444,5 +444,222 @@ therefore comes from three passes run with three sets of scripts (commits 74ff3f
 ``make eco-a`` from a clean build with the present scripts has not been made. The picture
 ``runs/2026-12-26-rebuild-r3-a-layout.png`` shows it (metals only, ``make layout-picture``).
 
-Not run yet: B's ECO, both whole sign-off runs, the own scripts on the rebuilt databases (the clock-tree
-transition check ran on the routed base only), and ``eco_count`` on the new A.
+B's ECO
+-------
+
+``make eco`` ran B's loop on the A database (B's constraints, hold margin 0.03 ns, 8 threads) beside A's sign-off.
+Its first pass took 16 minutes: 2 changed nets routed again, one cell added. Its check left 12 transition pins over
+B's 1.0 ns limit, all on clock nets of A's tree (``clock_far_2/A`` 1.24 ns and ``clkbuf_leaf_122_clk_smp/A`` 1.23
+ns on ``clknet_5_31_0_clk_smp``, and five leaf-buffer inputs on another upper net at 1.02 to 1.05 ns). B keeps
+A's tree, so its second pass could not mend them, left the same 24 misses (12 in each mode), and the loop stopped
+and chose the first pass:
+
+.. code-block:: text
+
+   pass 1: 24 misses (router 0, antennas 0)
+     func_b.sdc setup 0.651 hold 0.073 setup_misses 0 hold_misses 0 slew_misses 12 cap_misses 0 clock_misses 43 unrouted_misses 0
+     changes: added 1 resized 0 moved 0 removed 0 of 42742 instances: 0.00 % added or resized, 0.00 % moved
+   pass 2 left no fewer misses than pass 1; the loop stops
+   eco_b_p1 chosen, 24 misses
+
+The picture ``runs/2026-12-26-rebuild-r3-b-layout.png`` shows B (``make layout-picture-b``).
+
+Sign-off of the rebuilt A and B
+-------------------------------
+
+``tests/signoff.sh`` ran on A as soon as A was written (``NUM_CORES=4``, beside B's ECO and a clock-stage trial)
+and on B once B was written (``NUM_CORES=8``), at commit d9aa70f, whose ECO scripts are those of commit 802c8a1.
+``make signoff`` as one command did not run: its stages were already built, and its two sign-off runs were run
+this way to finish sooner. The tables are written by ``runs/compare.py`` from the two runs' ``report.json``
+against the last signed-off databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, run 2026-12-25-sram-output-net
+     - A, rebuild
+   * - verdict
+     - PASS
+     - FAIL
+   * - checks not passed
+     - none
+     - clocks (fail), goals (open)
+   * - setup slack func ss_100C_1v60 (ns)
+     - 0.804
+     - 0.651
+   * - setup slack func tt_025C_1v80 (ns)
+     - 4.556
+     - 4.402
+   * - setup slack func ff_n40C_1v95 (ns)
+     - 4.993
+     - 4.881
+   * - hold slack func ss_100C_1v60 (ns)
+     - 0.314
+     - 0.233
+   * - hold slack func tt_025C_1v80 (ns)
+     - 0.133
+     - 0.042
+   * - hold slack func ff_n40C_1v95 (ns)
+     - 0.100
+     - 0.019
+   * - worst transition func ss
+     - 1.341 ns, 0 over
+     - 0.9146 ns, 0 over
+   * - worst capacitance func ss
+     - 17.84 fF, 0 over
+     - 24.78 fF, 0 over
+   * - register clock slew func tt
+     - 128.23 ps
+     - 200.8 ps
+   * - port skew clk_smp func ss
+     - 0.43046 ns
+     - 0.54723 ns
+   * - antenna
+     - 0 nets break an antenna rule
+     - 0 nets break an antenna rule
+   * - DRC markers
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - static IR drop (%)
+     - 0.046
+     - 0.293
+   * - die area (um2)
+     - 4,528,103
+     - 4,528,103
+   * - standard-cell area (um2)
+     - 407,857
+     - 402,235
+   * - cells and macros over the core (%)
+     - 73.8
+     - 73.7
+   * - placed cells
+     - 45,377
+     - 42,732
+   * - power (mW)
+     - 129.6
+     - 129.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B, run 2026-12-26-b-corner
+     - B, rebuild
+   * - verdict
+     - PASS
+     - FAIL
+   * - checks not passed
+     - none
+     - clocks (fail), electrical (fail), goals (open)
+   * - setup slack func ss_100C_1v60 (ns)
+     - 0.409
+     - 0.651
+   * - setup slack func tt_025C_1v80 (ns)
+     - 4.552
+     - 4.402
+   * - setup slack func ff_n40C_1v95 (ns)
+     - 4.990
+     - 4.881
+   * - hold slack func ss_100C_1v60 (ns)
+     - 0.262
+     - 0.287
+   * - hold slack func tt_025C_1v80 (ns)
+     - 0.095
+     - 0.130
+   * - hold slack func ff_n40C_1v95 (ns)
+     - 0.046
+     - 0.071
+   * - worst transition func ss
+     - 0.9482 ns, 0 over
+     - 1.252 ns, 12 over
+   * - worst capacitance func ss
+     - 16.45 fF, 0 over
+     - 24.78 fF, 0 over
+   * - register clock slew func tt
+     - 128.97 ps
+     - 200.8 ps
+   * - port skew clk_smp func ss
+     - 0.44546 ns
+     - 0.54723 ns
+   * - antenna
+     - 0 nets break an antenna rule
+     - 0 nets break an antenna rule
+   * - DRC markers
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - static IR drop (%)
+     - 0.046
+     - 0.293
+   * - die area (um2)
+     - 4,528,103
+     - 4,528,103
+   * - standard-cell area (um2)
+     - 411,526
+     - 402,245
+   * - cells and macros over the core (%)
+     - 73.9
+     - 73.7
+   * - placed cells
+     - 45,702
+     - 42,733
+   * - power (mW)
+     - 129.8
+     - 129.4
+
+Both verdicts are SIGNOFF FAIL (27 checks passed each). The failures:
+
+=============  =====================================================  ============================================
+level, check   what it found                                          cause
+=============  =====================================================  ============================================
+A and B,       port skew of clk_smp 0.547 ns at ss (at most 0.5), 51  The 50 pattern registers of the far group on
+clocks         of 431 port registers over; register clock pins at     ``clknet_5_31_0_clk_smp`` hang on one
+               tt 200.8 ps (at most 150), 51 of 6,275 over, worst     clkbuf_16 (``clock_far_2``). Its input is
+               ``pattern.first_stage[100]``                           still that net, which runs 1.6 mm from its
+                                                                      driver and reaches 1.25 ns at ss, and its
+                                                                      output carries 50 registers over up to 400
+                                                                      um. The step groups by span alone, and the
+                                                                      loop's check counts neither the register
+                                                                      clock slew at tt nor the port skew, so the
+                                                                      third pass ended with 0 misses.
+B, electrical  12 pins over B's 1.0 ns transition at ss, 1.252 ns at  The same upper nets of A's tree, which B may
+               ``clock_far_2/A``                                      not change.
+A and B,       die area 4,528,100 um2 against 3,510,000 um2           The outline goal, pending as before.
+goals (open)
+=============  =====================================================  ============================================
+
+The own scripts passed on both databases except the clock-tree check, and on A the pre-freeze count estimate:
+
+==================  ==========================================  ==========================================
+own check           A                                           B
+==================  ==========================================  ==========================================
+psum paths          2.399 ns in, 1.735 ns out (6.46 ns)         the same
+hold share          602 cells, 1.50 %                           603 cells, 1.50 %
+floorplan rules     all hold, 25.2 % of the free core           the same
+clock_slew          FAIL: 446, 340 and 137 pins over 0.2 ns at  FAIL: the same pins
+                    ss, tt and ff (1.252 ns worst)
+scan flush          PASS, 8 chains                              PASS
+pattern stages      PASS                                        PASS
+four-state reset    PASS, outputs known in 400 cycles           PASS
+eco_count (A)       FAIL: 0.00 % added or resized, 0.00 %       
+                    moved, 12 clock pins over 1.0 ns left
+change count (B)                                                PASS: 1 added, 0 resized, 0 moved
+==================  ==========================================  ==========================================
+
+The clock-tree figures are worse than the routed base's (439, 274 and 129 pins over, 1.048 ns worst): the base
+had the registers behind their delay cells, and the far group's buffer now sees the long net's edge. The static IR
+drop rose from 0.046 % to 0.293 % on VDD with the grid that keeps its straps 11.04 um off the macro edges (R3-2),
+well within 2 %.
+
+What follows is the tree, not another ECO step: the channel-laid distribution of the run record *Clock
+distribution along the channels* bounds every clock net's load and length, which the far-group step only patches.
+A shorter far-group span with a repeater on the long net was not tried.
+
+Not run: ``make signoff`` as one command from a clean build, a ``make eco-a`` run of the present scripts from the
+first pass, and ``make handoff`` and ``make handoff-b`` on the rebuilt databases.

@@ -83,3 +83,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27-clock-distribution,clock tree,0.506,0.0,0.028,,,,commit 0028b59 at 4 threads on the rebuild placement of commit cf59dda; setup at ss and hold the worst of ss tt and ff on placement estimates (flow SDC); SRAM clock pins 0.18 to 0.50 ns ahead of the mean at ss; 0 clock pins over 0.2 ns (0.181 ns); 735 hold buffers; every port register within 0.27 ns of the mean
 2026-12-27-clock-distribution,global route and antennas,0.06,0.0,-0.01,0,,,"commit 0028b59 at 4 threads; flow SDC on global-route parasitics (flow report); 10,591 diodes, clock nets repaired first; 0 clock pins over 0.2 ns at ss, tt and ff in both modes (0.187 ns)"
 2026-12-27-clock-distribution,detailed route,-0.04,-0.06,-0.13,,0,,"commit 0028b59 at 4 threads; do-5_2_route on trial 14's global route, 0 violations in 46 min 45 s; flow final report (do-6_report, own extraction): 2 setup and 24 hold endpoints, worst setup on an SRAM csb0 from test_mode; 105 antenna nets after routing"
+2026-12-26-rebuild-r3,ECO B pass 1,0.651,0.0,0.073,,0,,"commit 802c8a1 scripts at 8 threads; ECO check on flow extraction (func_b.sdc); 12 clock pins over B's 1.0 ns on A's tree; 1 added; second pass no better, first chosen"
+2026-12-26-rebuild-r3,sign-off A,0.651,0.0,0.019,,0,402235,commit d9aa70f; SIGNOFF FAIL (27 passed; clocks failed: port skew 0.547 ns at ss and 51 register clock pins at 200.8 ps at tt; goals open); own clock_slew 446 pins over at ss
+2026-12-26-rebuild-r3,sign-off B,0.651,0.0,0.071,,0,402245,commit d9aa70f; SIGNOFF FAIL (27 passed; clocks and electrical failed: 12 clock pins over 1.0 ns; goals open); 0.00 % added or resized and 0.00 % moved

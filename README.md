@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-<img src="runs/2026-12-26-rebuild-r3-base-layout.png" alt="Routed base of the rebuild of commit cf59dda, before the ECO, metals only (run 2026-12-26-rebuild-r3)" width="360">
+<img src="runs/2026-12-26-rebuild-r3-a-layout.png" alt="A of the rebuild, metals only (run 2026-12-26-rebuild-r3, commit d9aa70f)" width="360">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for placing four slices in the chip in
@@ -16,58 +16,55 @@ How each database was built is in the run records under [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Two things stand between it and sign-off:
+The design is **not signed off**. Both steppings were rebuilt for review findings R3-1 to R3-5 (*Oruro-RDC design
+review*) in run 2026-12-26-rebuild-r3: the flow of commit cf59dda to the routed base, A's ECO loop in three passes
+(scripts of commits 74ff3f2, dcfaa81 and 802c8a1), then B's ECO and both sign-off runs with the own scripts at
+commit d9aa70f. `signoff run` gives:
 
-- The outline goal of the locked limits (die area at most 3,510,000 um2, the specification's 45 % utilization)
-  is not met: the die is 4,528,100 um2. Of the outlines tried, only the flow's own routes (specification,
-  *RTL freeze*). It stands in `signoff/pending` for both steppings.
-- The RTL, the power grid, the clock tree and both ECO stages changed after the last signed-off databases, for
-  review findings R3-1 to R3-4 (*Oruro-RDC design review*). The rebuild of both steppings from a clean checkout
-  has reached the routed base (commit cf59dda: global route clean, detailed route 0 violations) and A's ECO
-  loop. The first pass of that loop ran to its check (188 misses), and sign-off's timing, routing and layout
-  checks on its database, with trial second passes, found five faults in the ECO scripts: two SRAM output nets
-  left unrouted, a clock delay cell left driving 16 registers, detoured SRAM output nets over their capacitance,
-  a second pass that could not start, and one that stopped in the detailed route on idle clock delay cells. Each
-  is fixed (run record *Rebuild after review R3*), and A's loop was started again from its first pass. No pass
-  after the first has yet run to its check, B's ECO and both whole sign-off runs have not run, and so no
-  database of the present commit is signed off.
+- **A: SIGNOFF FAIL**, 27 checks passed, `clocks` failed, `goals` open (the outline).
+- **B: SIGNOFF FAIL**, 27 checks passed, `clocks` and `electrical` failed, `goals` open (the outline).
 
-The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner, built
-with the RTL of commit 915274a and the flow of commits f8bd9c8 to b5461b5. Both gave SIGNOFF PASS (29 and 30
-checks) before the outline goal was locked, and both would now end SIGNOFF OPEN on that goal. They can no longer be
-rebuilt from this commit. The table gives their figures, and the rebuilt ones where the rebuild has reached them.
+Every failure is on the clock tree. The third ECO pass moved 50 pattern registers, which the schedule had put on
+an upper tree net 1.6 mm from its driver, behind one clkbuf_16 beside them. That buffer's input is still the long
+net, so the 51 register clock pins behind it see 200.8 ps at tt (sign-off's limit 150 ps) and arrive 0.547 ns
+after the mean at ss (port skew, limit 0.5 ns), and B's 1.0 ns transition limit fails on 12 pins of the same nets
+(1.252 ns worst). The tree builder's upper nets reach up to 2,483 um, and the own clock-tree check finds 446 pins
+over the 0.2 ns clock-path limit at ss. A distribution laid along the channels met that limit on placement
+estimates and routed to 0 violations in a trial, but it is not yet in the flow (run record *Clock distribution
+along the channels*, patch in runs/). The outline goal stays open as before (specification, *RTL freeze*).
 
-| target (specification) | last signed-off A and B | rebuild: routed base, and A's first ECO pass (sign-off's own checks, scripts before the fixes; the fixed first pass's own check: setup +0.680 ns, 15 hold endpoints, 62 transition pins, 0 unrouted nets) |
-|---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | A setup +0.804 ns, TNS 0; B +0.409 ns | routed base +0.032 ns (flow's own report); first pass +0.636 ns, TNS 0 |
-| no hold violation | A +0.100 ns at ff; B +0.046 ns at ff | routed base -0.111 ns (flow's own report); first pass -0.018, -0.069 and -0.074 ns at ss, tt and ff (16 endpoints at ff) |
-| transition 1.5 ns (B 1.0 ns) | A 1.341 ns worst; B 0.948 ns | first pass 72 pins over at ss (3.98 ns worst), 6 over their capacitance |
-| clock transition 0.2 ns at every tree pin, every corner (added for R3-3) | not met: 416 pins over at ss on A, up to 0.951 ns | not met: routed base 439 pins over at ss (worst 1.048 ns), 274 at tt; a tree rebuilt to it (patch in runs/) left 2,056 tracks of global-route overflow |
-| clock port skew 0.5 ns | A 0.430 ns; B 0.445 ns at ss | after the clock stage, every port register within 0.5 ns of the mean (worst +0.246 ns at ss, placement estimates); first pass 0.612 ns (3 registers over); register clock pins at tt: 51 over 150 ps (552 ps worst) |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | A and B: 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | routed base: global route 0 overflow, detailed route 0 violations; first pass: 0 router violations, 0 antenna nets, 2 open nets; DRC and LVS not run |
-| static IR drop within 2 % per rail | A 0.046 % | not measured yet |
-| beam sample every 4 cycles; psum in to out at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | bench passes all 11 runs on the RTL of 8b21856, with the new runs `reset_access` and `reset_ports` (function run of commit 537e071) |
-| utilization 45 % of the free core | 16.5 % at synthesis, 25.6 % routed (A); the place-and-route tools' figure, cells and macros over the whole core, is 73.3 % | 20.9 % placed, 26.0 % routed base (415,420 um2); 73.4 % as the tools report it |
-| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2 | 4,528,100 um2, open |
-| hold buffers under 8 % of cell area | A 1.59 % | not measured yet |
-| B: at most 2 % added or resized, 1 % moved | 0.97 % and 0.16 % | not yet run |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.8 % branches | 93.3 % (28 of 30) and 100 %; 100 % lines, 98.9 % branches (function run of commit 537e071) |
-| about 38,000 cells | 26,044 at synthesis (RTL 915274a) | 26,146 at synthesis (RTL 8b21856) |
+| target (specification) | A, rebuild (run 2026-12-26-rebuild-r3, commit d9aa70f) | B, rebuild (same run) | last signed-off A and B (runs 2026-12-25-sram-output-net, 2026-12-26-b-corner) |
+|---|---|---|---|
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | A +0.804 ns; B +0.409 ns |
+| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | A +0.100 ns at ff; B +0.046 ns |
+| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | A 1.341 ns; B 0.948 ns |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | A 128 ps, 0.430 ns; B 129 ps, 0.445 ns |
+| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | not met (416 pins over at ss on A) |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | the same |
+| static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | 0.046 % (grid before R3-2) |
+| psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | A 2.334 ns, 2.200 ns |
+| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | 4, 3 and 2 |
+| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | A 25.6 %; 73.8 % |
+| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | 4,528,100 um2 |
+| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | A 1.59 % |
+| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | 0.97 % and 0.16 % |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 % |
+| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,044 at synthesis |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
-macros (16.5 % at synthesis). Placement and routing tools report cells and macros together over the whole core,
-which is 73.3 % on the last A, because the ten macros take 64 % of the core. The block is macro-dominated and
-its channels are full; it is not a sparse layout.
+macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on the rebuilt
+A, because the ten macros take 64 % of the core. The block is macro-dominated and its channels are full; it is not
+a sparse layout. The own scripts on both rebuilt databases pass psum paths, hold share, floorplan rules, scan
+flush through all 8 chains, pattern stages and the four-state reset, and B's change count; the clock-tree check
+fails on both, and the pre-freeze estimate of B's count (`eco_count`) on A fails on the same 12 clock pins. The
+figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*.
 
-Closed in this commit: the first AHB transfer after `hresetn` rises is served (R3-1); the power grid keeps its
-straps and via stacks off the macro edges and the global router is told what the via stacks take (R3-2); B and A
-each run one generic ECO loop with no coordinates or net names (R3-2); one thread count for every stage (R3-4).
-The integration notes and the hand-off views with parasitics and a timing model for each corner are in place;
-`make handoff` ran on the last signed-off A's database to try them. Open: the rebuild and its sign-off, the
-outline goal, the clock-transition limit (the tree builder's own options leave 331 to 985 pins over; run record
-*Tree builder options against the clock-path limit*), the port-skew figure on a routed database, the pre-freeze
-estimate of B's count (`eco_count`, listed in `signoff/pending`), and release 1.0, which waits for the rebuilt
-A and B. Weaknesses:
+Closed: the first AHB transfer after `hresetn` rises is served (R3-1); the power grid keeps its straps and via
+stacks off the macro edges, and A and B each close with one generic ECO loop with no coordinates or net names
+(R3-2); one thread count for every stage (R3-4); a short README with both utilization figures (R3-5). Open: the
+clock tree (R3-3, and the sign-off failures above), the outline goal, `eco_count`, a `make eco-a` run of the
+present scripts from a clean build, the hand-off views of the rebuilt databases, and release 1.0. `signoff/pending`
+lists the open items with their figures. Weaknesses:
 
 - The first AHB transfer after `hresetn` relies on AMBA's rule that masters drive IDLE in reset. A bench trial
   with a NONSEQ transfer driven while `hresetn` was low saw `hreadyout` low in reset, and a reset that falls again
