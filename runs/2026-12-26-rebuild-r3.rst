@@ -462,7 +462,9 @@ and chose the first pass:
    pass 2 left no fewer misses than pass 1; the loop stops
    eco_b_p1 chosen, 24 misses
 
-The picture ``runs/2026-12-26-rebuild-r3-b-layout.png`` shows B (``make layout-picture-b``).
+The picture ``runs/2026-12-26-rebuild-r3-b-layout.png`` shows B (``make layout-picture-b``). Its change list
+against A, as ``flow/eco_detail.tcl`` writes it, is ``runs/2026-12-26-rebuild-r3-b-changes.txt``: one hold
+buffer (``hold10497``, dlygate4sd3_1).
 
 Sign-off of the rebuilt A and B
 -------------------------------
@@ -661,5 +663,9 @@ What follows is the tree, not another ECO step: the channel-laid distribution of
 distribution along the channels* bounds every clock net's load and length, which the far-group step only patches.
 A shorter far-group span with a repeater on the long net was not tried.
 
-Not run: ``make signoff`` as one command from a clean build, a ``make eco-a`` run of the present scripts from the
-first pass, and ``make handoff`` and ``make handoff-b`` on the rebuilt databases.
+``make handoff`` and ``make handoff-b`` then ran on the rebuilt A and B (about 2 minutes each) and wrote every
+view: GDS, abstract LEF, netlist, SPEF and Liberty at ss, tt and ff, and SDC for func and shift, with B's change
+list. Since both databases fail sign-off, the views are not for release, and none is committed.
+
+Not run: ``make signoff`` as one command from a clean build, and a ``make eco-a`` run of the present scripts from
+the first pass.
