@@ -63,7 +63,8 @@ Closed: the first AHB transfer after `hresetn` rises is served (R3-1); the power
 stacks off the macro edges, and A and B each close with one generic ECO loop with no coordinates or net names
 (R3-2); one thread count for every stage (R3-4); a short README with both utilization figures (R3-5). Open: the
 clock tree (R3-3, and the sign-off failures above), the outline goal, `eco_count`, a `make eco-a` run of the
-present scripts from a clean build, the hand-off views of the rebuilt databases, and release 1.0. `signoff/pending`
+present scripts from a clean build, and release 1.0 (`make handoff` and `make handoff-b` ran on the rebuilt
+databases, whose views are not for release while sign-off fails). `signoff/pending`
 lists the open items with their figures. Weaknesses:
 
 - The first AHB transfer after `hresetn` relies on AMBA's rule that masters drive IDLE in reset. A bench trial
