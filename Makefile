@@ -90,7 +90,7 @@ picture: $(RESULTS)/3_place.odb
 
 # Clock tree
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $(STAMPS)/place flow/config.mk:Clock\ tree flow/clock.tcl flow/clock_repair.tcl flow/eco_lib.tcl
+	@$(STAMP) $@ $(STAMPS)/place flow/config.mk:Clock\ tree flow/clock.tcl flow/clock_repair.tcl flow/clock_tree.tcl flow/eco_lib.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
 	$(ORFS) NUM_CORES=$(THREADS) do-cts

@@ -490,10 +490,28 @@ and met4, whose resistance per micron is a sixth of met1's and met2's; the nets 
 registers use met1 to met4 like signals. Antennas are repaired with diodes on the global routes, with a 30%
 margin on the ratio, before detailed routing.
 
-The clock tree is built without the tree builder's latency balancing and dummy loads. With them, 19 delay
-buffers put the ungated registers about 2 ns after the gated ones at ss. Without them, one tree of about 2,500
-sinks (registers and clock gates) is 5 to 6 buffers deep, and the SRAM clock pins join the nearest ungated leaf
-net after the tree is built.
+The tree builder runs without its latency balancing and dummy loads. With them, 19 delay buffers put the
+ungated registers about 2 ns after the gated ones at ss. Of its tree for clk_smp only the lowest level is kept:
+the leaf buffers, each driving a cluster of about eight registers or clock gates, and the gated branches below
+the clock gates. Its upper levels put their branch points on macros, so the last level drove leaf buffers up to
+2.5 mm away and missed the clock-path limit. In their place the clock stage lays a distribution along the
+channels. Every strip of the core that no macro with its halo covers, across the whole core in x or in y, is a
+channel (three vertical and six horizontal ones on this floorplan), and every wire and buffer of the
+distribution lies on their centre lines, so no buffer stands on a macro and no path crosses one. A driver takes
+at most 85 fF of wire and pins and at most 12 loads, about 0.17 ns of transition for a clkbuf_16 at ss; a larger
+group of loads is cut in two where the two halves' spans add up least. Repeaters bring every path to the same
+depth, 18 stages from the port to every leaf buffer, and stages at the heads of the short branches balance the
+delay, since a repeater that drives little wire is faster than one on a long path. Leaf buffers are sized for
+60% of the clock-path limit on placement estimates.
+
+Each SRAM clock pin has a leaf buffer of its own beside the pin. The port budgets into a macro count from the
+mean register arrival, and most registers sit behind a clock gate or a port-schedule buffer, so a macro clocked
+at leaf depth came up to 0.9 ns before that mean at ss, which an input path into ``csb0`` could not afford. Each
+SRAM leaf is therefore sized so that its clock pins come 0.3 ns ahead of the mean at ss, with one delay cell
+ahead where sizing leaves it more than 0.15 ns early. At the mean itself the hold repair put about a third of its
+buffers ahead of SRAM inputs. hclk keeps the tree builder's tree, which meets the limit as it is. The clock nets
+get their antenna diodes first, on the first global route, so that the reroutes that the repair makes for other
+nets never take a clock net on a detour.
 
 The last repairs of A are made on the routed database in three passes, on parasitics extracted at the slow,
 typical and fast corners, with placement estimates for every net that they change. The first pass starts with

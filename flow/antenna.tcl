@@ -19,20 +19,54 @@
 # macro input a gate area, so nets into the macros count too.
 set block [ord::get_db_block]
 utl::info FLW 981 "Nets over the antenna ratio before repair: [check_antennas]"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc rdc_lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  return $locked
 }
+
+# Clock nets first
+#
+# The repair reroutes every net that it gives a diode, and a reroute late in
+# the repair finds the channels full: a clock leaf net 50 um across came back
+# as a loop of about 640 um (0.14 pF), and its pins reached 0.436 ns at ss.
+# The clock nets are therefore repaired on the first route, with every other
+# net marked special, which the repair skips. They are then held special
+# themselves, so that the repair of the other nets never reroutes them.
+set clock_nets {}
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $net } else { lappend signal_nets $net }
+}
+
 # The reroute of the diodes' nets may leave some overflow for the detailed
 # router, as the first route may (GLOBAL_ROUTE_ARGS): on the rebuild after
 # review R3 the first round's 5,774 diodes, beside the SRAM output buffers
 # that placement now holds, stopped it on GRT-0232 with a clean first route.
 # The repair's own allowance lets it go on; the router's set from outside
 # did not reach it.
+set locked [rdc_lock_placed $block]
+foreach net $signal_nets { $net setSpecial }
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+foreach net $signal_nets { $net clearSpecial }
+lappend locked {*}[rdc_lock_placed $block]
+set clock_diodes 0
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr clock_diodes }
+  }
+}
+utl::info FLW 958 "$clock_diodes antenna diodes on [llength $clock_nets] clock nets, repaired ahead of the others."
+
+foreach net $clock_nets { $net setSpecial }
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+foreach net $clock_nets { $net clearSpecial }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set diodes 0
