@@ -4,7 +4,8 @@
 # Appends one line to RDC_CHECK_OUT: the mode's SDC, then the worst setup and
 # hold slack (ns) and the counts of setup and hold endpoints, transition and
 # capacitance pins, clock nets over the clock-path transition limit, at
-# the slow, typical and fast corners together, and nets with no wire. flow/eco_loop.sh adds the
+# the slow, typical and fast corners together, port registers outside the
+# port skew window at the slow corner, and nets with no wire. flow/eco_loop.sh adds the
 # router's and the antenna check's counts and decides on the next pass.
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/eco_lib.tcl
@@ -39,14 +40,32 @@ foreach entry $clock_over {
   lassign $entry net worst
   utl::info FLW 941 [format "Clock net %s at %.3f ns, over %.3f ns." [$net getName] $worst $clock_limit]
 }
+# Port registers outside sign-off's window round the mean clock arrival of
+# all the clock's registers (0.5 ns with macros). The session's arrival
+# property gives the latest corner, so this reads the slow corner only, where
+# the tree's delays and their spread are largest. The loop counts these, so
+# that a pass that leaves port skew out of the window is not taken as clean:
+# the rebuild after review R3 ended its loop with 0 misses while sign-off
+# found 51 port registers 0.547 ns late.
+set skew_count 0
+foreach port {clk_smp hclk} {
+  set mean [rdc_mean_arrival [rdc_clock_sinks $block $port]]
+  foreach clk [rdc_port_clock_pins $block $port] {
+    set offset [expr {[rdc_arrival $clk] - $mean}]
+    if {abs($offset) > 0.5} {
+      incr skew_count
+      utl::info FLW 944 [format "Port register %s at %+.3f ns of the %s mean, outside 0.5 ns." [$clk getName] $offset $port]
+    }
+  }
+}
 set unrouted [rdc_unrouted_nets $block]
 foreach net $unrouted { utl::info FLW 943 "Net [$net getName] has no wire." }
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-set line [format "%s setup %.3f hold %.3f setup_misses %d hold_misses %d slew_misses %d cap_misses %d clock_misses %d unrouted_misses %d" \
-  [file tail $::env(RDC_SDC)] $setup $hold $setup_count $hold_count $slew_count $cap_count [llength $clock_over] [llength $unrouted]]
+set line [format "%s setup %.3f hold %.3f setup_misses %d hold_misses %d slew_misses %d cap_misses %d clock_misses %d skew_misses %d unrouted_misses %d" \
+  [file tail $::env(RDC_SDC)] $setup $hold $setup_count $hold_count $slew_count $cap_count [llength $clock_over] $skew_count [llength $unrouted]]
 set out [open $::env(RDC_CHECK_OUT) a]
 puts $out $line
 close $out

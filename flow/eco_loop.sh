@@ -12,7 +12,8 @@
 # RDC_ECO_CHECK_SDC.
 #
 # Stopping rule: the loop ends after the first pass whose check finds no
-# miss (setup, hold, transition, capacitance, router violations, antennas),
+# miss (setup, hold, transition, capacitance, port skew, router violations,
+# antennas),
 # or after a pass that leaves no fewer misses than the pass before, or after
 # RDC_ECO_PASSES passes (4 unless set). Clock nets over the clock-path limit
 # are printed but not counted, since no pass repairs the tree's transition. The pass
