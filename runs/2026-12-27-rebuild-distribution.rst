@@ -1,0 +1,85 @@
+Rebuild with the clock distribution
+===================================
+
+The clock stage now lays clk_smp's distribution along the channels (specification, *Power grid and routing*),
+taken into the flow from the trial of run record *Clock distribution along the channels* at commit ebf5cdb. A and
+B are rebuilt with it from an empty build folder on a new machine: nothing of the earlier rebuild's databases was
+at hand. Every stage ran at the flow's 8 threads (``THREADS`` in the Makefile) unless this record says otherwise.
+The RTL is that of the earlier rebuild (commit 8b21856).
+
+Placement
+---------
+
+``make place`` (commit a544228, whose placement inputs ebf5cdb leaves unchanged) took 24 minutes from synthesis
+on: synthesis 40 s, the floorplan stage 562 s (most of it the flow's repair at the floorplan), global placement
+601 s, the placement repair 89 s and detailed placement 105 s.
+
+=====================================  ======================================
+figure                                 value
+=====================================  ======================================
+standard cells after synthesis         26,156 (and the ten macros)
+cell area after placement              333,980 um2, 20.9 % of the free core
+                                       (1,595,347 um2)
+scan chains                            8 (97 flops on hclk, 882 or 883 on
+                                       clk_smp in each of the others)
+floorplan rules (check_floorplan)      all hold
+=====================================  ======================================
+
+Clock stage
+-----------
+
+``make cts`` took 735 s. The distribution is the trial's to the line (its report repeats trial 9's: 316 leaf
+buffers, 161 drivers and 110 repeaters, 18 stages, leaf buffers from 4.822 to 5.546 ns at ss and 5.510 to
+5.882 ns after 31 balance stages). The lines that differ from the trial are those of the SRAM leaves and the
+hold repair:
+
+.. code-block:: text
+
+   [INFO FLW-0955] clk_smp: 20 SRAM leaf buffers (clkdlybuf4s18_2 11 clkdlybuf4s15_2 9), 20 clock cells ahead of
+                   them; SRAM clock pins from -0.374 to -0.236 ns of the mean 6.654 ns at the slow corner (target
+                   -0.300 ns).
+   [INFO RSZ-0032] Inserted 791 hold buffers.
+   [INFO FLW-0966] Clock network on placement estimates, worst corner: 0 pins over 0.200 ns, worst 0.181 ns at
+                   clkbuf_3_0__f_hclk/A.
+   [INFO FLW-0988] clk_smp: mean arrival 6.682 ns at the slow corner; 431 port registers, 0 early and 0 late by
+                   more than 0.50 ns; worst capture.beat_valid$_DFF_PN0_/CLK at -0.270 ns.
+
+Repeatability. The trial's two runs of one commit at 4 threads gave different SRAM leaves and hold buffers. Here
+the clock stage ran twice at 8 threads, at the same time, in two clones of commit ebf5cdb on byte-equal copies of
+the placement: the two ``4_cts.odb`` are byte-equal (``cmp``), and the two logs differ only in the line of run
+time and memory. Only one pair of runs was made, so this shows that the stage can repeat at 8 threads, not why
+it did not at 4.
+
+Global route
+------------
+
+``make route``: the global route left no overflow (2,855,337 um of guides). 924 nets were over the antenna ratio
+before the repair; the clock nets' pass put 7 diodes on the 1,593 clock nets, and the rest of the repair brought
+the count to 10,314 diodes. The flow's own figures at the end of the step, on global-route parasitics with the
+flow's constraints: setup +0.18 ns, hold -0.01 ns, TNS 0. The clock-path transition was not read on these
+parasitics (the trial's hook is not part of the flow).
+
+Detailed route
+--------------
+
+The global route took 636 s with its antenna repair, and the detailed route 2,854 s (47 min 34 s) to 0
+violations (28,998 after the first pass, 3,032 after the fourth), with 2,273,085 um of wire on met1 to met4 and
+286,115 vias. Its own antenna check lists 118 nets over the ratio, since the flow repairs antennas only on the
+global routes; the ECO's rounds repair them. The flow's final report (``6_finish.rpt``, its own extraction, the
+flow's constraints with the test controls free, two corners):
+
+.. code-block:: text
+
+   tns max -0.14
+   wns max -0.05
+   clk_smp period_min = 13.39 fmax = 74.71
+   max slew violation count 3476
+   max cap violation count 93
+   setup violation count 3
+   hold violation count 14
+
+The worst setup endpoint is an SRAM ``csb0`` from ``test_mode``, as in the trial. The worst hold path is a
+removal check from ``test_mode`` at -0.01 ns, and the worst register-to-register hold path -0.04 ns. The
+transition and capacitance counts are against the flow's 1.0 ns limit, before A's repairs. The tools report 74 %
+utilization (cells and macros over the core). A's ECO loop (``make signoff``, which goes on into ``make eco-a``)
+started on this database at 20:58.
