@@ -83,3 +83,17 @@ removal check from ``test_mode`` at -0.01 ns, and the worst register-to-register
 transition and capacitance counts are against the flow's 1.0 ns limit, before A's repairs. The tools report 74 %
 utilization (cells and macros over the core). A's ECO loop (``make signoff``, which goes on into ``make eco-a``)
 started on this database at 20:58.
+
+``tests/physical/clock_slew.tcl`` on the routed base, with the parasitics that A's first ECO pass extracted from it
+(the flow's extraction, not sign-off's), meets the clock-path limit in all six corner and mode sessions:
+
+======  ======================================  ===========================================
+corner  pins over 0.2 ns (of 9,486)             worst
+======  ======================================  ===========================================
+ss      0                                       0.197 ns at ``clkbuf_leaf_78_clk_smp/A``
+tt      0                                       0.121 ns at the same pin
+ff      0                                       0.088 ns at ``clkbuf_3_5__f_hclk/A``
+======  ======================================  ===========================================
+
+The tree builder's tree of the earlier rebuild had 439 pins over at ss (1.048 ns worst) on the same kind of
+parasitics (run record *Rebuild after review R3*). The margin at ss is 3 ps, on one leaf buffer's input.
