@@ -265,6 +265,14 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { dict set drivers [string map {\\ {}} [$iterm getName]] [$net getName] }
   }
 }
+# An input port drives its net too: on the rebuild with the clock
+# distribution, pat_in[26] was over the capacitance limit that its driving
+# cell sets, on a net whose first route had detoured.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  dict set drivers [$bterm getName] [$net getName]
+}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
   if {![dict exists $drivers $pin_name]} { utl::error FLW 954 "Capacitance report names $pin_name, which drives no signal net." }
