@@ -30,15 +30,19 @@ pin_access
 global_route -start_incremental -allow_congestion
 foreach name $names {
   set net [$block findNet $name]
-  if {[llength [$net getBTerms]]} { utl::error FLW 950 "$name has a port; it can't move to a new net." }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   set type [$net getSigType]
   set pins [$net getITerms]
+  # A port's net moves with its port: pat_in[26] of the rebuild with the
+  # clock distribution was over its capacitance limit on a detoured route.
+  set ports [$net getBTerms]
   foreach pin $pins { $pin disconnect }
+  foreach port $ports { $port disconnect }
   odb::dbNet_destroy $net
   set net [odb::dbNet_create $block ${name}_renet]
   $net setSigType $type
   foreach pin $pins { $pin connect $net }
+  foreach port $ports { $port connect $net }
   $net rename $name
 }
 utl::info FLW 949 "[llength $names] nets moved to new nets: $names"
