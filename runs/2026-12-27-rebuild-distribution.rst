@@ -97,3 +97,9 @@ ff      0                                       0.088 ns at ``clkbuf_3_5__f_hclk
 
 The tree builder's tree of the earlier rebuild had 439 pins over at ss (1.048 ns worst) on the same kind of
 parasitics (run record *Rebuild after review R3*). The margin at ss is 3 ps, on one leaf buffer's input.
+
+Sign-off's own clock check on the routed base (``signoff run signoff/oruro_rdc.toml --only clocks -D
+results=build/flow/results/sky130hd/oruro_rdc/base -D odb=6_final.odb -j 4``, 313 s; a partial run, so no
+sign-off) passed all 16 items: register clock pins at 114.45 ps at tt against 150 ps (0 of 6,275 over), and port
+skew of clk_smp 0.363 ns at ss, 0.213 ns at tt and 0.132 ns at ff against 0.5 ns (0 of 431 port registers over;
+hclk 0.028 ns at ss). The earlier rebuild's A failed this check at 200.8 ps and 0.547 ns after its ECO.
