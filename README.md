@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-<img src="runs/2026-12-26-rebuild-r3-a-layout.png" alt="A of the rebuild, metals only (run 2026-12-26-rebuild-r3, commit d9aa70f)" width="360">
+<img src="runs/2026-12-26-rebuild-r3-a-layout.png" alt="A of the rebuild after review R3, metals only (run 2026-12-26-rebuild-r3, commit d9aa70f)" width="360">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for placing four slices in the chip in
@@ -16,56 +16,60 @@ How each database was built is in the run records under [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Both steppings were rebuilt for review findings R3-1 to R3-5 (*Oruro-RDC design
-review*) in run 2026-12-26-rebuild-r3: the flow of commit cf59dda to the routed base, A's ECO loop in three passes
-(scripts of commits 74ff3f2, dcfaa81 and 802c8a1), then B's ECO and both sign-off runs with the own scripts at
-commit d9aa70f. `signoff run` gives:
+The design is **not signed off**. Review finding R3-3 asked for one clock transition at every clock-tree pin,
+and the tree builder's tree missed it (446 pins over 0.2 ns at ss on the last complete build). The flow now lays
+clk_smp's tree above the leaf buffers as a distribution along the channels (specification, *Power grid and
+routing*; commit ebf5cdb), and A and B are being rebuilt with it from an empty build folder (run
+2026-12-27-rebuild-distribution). So far:
+
+- The routed base (the flow of commit ebf5cdb) meets the 0.2 ns clock-path limit at every corner and mode, 0.197
+  ns worst at ss (`tests/physical/clock_slew.tcl` on the flow's extraction), and sign-off's clock check passes on
+  it (`signoff run --only clocks`: 114.45 ps at tt against 150 ps, port skew 0.363 ns at ss against 0.5 ns).
+- The clock stage ran twice at 8 threads and wrote byte-equal databases.
+- A's ECO loop (`make signoff`, scripts of commit be77ab5) had not finished its first pass when this landed;
+  B's ECO, both sign-off runs and the own scripts have not run on the new tree.
+
+The last complete build is run 2026-12-26-rebuild-r3 (commit d9aa70f, the tree builder's tree):
 
 - **A: SIGNOFF FAIL**, 27 checks passed, `clocks` failed, `goals` open (the outline).
 - **B: SIGNOFF FAIL**, 27 checks passed, `clocks` and `electrical` failed, `goals` open (the outline).
 
-Every failure is on the clock tree. The third ECO pass moved 50 pattern registers, which the schedule had put on
-an upper tree net 1.6 mm from its driver, behind one clkbuf_16 beside them. That buffer's input is still the long
-net, so the 51 register clock pins behind it see 200.8 ps at tt (sign-off's limit 150 ps) and arrive 0.547 ns
-after the mean at ss (port skew, limit 0.5 ns), and B's 1.0 ns transition limit fails on 12 pins of the same nets
-(1.252 ns worst). The tree builder's upper nets reach up to 2,483 um, and the own clock-tree check finds 446 pins
-over the 0.2 ns clock-path limit at ss. A distribution laid along the channels met that limit on placement
-estimates and routed to 0 violations in a trial, but it is not yet in the flow (run record *Clock distribution
-along the channels*, patch in runs/). The outline goal stays open as before (specification, *RTL freeze*).
+Its failures are all on the clock tree: 51 register clock pins behind one buffer on a 1.6 mm upper net saw 200.8
+ps at tt and arrived 0.547 ns after the mean at ss, and B's 1.0 ns transition limit failed on 12 pins of the same
+nets. The outline goal stays open (specification, *RTL freeze*).
 
-| target (specification) | A, rebuild (run 2026-12-26-rebuild-r3, commit d9aa70f) | B, rebuild (same run) | last signed-off A and B (runs 2026-12-25-sram-output-net, 2026-12-26-b-corner) |
+| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base with the distribution, before A's ECO (run 2026-12-27-rebuild-distribution, flow of commit ebf5cdb) |
 |---|---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | A +0.804 ns; B +0.409 ns |
-| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | A +0.100 ns at ff; B +0.046 ns |
-| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | A 1.341 ns; B 0.948 ns |
-| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | A 128 ps, 0.430 ns; B 129 ps, 0.445 ns |
-| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | not met (416 pins over at ss on A) |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | the same |
-| static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | 0.046 % (grid before R3-2) |
-| psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | A 2.334 ns, 2.200 ns |
-| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | 4, 3 and 2 |
-| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | A 25.6 %; 73.8 % |
-| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | 4,528,100 um2 |
-| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | A 1.59 % |
-| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | 0.97 % and 0.16 % |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 % |
-| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,044 at synthesis |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | -0.05 ns on 3 endpoints (flow's report, before repair) |
+| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | -0.04 ns register to register (flow's report) |
+| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 3,476 pins over the flow's 1.0 ns, before repair |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | 114.45 ps; 0.363 ns (`--only clocks`) |
+| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over; 0.197 ns worst at ss |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 118 antenna nets before A's ECO |
+| static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | not run |
+| psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | not run |
+| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | the same RTL |
+| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | 20.9 % after placement; 74 % as the tools report it |
+| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
+| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (791 hold buffers at the clock stage) |
+| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | the same RTL |
+| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,156 at synthesis |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
-macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on the rebuilt
-A, because the ten macros take 64 % of the core. The block is macro-dominated and its channels are full; it is not
-a sparse layout. The own scripts on both rebuilt databases pass psum paths, hold share, floorplan rules, scan
-flush through all 8 chains, pattern stages and the four-state reset, and B's change count; the clock-tree check
-fails on both, and the pre-freeze estimate of B's count (`eco_count`) on A fails on the same 12 clock pins. The
-figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*.
+macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on the A of
+run 2026-12-26-rebuild-r3, because the ten macros take 64 % of the core. The block is macro-dominated and its
+channels are full; it is not a sparse layout. On that A and B the own scripts pass psum paths, hold share,
+floorplan rules, scan flush through all 8 chains, pattern stages and the four-state reset, and B's change count;
+the clock-tree check fails on both, and the pre-freeze estimate of B's count (`eco_count`) on A fails on the same
+12 clock pins. Those figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*; the new
+base's from the run record *Rebuild with the clock distribution*.
 
 Closed: the first AHB transfer after `hresetn` rises is served (R3-1); the power grid keeps its straps and via
 stacks off the macro edges, and A and B each close with one generic ECO loop with no coordinates or net names
 (R3-2); one thread count for every stage (R3-4); a short README with both utilization figures (R3-5). Open: the
-clock tree (R3-3, and the sign-off failures above), the outline goal, `eco_count`, a `make eco-a` run of the
-present scripts from a clean build, and release 1.0 (`make handoff` and `make handoff-b` ran on the rebuilt
-databases, whose views are not for release while sign-off fails). `signoff/pending`
-lists the open items with their figures. Weaknesses:
+clock tree (R3-3) until A and B are signed with the distribution, the outline goal, `eco_count`, and release 1.0
+(hand-off views from signed databases). `signoff/pending` lists the open items with their figures. Weaknesses:
 
 - The first AHB transfer after `hresetn` relies on AMBA's rule that masters drive IDLE in reset. A bench trial
   with a NONSEQ transfer driven while `hresetn` was low saw `hreadyout` low in reset, and a reset that falls again
@@ -75,6 +79,9 @@ lists the open items with their figures. Weaknesses:
   minimum 160 ns gives the same result, so no legal test can kill them.
 - The reset runs release the two resets at few phases of the two clocks (three lags for `rst_smp_n` alone, one
   for the rest).
+- The clock distribution meets the clock-path limit at ss by 3 ps on the routed base, and its antenna repair of
+  clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD build does and its
+  manual does not state.
 
 ## Tools
 
@@ -100,7 +107,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `python3 tests/physical/change_count.py A_LIST B_LIST` | B's instances added, resized and moved against A |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
-The test command is `make ci`. A clean clone of commit 107afe6 passed its 9 steps in 24.8 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a clock-stage run on the same machine; later commits change only documents, run records and `signoff/pending`. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 28095ac passed its 9 steps in 29.7 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside A's ECO loop on the same machine; later commits change only ECO scripts, which `make ci` does not run, documents, run records and `signoff/pending`. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
