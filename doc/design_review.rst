@@ -87,11 +87,13 @@ R3-2   high      B's route closed only through a box cut round   The macro grid'
 R3-3   medium    Five clock gates saw up to 0.556 ns of clock    One clock-path limit of 0.2 ns at   tests/physical/clock_slew.tcl
                  transition at tt (301 tree pins over 0.2 ns),   every corner in both modes' SDC,    in make signoff, at every
                  since sign-off's clock slew counts register     derived from sign-off's 150 ps at   corner and mode
-                 clock pins only.                                tt. Open: the tree builder's tree
-                                                                 misses it, and a distribution laid
-                                                                 along the channels, which meets it
-                                                                 on placement estimates, is still a
-                                                                 trial (patch in runs/).
+                 clock pins only.                                tt. The tree builder's upper
+                                                                 levels missed it, so the clock
+                                                                 stage lays a distribution along
+                                                                 the channels (commit ebf5cdb); its
+                                                                 routed base meets the limit (0.197
+                                                                 ns worst at ss). Open until A and
+                                                                 B are signed with it.
 R3-4   medium    The recorded build ran its stages at six        One thread count, set once in the   the runs table's thread
                  different thread counts, and a stage repeats    Makefile, for every stage.          column
                  exactly only at its own count.

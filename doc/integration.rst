@@ -12,8 +12,10 @@ edge of every slice, and the clocks, resets, ``seq_start`` and an AHB-Lite port 
 These notes are for ``LINES`` = 32. The slice is specified in *Oruro-RDC receive delay-and-sum slice*, and its
 ports and registers are given in *Oruro-RDC ports and registers*. Figures measured on a layout name their run.
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner. The
-databases of the present flow (run 2026-12-26-rebuild-r3) fail sign-off on their clock tree, so both sets of
-figures are given where they differ.
+databases of run 2026-12-26-rebuild-r3 fail sign-off on their clock tree, so both sets of figures are given where
+they differ. The flow now lays the clock distribution along the channels (run 2026-12-27-rebuild-distribution), and
+A and B have not yet been made and signed with it; its clock latency differs from both (6.43 ns mean register
+arrival of clk_smp at ss on the routed base, sign-off's figure).
 
 Abutment
 ========
