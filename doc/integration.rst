@@ -14,8 +14,9 @@ ports and registers are given in *Oruro-RDC ports and registers*. Figures measur
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner. The
 databases of run 2026-12-26-rebuild-r3 fail sign-off on their clock tree, so both sets of figures are given where
 they differ. The flow now lays the clock distribution along the channels (run 2026-12-27-rebuild-distribution), and
-A and B have not yet been made and signed with it; its clock latency differs from both (6.43 ns mean register
-arrival of clk_smp at ss on the routed base, sign-off's figure).
+A and B have not yet been made and signed with it. Its clock latency is longer: the mean register
+arrival of clk_smp at ss is 6.43 ns on its routed base (sign-off's figure), against 4.34 ns on the routed tree of
+run 2026-12-26-rebuild-r3 (the ECO's own reading).
 
 Abutment
 ========
