@@ -86,3 +86,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26-rebuild-r3,ECO B pass 1,0.651,0.0,0.073,,0,,"commit 802c8a1 scripts at 8 threads; ECO check on flow extraction (func_b.sdc); 12 clock pins over B's 1.0 ns on A's tree; 1 added; second pass no better, first chosen"
 2026-12-26-rebuild-r3,sign-off A,0.651,0.0,0.019,,0,402235,commit d9aa70f; SIGNOFF FAIL (27 passed; clocks failed: port skew 0.547 ns at ss and 51 register clock pins at 200.8 ps at tt; goals open); own clock_slew 446 pins over at ss
 2026-12-26-rebuild-r3,sign-off B,0.651,0.0,0.071,,0,402245,commit d9aa70f; SIGNOFF FAIL (27 passed; clocks and electrical failed: 12 clock pins over 1.0 ns; goals open); 0.00 % added or resized and 0.00 % moved
+2026-12-27-rebuild-distribution,detailed placement,,,,,,333980,"commit a544228 (placement inputs as ebf5cdb) at 8 threads from an empty build folder; 20.9 % of the free core; 8 scan chains; floorplan rules hold"
+2026-12-27-rebuild-distribution,clock tree,,,,,,,"commit ebf5cdb at 8 threads; distribution along the channels; 0 clock pins over 0.2 ns on placement estimates (0.181 ns); 791 hold buffers; every port register within 0.27 ns of the mean; two runs byte-equal"
+2026-12-27-rebuild-distribution,global route and antennas,0.18,0.0,-0.01,0,,,"commit ebf5cdb at 8 threads; flow SDC on global-route parasitics (flow report); 10314 diodes, 7 on clock nets"
+2026-12-27-rebuild-distribution,detailed route and finish,-0.05,-0.14,-0.04,,0,,"commit ebf5cdb at 8 threads; 0 violations in 47 min 34 s; flow final report (own extraction, flow SDC); 3476 transition misses against 1.0 ns; 118 antenna nets; own clock_slew 0 pins over at every corner (0.197 ns at ss); signoff --only clocks pass (114.45 ps at tt, port skew 0.363 ns)"
