@@ -78,8 +78,9 @@ flow's constraints with the test controls free, two corners):
    setup violation count 3
    hold violation count 14
 
-The worst setup endpoint is an SRAM ``csb0`` from ``test_mode``, as in the trial. The worst hold path is a
-removal check from ``test_mode`` at -0.01 ns, and the worst register-to-register hold path -0.04 ns. The
+The worst setup endpoint is an SRAM ``csb0`` from ``test_mode``, as in the trial. The worst hold path is
+register to register at -0.04 ns at the fast corner (a scan path from lane 1's ``contribution[13]`` to lane 0's),
+and the worst removal check, from ``test_mode``, is at -0.01 ns. The
 transition and capacitance counts are against the flow's 1.0 ns limit, before A's repairs. The tools report 74 %
 utilization (cells and macros over the core). A's ECO loop (``make signoff``, which goes on into ``make eco-a``)
 started on this database at 20:58.
