@@ -104,3 +104,36 @@ results=build/flow/results/sky130hd/oruro_rdc/base -D odb=6_final.odb -j 4``, 31
 sign-off) passed all 16 items: register clock pins at 114.45 ps at tt against 150 ps (0 of 6,275 over), and port
 skew of clk_smp 0.363 ns at ss, 0.213 ns at tt and 0.132 ns at ff against 0.5 ns (0 of 431 port registers over;
 hclk 0.028 ns at ss). The earlier rebuild's A failed this check at 200.8 ps and 0.547 ns after its ECO.
+
+A's ECO loop, first pass
+------------------------
+
+``make signoff`` went on from the routed base into ``make eco-a`` (``flow/eco_loop.sh``, 8 threads). Its first
+start, with the scripts of commit 28095ac, stopped in the repair session after 25 minutes:
+
+.. code-block:: text
+
+   [ERROR FLW-0954] Capacitance report names pat_in[26], which drives no signal net.
+
+The input port ``pat_in[26]`` was over the capacitance limit that its driving cell sets, on a net whose first
+route had detoured, and the step that lists nets for fresh guides knew only cell outputs as drivers. Commit
+dec5567 takes an input port as its net's driver, and commit be77ab5 lets the fresh-guides step (``flow/eco_renet.tcl``)
+move a port's net, which it refused before, with the port. The loop was started again at 21:24 on the scripts of
+commit be77ab5; its repair session repeated the stopped one's figures line for line up to that point:
+
+* clock schedule on the routed tree: the port registers lay from -0.381 ns to within the 0.5 ns window of the
+  mean (6.752 ns at ss, on the session's parasitics); 26 port registers on 4 leaves more than 0.35 ns early got
+  a delay buffer each (clkbuf_4 or clkdlybuf4s18_1), after which the worst lay at -0.351 ns. No delay cell was
+  retuned, no clock buffer was idle and no clock net had far registers.
+* 5 SRAM outputs buffered at the pin; transition repair: 339 pins over before, 264 cells resized and 100 buffers
+  added, then two rounds on the nets still over 0.95 ns (178, then 42 nets; 132 resized, 201 buffers)
+* setup: 4 cells resized (-0.069 to +0.137 ns on the session's parasitics); hold: 36 endpoints, 8 hold buffers
+* 57 nets still over 0.95 ns or their capacitance limit, ``pat_in[26]`` among them, and 9 clock nets that the
+  schedule made, given fresh guides (66 nets moved to new nets); 1,237 changed nets routed again
+
+Its detailed route stopped once on DRT-1231 (no access point on the ``RESET_B`` pin of
+``regs.event_register[9].length_stored[9]``) after 10 minutes; the script took that net's wires off and the
+second attempt routed to 0 violations (21,008 after its first pass). The antenna rounds then found 136 nets over
+the ratio after the route, and 27 after the first round's repair and reroute. The second round's reroute was
+running when this record was last written (00:40, 3 h 16 min into the pass); the pass's check, B's ECO, both
+sign-off runs and the own scripts had not run.
