@@ -128,8 +128,9 @@ commit be77ab5; its repair session repeated the stopped one's figures line for l
 * 5 SRAM outputs buffered at the pin; transition repair: 339 pins over before, 264 cells resized and 100 buffers
   added, then two rounds on the nets still over 0.95 ns (178, then 42 nets; 132 resized, 201 buffers)
 * setup: 4 cells resized (-0.069 to +0.137 ns on the session's parasitics); hold: 36 endpoints, 8 hold buffers
-* 57 nets still over 0.95 ns or their capacitance limit, ``pat_in[26]`` among them, and 9 clock nets that the
-  schedule made, given fresh guides (66 nets moved to new nets); 1,237 changed nets routed again
+* 57 nets still over 0.95 ns or their capacitance limit, ``pat_in[26]`` among them, and 9 nets that the
+  incremental global route left without guides, 4 of them the clock nets of the new delay buffers, given fresh
+  guides (66 nets moved to new nets); 1,237 changed nets routed again
 
 Its detailed route stopped once on DRT-1231 (no access point on the ``RESET_B`` pin of
 ``regs.event_register[9].length_stored[9]``) after 10 minutes; the script took that net's wires off and the
