@@ -105,6 +105,9 @@ sign-off) passed all 16 items: register clock pins at 114.45 ps at tt against 15
 skew of clk_smp 0.363 ns at ss, 0.213 ns at tt and 0.132 ns at ff against 0.5 ns (0 of 431 port registers over;
 hclk 0.028 ns at ss). The earlier rebuild's A failed this check at 200.8 ps and 0.547 ns after its ECO.
 
+The picture ``runs/2026-12-27-rebuild-distribution-base-layout.png`` shows the routed base, metals only, drawn by
+``flow/layout_picture.py`` from its GDS (``6_final.gds`` of the base, 1200 pixels wide).
+
 A's ECO loop, first pass
 ------------------------
 
