@@ -138,6 +138,7 @@ commit be77ab5; its repair session repeated the stopped one's figures line for l
 Its detailed route stopped once on DRT-1231 (no access point on the ``RESET_B`` pin of
 ``regs.event_register[9].length_stored[9]``) after 10 minutes; the script took that net's wires off and the
 second attempt routed to 0 violations (21,008 after its first pass). The antenna rounds then found 136 nets over
-the ratio after the route, and 27 after the first round's repair and reroute. The second round's reroute was
-running when this record was last written (00:40, 3 h 16 min into the pass); the pass's check, B's ECO, both
-sign-off runs and the own scripts had not run.
+the ratio after the route, 27 after the first round's repair and reroute (about 55 minutes), and 2 after the
+second's (about 70 minutes, its reroute ending at 0 violations). The third and last round's repair and reroute
+were running when this record was last written (01:01, 3 h 37 min into the pass); the pass's check, B's ECO,
+both sign-off runs and the own scripts had not run.

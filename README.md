@@ -26,7 +26,8 @@ routing*; commit ebf5cdb), and A and B are being rebuilt with it from an empty b
   ns worst at ss (`tests/physical/clock_slew.tcl` on the flow's extraction), and sign-off's clock check passes on
   it (`signoff run --only clocks`: 114.45 ps at tt against 150 ps, port skew 0.363 ns at ss against 0.5 ns).
 - The clock stage ran twice at 8 threads and wrote byte-equal databases.
-- A's ECO loop (`make signoff`, scripts of commit be77ab5) had not finished its first pass when this landed;
+- A's ECO loop (`make signoff`, scripts of commit be77ab5) was in the last antenna round of its first pass when
+  this landed (2 nets over the ratio left, 0 router violations);
   B's ECO, both sign-off runs and the own scripts have not run on the new tree.
 
 The last complete build is run 2026-12-26-rebuild-r3 (commit d9aa70f, the tree builder's tree):
