@@ -119,6 +119,7 @@ module oruro_rdc #(
   // Register interface
   rdc_ahb ahb (
     .hclk               (hclk),
+    .hreset_pin_n       (hresetn),
     .hreset_n           (hclk_reset_n),
     .smp_reset_n        (smp_reset_n),
     .hsel               (hsel),

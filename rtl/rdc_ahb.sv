@@ -3,10 +3,11 @@
 // low until the acknowledge toggle comes back through four flops with an OKAY or an ERROR. While our view of
 // the clk_smp reset shows that domain in reset, the handshake is held clear and every transfer gets the
 // two-cycle ERROR response. A transfer that arrives while the reset synchronizer still holds us is kept in two
-// flops without reset and waits until we are out of reset and that view has settled.
+// flops cleared by the hresetn pin itself, and waits until we are out of reset and that view has settled.
 
 module rdc_ahb (
   input  logic        hclk,
+  input  logic        hreset_pin_n,
   input  logic        hreset_n,
   input  logic        smp_reset_n,
   input  logic        hsel,
@@ -75,13 +76,20 @@ module rdc_ahb (
   assign settled = settle_stages[1];
 
   // Transfers while held in reset
-  // These flops have no reset because they must work at hclk edges 1 and 2 after hresetn rises, while the
-  // synchronizer still holds the rest of the slave. An accept at edge 1 is kept over edge 2 while the bus stalls
-  // its data phase, and both flops clear at the first edge out of reset. In reset they clear within two edges,
-  // because masters drive IDLE there.
-  always_ff @(posedge hclk) begin
-    early_accept <= accept & !hreset_n;
-    early_held <= early_accept & !hready & !hreset_n;
+  // These flops must work at hclk edges 1 and 2 after hresetn rises, while the synchronizer still holds the rest
+  // of the slave, so the pin clears them without a synchronizer. They are 0 from the fall of hresetn, which
+  // keeps hreadyout high through every reset. Their release needs no retiming: at an edge close to the rise of
+  // the pin a master is still in reset and drives IDLE, so their input is 0 there and they stay 0 whichever way
+  // the release falls. An accept at edge 1 is kept over edge 2 while the bus stalls its data phase, and both
+  // flops clear at the first edge out of reset.
+  always_ff @(posedge hclk or negedge hreset_pin_n) begin
+    if (!hreset_pin_n) begin
+      early_accept <= 1'b0;
+      early_held <= 1'b0;
+    end else begin
+      early_accept <= accept & !hreset_n;
+      early_held <= early_accept & !hready & !hreset_n;
+    end
   end
 
   assign early_pending = early_accept | early_held;

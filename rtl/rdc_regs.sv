@@ -182,6 +182,8 @@ module rdc_regs #(parameter int LINES = 32) (
   assign weight_write_data = command_write_data[7:0];
 
   // Access sequence
+  // A read still waiting for the prefetch, in the table read pipeline or for the weights is dropped while we see
+  // hclk in reset: the hclk side asked for it before its reset and waits for no answer, so none may reach it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       decode_pending <= 1'b0;
@@ -191,9 +193,9 @@ module rdc_regs #(parameter int LINES = 32) (
       weight_write <= 1'b0;
     end else begin
       decode_pending <= start;
-      table_waiting <= table_read_ready & !table_read;
-      read_pipe <= {read_pipe[1:0], table_read};
-      weight_pending <= weight_read;
+      table_waiting <= table_read_ready & !table_read & hclk_running;
+      read_pipe <= {read_pipe[1:0], table_read} & {3{hclk_running}};
+      weight_pending <= weight_read & hclk_running;
       weight_write <= written & weight_hit;
     end
   end
