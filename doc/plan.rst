@@ -574,28 +574,17 @@ Only the nets that its repairs change lose their wires, the global route covers 
 keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
 repaired after the detailed route only.
 
-At the north-east corner of ``delay_table[1]`` A's route uses every track: met2 on every track between the
-macro and the VDD met4 strap 4.26 um east of it, and met1 on every track of the GCell row above the macro. The
-strap's via stacks take four met2 tracks that the global router counts as free, since their pads cross no GCell
-edge. B's incremental global route laid 33 vertical guides of changed nets across that column and 15 across
-that row, and its detailed route did not close there. So after the global route, the changed nets whose guides
-cross the corner's six GCells (x 1600.8 to 1614.6 um, y 1449.0 to 1469.7 um) move to new nets of the same name.
-The global route then lays their guides afresh with the corner's capacity taken away (``flow/eco_b_reguide.tcl``),
-which leaves 6 guides across the column and 6 across the row. Nets with a pin in the corner still cross it.
+B runs in passes of ``flow/eco_loop.sh`` (``make eco``) on A's routed database, as A's last repairs do, but without
+their clock and setup steps. Every pass repairs on the parasitics extracted from the routes of the pass before (A's,
+for the first), gives fresh guides to the nets still within 5% of the transition limit or over their capacitance
+limit, and is checked in both of B's modes. Its changes are counted against A. The loop ends after the first pass
+whose check finds no miss, after a pass that leaves no fewer misses than the one before, or after four passes, and
+the pass with the fewest misses is the B database.
 
-B's first pass judges the nets that it changes on placement estimates. A second pass (``flow/eco_b2.tcl``)
-therefore reads the parasitics extracted from the first pass's routes, repairs the nets within 5 % of 1.0 ns
-as the first pass does, and repairs hold. Its global route keeps off the same corner. A net that is still over
-after the repairs, which sizing can't mend and whose wire the resizer does not count as long because it
-measures wires on placement, moves to a new net in a session of its own (``flow/eco_renet.tcl``), so that it
-gets fresh guides. Every net without wires whose guides cross the corner moves with it: a net can lose its
-wires in the repair session without being on the change list, and it then keeps its old guides. Only the nets
-that the pass changes are routed again, and its change count stays against A.
-
-Keeping the corner clear has a cost: a net that turns there goes round it. On B of commit 6ee876f one such net
-(``net6354``, a buf_12 east of ``delay_table[1]`` to a register 600 um west) came out at 1.659 ns at ss, after the
-second pass's repairs had been judged on its old route. A third pass therefore runs the second pass's script
-on the second pass's routed database (``eco_b3``), and its result is the B database.
+The power grid keeps every met4 strap 11.04 um off the macro edges (the 4.14 um row halo and one GCell), so no strap
+or via stack stands in the tracks where a macro's pins leave. The via stacks in the GCells next to that halo have
+met2 pads that cross no GCell edge, and the global route takes the tracks that they block off those GCells' met2
+capacity.
 
 RTL freeze
 ==========
