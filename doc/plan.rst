@@ -589,14 +589,16 @@ capacity.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 915274a. It changed after the freeze for review finding R3-1, in which a transfer in
-the first two hclk cycles after ``hresetn`` rose was answered OKAY and dropped, and commit 8b21856 is now the last
-change to ``rtl/``. Later RTL changes need a reason from a report, a failing test or a review finding. Synthesis of
-the RTL of commit 8b21856 at ``LINES`` = 32 (``make synth``) gives 26,146 standard cells with 263,439 um2, besides
-the ten macros. That is 102 cells (4 of them flip-flops) and 623 um2 more than the 26,044 cells and 262,816 um2 of
-commit 915274a, and the derivation below keeps the figures of commit 915274a, on which the outline goal rests. The
-A and B databases and their sign-off runs were built from the RTL of commit 915274a and have not been built again
-from commit 8b21856.
+The RTL was frozen at commit 915274a, and a later change needs a reason from a report, a failing test or a review
+finding. Commit 8b21856 changed the AHB slave for review finding R3-1, in which a transfer in the first two hclk
+cycles after ``hresetn`` rose was answered OKAY and dropped.
+
+The databases of the rebuilds after review R3 (run records *Rebuild after review R3* and *Rebuild with the clock
+distribution*) are built from the RTL of commit 8b21856, and the last signed-off A and B from that of commit
+915274a. Synthesis of the RTL of commit 8b21856 at ``LINES`` = 32 (``make synth``) gives 26,146 standard cells with
+263,439 um2, besides the ten macros. That is 102 cells (4 of them flip-flops) and 623 um2 more than the 26,044
+cells and 262,816 um2 of commit 915274a, and the derivation below keeps the figures of commit 915274a, on which the
+outline goal rests.
 
 At 45% that area asks for 0.584 mm2 of free core. With the macros' 2.845 mm2 the core is 3.429 mm2, and at 3:2 it
 measures 1,512 x 2,268 um. Two macros across and five high then leave 146 um of width for the spine and both
