@@ -210,14 +210,14 @@ edge in every slice. Only ``CHAIN_HEAD`` and ``PSUM_DELAY`` differ. Each slice a
 ``psum_out``, so the slice at chain position k uses ``PSUM_DELAY`` = 3k.
 
 =====  ==============  ==========  ============  ================  ==================  ===================
-Slice  Chain position  CHAIN_HEAD  PSUM_DELAY    ``psum_in``       ``psum_out``        Drain after
-                                                 from              to                  k3(last), about
+Slice  Chain position  CHAIN_HEAD  PSUM_DELAY    ``psum_in``       ``psum_out``        RUN ends
+                                                 from              to                  after k3(last)
 =====  ==============  ==========  ============  ================  ==================  ===================
-0      0               1           0             tied low,         slice 1             13 cycles
+0      0               1           0             tied low,         slice 1             12 cycles
                                                  ignored
-1      1               0           3             slice 0           slice 2             16 cycles
-2      2               0           6             slice 1           slice 3             19 cycles
-3      3               0           9             slice 2           top, beam sample    22 cycles (293 ns)
+1      1               0           3             slice 0           slice 2             15 cycles
+2      2               0           6             slice 1           slice 3             18 cycles
+3      3               0           9             slice 2           top, beam sample    21 cycles (280 ns)
 =====  ==============  ==========  ============  ================  ==================  ===================
 
 A sequence is started as follows:
@@ -228,17 +228,18 @@ A sequence is started as follows:
 3. Read ``STATUS.STATE`` of every slice until it reads READY (2).
 4. Drive ``seq_start`` high for one clk_smp cycle to all four slices in the same cycle.
 
-``seq_start`` is broadcast because the slices cannot pass it on. Every sampled 1 is a request of its own, so a
-level held for more than one cycle sets START_IGNORED in every slice. A ``seq_start`` sampled at beat 0, 1, 2 or
-3 of the last frame of the last event, or between two of them, starts the next sequence at the next frame with
-no gap, unless ARM was cleared at or before ``k3(last)``.
+``seq_start`` is broadcast because the slices cannot pass it on. A ``seq_start`` sampled at beat 0, 1, 2 or 3 of
+the last frame of the last event, or between two of them, starts the next sequence at the next frame with no gap,
+unless ARM was cleared at or before ``k3(last)``. Further requests in that window start nothing more and leave
+START_IGNORED unchanged. Every sampled 1 is a request of its own, so a level held for more than one cycle sets
+START_IGNORED in every slice when any of its further cycles falls outside that window.
 
-Any other next sequence needs a gap. After ``k3(last)``, the edge that samples beat 3 of the last frame, each
-slice stays in RUN while its own sums drain. That takes about 10 + ``PSUM_DELAY`` + 3 cycles (own-sum pipeline,
-chain delay and the last add), and a ``seq_start`` meanwhile is ignored and sets START_IGNORED. Slice 3 drains
-longest, 10 + 9 + 3 = 22 cycles, and its ``STATUS.STATE`` reads READY once its drain is over, so that is the
-read to wait for. A ``seq_start`` that comes while some slices are READY and others still drain starts only the
-READY ones, and the chain then runs out of step. START_IGNORED shows which slice missed it.
+Any other next sequence needs a gap. After ``k3(last)``, the edge that samples beat 3 of the last frame, each slice
+stays in RUN while its own sums drain, and RUN ends at edge ``k3(last) + 12 + PSUM_DELAY``. A ``seq_start`` sampled
+at that edge or later starts the next sequence if ARM is still set, and one sampled earlier is ignored and sets
+START_IGNORED. Slice 3 drains longest, 21 cycles, and its ``STATUS.STATE`` reads READY once its drain is over, so
+that is the read to wait for. A ``seq_start`` that comes while some slices are READY and others still drain starts
+only the READY ones, and the chain then runs out of step. START_IGNORED shows which slice missed it.
 
 Power
 =====

@@ -98,8 +98,11 @@ EVENT[e]  LENGTH         15:0  Frames in the event, 16 to 65535
 EVENT[e]  ROLE           16    Role of the event, which selects its table and weights
 ========  =============  ====  ===============================================================
 
-Sticky bits are cleared by writing 1 to them. If an event sets a bit in the same cycle as a write clears it, the
-bit stays set.
+START_IGNORED is set at the clk_smp edge after the one that samples its ``seq_start``, or after ``k3(last)`` for a
+back-to-back start that a cleared ARM refuses. PSUM_MISS is set at the edge after the own sum's due edge, which
+samples ``psum_in``, and CLAMP at the second edge after the one that samples a beat whose pointer is clamped. Sticky
+bits are cleared by writing 1 to them. If an event sets a bit in the same cycle as a write clears it, the bit stays
+set.
 
 AHB-Lite
 ========
@@ -136,17 +139,45 @@ Writes by state
 The clk_smp side carries out one transfer at a time, in one cycle, and judges a write by the sequencer state in
 that cycle. Reads of any mapped address are allowed in every state.
 
-==============================================  ======  ========  ========================  ========================
-Write                                           IDLE    PREFETCH  READY                     RUN
-==============================================  ======  ========  ========================  ========================
-CTRL with ARM = 0 and the other fields          ok      ok        ok, goes to IDLE at once  ok, takes effect at the
-unchanged (clears ARM)                                                                      end of the sequence
-any other CTRL write                            ok      ERROR     ERROR                     ERROR
-EVENT[e]                                        ok      ERROR     ERROR                     ERROR
-WEIGHT                                          ok      ERROR     ok, applies at once       ERROR
-TABLE                                           ok      ERROR     ok, see below             ERROR
-STATUS (write 1 to clear)                       ok      ok        ok                        ok
-==============================================  ======  ========  ========================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 24 28
+
+   * - Write
+     - IDLE
+     - PREFETCH
+     - READY
+     - RUN
+   * - CTRL with ARM = 0 and the other fields unchanged (clears ARM)
+     - ok
+     - ok
+     - ok, goes to IDLE at once
+     - ok, ARM reads 0 at once and the state goes to IDLE at the end of the sequence
+   * - any other CTRL write
+     - ok
+     - ERROR
+     - ERROR
+     - ERROR
+   * - EVENT[e]
+     - ok
+     - ERROR
+     - ERROR
+     - ERROR
+   * - WEIGHT
+     - ok
+     - ERROR
+     - ok, applies at once
+     - ERROR
+   * - TABLE
+     - ok
+     - ERROR
+     - ok, see below
+     - ERROR
+   * - STATUS (write 1 to clear)
+     - ok
+     - ok
+     - ok
+     - ok
 
 A CTRL write with ARM = 1 in IDLE moves to PREFETCH, and the prefetch uses the EVENTS and ROLE values in force
 after that write. Setting ARM again in any other state is refused, so once ARM is cleared during a run the slice
@@ -171,21 +202,38 @@ seq_start
 Let ``ks`` be the edge that samples ``seq_start`` = 1. Each sampled 1 counts as one request, so a level held for
 several cycles is several requests.
 
-==================================================  ===========================================  ===============
-State in the cycle after ``ks``                     Outcome                                      START_IGNORED
-==================================================  ===========================================  ===============
-IDLE or PREFETCH                                    ignored                                      set
-READY with ARM = 1                                  starts a sequence. Frame 0 is the first      unchanged
-                                                    frame whose beat 0 is sampled at or after
-                                                    ``ks``
-READY with ARM = 0 (cleared at ``ks`` or before)    ignored, the state goes to IDLE              set
-RUN, before the last frame of the last event        ignored                                      set
-RUN, at beat 0, 1, 2 or 3 of the last frame of      next sequence starts at the next frame,      unchanged
-the last event, or between two of them              back to back
-same, ARM cleared at or before ``k3(last)``         ignored, the sequence drains and ends        set
-RUN, after beat 3 of the last frame (drain)         ignored                                      set
-during a clk_smp reset and its first two edges      ignored                                      unchanged
-==================================================  ===========================================  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - State in the cycle after ``ks``
+     - Outcome
+     - START_IGNORED
+   * - IDLE or PREFETCH
+     - ignored
+     - set
+   * - READY with ARM = 1
+     - starts a sequence. Frame 0 is the first frame whose beat 0 is sampled at or after ``ks``
+     - unchanged
+   * - READY with ARM = 0 (cleared at ``ks`` or before)
+     - ignored, the state goes to IDLE
+     - set
+   * - RUN, before the last frame of the last event
+     - ignored
+     - set
+   * - RUN, at beat 0, 1, 2 or 3 of the last frame of the last event, or between two of them
+     - next sequence starts at the next frame, back to back. Further requests in the same window start nothing more
+     - unchanged
+   * - same, ARM cleared at or before ``k3(last)``
+     - ignored, the sequence drains and ends
+     - set
+   * - RUN, in the drain after beat 3 of the last frame. RUN ends at edge ``k3(last) + 12 + PSUM_DELAY``, so a
+       request sampled at that edge or later finds READY or IDLE
+     - ignored
+     - set
+   * - during a clk_smp reset and its first two edges
+     - ignored
+     - unchanged
 
 A second request in the cycles after a start in READY falls in RUN and is ignored and flagged.
 

@@ -56,8 +56,9 @@ All arithmetic is exact and bit for bit the same in the reference model and the 
 Samples and frames
 ------------------
 
-A sample is 12-bit two's complement. A frame is 4 valid beats of the sample bus, and beat ``p`` (0 to 3) carries
-lines ``8p`` to ``8p+7``, with line ``8p+m`` in ``smp_data[12m+11:12m]``. Beat 0 has ``smp_first`` = 1. The beat
+A sample is 12-bit two's complement. A frame is 4 valid beats of the sample bus. Beat ``p`` (0 to 3) carries lines
+``(LINES/4)p`` to ``(LINES/4)p + LINES/4 - 1``, with line ``(LINES/4)p + m`` in ``smp_data[12m+11:12m]``, so at 32
+lines it carries lines ``8p`` to ``8p+7``. Beat 0 has ``smp_first`` = 1. The beat
 counter is set to 0 by a valid beat with ``smp_first`` = 1 and otherwise counts valid beats, wrapping from 3 to 0,
 so a valid beat after beat 3 without ``smp_first`` starts a new frame. Frames normally arrive back to back at 75 MHz.
 Gaps of ``smp_valid`` = 0 are allowed anywhere and only delay the pipeline. The sample index ``n`` is a 7-bit frame
@@ -66,8 +67,9 @@ counter, reset to 0 and incremented after beat 3.
 Sample memories
 ---------------
 
-Lane ``m`` (0 to 7) owns one sample memory and the lines ``8p+m``. In beat ``p`` of frame ``n`` it writes the word
-``{8'b0, prev, cur}`` at address ``{p[1:0], n[6:0]}``, where ``cur`` is this frame's sample of line ``8p+m`` and
+Lane ``m`` (0 to ``LINES/4 - 1``) owns one sample memory and the lines ``(LINES/4)p + m``, which are ``8p+m`` at 32
+lines. In beat ``p`` of frame ``n`` it writes the word ``{8'b0, prev, cur}`` at address ``{p[1:0], n[6:0]}``, where
+``cur`` is this frame's sample of line ``(LINES/4)p + m`` and
 ``prev`` is that line's sample of the previous frame (0 after reset). A read therefore returns two adjacent
 samples of one line. Only the current beat's samples travel from the capture registers to the lanes, and each
 lane keeps the last sample of its four lines in registers beside its write data registers. Each line holds 128
@@ -172,7 +174,9 @@ any       clk_smp reset                                       IDLE
 ========  ==================================================  ===================================================
 
 In PREFETCH the sequencer reads event 0's 32 words from the table of ``EVENT[0].ROLE`` on port 1, one a cycle,
-into the shadows. ``STATUS.STATE`` reads READY only after every shadow is written. In IDLE all configuration can
+into the shadows. ``STATUS.STATE`` changes to READY, or to IDLE if ARM was cleared meanwhile, at the
+(``LINES`` + 4)th clk_smp edge after the edge that loads ARM (the 36th at 32 lines), which also writes the last
+shadow. In IDLE all configuration can
 be written, and in READY the weights and the tables can be written, as listed in the write table of
 *Oruro-RDC ports and registers*.
 
