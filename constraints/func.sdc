@@ -83,10 +83,13 @@ set_output_delay {*}$ahb_clock -min 0.0 [get_ports scan_out[0]]
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_smp_n]
 # rst_smp_n has no clock, and its release is retimed by the synchronizer.
 set_false_path -hold -from [get_ports rst_smp_n]
-# hresetn is asynchronous and reaches only its reset synchronizer, so the
-# assertion path is bounded to one hclk period.
+# hresetn is asynchronous and reaches its reset synchronizer and the two
+# flops that hold a transfer of the first hclk cycles, so the assertion path
+# is bounded to one hclk period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
-# hresetn has no clock, and its release is retimed by the synchronizer.
+# hresetn has no clock. Its release is retimed by the synchronizer, and the
+# two flops have a 0 input at the edge where the pin rises, since masters
+# drive IDLE in reset.
 set_false_path -hold -from [get_ports hresetn]
 
 # Clock crossings

@@ -70,12 +70,12 @@ R2-3   medium    The slice left RUN with own sums still in       Stay in RUN unt
 R2-4   medium    ARM cleared in a run and seq_start in the last  A cleared ARM wins. The seq_start   test=sequences
                  frame. The plan allowed both a return to IDLE   is ignored and sets START_IGNORED.
                  and a back-to-back start.
-R3-1   high      A transfer sampled at hclk edge 1 or 2 after    Two flops without reset keep a      test=reset_access,
-                 hresetn rose got OKAY with no wait state and    transfer from edges 1 and 2 with    test=reset_ahb,
-                 no effect, since the reset synchronizer still   hreadyout low until the slave is    test=reset_both,
-                 held the slave with hreadyout high. One at      out of reset. A settle flag holds   test=reset_smp
-                 edge 3 got ERROR, since the view of the         the latch phase until the view is
-                 clk_smp reset had not settled.                  valid.
+R3-1   high      A transfer sampled at hclk edge 1 or 2 after    Two flops cleared by the hresetn    test=reset_access,
+                 hresetn rose got OKAY with no wait state and    pin keep a transfer from edges 1    test=reset_ahb,
+                 no effect, since the reset synchronizer still   and 2 with hreadyout low until the  test=reset_both,
+                 held the slave with hreadyout high. One at      slave is out of reset. A settle     test=reset_smp,
+                 edge 3 got ERROR, since the view of the         flag holds the latch phase until    test=reset_cut
+                 clk_smp reset had not settled.                  the view is valid.
 R3-2   high      B's route closed only through a box cut round   The macro grid's halo keeps every   make eco on the rebuilt A,
                  one table macro's corner and notes on single    met4 strap 11.04 um off each macro  one script for every pass
                  nets, measured on one A. A VDD strap 4.26 um    edge. Every grid via within reach   (flow/eco_loop.sh) with no

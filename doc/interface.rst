@@ -342,7 +342,8 @@ AHB in the first cycles after hresetn
 
 The reset synchronizer holds the slave for hclk edges 1 and 2 after ``hresetn`` rises, and the slave's view of
 the clk_smp reset starts from reset and needs edges 3 and 4 to settle. A transfer sampled at edge 1 or 2 is
-therefore kept in two flops without reset, which pull ``hreadyout`` low from the next cycle on. At edge 3 the
+therefore kept in two flops that only the ``hresetn`` pin clears, and they pull ``hreadyout`` low from the next
+cycle on. At edge 3 the
 slave takes it up as if it had been accepted there, and it latches the transfer only at edge 5, once the view has
 settled. A transfer sampled at edge 3 also waits for edge 5, and one sampled at edge 4 reaches it in the usual
 way. For example, an ID read sampled at edge 1 sees ``hreadyout`` low from edge 1 on, is latched at edge 5 and
@@ -353,10 +354,11 @@ therefore takes at most 13 wait states, and a table read that meets a prefetch a
 transfer, with OKAY and its effect, or with ERROR for one of the reasons under AHB-Lite, among them a clk_smp
 logic that the hclk side still sees in reset.
 
-This relies on the bus keeping to AMBA in reset, as *Oruro-RDC integration notes* asks of the top (section *Clocks
-and resets*). With ``htrans`` IDLE while ``hresetn`` is low, the two flops are cleared by the second hclk edge of
-the reset, or by the first if the bus holds ``hready`` high. If ``hresetn`` falls again within two hclk cycles of
-rising while such a transfer waits, ``hreadyout`` stays low for up to two hclk edges of the new reset.
+The pin clears the two flops as it falls, so ``hreadyout`` is 1 from the fall of ``hresetn`` in every case, also
+when it falls again while such a transfer waits, and the waiting transfer is dropped. Their release is not
+retimed, which relies on the bus keeping to AMBA in reset, as *Oruro-RDC integration notes* asks of the top
+(section *Clocks and resets*): at the edge where the pin rises, ``htrans`` is IDLE, so the flops stay 0 however
+the release falls against that edge.
 
 Transfers cut by a reset
 ------------------------
@@ -368,7 +370,9 @@ them under a capture.
 * ``rst_smp_n`` asserted: the transfer ends in ERROR once the hclk side sees the reset, unless its acknowledge
   arrived first, in which case it ends normally. A register write is then undone by the reset anyway.
 * ``hresetn`` asserted: the bus is reset with the slave and no response is given. A request that had already
-  reached the clk_smp side is carried out, and one still in the synchronizer is dropped.
+  reached the clk_smp side is carried out, and one still in the synchronizer is dropped. A read that still waits
+  for the prefetch or for its data when the clk_smp side sees the reset is dropped there, so no answer of a cut
+  transfer reaches a later one.
 
 A table write cut by either reset leaves the word with either its old or its new value, never a mix, and no other
 word changes. The response does not tell which, so the testbench reads the word back. The flops that drive the

@@ -291,14 +291,15 @@ its half of the handshake cleared (its toggle, its last-seen toggle and its togg
        transfer with ERROR
    * - ``hresetn`` alone
      - Keeps running. Clears its half of the handshake while it sees hclk in reset. A request that has already
-       crossed completes whole
+       crossed completes whole, except a read still waiting for the prefetch or its data, which is dropped
      - Slave reset, ``hreadyout`` = 1, ``hresp`` = 0, ``hrdata`` = 0, no transfer accepted. After the release
        every transfer is served, and one in the first three hclk cycles gets up to 3 extra wait states
 
 The slave's synchronizer holds it for two hclk edges after ``hresetn`` rises, and its view of the clk_smp reset
 then needs two more edges. A transfer that a master starts in those first cycles is kept with ``hreadyout`` low
-by two flops without reset, and it is latched once the slave is out of reset and the view has settled. A
-transfer started at edge 3 waits for the view in the same way.
+by two flops that the ``hresetn`` pin clears directly, and it is latched once the slave is out of reset and the
+view has settled. A transfer started at edge 3 waits for the view in the same way. Because the pin clears those
+flops as it falls, ``hreadyout`` is 1 throughout every reset.
 
 A reset never replays a latched transfer. After a clk_smp reset the memories still hold old samples against a
 sample index that restarts at 0, so the testbench streams 128 frames again before it starts a sequence.
@@ -312,7 +313,9 @@ step that the reset sets off, so that the outcome never depends on how the edges
 1. The resetting domain's own synchronizer needs 2 of its cycles to release.
 2. The other domain's 2-flop view needs 2 of that domain's cycles to see the reset.
 3. The toggle change that the reset causes needs 4 of the other domain's cycles to pass the 4-flop synchronizer,
-   and the clear must be held over that whole path.
+   and the clear must be held over that whole path. For ``hresetn`` the clear also drops, in the first clk_smp
+   cycle of the view, a read that waits for the prefetch (up to 32 cycles) or is in the table read pipeline, so
+   no completion of a transfer from before the reset can follow the clear. That takes no step of its own.
 
 =======================  ======  ========  ===========  ===============
 Step                     Cycles  all hclk  all clk_smp  ``rst_smp_n``
@@ -595,11 +598,15 @@ RTL freeze
 
 The RTL was frozen at commit 915274a, and a later change needs a reason from a report, a failing test or a review
 finding. Commit 8b21856 changed the AHB slave for review finding R3-1, in which a transfer in the first two hclk
-cycles after ``hresetn`` rose was answered OKAY and dropped.
+cycles after ``hresetn`` rose was answered OKAY and dropped. Commit fcacc6a changed the register crossing for two
+failures of the testbench run ``reset_cut`` after ``hresetn`` alone: a table read cut by the reset while it waited
+for the prefetch later gave its answer to the next transfer, and a reset that fell while a transfer of the first
+hclk cycles waited kept ``hreadyout`` low at its first edge, against AHB-Lite's reset rule.
 
 The databases of the rebuilds after review R3 (run records *Rebuild after review R3* and *Rebuild with the clock
-distribution*) are built from the RTL of commit 8b21856, and the last signed-off A and B from that of commit
-915274a. Synthesis of the RTL of commit 8b21856 at ``LINES`` = 32 (``make synth``) gives 26,146 standard cells with
+distribution*) are built from the RTL of commit 8b21856, the last signed-off A and B from that of commit 915274a,
+and the rebuild in run record *Rebuild after the crossing fix* from that of commit fcacc6a, which synthesis turns
+into 26,135 standard cells with 263,165 um2. Synthesis of the RTL of commit 8b21856 at ``LINES`` = 32 (``make synth``) gives 26,146 standard cells with
 263,439 um2, besides the ten macros. That is 102 cells (4 of them flip-flops) and 623 um2 more than the 26,044
 cells and 262,816 um2 of commit 915274a, and the derivation below keeps the figures of commit 915274a, on which the
 outline goal rests.

@@ -78,4 +78,4 @@ reason = "Request and acknowledge toggles cross through four-flop synchronizers,
 [[crossing]]
 scheme = "qualified"
 from = ["ahb.request_address*", "ahb.request_write", "ahb.request_size*", "ahb.request_write_data*", "regs.response_error", "regs.response_read_data*"]
-reason = "The latched transfer and the response are held stable until the toggle that announces them has passed its synchronizer, which enables their capture."
+reason = "The latched transfer and the response are held stable until the toggle that announces them has passed its synchronizer, which enables their capture. A reset of the hclk side clears both toggles and drops every read still in flight on the clk_smp side, so no toggle change announces a response that the hclk side did not ask for."
