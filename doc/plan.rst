@@ -520,78 +520,86 @@ buffers ahead of SRAM inputs. hclk keeps the tree builder's tree, which meets th
 get their antenna diodes first, on the first global route, so that the reroutes that the repair makes for other
 nets never take a clock net on a detour.
 
-The last repairs of A are made on the routed database in three passes, on parasitics extracted at the slow,
-typical and fast corners, with placement estimates for every net that they change. The first pass starts with
-the clock. A clkbuf_16 is placed at the clk_smp pin, which otherwise drives the long wire to the tree's root
-itself. Every leaf net that spans more than 400 um is split under clkbuf_8 buffers, one for each group of its
-registers that spans at most 400 um, because the clock transition at tt may not exceed 150 ps.
-
-The port registers must lie within 0.5 ns of the mean clock arrival of all the clock's registers at every corner.
-About half the registers sit behind clock gates, one gate and two buffers deeper than the ungated leaves, so the
-mean lies late, and the port registers, which are mostly ungated, come early. On the routed flow database of
-commit f8bd9c8, read at ss in the repair session, 117 of them were more than 0.5 ns early, and three scan chain
-ends on gated leaves of the register file were up to 1.1 ns late (a scan output is a port, so the last flop of
-each chain is a port register, and the first keeps its scan data check from the scan input). The early port
-registers of each leaf therefore get a clock buffer of their own, and its cell is picked from the clock buffers
-and clock delay cells so that their mean arrival comes nearest the clock's mean while their clock transition
-stays within 250 ps at ss. Where the slowest such cell is not enough, a clock delay cell goes ahead of it. A
-clock gate whose port registers are more than 0.25 ns late moves its clock pin up the tree, one buffer at a
-time, until they are within 0.25 ns. A port register whose launch has less setup slack than the delay it needs
-keeps its clock.
-
-Then come a buffer at every SRAM output, a buffer at every scan port that meets logic directly, transition and
-capacitance repair, and setup and hold repair with 100 ps of hold margin. The macro allows 27.6 fF on its
-outputs and the resizer does not repair a macro's nets. Outputs whose capture flop stood within 80 um still
-reached 126 fF through routes that detoured round the read channel, and the read paths have more than 3.5 ns of
-setup slack, so every output gets its buffer. The resizer judges transitions on its own placement estimates,
-which miss the detours of long routes, so the nets that still come within 5% of the limit on the extracted
-parasitics are repaired again on their own with a 40% margin, every other net held, in up to three rounds. The
-repaired placement is routed again as the flow routes it. After the detailed route, antennas are repaired once
-more and the changed nets routed again, up to three rounds. The second pass makes the same repairs on the
-parasitics extracted from the first pass's routes, schedules the port registers again with a window of 0.35 ns,
-puts repeaters on wires over 300 um in the transition pass, and routes only the nets that it changes, as B
-does.
-
-On the second pass of commit b32e444, clock delay cells and small clock buffers that the schedule had picked
-for their delay still drove their registers directly, and 123 register clock pins saw up to 289 ps of clock
-transition at tt (150 ps allowed); two sample-bus inputs missed hold by 24 ps at tt and ff, into capture
-registers that the schedule clocks later, since that pass's hold repair was timed before its own clock edits
-were routed; and one SRAM output drove 80 fF, 71 fF of it wire, where its buffer stands 8 um from the pin. The
-third pass mends these on the second pass's extracted parasitics, after renaming the nets that share an
-instance's name (the written netlist holds nets and instances in one name space). Each group of registers over
-210 ps of clock transition at ss gets a clock buffer as its driver, and a delay cell that drove them stays
-ahead of it. The driver (clkbuf_2 to clkbuf_16) and the cell ahead (clkbuf_1, clkbuf_2 or a clock delay cell)
-are picked together so that the clock transition at ss stays within 190 ps and the group's mean arrival stays
-nearest where it was, so that the schedule holds; a group that its driver alone leaves more than 50 ps off
-gets a new cell ahead only where that brings it nearer. Every SRAM output whose wire carries more than 20 fF
-loses that wire, and its pins move to a new net of the same name. The incremental global route lays new guides
-only for nets that it sees change, and a net whose pins are only connected again keeps its old guides: done so
-at commit b4e0feb, the one such output came out with the same detour. Hold is then repaired with 50 ps of
-margin, and only the changed nets are routed again.
-
-Where the detailed route of the third pass or of B leaves violations, the nets that the report names lose
-their wires and are routed again. A second round also frees the signal nets of every standard cell within
-4 um of a violation, and a third those within 8 um, since on the B of commit b4e0feb six shorts at one SRAM
-corner stayed through three rounds on the same ten nets. On the B of commit 919f2e3 the wider rounds did not
-settle that corner either (3, then 5, 7 and 21 violations).
-
-The same stage, with the B constraints, 30 ps of hold margin and the repeaters of the second pass, makes the B
-stepping. B routes incrementally.
-Only the nets that its repairs change lose their wires, the global route covers those, and the detailed route
-keeps every other net's wires, so that B adds no antenna diodes on nets that it leaves alone. Its antennas are
-repaired after the detailed route only.
-
-B runs in passes of ``flow/eco_loop.sh`` (``make eco``) on A's routed database, as A's last repairs do, but without
-their clock and setup steps. Every pass repairs on the parasitics extracted from the routes of the pass before (A's,
-for the first), gives fresh guides to the nets still within 5% of the transition limit or over their capacitance
-limit, and is checked in both of B's modes. Its changes are counted against A. The loop ends after the first pass
-whose check finds no miss, after a pass that leaves no fewer misses than the one before, or after four passes, and
-the pass with the fewest misses is the B database.
-
 The power grid keeps every met4 strap 11.04 um off the macro edges (the 4.14 um row halo and one GCell), so no strap
 or via stack stands in the tracks where a macro's pins leave. The via stacks in the GCells next to that halo have
 met2 pads that cross no GCell edge, and the global route takes the tracks that they block off those GCells' met2
 capacity.
+
+Last repairs on the routed database
+-----------------------------------
+
+A's last repairs are made on the routed database by ``make eco-a``, which runs ``flow/eco_loop.sh`` in passes.
+Every pass repairs on parasitics extracted at the slow, typical and fast corners from the routes of the pass
+before (the flow's routes for the first pass), with placement estimates for the nets that it changes. The
+repairs are timed to the A flow's constraints, which free the test controls so that one repair covers both
+modes. The typical corner is repaired along with the other two, because hold can miss there by more than at ss
+or ff. The pass is then routed incrementally, extracted and checked against the func and shift constraints.
+
+An A pass starts with the clock schedule of the port registers, which must lie within 0.5 ns of the mean clock
+arrival of all the clock's registers at every corner. About half the registers sit behind clock gates, one gate and
+two buffers deeper than the ungated leaves, so the mean lies late, and the port registers, which are mostly
+ungated, come early. The last flop of each scan chain counts as a port register, since a scan output is a port, and
+the first keeps its scan data check from the scan input. A few chain ends sit on gated leaves of the register file
+and come late. The clock stage schedules the port registers on placement estimates. Each A pass schedules those of
+clk_smp again on its extracted parasitics at ss, with a window of 0.35 ns, which leaves 0.15 ns for what the
+reroute changes. The steps are these:
+
+1. A clock delay cell whose registers are late is retuned first, so that they need not move up the tree.
+2. The early port registers of each leaf get a clock buffer of their own. Its cell is picked from the clock
+   buffers and clock delay cells so that their mean arrival comes nearest the clock's mean while the clock
+   transition stays within the 0.2 ns clock-path limit. Where the slowest such cell leaves them more than 0.2 ns
+   early, a clock delay cell goes ahead of it. A register whose launch has less setup slack than the delay it
+   needs plus 0.3 ns keeps its clock.
+3. A late port register moves the clock pin of its clock gate, or its own where it has no gate, up the tree one
+   buffer at a time until it is inside the window.
+4. Clock buffers and delay cells left driving nothing are removed, because the router stops on a net that has
+   only its driver (DRT-0222).
+5. Registers and clock gates more than 400 um from the driver of their clock net get a clkbuf_16 beside them. A
+   register that moves up the tree can otherwise land on an upper net whose driver stands far away.
+
+Delay cells whose nets are over the clock-path limit after these moves are picked again with the new buffers.
+
+The repairs come next, in both steppings. Each SRAM output whose net reaches 80 um or more from the pin gets a
+buffer at the pin, and so does each signal port that still meets logic directly. The macro allows 27.6 fF on its
+outputs, which is about 80 um of wire, and the resizer does not repair the nets that a macro drives. With the
+clock tree held, the resizer then repairs transition and capacitance, setup with 50 ps of margin (A only) and
+hold with 100 ps of margin in A. The hold margin is large because the reroute changes the clock wires on which
+the repair was timed. The resizer judges transitions on its own placement estimates, which miss the detours of
+long routes. The nets that still come within 5% of the transition limit on the extracted parasitics are therefore
+repaired again on their own with a 40% margin, every other net held, in up to three rounds, and their wires over
+300 um get repeaters.
+
+The global route is incremental. Only the nets that the repairs change lose their wires, and every other net keeps
+its detailed route, so a pass adds no antenna diodes on the nets that it leaves alone. A net still within 5% of
+the transition limit or over its capacitance limit after the repairs has a detoured route that sizing can't mend.
+Such nets, and any net left with neither wire nor guide, are moved to new nets of the same name in a session of
+their own, so that the global route lays their guides afresh. A net whose pins are only connected again would keep
+its old guides.
+
+The detailed route runs for up to 30 rounds. When it stops on a pin without an access point (DRT-1231), which
+happens on a net that keeps wires from an earlier route, that net's wires are taken off and the route starts
+again, up to eight times. Where violations are left, the nets that the report names lose their wires and are
+routed again, in up to three rounds. The second round also frees the signal nets of every standard cell within
+4 um of a violation and the third those within 8 um, because shorts at an SRAM corner can stay through rounds that
+free only the named nets. Clock nets and nets of more than 16 pins are left alone in these rounds.
+
+Antennas are checked on the detailed routes and repaired with diodes, with a 30% margin on the ratio and every
+placed cell locked so that only the diodes are legalized. The changed nets are then routed again, in up to three
+rounds. After fill, the pass counts its changes against the database that the loop started from, and it stops
+with an error if a macro has moved.
+
+Each pass is checked on its extracted parasitics in each mode, for setup, hold, transition and capacitance at
+the three corners, for port registers of either clock outside the 0.5 ns window at ss, and for nets without a
+wire. The router's violations and the nets still over the antenna ratio count as misses too. Clock nets over the
+clock-path limit are reported but not counted, because the repairs hold the clock tree. The loop ends after
+the first pass with no miss, after a pass that leaves no fewer misses than the one before, or after four passes.
+The pass with the fewest misses becomes the stepping's database, and any misses left in it are judged at
+sign-off.
+
+B runs in passes of ``flow/eco_loop.sh`` (``make eco``) on A's routed database, as A's last repairs do, but without
+their clock and setup steps. Its repairs are timed to B's constraints with 30 ps of hold margin, and every pass is
+checked in both of B's modes. Its changes are counted against A, over the instances that have a signal pin
+(macros included, fill and taps not).
 
 RTL freeze
 ==========
