@@ -80,10 +80,10 @@ R3-2   high      B's route closed only through a box cut round   The macro grid'
                  one table macro's corner and notes on single    met4 strap 11.04 um off each macro  one script for every pass
                  nets, measured on one A. A VDD strap 4.26 um    edge. Every grid via within reach   (flow/eco_loop.sh) with no
                  east of the macro put a via stack every 5.44    of a macro lowers its GCell's met2  coordinate or net name
-                 um in the corner's met2 tracks, which the       or met3 capacity by the tracks its
-                 global router counted as free.                  pads block. A and B each run one
-                                                                 ECO loop that finds its objects by
-                                                                 query.
+                 um in the corner's met2 tracks, which the       capacity by the tracks that its
+                 global router counted as free.                  met2 pads block. A and B each run
+                                                                 one ECO loop that finds its
+                                                                 objects by query.
 R3-3   medium    Five clock gates saw up to 0.556 ns of clock    One clock-path limit of 0.2 ns at   tests/physical/clock_slew.tcl
                  transition at tt (301 tree pins over 0.2 ns),   every corner in both modes' SDC,    in make signoff, at every
                  since sign-off's clock slew counts register     derived from sign-off's 150 ps at   corner and mode
