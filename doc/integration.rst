@@ -224,7 +224,7 @@ A sequence is started as follows:
 
 1. In IDLE, write each slice's tables, weights and events.
 2. Write CTRL with ARM = 1, EVENTS and the slice's own ``CHAIN_HEAD`` and ``PSUM_DELAY``. The slice then
-   prefetches event 0 (32 cycles).
+   prefetches event 0 and reads READY from the 36th clk_smp edge after the one that loads ARM.
 3. Read ``STATUS.STATE`` of every slice until it reads READY (2).
 4. Drive ``seq_start`` high for one clk_smp cycle to all four slices in the same cycle.
 
