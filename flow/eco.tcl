@@ -148,10 +148,11 @@ if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
 
 # Buffers at the SRAMs' outputs that reach far from the pin (RDC_ECO_MACRO_SPAN
 # um, 80 unless set: about the 27.6 fF that an SRAM output may drive) and at
-# the signal ports (flow/eco_lib.tcl gives the reasons). make eco-a buffers
-# every SRAM output (span 0): ten outputs of the A of commit 339354a had their
-# capture flop within 80 um, but routes that detoured through the read
-# channel, up to 126.2 fF. The read paths have over 3.5 ns of setup slack.
+# the signal ports (flow/eco_lib.tcl gives the reasons). A shorter span
+# buffers more of them: outputs whose capture flop lies within the span can
+# still detour through the read channel (up to 126.2 fF on the A of commit
+# 339354a), and the check counts such a net as a capacitance miss. The read
+# paths have over 3.5 ns of setup slack.
 set macro_span [expr {[info exists ::env(RDC_ECO_MACRO_SPAN)] ? $::env(RDC_ECO_MACRO_SPAN) : 80}]
 rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 $macro_span
 rdc_buffer_ports $block sky130_fd_sc_hd__buf_2

@@ -90,14 +90,13 @@ rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
 
 # Antennas
 #
-# They are repaired on the global routes (flow/eco.tcl); the detailed route
-# then changes some nets' layers, and the first A kept 86 nets over the ratio
-# (the same 86 at sign-off). Those are repaired again on the detailed routes,
-# with every placed cell locked so that only the diodes are legalized, and
-# the route runs again over the changed nets, three rounds at most. (The
-# stock repair after the flow's first detailed route, 3,810 diodes on 918
-# nets, did not converge in 45 minutes; this one starts from the nets that
-# the repair on the global routes left.)
+# The ECO's global route repairs none (flow/eco.tcl gives the reason), so
+# they are repaired here on the detailed routes, with every placed cell
+# locked so that only the diodes are legalized, and the route runs again over
+# the changed nets, three rounds at most. (The stock repair after the flow's
+# first detailed route, 3,810 diodes on 918 nets, did not converge in 45
+# minutes; this one starts from the nets that the flow's repair on the global
+# routes left.)
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
   utl::info FLW 985 "Antenna round $round: $violations nets over the ratio."

@@ -16,7 +16,8 @@
 # antennas),
 # or after a pass that leaves no fewer misses than the pass before, or after
 # RDC_ECO_PASSES passes (4 unless set). Clock nets over the clock-path limit
-# are printed but not counted, since no pass repairs the tree's transition. The pass
+# are printed but not counted, since no pass rebuilds the tree; make signoff's
+# clock-tree check judges them. The pass
 # with the fewest misses becomes results/NAME. Misses left there are printed
 # and do not stop make: sign-off judges that database.
 #
