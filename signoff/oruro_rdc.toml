@@ -46,6 +46,13 @@ reason = "AHB-Lite BUSY transfers are answered like IDLE ones, so only htrans[1]
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["ahb.early_accept", "ahb.early_held"]
+modes = ["func"]
+reason = "The two flops that hold a transfer of hclk edges 1 and 2 after hresetn rises are cleared by the pin itself, so that hreadyout is high from the fall of hresetn, and they must capture at edge 1, before the synchronizer releases. Their release is not retimed: at the hclk edge where the pin rises a master is still in reset and drives IDLE, so their input is 0 and they stay 0 whichever way the release falls. The run test=reset_cut checks hreadyout at every hclk edge of a reset that falls while they hold a transfer."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "hresetn"]
 modes = ["func"]
