@@ -693,6 +693,7 @@ proc rdc_mend_clock_slews {block limit rounds} {
     {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
   }
+  set twin_limit [rdc_clock_slew_limit]
   set mended {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set count 0
@@ -702,6 +703,13 @@ proc rdc_mend_clock_slews {block limit rounds} {
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver eq ""} continue
       set cell [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}]
+      if {$cell eq "clkbuf_16"} {
+        if {[lindex $entry 1] > $twin_limit && [rdc_twin_clock_driver $block $driver $net]} {
+          lappend mended "[$driver getName] twinned"
+          incr count
+        }
+        continue
+      }
       foreach ladder $ladders {
         set at [lsearch -exact $ladder $cell]
         if {$at < 0 || $at == [llength $ladder] - 1} continue
@@ -723,6 +731,66 @@ proc rdc_mend_clock_slews {block limit rounds} {
   }
   utl::info FLW 965 [format "%d clock-net drivers made stronger for %.3f ns: %s" [llength $mended] $limit $mended]
   return [llength $mended]
+}
+
+# A clkbuf_16 whose net is over the clock-path limit gets a twin on the same
+# input, beside it, which takes the half of its loads on one side. The tree
+# builder's root of hclk drove all eight of its next buffers at 0.203 ns at
+# ss, with no stronger cell to take.
+proc rdc_twin_clock_driver {block driver net} {
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL"} { return 0 }
+
+  # A port drives its net through the SDC's driving cell, which took two
+  # clkbuf_16 inputs to 0.213 ns: the pair then goes behind a port buffer.
+  if {[llength [$input getBTerms]]} {
+    set bterm [lindex [$input getBTerms] 0]
+    set master [$driver getMaster]
+    set port_name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master clock_port_buffer_$port_name]
+    set port_net [odb::dbNet_create $block clock_port_$port_name]
+    $port_net setSigType CLOCK
+    foreach iterm [$input getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $port_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $port_net
+  }
+
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} { return 0 }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set name [regsub -all {[^A-Za-z0-9_]} [$driver getName] _]
+  set twin [odb::dbInst_create $block [$driver getMaster] ${name}_twin]
+  set out [odb::dbNet_create $block ${name}_twin_net]
+  $out setSigType CLOCK
+  foreach sink [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $out
+  lassign [$driver getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  return 1
 }
 
 # Pins of the clock nets over LIMIT ns on the session's parasitics. The nets
