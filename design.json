@@ -40,7 +40,8 @@
       "+test=table_reset",
       "+test=errors",
       "+test=reset_access",
-      "+test=reset_ports"
+      "+test=reset_ports",
+      "+test=reset_cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -148,6 +148,7 @@ module oruro_rdc_tb;
       "errors":       test_errors();
       "reset_access": test_reset_access();
       "reset_ports":  test_reset_ports();
+      "reset_cut":    test_reset_cut();
       default:        miss($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

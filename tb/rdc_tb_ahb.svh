@@ -20,12 +20,16 @@
   localparam int CLASS_EITHER = 2;
 
   int      hclk_rise_count = 0;
+  realtime hclk_rise_time = 0.0;
   int      hreset_release_rise = -1000;
   int      smp_release_rise = -1000;
   realtime smp_assert_time = -1.0e6;
   realtime smp_release_time = -1.0e6;
 
-  always @(posedge hclk) hclk_rise_count++;
+  always @(posedge hclk) begin
+    hclk_rise_count++;
+    hclk_rise_time = $realtime;
+  end
 
   // times of the last transfer
   int      ahb_address_rise = 0;
@@ -33,11 +37,16 @@
   realtime ahb_done_time = 0.0;
   int      ahb_wait_cycles = 0;
   bit      hready_hold = 0;
+  bit      hready_high_in_reset = 0;
   bit      hclk_checks_on = 0;
   bit      ahb_now = 0;
 
-  // hready follows hreadyout except where a test stalls the bus
-  always @(negedge hclk) hready <= hready_hold ? 1'b0 : hreadyout;
+  // hready follows hreadyout except where a test stalls the bus or holds it high in reset
+  always @(negedge hclk) hready <= hready_hold ? 1'b0 : (hready_high_in_reset && !hresetn) ? 1'b1 : hreadyout;
+
+  always @(negedge hresetn) begin
+    if (hready_high_in_reset) hready <= 1'b1;
+  end
 
   // one transfer: address phase, data phase until hreadyout
   task automatic ahb_transfer(input bit write, input logic [12:0] address, input logic [31:0] data,

@@ -7,9 +7,11 @@
   localparam int PINS_SMP_FIRST = 3;
   localparam int PINS_AHB_FIRST = 4;
 
-  // wait states allowed for a register access, and for a table read
+  // wait states allowed for a register access, for a table read, and for a
+  // register access sampled at hclk edges 1 to 3 after hresetn
   localparam int WAIT_LIMIT = 20;
   localparam int TABLE_WAIT_LIMIT = 40;
+  localparam int EARLY_WAIT_LIMIT = 13;
 
   function automatic string pins_name(int pins, int gap);
     case (pins)
@@ -302,5 +304,207 @@
     ports_after_reset(PINS_AHB_FIRST, 2, 1);
     hresetn_in_last_frame();
     report_outputs("reset_ports");
+    print_figures();
+  endtask
+
+  // AHB outputs just ahead of every hclk edge while hresetn is low. The
+  // per-cycle monitor samples at the falling edge only, which misses an
+  // hreadyout that is low at the first rising edge and high from there on.
+  task automatic watch_reset_edges(input string what);
+    int edges;
+    @(negedge hresetn);
+    #(hclk_rise_time + hclk_period - 0.5 - $realtime);
+    edges = 0;
+    while (!hresetn) begin
+      edges++;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0) begin
+        miss($sformatf("%s: at hclk edge %0d in the reset expected hreadyout 1, hresp 0, hrdata 0, seen %b %b %08h", what,
+                       edges, hreadyout, hresp, hrdata));
+      end
+      #(hclk_period);
+    end
+  endtask
+
+  // An address phase for hclk edge 1 after hresetn rises, which may be at any
+  // phase of hclk
+  task automatic address_at_first_edge();
+    if (hclk) @(negedge hclk);
+    ahb_now = 1;
+  endtask
+
+  // An ID read or a refused write sampled at hclk edge 1 after hresetn
+  function automatic void check_first_edge(input string what, input bit write, input logic [31:0] data,
+                                           input int response);
+    string fault;
+    if (ahb_address_rise - hreset_release_rise != 1) begin
+      miss($sformatf("bench: %s sampled at hclk edge %0d", what, ahb_address_rise - hreset_release_rise));
+    end
+    fault = "";
+    if (write && (response != RESP_ERROR || data !== 32'h0)) begin
+      fault = $sformatf("expected ERROR with hrdata 0, seen %s with %08h", response_name(response), data);
+    end else if (!write && (response != RESP_OKAY || data !== ID_VALUE)) begin
+      fault = $sformatf("expected OKAY with %08h, seen %s with %08h", ID_VALUE, response_name(response), data);
+    end else if (ahb_wait_cycles > EARLY_WAIT_LIMIT) begin
+      fault = $sformatf("%s, at most %0d wait states allowed", response_name(response), EARLY_WAIT_LIMIT);
+    end
+    if (fault != "") miss($sformatf("%s: %s (%0d wait states)", what, fault, ahb_wait_cycles));
+    $display("[%0.3f ns] %s: %s after %0d wait states", $realtime, what, response_name(response), ahb_wait_cycles);
+  endfunction
+
+  // A WEIGHT write sampled at hclk edge 1 or 2 after hresetn rises is held in
+  // the slave when hresetn falls again just after the falling edge that
+  // follows edge 2. The write had not reached the clk_smp side, so it is
+  // dropped. An ID read at edge 1 after the second reset must be served.
+  task automatic write_held_over_reset(input int hclk_edge);
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          response;
+    int          write_response;
+    int          after;
+    int          line;
+    string       what;
+
+    line = $urandom_range(0, LINES - 1);
+    address = weight_address(1, line);
+    value = {24'h0, ~weight_model[1][line]};
+    what = $sformatf("WEIGHT write at hclk edge %0d after hresetn, cut by hresetn after edge 2", hclk_edge);
+
+    start_resets(PINS_AHB);
+    @(posedge hresetn);
+    start_reset_agent(0, 1, 1, hclk_period / 2.0 + 1.0, 0);
+    repeat (hclk_edge - 1) @(negedge hclk);
+    fork
+      watch_reset_edges(what);
+      begin
+        ahb_now = 1;
+        ahb_transfer(1, address, value, 3'b010, data, write_response);
+        after = ahb_address_rise - hreset_release_rise;
+        @(posedge hresetn);
+        address_at_first_edge();
+        ahb_transfer(0, ADDRESS_ID, 0, 3'b010, data, response);
+      end
+    join
+    wait_reset_agent();
+    wait (!resets_busy);
+
+    if (after != hclk_edge) miss($sformatf("bench: %s sampled at hclk edge %0d", what, after));
+    if (write_response != RESP_ABORT) begin
+      miss($sformatf("%s: ended with %s before the reset", what, response_name(write_response)));
+    end
+    check_first_edge($sformatf("ID read at hclk edge 1 after the reset that cut a write at edge %0d", hclk_edge), 0, data,
+                     response);
+    check_register(address, {what, ", dropped"});
+  endtask
+
+  // Waits for the end of the first frame of an event, where the sequencer
+  // starts to fetch the next event's words on port 1 of that event's table.
+  // The last event is left out, so RUN outlasts a round, and a sequence that
+  // has ended is started again.
+  task automatic wait_prefetch(output int fetched);
+    int frames;
+    frames = sequence_frames;
+    forever begin
+      @(posedge clk_smp);
+      if (sequence_frames != frames && run_active && run_offset == 1 && run_event < int'(events_model)) break;
+      if (state_model == STATE_READY && !start_pending) pulse_seq_start();
+      frames = sequence_frames;
+    end
+    fetched = run_event + 1;
+  endtask
+
+  // A read of a word of the event under prefetch waits for the prefetch and is
+  // cut by hresetn `cycles` hclk cycles and `phase` ns after its accept. At
+  // hclk edge 1 after the rise comes an ID read, or a WEIGHT write that RUN
+  // refuses.
+  task automatic read_cut_in_prefetch(input int cycles, input real phase, input bit write, output bit cut);
+    logic [12:0] table_word;
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          response;
+    int          fetched;
+    int          role;
+    int          line;
+    string       what;
+
+    wait_prefetch(fetched);
+    table_word = table_address(role_model[fetched], 32 * fetched + $urandom_range(0, LINES - 1));
+    role = $urandom_range(0, 1);
+    line = $urandom_range(0, LINES - 1);
+    address = write ? weight_address(role, line) : ADDRESS_ID;
+    value = {24'h0, ~weight_model[role][line]};
+    what = $sformatf("at hclk edge 1 after a read of %04h cut %0d hclk cycles and %0.1f ns after its accept", table_word,
+                     cycles, phase);
+    if (write) what = {"WEIGHT write in RUN ", what};
+    else what = {"ID read ", what};
+
+    fork
+      watch_reset_edges(what);
+      begin
+        start_reset_agent(0, 1, cycles + 1, phase, 0);
+        ahb_transfer(0, table_word, 0, 3'b010, data, response);
+        cut = response == RESP_ABORT;
+        if (!cut) begin
+          void'(check_transfer(CLASS_NORMAL, 0, table_word, mirror_read(table_word), data, response,
+                               "table read ended before hresetn"));
+          if (ahb_wait_cycles > TABLE_WAIT_LIMIT) begin
+            miss($sformatf("table read of %04h: %0d wait states, at most %0d allowed", table_word, ahb_wait_cycles,
+                           TABLE_WAIT_LIMIT));
+          end
+        end
+        @(posedge hresetn);
+        address_at_first_edge();
+        ahb_transfer(write, address, value, 3'b010, data, response);
+      end
+    join
+    wait_reset_agent();
+
+    check_first_edge(what, write, data, response);
+    if (write) check_register(address, {what, ", read back"});
+  endtask
+
+  // 12. hresetn over a write held at hclk edge 1 or 2 and over table reads that
+  // wait for the prefetch
+  task automatic test_reset_cut();
+    real         phase_list [4] = '{2.5, 7.5, 12.5, 17.5};
+    logic [12:0] address;
+    int          fetched;
+    int          plain;
+    int          rounds;
+    int          cut_count;
+    bit          cut;
+
+    hready_high_in_reset = 1;
+    stream_on = 1;
+    psum_noise = 1;
+    for (int round = 0; round < 8; round++) write_held_over_reset(1 + round % 2);
+
+    // a table read in READY, then one that meets the prefetch
+    configure(1, 5, 16, 16, 16);
+    check_register(table_address(1, 32 + 7), "in READY");
+    plain = ahb_wait_cycles;
+    wait_prefetch(fetched);
+    address = table_address(role_model[fetched], 32 * fetched + 7);
+    check_register(address, "in the prefetch");
+    $display("[%0.3f ns] table read: %0d wait states in READY, %0d in the prefetch", $realtime, plain, ahb_wait_cycles);
+    if (ahb_wait_cycles < plain + 10) miss("bench: the table read did not wait for the prefetch");
+
+    // reads cut over the prefetch, the edge-1 transfer alternating
+    rounds = 0;
+    cut_count = 0;
+    for (int cycles = 3; cycles <= 18; cycles++) begin
+      foreach (phase_list[p]) begin
+        for (int write = 0; write < 2; write++) begin
+          read_cut_in_prefetch(cycles, phase_list[p], write[0], cut);
+          rounds++;
+          cut_count += cut;
+        end
+      end
+    end
+    $display("reset_cut: %0d of %0d table reads cut by hresetn", cut_count, rounds);
+    wait_sequence_end();
+    check_status("after the reads cut by hresetn");
+    report_outputs("reset_cut");
     print_figures();
   endtask
