@@ -90,3 +90,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27-rebuild-distribution,clock tree,,,,,,,"commit ebf5cdb at 8 threads; distribution along the channels; 0 clock pins over 0.2 ns on placement estimates (0.181 ns); 791 hold buffers; every port register within 0.27 ns of the mean; two runs byte-equal"
 2026-12-27-rebuild-distribution,global route and antennas,0.18,0.0,-0.01,0,,,"commit ebf5cdb at 8 threads; flow SDC on global-route parasitics (flow report); 10314 diodes, 7 on clock nets"
 2026-12-27-rebuild-distribution,detailed route and finish,-0.05,-0.14,-0.04,,0,,"commit ebf5cdb at 8 threads; 0 violations in 47 min 34 s; flow final report (own extraction, flow SDC); 3476 transition misses against 1.0 ns; 118 antenna nets; own clock_slew 0 pins over at every corner (0.197 ns at ss); signoff --only clocks pass (114.45 ps at tt, port skew 0.363 ns)"
+2026-12-28-crossing-fix,detailed placement,,,,,,333431,"RTL of commit fcacc6a at 8 threads; 20.9 % of the free core; 8 scan chains; floorplan rules hold"
+2026-12-28-crossing-fix,clock tree,,,,,,,"commit f02b225 at 8 threads; hclk root twinned; 0 clock pins over 0.2 ns on placement estimates (0.169 ns); 507 hold buffers; every port register within 0.299 ns of the mean"
+2026-12-28-crossing-fix,global route and antennas,-4.98,-25.68,0.03,0,,,"commit f02b225 at 8 threads; flow SDC on global-route parasitics (flow report); 44 extra rounds to no overflow; 10994 diodes, 6 on clock nets; detoured pattern inputs"
+2026-12-28-crossing-fix,detailed route and finish,-4.88,-32.40,-0.12,,0,,"commit f02b225 at 8 threads; 0 violations in 44 min 31 s; flow final report (own extraction, flow SDC); 4407 transition misses against 1.0 ns; 126 antenna nets; own clock_slew 0 pins over at every corner (0.200 ns at ss); signoff --only clocks pass (123.67 ps at tt, port skew 0.342 ns)"

@@ -1,0 +1,161 @@
+Rebuild after the crossing fix
+==============================
+
+Commit fcacc6a changed the register crossing after two failures that the new bench run ``reset_cut`` shows on
+the RTL before it (specification, *RTL freeze*). A and B are rebuilt from that RTL with the flow of this
+record's commits, on the build folder of the run *Rebuild with the clock distribution*: every stage from
+synthesis on ran again, since synthesis reads the RTL. Every stage ran at the flow's 8 threads.
+
+The crossing fix
+----------------
+
+Two faults, both after ``hresetn`` alone:
+
+* A table read that waited for the prefetch was cut by the reset, but the clk_smp side went on with it. Its
+  completion flipped the acknowledge toggle after the hclk side had come out of reset, and the first new transfer
+  took that acknowledge, with the cut read's data, as its own answer. ``rdc_regs`` now drops a read that waits for
+  the prefetch, one in the table read pipeline and a pending weight read while it sees hclk in reset.
+* The two flops that keep a transfer of hclk edges 1 and 2 had no reset, so a reset that fell while they held a
+  transfer left ``hreadyout`` low at its first edge, against AHB-Lite's rule that a slave drives HREADYOUT high
+  in reset. The ``hresetn`` pin now clears them. Sign-off's crossing check lets a raw reset reach only
+  synchronizer chains, so the pin's path to the two flops has an entry of its own with the reason why their
+  release needs no retiming (crossings 7 of 7 on the placed database, ``signoff run --only crossings``).
+
+Bench, before and after (``signoff run --only bench``):
+
+=====================================  ==============================  ==============================
+run                                    RTL of commit 6bf7bb5           RTL of commit fcacc6a
+=====================================  ==============================  ==============================
+``reset_cut``, hresetn falling again   8 misses, ``hreadyout`` 0 at    0 misses
+while a held write waits (8 rounds)    the first edge of every new
+                                       reset
+``reset_cut``, table read cut while    72 misses at cuts 3 to 8 hclk   0 misses, ID reads in 12 wait
+it waits for the prefetch (64          cycles after the accept: 24 ID  states, refused writes in 13
+offsets, ID read and refused write     reads with a table word, 24
+at edge 1)                             WEIGHT writes ended OKAY, 24
+                                       table words on ``hrdata``
+the other 11 runs                      pass                            pass
+=====================================  ==============================  ==============================
+
+The run stops at 60 misses, so on the older RTL it ends ``BENCH FAIL (60 misses, stopped)``; the 80 in the table
+were counted with the stop raised in a local copy. A sample line:
+
+.. code-block:: text
+
+   MISS ID read at hclk edge 1 after a read of 0978 cut 3 hclk cycles and 2.5 ns after its accept: expected OKAY
+        with 52442001, seen OKAY with b0381d07 (17 wait states)
+
+On the new RTL ``signoff run --only lock,design,bench,mutants,coverage`` passes all five checks: mutants 93.3 %
+of 30 and 100 % of 20 in control logic, with the same two survivors as before (``rdc_capture.sv:46``,
+``rdc_sync.sv:13``), and coverage 100 % of lines and 98.9 % of branches. Not reached by the run: a cut while the
+read is in the table read pipeline or while a weight read is pending, which the fix drops too, and the second
+reset in any state but IDLE.
+
+Synthesis and placement
+-----------------------
+
+Synthesis (44 s) gives 26,135 standard cells with 263,165 um2, besides the ten macros (26,156 cells on the RTL
+of commit 8b21856 in the run before). The floorplan stage took 599 s, global placement 730 s, the placement
+repair 105 s and detailed placement 93 s.
+
+=====================================  ======================================
+figure                                 value
+=====================================  ======================================
+cell area after placement              333,431 um2, 20.9 % of the free core
+                                       (1,595,347 um2)
+scan chains                            8 (97 flops on hclk, 882 or 883 on
+                                       clk_smp in each of the others)
+floorplan rules (check_floorplan)      all hold
+=====================================  ======================================
+
+Clock stage
+-----------
+
+The first ``make cts`` on this placement ended with 9 clock-tree pins over the 0.2 ns clock-path limit on
+placement estimates, all on one net:
+
+.. code-block:: text
+
+   [INFO FLW-0966] Clock network on placement estimates, worst corner: 9 pins over 0.200 ns, worst 0.203 ns at
+                   clkbuf_3_0__f_hclk/A.
+
+The tree builder's hclk root ``clkbuf_0_hclk``, a clkbuf_16, drove all eight of its next buffers (0.203 ns at ss
+at its own output and at each input), and the mend of clock nets, which steps a driver up its ladder of cells, had
+no stronger cell to take. Commit f02b225 gives such a driver a twin on the same input that takes the half of its
+loads on one side. The first trial of that put the twin on the hclk port's net, whose driving cell (the SDC's
+buf_4) then took both clkbuf_16 inputs to 0.213 ns (2 pins over), so a port-driven pair now goes behind a clkbuf_16
+at the port. The third run of the stage (665 s):
+
+.. code-block:: text
+
+   [INFO FLW-0965] 16 clock-net drivers made stronger for 0.150 ns: {clkbuf_0_hclk twinned} ...
+   [INFO FLW-0955] clk_smp: 20 SRAM leaf buffers (clkdlybuf4s18_2 11 clkdlybuf4s15_2 9), 17 clock cells ahead of
+                   them; SRAM clock pins from -0.442 to -0.259 ns of the mean 6.741 ns at the slow corner (target
+                   -0.300 ns).
+   [INFO RSZ-0032] Inserted 507 hold buffers.
+   [INFO FLW-0966] Clock network on placement estimates, worst corner: 0 pins over 0.200 ns, worst 0.169 ns at
+                   clkbuf_2_2__f_lanes\[3\].engine.lines\[0\].live_clk/A.
+   [INFO FLW-0988] clk_smp: mean arrival 6.764 ns at the slow corner; 433 port registers, 0 early and 0 late by
+                   more than 0.50 ns; worst capture.expected_beat\[1\]$_DFFE_PN0P_/CLK at -0.282 ns.
+
+The two early-transfer flops are port registers now (433, from 431), since their reset comes from a port.
+
+Global route
+------------
+
+The global route (610 s with the antenna repair) needed 44 of its 60 extra rounds to end with no overflow, and
+laid 2,920,556 um of guides, 65 mm more than the run before on nearly the same netlist. 966 nets were over the
+antenna ratio before the repair; it put 6 diodes on the 1,640 clock nets and brought the design to 10,994 diodes,
+with 22 nets left over. The flow's figures on global-route parasitics (flow SDC):
+
+.. code-block:: text
+
+   worst slack max -4.98
+   worst slack min 0.03
+   tns max -25.68
+   max slew violations: 4066
+
+The setup misses are on pattern inputs at the north-west corner. ``pat_in[31]`` reaches its input buffer, 125 um
+away, through a hold buffer whose net the route sent 750 um east and 480 um south (guides from x 41 to 793 um and
+y 2,035 to 2,521 um), with 23 antenna diodes on it: 0.479 pF and 6.98 ns of transition at ss, -5.00 ns at
+``pattern.first_stage[31]``. The detailed route was started on these guides, since the ECO's fresh-guides step
+routes again every net that its repairs leave over the transition or capacitance limit.
+
+Detailed route
+--------------
+
+The detailed route ended with 0 violations after 44 min 31 s (2,328,175 um, 288,861 vias). The flow's final report
+(its own extraction, flow SDC, before A's ECO):
+
+==========================================  ==========================  ==========================
+figure                                      this run                    run before (RTL 8b21856)
+==========================================  ==========================  ==========================
+setup                                       -4.88 ns, TNS -32.40 ns     -0.05 ns, TNS -0.14 ns
+hold                                        -0.12 ns                    -0.04 ns
+pins over the flow's 1.0 ns transition      4,407                       3,476
+nets over their capacitance limit           122                         93
+nets over the antenna ratio                 126                         118
+==========================================  ==========================  ==========================
+
+The setup misses are still those of the detoured pattern inputs.
+
+Clock checks on the routed base, before A's ECO:
+
+* ``tests/physical/clock_slew.tcl`` on the flow's extraction (``flow/extract.tcl``): PASS in 6 of 6 corner and
+  mode sessions, 0 of 9,579 pins over 0.2 ns. The worst is a register clock pin behind the delay cell
+  ``clock_delay_21``, right at the limit at ss, 0.124 ns at tt and 0.090 ns at ff:
+
+  .. code-block:: text
+
+     CLOCK_SLEW ss_100C_1v60 func PASS 9579 pins (2 port, 2922 buffer, 354 gate, 6275 register, 20 SRAM, 6 other),
+                worst 0.200 ns at pattern.pat_out[9]$_DFF_PN0_/CLK (register), limit 0.200 ns, 0 over
+
+* ``signoff run signoff/oruro_rdc.toml --only clocks -D results=build/flow/results/sky130hd/oruro_rdc/base -D
+  odb=6_final.odb -j 2`` (543 s, a partial run): 16 of 16 items pass, register clock pins at 123.67 ps at tt
+  against 150 ps, port skew 0.342 ns at ss against 0.5 ns, clk_smp latency 6.477 ns at ss.
+
+A's ECO
+-------
+
+``make eco-a`` went on from the routed base at 03:53 (``flow/eco_loop.sh``, 8 threads). Its first pass found 965
+setup endpoints over on its session's parasitics; the record of its passes follows below as they end.

@@ -16,73 +16,85 @@ How each database was built is in the run records under [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Review finding R3-3 asked for one clock transition at every clock-tree pin,
-and the tree builder's tree missed it (446 pins over 0.2 ns at ss on the last complete build). The flow now lays
-clk_smp's tree above the leaf buffers as a distribution along the channels (specification, *Power grid and
-routing*; commit ebf5cdb), and A and B are being rebuilt with it from an empty build folder (run
-2026-12-27-rebuild-distribution). So far:
+The design is **not signed off**. Commit fcacc6a changed the register crossing after the RTL freeze (specification,
+*RTL freeze*): a table read cut by `hresetn` while it waited for the prefetch gave its answer to the next transfer,
+and a reset that fell while a transfer of the first hclk cycles waited kept `hreadyout` low at its first edge. The
+bench run `reset_cut` fails on the RTL before it (80 misses) and passes after it. A and B are being rebuilt from
+that RTL (run record *Rebuild after the crossing fix*, run 2026-12-28-crossing-fix), and no database of it has
+been signed yet:
 
-- The routed base (the flow of commit ebf5cdb) meets the 0.2 ns clock-path limit at every corner and mode, 0.197
-  ns worst at ss (`tests/physical/clock_slew.tcl` on the flow's extraction), and sign-off's clock check passes on
-  it (`signoff run --only clocks`: 114.45 ps at tt against 150 ps, port skew 0.363 ns at ss against 0.5 ns).
-- The clock stage ran twice at 8 threads and wrote byte-equal databases.
-- A's ECO loop (`make signoff`, scripts of commit be77ab5) was in the last antenna round of its first pass when
-  this landed (2 nets over the ratio left, 0 router violations);
-  B's ECO, both sign-off runs and the own scripts have not run on the new tree.
+- Synthesis: 26,135 cells. Placement: 20.9 % of the free core, 8 scan chains, floorplan rules hold.
+- Clock stage: the hclk root drove its eight next buffers at 0.203 ns on placement estimates, so commit f02b225
+  gives such a clkbuf_16 a twin on its input; the stage then ends with 0 pins over 0.2 ns (0.169 ns worst).
+- Global and detailed route: no overflow and 0 router violations, but the global route detoured some pattern
+  input nets (flow's final report: setup -4.88 ns, TNS -32.40 ns, before A's ECO).
+- On the routed base, before A's ECO, the own clock-tree check passes in every corner and mode (0.200 ns worst at
+  ss, at the 0.2 ns limit, on the flow's extraction), and sign-off's clock check passes (`signoff run --only
+  clocks`: register clock pins 123.67 ps at tt, port skew 0.342 ns at ss).
+- A's ECO loop (`make eco-a`) was running when this landed; B's ECO, both sign-off runs, the own scripts on A and
+  B, `eco_count`, the hand-off views and release 1.0 have not run on the rebuild.
 
-The last complete build is run 2026-12-26-rebuild-r3 (commit d9aa70f, the tree builder's tree):
+The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
+clock tree), whose A and B are no longer at hand:
 
 - **A: SIGNOFF FAIL**, 27 checks passed, `clocks` failed, `goals` open (the outline).
 - **B: SIGNOFF FAIL**, 27 checks passed, `clocks` and `electrical` failed, `goals` open (the outline).
 
-Its failures are all on the clock tree: 51 register clock pins behind one buffer on a 1.6 mm upper net saw 200.8
-ps at tt and arrived 0.547 ns after the mean at ss, and B's 1.0 ns transition limit failed on 12 pins of the same
-nets. The outline goal stays open (specification, *RTL freeze*).
+Its failures were all on the clock tree, which the flow now lays as a distribution along the channels
+(specification, *Power grid and routing*; commit ebf5cdb).
 
-| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base with the distribution, before A's ECO (run 2026-12-27-rebuild-distribution, flow of commit ebf5cdb) |
+| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (run 2026-12-28-crossing-fix, commit f02b225) |
 |---|---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | -0.05 ns on 3 endpoints (flow's report, before repair) |
-| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | -0.04 ns register to register (flow's report) |
-| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 3,476 pins over the flow's 1.0 ns, before repair |
-| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | 114.45 ps; 0.363 ns (`--only clocks`) |
-| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over; 0.197 ns worst at ss |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 118 antenna nets before A's ECO |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | **-4.88 ns, TNS -32.40 ns** (flow's report, detoured pattern inputs, before repair) |
+| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | -0.12 ns (flow's report) |
+| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 4,407 pins over the flow's 1.0 ns, before repair |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | 123.67 ps; 0.342 ns (`--only clocks`, 16 of 16 items) |
+| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over; 0.200 ns worst at ss, at the limit |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 126 antenna nets before A's ECO |
 | static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | not run |
 | psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | not run |
-| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | the same RTL |
-| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | 20.9 % after placement; 74 % as the tools report it |
+| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | 4, 3 and 2 (bench, RTL of fcacc6a) |
+| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | 20.9 % after placement; 72 % as the tools report it |
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
-| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (791 hold buffers at the clock stage) |
-| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | the same RTL |
-| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,156 at synthesis |
+| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (507 hold buffers at the clock stage) |
+| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | not run |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of 38a25a9) |
+| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,135 at synthesis |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
 macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on the A of
 run 2026-12-26-rebuild-r3, because the ten macros take 64 % of the core. The block is macro-dominated and its
-channels are full; it is not a sparse layout. On that A and B the own scripts pass psum paths, hold share,
+channels are full; it is not a sparse layout. On that A and B the own scripts passed psum paths, hold share,
 floorplan rules, scan flush through all 8 chains, pattern stages and the four-state reset, and B's change count;
-the clock-tree check fails on both, and the pre-freeze estimate of B's count (`eco_count`) on A fails on the same
-12 clock pins. Those figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*; the new
-base's from the run record *Rebuild with the clock distribution*.
+the clock-tree check failed on both, and the pre-freeze estimate of B's count (`eco_count`) on A failed on the
+same 12 clock pins. Those figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*; the
+rebuild's from the run record *Rebuild after the crossing fix*. No ECO or metal change carries the crossing fix
+into an older layout: the rebuild is a new run from synthesis, so no such script is kept.
 
-Closed: the first AHB transfer after `hresetn` rises is served (R3-1); the power grid keeps its straps and via
-stacks off the macro edges, and A and B each close with one generic ECO loop with no coordinates or net names
-(R3-2); one thread count for every stage (R3-4); a short README with both utilization figures (R3-5). Open: the
-clock tree (R3-3) until A and B are signed with the distribution, the outline goal, `eco_count`, and release 1.0
-(hand-off views from signed databases). `signoff/pending` lists the open items with their figures. Weaknesses:
+Closed: the first AHB transfer after `hresetn` rises is served (R3-1), a transfer cut by `hresetn` gives no
+answer to a later one and `hreadyout` is 1 throughout every reset (commit fcacc6a, run `reset_cut`); the power grid
+keeps its straps and via stacks off the macro edges, and A and B each close with one generic ECO loop with no
+coordinates or net names (R3-2); one thread count for every stage (R3-4); a short README with both utilization
+figures (R3-5). Open: A and B of the rebuild and their sign-off, the clock tree (R3-3) until they are signed with
+the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views from signed databases).
+`signoff/pending` lists the open items with their figures. Weaknesses:
 
-- The first AHB transfer after `hresetn` relies on AMBA's rule that masters drive IDLE in reset. A bench trial
-  with a NONSEQ transfer driven while `hresetn` was low saw `hreadyout` low in reset, and a reset that falls again
-  within two hclk cycles of rising while such a transfer waits keeps `hreadyout` low for up to two edges of the
-  new reset (*Oruro-RDC ports and registers*, Resets). Neither case has a bench run.
+- The two flops that hold a transfer of the first hclk cycles are cleared by the `hresetn` pin and released
+  without retiming. That is safe only because masters drive IDLE in reset, as AMBA requires and *Oruro-RDC
+  integration notes* asks of the top; a NONSEQ at the edge where the pin rises could leave them metastable.
+  Sign-off prints that crossing as listed and not verified.
+- `reset_cut` cuts every table read while it waits for the prefetch. A cut while the read is in the table read
+  pipeline or while a weight read is pending, the other two reads that commit fcacc6a drops, is not reached, and
+  the rounds with `hresetn` falling again run in IDLE only.
 - Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
   minimum 160 ns gives the same result, so no legal test can kill them.
 - The reset runs release the two resets at few phases of the two clocks (three lags for `rst_smp_n` alone, one
-  for the rest).
-- The clock distribution meets the clock-path limit at ss by 3 ps on the routed base, and its antenna repair of
-  clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD build does and its
-  manual does not state.
+  for the rest), and the bench's clocks keep an exact 2:3 ratio.
+- The global route of the rebuild needed 44 extra rounds to end without overflow and sent some pattern input
+  nets at the north-west corner on detours of up to 1.2 mm (-4.88 ns of setup before A's ECO). The ECO routes such
+  nets again on fresh guides; the congestion there has not been mended at its cause.
+- The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
+  build does and its manual does not state.
 
 ## Tools
 
