@@ -139,6 +139,9 @@ nets over the antenna ratio                 126                         118
 
 The setup misses are still those of the detoured pattern inputs.
 
+The picture ``runs/2026-12-28-crossing-fix-base-layout.png`` shows the routed base, metals only, drawn by
+``flow/layout_picture.py`` from its GDS (``6_final.gds`` of the base, 1200 pixels wide).
+
 Clock checks on the routed base, before A's ECO:
 
 * ``tests/physical/clock_slew.tcl`` on the flow's extraction (``flow/extract.tcl``): PASS in 6 of 6 corner and
