@@ -83,9 +83,10 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   without retiming. That is safe only because masters drive IDLE in reset, as AMBA requires and *Oruro-RDC
   integration notes* asks of the top; a NONSEQ at the edge where the pin rises could leave them metastable.
   Sign-off prints that crossing as listed and not verified.
-- `reset_cut` cuts every table read while it waits for the prefetch. A cut while the read is in the table read
-  pipeline or while a weight read is pending, the other two reads that commit fcacc6a drops, is not reached, and
-  the rounds with `hresetn` falling again run in IDLE only.
+- `reset_cut` cuts every table read while it waits for the prefetch, and its rounds with `hresetn` falling again
+  run in IDLE only. A cut while a read is in the table read pipeline or a weight read is pending, which commit
+  fcacc6a also drops, is not reached. Those reads end within 3 clk_smp cycles, inside the 15 or so cycles in which
+  the clk_smp side sees hclk in reset, so their completion can't reach the hclk side either way.
 - Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
   minimum 160 ns gives the same result, so no legal test can kill them.
 - The reset runs release the two resets at few phases of the two clocks (three lags for `rst_smp_n` alone, one
