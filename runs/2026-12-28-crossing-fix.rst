@@ -50,7 +50,7 @@ of 30 and 100 % of 20 in control logic, with the same two survivors as before (`
 ``rdc_sync.sv:13``), and coverage 100 % of lines and 98.9 % of branches. Not reached by the run: a cut while the
 read is in the table read pipeline or while a weight read is pending, which the fix drops too, and the second
 reset in any state but IDLE. Those two reads end within 3 clk_smp cycles, while the clk_smp side sees hclk in
-reset for about 15 cycles of a 160 ns ``hresetn``, so on either RTL their completion falls while the acknowledge
+reset for 13 cycles or more after a 160 ns ``hresetn``, so on either RTL their completion falls while the acknowledge
 toggle is held at 0.
 
 Synthesis and placement

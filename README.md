@@ -85,7 +85,7 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   Sign-off prints that crossing as listed and not verified.
 - `reset_cut` cuts every table read while it waits for the prefetch, and its rounds with `hresetn` falling again
   run in IDLE only. A cut while a read is in the table read pipeline or a weight read is pending, which commit
-  fcacc6a also drops, is not reached. Those reads end within 3 clk_smp cycles, inside the 15 or so cycles in which
+  fcacc6a also drops, is not reached. Those reads end within 3 clk_smp cycles, inside the 13 or more cycles in which
   the clk_smp side sees hclk in reset, so their completion can't reach the hclk side either way.
 - Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
   minimum 160 ns gives the same result, so no legal test can kill them.
