@@ -235,9 +235,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
 rdc_parasitics
 rdc_constraints
-# Setup first where asked (RDC_ECO_SETUP=1, the A stepping)
+# Setup first where asked (RDC_ECO_SETUP=1, the A stepping). Buffer removal
+# is left out: on the A of the rebuild after the crossing fix its first move
+# merged two nets whose routes the incremental global route could not join,
+# and the session stopped on GRT-0703.
 if {[info exists ::env(RDC_ECO_SETUP)] && $::env(RDC_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0.05 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
