@@ -34,6 +34,7 @@
   // times of the last transfer
   int      ahb_address_rise = 0;
   realtime ahb_address_time = 0.0;
+  realtime ahb_sample_time = 0.0;
   realtime ahb_done_time = 0.0;
   int      ahb_wait_cycles = 0;
   bit      hready_hold = 0;
@@ -66,6 +67,7 @@
     hwrite = write;
     hsize = size;
     ahb_address_time = $realtime;
+    ahb_sample_time = hclk_rise_time + hclk_period;
     ahb_address_rise = hclk_rise_count + 1;
     @(negedge hclk);
 
@@ -165,7 +167,7 @@
     int      held;
     after_ahb = ahb_address_rise - hreset_release_rise;
     held = (after_ahb >= 1 && after_ahb <= 3) ? 4 - after_ahb : 0;
-    accepted = ahb_address_time + hclk_period / 2.0 + held * hclk_period;
+    accepted = ahb_sample_time + held * hclk_period;
     after_smp = ahb_address_rise + held - smp_release_rise;
     if (smp_assert_time > smp_release_time || accepted < smp_release_time) begin
       if (accepted >= smp_assert_time + 2.0 * hclk_period) return CLASS_ERROR;

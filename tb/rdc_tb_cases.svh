@@ -16,6 +16,20 @@
     smp_release_rise = hclk_rise_count;
   endtask
 
+  // A pin that moves within a setup time ahead of a rising edge has no defined
+  // edge number, and one that moves in the timestep of any edge races the
+  // bench's own processes. The pin waits until it is 0.6 ns ahead of every
+  // rising edge and 0.3 ns away from every other edge.
+  function automatic bit near_edge(input realtime rise_time, input real period);
+    real phase;
+    phase = $realtime - rise_time;
+    return phase < 0.3 || phase > period - 0.6 || (phase > period / 2.0 - 0.3 && phase < period / 2.0 + 0.3);
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(smp_rise_time, smp_period) || near_edge(hclk_rise_time, hclk_period)) #(0.25);
+  endtask
+
   // the master is reset with the slave
   task automatic assert_ahb_reset();
     hresetn = 0;

@@ -23,15 +23,28 @@
     endcase
   endfunction
 
-  // Each pin is low for exactly the minimum length. The leading pin falls on a
-  // falling hclk edge and the other one `gap` hclk cycles later. rst_smp_n
-  // alone can fall and rise `lag` ns after the hclk edge, which moves it
-  // against clk_smp, since 3 clk_smp periods are almost exactly 2 hclk periods.
-  task automatic minimum_resets(input int pins, input int gap = 0, input real lag = 0.0);
+  // Three clk_smp periods last almost exactly two hclk periods, so the two
+  // clocks repeat their relative phase every 40 ns. A reset pin falls at one of
+  // these offsets after a rising clk_smp edge whose count is a multiple of 3,
+  // and since 160 ns is four such patterns it rises at the same point. The
+  // offsets are spread over the 40 ns, over the hclk period and over the
+  // clk_smp period, and none lies within 0.3 ns of a clk_smp edge.
+  localparam int OFFSETS = 10;
+  real offset_list [OFFSETS] = '{0.6, 3.3, 7.4, 10.9, 14.8, 18.9, 25.0, 29.1, 33.0, 36.1};
+
+  // A negative offset keeps the pins to falling hclk edges, for the tests that
+  // time a reset against a transfer or a frame.
+  localparam real HCLK_FALL = -1.0;
+
+  // Each pin is low for the minimum length, or a fraction of a nanosecond more
+  // where it must keep clear of a clock edge. The leading pin falls at `offset`
+  // and the other one `gap` hclk cycles later, and they rise in the same order.
+  task automatic minimum_resets(input int pins, input int gap = 0, input real offset = HCLK_FALL);
     bit      smp;
     bit      ahb;
     bit      smp_leads;
-    realtime start;
+    realtime lead_low;
+    realtime trail_low;
 
     smp = pins != PINS_AHB;
     ahb = pins != PINS_SMP;
@@ -39,40 +52,62 @@
     if (pins != PINS_SMP_FIRST && pins != PINS_AHB_FIRST) gap = 0;
     if (real'(gap) * hclk_period >= RESET_MIN_NS) miss($sformatf("bench: %0d hclk cycles between the pins", gap));
 
-    @(negedge hclk);
-    start = $realtime;
-    if (pins == PINS_SMP && lag > 0.0) #(lag);
+    if (offset < 0.0) begin
+      @(negedge hclk);
+    end else begin
+      do @(negedge clk_smp); while (smp_edge % 3 != 2);
+      @(posedge clk_smp);
+      #(offset);
+      clear_of_edges();
+    end
+    lead_low = $realtime;
     if (smp && (smp_leads || gap == 0)) assert_smp_reset();
     if (ahb && (!smp_leads || gap == 0)) assert_ahb_reset();
     if (gap > 0) begin
-      repeat (gap) @(negedge hclk);
+      reset_step(offset, lead_low + gap * hclk_period);
+      trail_low = $realtime;
       if (smp_leads) assert_ahb_reset();
       else assert_smp_reset();
     end
 
-    while ($realtime - start < RESET_MIN_NS - 0.001) @(negedge hclk);
-    if (pins == PINS_SMP && lag > 0.0) #(lag);
+    reset_step(offset, lead_low + RESET_MIN_NS);
     if (ahb && (!smp_leads || gap == 0)) release_ahb_reset();
     if (smp && (smp_leads || gap == 0)) release_smp_reset();
     if (gap > 0) begin
-      repeat (gap) @(negedge hclk);
+      reset_step(offset, trail_low + RESET_MIN_NS);
       if (smp_leads) release_ahb_reset();
       else release_smp_reset();
     end
   endtask
 
+  // on to `target`, then clear of the clock edges or to a falling hclk edge
+  task automatic reset_step(input real offset, input realtime target);
+    if (offset < 0.0) begin
+      while ($realtime < target - 0.001) @(negedge hclk);
+    end else begin
+      #(target - $realtime);
+      clear_of_edges();
+    end
+  endtask
+
+  // where a pin that has just moved stands against both clocks
+  function automatic string release_phases();
+    return $sformatf("%0.1f ns after clk_smp and %0.1f ns after hclk rose", $realtime - smp_rise_time,
+                     $realtime - hclk_rise_time);
+  endfunction
+
   // The resets and the output watch run here, beside the test process.
   bit    resets_busy = 0;
   int    resets_pins = PINS_SMP;
   int    resets_gap = 0;
-  real   resets_lag = 0.0;
+  real   resets_offset = HCLK_FALL;
   bit    watch_busy = 0;
   string watch_what = "";
 
   initial begin
     forever begin
       wait (resets_busy);
-      minimum_resets(resets_pins, resets_gap, resets_lag);
+      minimum_resets(resets_pins, resets_gap, resets_offset);
       resets_busy = 0;
     end
   end
@@ -85,17 +120,17 @@
     end
   end
 
-  task automatic start_resets(input int pins, input int gap = 0, input real lag = 0.0);
+  task automatic start_resets(input int pins, input int gap = 0, input real offset = HCLK_FALL);
     resets_pins = pins;
     resets_gap = gap;
-    resets_lag = lag;
+    resets_offset = offset;
     resets_busy = 1;
   endtask
 
   // One read or write whose address phase is sampled at hclk edge `hclk_edge`
   // after hresetn rises, or after rst_smp_n when hresetn stays high. A write
   // is read back once both sides are out of reset.
-  task automatic access_at_edge(input int pins, input int gap, input real lag, input int hclk_edge, input bit write);
+  task automatic access_at_edge(input int pins, input int gap, input real offset, input int hclk_edge, input bit write);
     logic [12:0] address;
     logic [31:0] value;
     logic [31:0] data;
@@ -106,8 +141,6 @@
     int          line;
     string       what;
 
-    what = $sformatf("%s, %s at hclk edge %0d", pins_name(pins, gap), direction_name(write), hclk_edge);
-    if (lag > 0.0) what = $sformatf("%s, %0.1f ns after the falling hclk edge", what, lag);
     value = 0;
     if (write) begin
       line = 8 * hclk_edge + 1;
@@ -121,9 +154,15 @@
       address = table_address(1, 100);
     end
 
-    start_resets(pins, gap, lag);
+    start_resets(pins, gap, offset);
     if (pins == PINS_SMP) @(posedge rst_smp_n);
     else @(posedge hresetn);
+    what = $sformatf("%s, %s at hclk edge %0d, %s rising %s", pins_name(pins, gap), direction_name(write), hclk_edge,
+                     pins == PINS_SMP ? "rst_smp_n" : "hresetn", release_phases());
+
+    // The master holds an address phase from one falling hclk edge to the
+    // next, so after a rise while hclk is high it waits for the falling edge.
+    if (hclk) @(negedge hclk);
     repeat (hclk_edge - 1) @(negedge hclk);
     ahb_now = 1;
     ahb_transfer(write, address, value, 3'b010, data, response);
@@ -165,12 +204,12 @@
     check_register(weight_address(0, 5), {pins_name(pins, 0), ", write driven during hresetn"});
   endtask
 
-  // 10. AHB read and write at hclk edges 1, 2 and 3 after every reset situation
+  // 10. AHB read and write at hclk edges 1, 2 and 3 after every reset situation,
+  // released at every offset
   task automatic test_reset_access();
-    int  pins_list [9] = '{PINS_AHB, PINS_SMP, PINS_SMP, PINS_SMP, PINS_TOGETHER, PINS_SMP_FIRST, PINS_SMP_FIRST,
-                           PINS_AHB_FIRST, PINS_AHB_FIRST};
-    int  gap_list [9] = '{0, 0, 0, 0, 0, 1, 4, 1, 4};
-    real lag_list [9] = '{0.0, 0.0, 4.0, 8.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    int pins_list [7] = '{PINS_AHB, PINS_SMP, PINS_TOGETHER, PINS_SMP_FIRST, PINS_SMP_FIRST, PINS_AHB_FIRST,
+                          PINS_AHB_FIRST};
+    int gap_list [7] = '{0, 0, 0, 1, 4, 1, 4};
 
     stream_on = 1;
     psum_noise = 1;
@@ -179,10 +218,12 @@
     bus_during_reset(PINS_AHB);
 
     foreach (pins_list[i]) begin
-      for (int hclk_edge = 1; hclk_edge <= 3; hclk_edge++) begin
-        for (int write = 0; write < 2; write++) begin
-          if (weight_model[1][3] == 0) write_register(weight_address(1, 3), $urandom_range(1, 255));
-          access_at_edge(pins_list[i], gap_list[i], lag_list[i], hclk_edge, write[0]);
+      foreach (offset_list[o]) begin
+        for (int hclk_edge = 1; hclk_edge <= 3; hclk_edge++) begin
+          for (int write = 0; write < 2; write++) begin
+            if (weight_model[1][3] == 0) write_register(weight_address(1, 3), $urandom_range(1, 255));
+            access_at_edge(pins_list[i], gap_list[i], offset_list[o], hclk_edge, write[0]);
+          end
         end
       end
     end
@@ -219,15 +260,17 @@
   // Sample bus, psum_in and seq_start driven live in the reset and at edges 1
   // and 2, then STATUS read. With `start` a seq_start at edge 3 in IDLE must
   // set START_IGNORED, and without it the flag stays clear.
-  task automatic ports_after_reset(input int pins, input int gap, input bit start);
+  task automatic ports_after_reset(input int pins, input int gap, input real offset, input bit start);
     string what;
-    what = pins_name(pins, gap);
+    what = $sformatf("%s at offset %0.1f ns", pins_name(pins, gap), offset);
     $display("[%0.3f ns] clk_smp ports after %s, seq_start %s edge 3", $realtime, what, start ? "also at" : "not at");
     drive_ignored_edges = 1;
     start_at_first_sampled_edge = start;
     watch_what = what;
     watch_busy = 1;
-    start_resets(pins, gap);
+    start_resets(pins, gap, offset);
+    @(posedge rst_smp_n);
+    $display("[%0.3f ns] rst_smp_n rose %s", $realtime, release_phases());
     wait (!resets_busy && !watch_busy);
     drive_ignored_edges = 0;
     start_at_first_sampled_edge = 0;
@@ -288,7 +331,21 @@
     check_status("after hresetn over the last frame of a sequence");
   endtask
 
-  // 11. clk_smp ports after rst_smp_n alone and with hresetn, and across hresetn alone
+  // The stream and the psum chain run on across hresetn alone, and the
+  // per-edge checks of the model see every clk_smp output.
+  task automatic ports_across_hresetn(input real offset);
+    string what;
+    what = $sformatf("hresetn alone at offset %0.1f ns", offset);
+    start_resets(PINS_AHB, 0, offset);
+    @(posedge hresetn);
+    $display("[%0.3f ns] clk_smp ports across %s, hresetn rising %s", $realtime, what, release_phases());
+    wait (!resets_busy);
+    smp_cycles(4);
+    check_status({"after ", what});
+  endtask
+
+  // 11. clk_smp ports after rst_smp_n alone and with hresetn, and across hresetn
+  // alone, each released at every offset
   task automatic test_reset_ports();
     stream_on = 1;
     psum_chain = 1;
@@ -296,12 +353,13 @@
     for (int l = 0; l < LINES; l++) write_register(table_address(0, l), {13'(64 * 2), 12'h0, 7'h0});
     start_stream();
 
-    ports_after_reset(PINS_SMP, 0, 0);
+    foreach (offset_list[o]) ports_after_reset(PINS_SMP, 0, offset_list[o], o % 2);
     sequence_after_reset("rst_smp_n alone");
-    ports_after_reset(PINS_TOGETHER, 0, 1);
+    foreach (offset_list[o]) ports_after_reset(PINS_TOGETHER, 0, offset_list[o], (o + 1) % 2);
     sequence_after_reset("both together");
-    ports_after_reset(PINS_SMP_FIRST, 2, 0);
-    ports_after_reset(PINS_AHB_FIRST, 2, 1);
+    foreach (offset_list[o]) ports_after_reset(PINS_SMP_FIRST, 2, offset_list[o], o % 2);
+    foreach (offset_list[o]) ports_after_reset(PINS_AHB_FIRST, 2, offset_list[o], (o + 1) % 2);
+    foreach (offset_list[o]) ports_across_hresetn(offset_list[o]);
     hresetn_in_last_frame();
     report_outputs("reset_ports");
     print_figures();

@@ -622,7 +622,9 @@
       if (response != RESP_ERROR) miss($sformatf("read during rst_smp_n: expected ERROR, seen %s", response_name(response)));
     end
     #(RESET_MIN_NS / 2.0);
+    clear_of_edges();
     release_smp_reset();
+    if (hclk) @(negedge hclk);
     first_access_after_reset("rst_smp_n");
     check_register(weight_address(0, 1), "write during rst_smp_n");
 

@@ -89,8 +89,9 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   the clk_smp side sees hclk in reset, so their completion can't reach the hclk side either way.
 - Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
   minimum 160 ns gives the same result, so no legal test can kill them.
-- The reset runs release the two resets at few phases of the two clocks (three lags for `rst_smp_n` alone, one
-  for the rest), and the bench's clocks keep an exact 2:3 ratio.
+- The bench's clocks keep a 2:3 ratio, so their relative phase repeats every 40 ns. `reset_access` and
+  `reset_ports` release every reset case at ten offsets spread over that pattern, but no other ratio of the two
+  clocks is simulated.
 - The global route of the rebuild needed 44 extra rounds to end without overflow and sent some pattern input
   nets at the north-west corner on detours of up to 1.2 mm (-4.88 ns of setup before A's ECO). The ECO routes such
   nets again on fresh guides; the congestion there has not been mended at its cause.
