@@ -70,8 +70,9 @@ covers the clock ports as well, at every corner and in both modes.
 Each reset pin must stay low for at least 160 ns with both clocks running, which is 8 hclk or 12 clk_smp
 periods (*Oruro-RDC receive delay-and-sum slice*, section *Reset length*). The pins are asserted asynchronously
 and released through the slice's own synchronizers, and they may rise in either order. The AHB master must
-drive ``htrans`` IDLE while ``hresetn`` is low, as AMBA requires. The slave relies on it for transfers in the
-first hclk cycles after the release.
+drive ``htrans`` IDLE while ``hresetn`` is low, as AMBA requires. The slave relies on it at the edge where the
+pin rises, because the two flops that hold a transfer of the first hclk cycles are cleared by the pin and
+released without retiming.
 
 The table sums up what the ports do after each reset rises. Edges count the rising edges of the port's own
 clock after the pin rises. With both resets released, every group behaves as under ``rst_smp_n``, and AHB

@@ -162,5 +162,32 @@ Clock checks on the routed base, before A's ECO:
 A's ECO
 -------
 
-``make eco-a`` went on from the routed base at 03:53 (``flow/eco_loop.sh``, 8 threads). Its first pass found 965
-setup endpoints over on its session's parasitics; the record of its passes follows below as they end.
+``make eco-a`` went on from the routed base (``flow/eco_loop.sh``, 8 threads). Its first start stopped in the
+repair session after 9 minutes, at the first move of the setup repair:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -1.311 | -12.0 | -365.8 | 965 | lanes\[7\].datapath.memory.macro/csb0
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The move sequence starts with buffer removal, which merges two nets whose routes the incremental global route
+must then join. Commit 5525ff2 leaves that move out of the ECO's setup repair, and the loop was started again at
+04:29. Its repair session, on the routed base's extracted parasitics (flow SDC):
+
+* at the start: setup -6.30 ns, TNS -420.2 ns, 4,875 pins over 1.0 ns
+* clock schedule: every port register already within 0.5 ns of the mean (6.800 ns at ss), so no delay buffer;
+  one clock gate's pin moved up the tree by 0.009 ns
+* 10 SRAM outputs buffered at the pin; transition repair 387 pins, 303 cells resized (setup -1.28 ns, 678 pins
+  over), then rounds on the nets still over 0.95 ns: 201 nets (140 resized), 59 nets (1 resized), 58 nets, of
+  which the detoured pattern inputs, which sizing can't mend
+* setup: 68 cells resized, 1 buffer and 6 clones, from -1.311 ns to +0.052 ns on the session's parasitics; hold:
+  42 endpoints, 26 hold buffers
+* 69 nets still over 0.95 ns or their capacitance limit (the pattern inputs among them) and 10 nets that the
+  incremental route left without guides moved to new nets for fresh guides (79 nets); 1,400 changed nets routed
+  again
+
+The detailed route (in its first attempt) started at 04:50 with 26,981 violations after its first round and
+ended with 0 at 05:46 (2,364,476 um, 297,498 vias). The antenna check then found 155 nets over the ratio, and the
+first antenna round put 763 diodes on them and routed again.
+
+ECO_PROGRESS
