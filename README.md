@@ -58,7 +58,7 @@ Its failures were all on the clock tree, which the flow now lays as a distributi
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
 | hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (507 hold buffers at the clock stage) |
 | B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | not run |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of 38a25a9) |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of b5c883d, CI rehearsal) |
 | about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,135 at synthesis |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
