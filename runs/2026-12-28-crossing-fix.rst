@@ -51,7 +51,9 @@ of 30 and 100 % of 20 in control logic, with the same two survivors as before (`
 read is in the table read pipeline or while a weight read is pending, which the fix drops too, and the second
 reset in any state but IDLE. Those two reads end within 3 clk_smp cycles, while the clk_smp side sees hclk in
 reset for 13 cycles or more after a 160 ns ``hresetn``, so on either RTL their completion falls while the acknowledge
-toggle is held at 0.
+toggle is held at 0. With the release-phase sweep of commit b5c883d (every reset case at ten offsets over the
+40 ns pattern of the two clocks) the CI rehearsal of that commit passed all 9 steps in 32.3 min and gave the same
+mutant and coverage figures.
 
 Synthesis and placement
 -----------------------
