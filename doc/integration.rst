@@ -13,10 +13,11 @@ These notes are for ``LINES`` = 32. The slice is specified in *Oruro-RDC receive
 ports and registers are given in *Oruro-RDC ports and registers*. Figures measured on a layout name their run.
 The last signed-off databases are A of run 2026-12-25-sram-output-net and B of run 2026-12-26-b-corner. The
 databases of run 2026-12-26-rebuild-r3 fail sign-off on their clock tree, so both sets of figures are given where
-they differ. The flow now lays the clock distribution along the channels (run 2026-12-27-rebuild-distribution), and
-A and B have not yet been made and signed with it. Its clock latency is longer: the mean register
-arrival of clk_smp at ss is 6.43 ns on its routed base (sign-off's figure), against 4.34 ns on the routed tree of
-run 2026-12-26-rebuild-r3 (the ECO's own reading).
+they differ. The flow now lays the clock distribution along the channels, and the RTL of commit fcacc6a changes
+the register crossing. A and B have not yet been made and signed with both (run 2026-12-28-crossing-fix). The
+clock latency is longer with the distribution: the mean register arrival of clk_smp at ss is 6.48 ns on the
+routed base of run 2026-12-28-crossing-fix (sign-off's figure), against 4.34 ns on the routed tree of run
+2026-12-26-rebuild-r3 (the ECO's own reading).
 
 Abutment
 ========
