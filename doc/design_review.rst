@@ -92,9 +92,10 @@ R3-3   medium    Five clock gates saw up to 0.556 ns of clock    One clock-path 
                                                                  stage lays a distribution along
                                                                  the channels (commit ebf5cdb); its
                                                                  routed base meets the limit (0.200
-                                                                 ns worst at ss, run record Rebuild
-                                                                 after the crossing fix). Open until
-                                                                 A and B are signed with it.
+                                                                 ns worst at ss, run record
+                                                                 Rebuild after the crossing fix).
+                                                                 Open until A and B are signed with
+                                                                 it.
 R3-4   medium    The recorded build ran its stages at six        One thread count, set once in the   the runs table's thread
                  different thread counts, and a stage repeats    Makefile, for every stage.          column
                  exactly only at its own count.
