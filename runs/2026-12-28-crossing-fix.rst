@@ -125,6 +125,12 @@ y 2,035 to 2,521 um), with 23 antenna diodes on it: 0.479 pF and 6.98 ns of tran
 ``pattern.first_stage[31]``. The detailed route was started on these guides, since the ECO's fresh-guides step
 routes again every net that its repairs leave over the transition or capacitance limit.
 
+``flow/congestion.py`` on the globally routed database (``runs/2026-12-28-crossing-fix-congestion.png``, met1 and
+met3 on the left, met2 and met4 on the right) counts 18 GCell tracks over on its guides, 14 of them on met2 in the
+read channel between macro rows 1 and 2 and 4 on met2 in the north margin. Both halves show a full patch of GCells
+at the north-west corner, where the pattern inputs enter and their input buffers and hold buffers stand; the
+detours leave from there. Its cause in the floorplan has not been looked into.
+
 Detailed route
 --------------
 
