@@ -198,4 +198,16 @@ The detailed route (in its first attempt) started at 04:50 with 26,981 violation
 ended with 0 at 05:46 (2,364,476 um, 297,498 vias). The antenna check then found 155 nets over the ratio, and the
 first antenna round put 763 diodes on them and routed again.
 
-ECO_PROGRESS
+The reroute after that round came down to 2 router violations at 07:08, and the script took the wires of their
+two nets off for another route (``FLW-0983``). That is where the pass stood when this record was last written,
+2 h 40 min into it. Its remaining antenna rounds, its check, any further pass, B's ECO, both sign-off runs, the
+own scripts on A and B, ``eco_count`` and the hand-off views had not run. A later run starts ``make eco-a`` again
+from its first pass, since the loop restarts only at a whole pass.
+
+Not done
+--------
+
+* A and B of this RTL are not signed, so the README's targets table gives the routed base's figures for them.
+* The north-west congestion that sends the pattern inputs on detours was not mended at its cause.
+* The base's worst clock pin sits at the 0.2 ns clock-path limit at ss, with no margin left for the ECO's
+  changes, which the own check will judge on A and B.
