@@ -129,7 +129,54 @@ routes again every net that its repairs leave over the transition or capacitance
 met3 on the left, met2 and met4 on the right) counts 18 GCell tracks over on its guides, 14 of them on met2 in the
 read channel between macro rows 1 and 2 and 4 on met2 in the north margin. Both halves show a full patch of GCells
 at the north-west corner, where the pattern inputs enter and their input buffers and hold buffers stand; the
-detours leave from there. Its cause in the floorplan has not been looked into.
+detours leave from there. Its cause is in the section *North-west corner congestion* below.
+
+North-west corner congestion
+----------------------------
+
+We read the base's placement, clock-stage and global-route databases to find why the north-west corner ran out of
+tracks (scripts in ``runs/2026-12-28-nw-corner/``, run from the project root with ``openroad -threads 1 -exit
+-python`` or ``openroad -threads 1 -exit``; no flow or trial ran). The west half of the pattern bus enters there:
+64 ``pat_in`` pins on met2 over the 60 um west margin, with the 64 first-stage flops in a box of 55.66 x 90 um
+below them (``flow/registers.tcl``). The router has 180 vertical tracks per GCell row across that margin (225
+raw, less the three met4 straps), and on ``4_cts.odb`` 204 nets must cross the cut 55 um below the north edge
+inside it. 176 of them are pattern nets, so each of the 64 bits crosses that cut 2.75 times instead of once. The
+overflow of the first rounds sat in the five GCell rows beside the top of lane 0, and the router cleared it by
+sending 30 nets of the corner round lane 0 (14 pattern inputs among them, 334 diodes).
+
+The chains are not laid out in line:
+
+* ``registers.tcl`` fills four flops per row in bit order, up to 51 um sideways of their pins. Global placement
+  sizes them up to sdfrtp_4, and the 21 overlapping pairs that this leaves make detailed placement move 56 of the
+  64 flops by up to 59 um. The port buffer ends up below its flop for 53 bits.
+* The clock stage gives every west pattern input two dlygate4sd3_1 hold buffers (0.54 to 0.66 ns needed at ff,
+  since the input delay is 0 ns and the first stage is clocked late). The box is then 77 % used, so 41 of the 128
+  hold buffers and 14 of the 64 input buffers go into the north margin above lane 0. Through its cells a pattern
+  input then runs 94 to 343 um (median 191 um).
+* 150 cells moved during the global-route stage, 11 north-west first-stage flops among them by up to 87 um,
+  although ``antenna.tcl`` locks the placed cells. The step that moved them was not found.
+
+The other corners rule out pins, macro edges, the power grid and layers as the cause:
+
+==============================================  ==========  ==========  ==========  ==========
+figure (``4_cts.odb``)                          north-west  south-west  north-east  south-east
+==============================================  ==========  ==========  ==========  ==========
+margin width (GCell columns)                    10          10          27          27
+hold buffers in the register box                92          15          118         0
+register box used                               77 %        59 %        28 %        20 %
+nets across the worst cut in the margin         204         158         194         70
+vertical tracks per GCell row, router (raw)     180 (225)   180 (225)   (614)       (614)
+overflowed GCells near the corner, round 10     55          0           0           0
+==============================================  ==========  ==========  ==========  ==========
+
+The south-west corner has the same pins, margin and straps but needs no hold delay on its stage, and it did not
+overflow. Two fixes follow, neither of which moves a pin, and neither has been tried. First, each pattern flop
+goes into the column under its own pin, in slots as wide as sdfrtp_4, with rows kept free between pin and flop;
+in-line chains would bring the worst north-west cut to about 92 nets. Second, the hold delay of each west input
+is placed in those rows as two fixed delay cells in place of the port buffer, which keeps about 0.17 to 0.42 ns
+of hold slack at ff on today's clock (STA on placement parasitics). Its risk is that the delay is chosen before the
+clock tree exists. The timing figures of this section come from STA on ``4_cts.odb`` with placement parasitics,
+not from sign-off, and the routed databases were not read.
 
 Detailed route
 --------------
@@ -208,6 +255,7 @@ Not done
 --------
 
 * A and B of this RTL are not signed, so the README's targets table gives the routed base's figures for them.
-* The north-west congestion that sends the pattern inputs on detours was not mended at its cause.
+* The north-west congestion that sends the pattern inputs on detours was not mended at its cause (section
+  *North-west corner congestion*).
 * The base's worst clock pin sits at the 0.2 ns clock-path limit at ss, with no margin left for the ECO's
   changes, which the own check will judge on A and B.
