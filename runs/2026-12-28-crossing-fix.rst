@@ -178,6 +178,33 @@ of hold slack at ff on today's clock (STA on placement parasitics). Its risk is 
 clock tree exists. The timing figures of this section come from STA on ``4_cts.odb`` with placement parasitics,
 not from sign-off, and the routed databases were not read.
 
+The first fix was then tried alone, in a separate build from this run's synthesis and floorplan, through
+placement, the clock stage and the global route (ORFS step ``do-5_1_grt``) at 4 threads, so its figures are not
+comparable bit for bit with this run's 8. The change is ``runs/2026-12-28-pattern-chains-in-line.patch``
+(``flow/registers.tcl`` only): 16 flops to a column under their pins, slots as wide as sdfrtp_4 between the taps,
+18 rows kept free at the north pins and 6 at the south pins, and boxes 120 um deep. With in-line chains the clock
+stage already put 121 of the 128 north-west hold buffers in the box, so the second fix was not made.
+
+============================================================  ====================  ====================
+figure                                                        this run, 8 threads   trial, 4 threads
+============================================================  ====================  ====================
+global route, extra rounds to no overflow                     44                    18
+overflowed GCells at round 10 (north-west square)             126 (55)              39 (1)
+nets across the worst north-west cut, ``4_cts.odb``           204                   97
+hold buffers made by the clock stage                          507                   396
+north-west chain cells above lane 0 (hold, input buffers)     41 and 14             2 and 0
+north-west nets detoured by more than 200 um (diodes)         30 (334)              0 (0)
+worst setup, TNS after the antenna repair (flow SDC)          -4.98 ns, -25.68 ns   -0.04 ns, -0.31 ns
+antenna diodes                                                10,994                9,267
+global-route wirelength                                       2,920,556 um          2,790,525 um
+floorplan rules, scan chains, two-stage pattern check         hold, 8, pass         hold, 8, pass
+============================================================  ====================  ====================
+
+The trial's worst setup path after the antenna repair is a reset recovery path at ``sequencer.frame_count``, not a
+pattern input (west inputs: 0.42 to 0.56 ns of hold slack at ff, 2.32 to 2.74 ns of setup slack at ss). Its
+detailed route, ECO and sign-off have not run, and the north-west 90 um area is denser (87.5 % against 77 %), so
+the change is kept out of the flow until a full rebuild carries it. This run's A and B are built without it.
+
 Detailed route
 --------------
 

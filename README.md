@@ -98,7 +98,9 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   nets at the north-west corner on detours of up to 1.2 mm (-4.88 ns of setup before A's ECO). The ECO routes such
   nets again on fresh guides. The cause is that the west pattern chains, with two hold buffers each, are not laid
   out in line in the 60 um margin, so 204 nets must cross a row of 180 tracks there (run record *Rebuild after the
-  crossing fix*, section *North-west corner congestion*). Neither proposed fix has been tried.
+  crossing fix*, section *North-west corner congestion*). A trial through the global route with the chains in
+  line (`runs/2026-12-28-pattern-chains-in-line.patch`, not in the flow) needed 18 extra rounds and detoured no
+  net there; its detailed route and sign-off have not run.
 - The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
   build does and its manual does not state.
 
