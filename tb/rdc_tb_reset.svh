@@ -471,43 +471,93 @@
     fetched = run_event + 1;
   endtask
 
-  // A read of a word of the event under prefetch waits for the prefetch and is
-  // cut by hresetn `cycles` hclk cycles and `phase` ns after its accept. At
-  // hclk edge 1 after the rise comes an ID read, or a WEIGHT write that RUN
-  // refuses.
-  task automatic read_cut_in_prefetch(input int cycles, input real phase, input bit write, output bit cut);
-    logic [12:0] table_word;
+  // Waits for a point of RUN ahead of its last event with at least four frames
+  // left in the running event, and returns that event. Its own table is free
+  // until the first frame of the next event has ended, because the prefetch in
+  // between fetches the next event from the other role's table.
+  task automatic wait_quiet_table(output int running);
+    forever begin
+      @(posedge clk_smp);
+      if (state_model == STATE_READY && !start_pending) pulse_seq_start();
+      if (run_active && run_event < int'(events_model) && run_offset < int'(length_model[run_event]) - 4
+          && role_model[run_event] != role_model[run_event + 1]) break;
+    end
+    running = run_event;
+  endtask
+
+  // Returns at a rising hclk edge such that the address phase that starts at
+  // the next falling edge is sampled in the late or the early half of a
+  // clk_smp period. Consecutive hclk edges fall in opposite halves.
+  task automatic align_accept(input bit late);
+    real since;
+    forever begin
+      @(posedge hclk);
+      since = $realtime + hclk_period - smp_rise_time;
+      since -= smp_period * $floor(since / smp_period);
+      if ((since >= smp_period / 2.0) == late) break;
+    end
+  endtask
+
+  // The request is captured at the fifth clk_smp edge after the hclk edge that
+  // flips its toggle, after four synchronizer flops and the start. hresetn
+  // asserts the hclk reset at once and passes two more flops, so the third
+  // clk_smp edge after its fall is the first to see hclk in reset. Both counts
+  // follow the flops of rdc_regs and must change with them.
+  localparam int CAPTURE_EDGES = 5;
+  localparam int DROP_EDGES = 3;
+
+  // The prefetch holds port 1 from the second to the 34th clk_smp edge after
+  // wait_prefetch returns, so a read that meets it still waits at the 35th.
+  localparam int PREFETCH_EDGES = 35;
+
+  // A read of `read_address` cut by hresetn `cycles` hclk cycles and `phase` ns
+  // after its accept. At hclk edge 1 after the rise comes an ID read, or a
+  // WEIGHT write that RUN refuses. The clk_smp edges at which the read is
+  // captured and at which it is dropped are returned.
+  task automatic read_cut(input logic [12:0] read_address, input int cycles, input real phase, input bit write,
+                          output bit cut, output int capture_edge, output int drop_edge);
     logic [12:0] address;
     logic [31:0] value;
     logic [31:0] data;
     int          response;
-    int          fetched;
     int          role;
     int          line;
+    realtime     request_time;
+    int          request_edge;
+    int          fall_edge;
     string       what;
 
-    wait_prefetch(fetched);
-    table_word = table_address(role_model[fetched], 32 * fetched + $urandom_range(0, LINES - 1));
     role = $urandom_range(0, 1);
     line = $urandom_range(0, LINES - 1);
     address = write ? weight_address(role, line) : ADDRESS_ID;
     value = {24'h0, ~weight_model[role][line]};
-    what = $sformatf("at hclk edge 1 after a read of %04h cut %0d hclk cycles and %0.1f ns after its accept", table_word,
-                     cycles, phase);
+    what = $sformatf("at hclk edge 1 after a read of %04h cut %0d hclk cycles and %0.1f ns after its accept",
+                     read_address, cycles, phase);
     if (write) what = {"WEIGHT write in RUN ", what};
     else what = {"ID read ", what};
 
     fork
       watch_reset_edges(what);
       begin
+        @(negedge hclk);
+        repeat (2) @(posedge hclk);
+        request_time = $realtime;
+        request_edge = smp_edge;
+        @(negedge hresetn);
+        fall_edge = smp_edge;
+      end
+      begin
         start_reset_agent(0, 1, cycles + 1, phase, 0);
-        ahb_transfer(0, table_word, 0, 3'b010, data, response);
+        ahb_transfer(0, read_address, 0, 3'b010, data, response);
+        if (request_time < ahb_sample_time + 0.5 * hclk_period || request_time > ahb_sample_time + 1.5 * hclk_period) begin
+          miss($sformatf("bench: the edges of the read of %04h counted from the wrong hclk edge", read_address));
+        end
         cut = response == RESP_ABORT;
         if (!cut) begin
-          void'(check_transfer(CLASS_NORMAL, 0, table_word, mirror_read(table_word), data, response,
-                               "table read ended before hresetn"));
+          void'(check_transfer(CLASS_NORMAL, 0, read_address, mirror_read(read_address), data, response,
+                               "read ended before hresetn"));
           if (ahb_wait_cycles > TABLE_WAIT_LIMIT) begin
-            miss($sformatf("table read of %04h: %0d wait states, at most %0d allowed", table_word, ahb_wait_cycles,
+            miss($sformatf("read of %04h: %0d wait states, at most %0d allowed", read_address, ahb_wait_cycles,
                            TABLE_WAIT_LIMIT));
           end
         end
@@ -518,20 +568,46 @@
     join
     wait_reset_agent();
 
+    capture_edge = request_edge + CAPTURE_EDGES;
+    drop_edge = fall_edge + DROP_EDGES;
     check_first_edge(what, write, data, response);
     if (write) check_register(address, {what, ", read back"});
   endtask
 
-  // 12. hresetn over a write held at hclk edge 1 or 2 and over table reads that
-  // wait for the prefetch
+  // A read of a word of the event under prefetch, which waits for the
+  // prefetch. `waited` tells that it was dropped while waiting.
+  task automatic read_cut_in_prefetch(input int cycles, input real phase, input bit write, output bit cut,
+                                      output bit waited);
+    int fetched;
+    int port_free;
+    int capture_edge;
+    int drop_edge;
+
+    wait_prefetch(fetched);
+    port_free = smp_edge + PREFETCH_EDGES;
+    read_cut(table_address(role_model[fetched], 32 * fetched + $urandom_range(0, LINES - 1)), cycles, phase, write,
+             cut, capture_edge, drop_edge);
+    waited = cut && drop_edge >= capture_edge + 2 && drop_edge <= port_free;
+  endtask
+
+  // 12. hresetn over a write held at hclk edge 1 or 2, over table reads that
+  // wait for the prefetch or are in the table read pipeline, and over weight reads
   task automatic test_reset_cut();
     real         phase_list [4] = '{2.5, 7.5, 12.5, 17.5};
     logic [12:0] address;
     int          fetched;
+    int          running;
     int          plain;
     int          rounds;
+    int          pairs;
     int          cut_count;
+    int          capture_edge;
+    int          drop_edge;
+    int          waiting;
+    int          piped;
+    int          pending;
     bit          cut;
+    bit          waited;
 
     hready_high_in_reset = 1;
     stream_on = 1;
@@ -551,16 +627,50 @@
     // reads cut over the prefetch, the edge-1 transfer alternating
     rounds = 0;
     cut_count = 0;
+    waiting = 0;
     for (int cycles = 3; cycles <= 18; cycles++) begin
       foreach (phase_list[p]) begin
         for (int write = 0; write < 2; write++) begin
-          read_cut_in_prefetch(cycles, phase_list[p], write[0], cut);
+          read_cut_in_prefetch(cycles, phase_list[p], write[0], cut, waited);
           rounds++;
           cut_count += cut;
+          waiting += waited;
         end
       end
     end
     $display("reset_cut: %0d of %0d table reads cut by hresetn", cut_count, rounds);
+
+    // Reads with no prefetch in their way are in the read pipeline at the
+    // second to fourth clk_smp edge after their capture, and a weight read is
+    // pending at the second. Each kind is accepted at both phases of hclk
+    // against clk_smp, since the window moves by half a clk_smp period.
+    pairs = 0;
+    piped = 0;
+    pending = 0;
+    for (int cycles = 3; cycles <= 5; cycles++) begin
+      foreach (phase_list[p]) begin
+        for (int write = 0; write < 2; write++) begin
+          wait_quiet_table(running);
+          align_accept(write[0]);
+          address = table_address(role_model[running], 32 * running + $urandom_range(0, LINES - 1));
+          read_cut(address, cycles, phase_list[p], write[0], cut, capture_edge, drop_edge);
+          piped += cut && drop_edge >= capture_edge + 2 && drop_edge <= capture_edge + 4;
+
+          wait_quiet_table(running);
+          align_accept(write[0]);
+          address = weight_address($urandom_range(0, 1), $urandom_range(0, LINES - 1));
+          read_cut(address, cycles, phase_list[p], !write[0], cut, capture_edge, drop_edge);
+          pending += cut && drop_edge == capture_edge + 2;
+          pairs++;
+        end
+      end
+    end
+    $display("reset_cut: cut in their window %0d of %0d table reads waiting for the prefetch, %0d of %0d in the table read pipeline, %0d of %0d weight reads pending",
+             waiting, rounds, piped, pairs, pending, pairs);
+    if (waiting == 0) miss("reset_cut: no cut reached a table read waiting for the prefetch");
+    if (piped == 0) miss("reset_cut: no cut reached a read in the table read pipeline");
+    if (pending == 0) miss("reset_cut: no cut reached a pending weight read");
+
     wait_sequence_end();
     check_status("after the reads cut by hresetn");
     report_outputs("reset_cut");
