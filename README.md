@@ -85,21 +85,16 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   without retiming. That is safe only because masters drive IDLE in reset, as AMBA requires and *Oruro-RDC
   integration notes* asks of the top; a NONSEQ at the edge where the pin rises could leave them metastable.
   Sign-off prints that crossing as listed and not verified.
-- `reset_cut` cuts table reads that wait for the prefetch, table reads in the table read pipeline and pending
-  weight reads, and its rounds with `hresetn` falling again run in IDLE only. The bench may not reach inside the
-  design, so it works out from its own clk_smp edge counts where each cut landed. Of the 128 reads cut in the
-  prefetch 127 were dropped while waiting, of 24 table reads with no prefetch in the way 17 in the pipeline, and
-  of 24 weight reads 6 while pending, and the run fails if a kind lands nowhere. The last two windows are only 3
-  and 1 clk_smp cycles long and end inside the 13 or more cycles in which the clk_smp side sees hclk in reset, so
-  on this RTL their completion can't reach the hclk side either way. The 48 new rounds lengthen the run from 307
-  to 349 us of simulated time, or from about 0.55 s to 0.63 s in Verilator. With them `signoff run --only
-  lock,design,bench,mutants,coverage` still gives mutants 93.3 % of 30 and 100 % of 20, and 100 % of lines and
-  98.9 % of branches.
+- `reset_cut` cuts table reads waiting for the prefetch, table reads in the read pipeline and pending weight
+  reads, but the bench may not look inside the design, so it infers from its own clk_smp edge counts where each cut
+  landed (127 of 128, 17 of 24 and 6 of 24 in their windows; the run fails if a kind lands in none). Its rounds with
+  `hresetn` falling again run in IDLE only.
 - Two mutant survivors (`rdc_capture.sv:46`, `rdc_sync.sv:13`) differ only in cycles where every reset of the
   minimum 160 ns gives the same result, so no legal test can kill them.
-- The bench's clocks keep a 2:3 ratio, so their relative phase repeats every 40 ns. `reset_access` and
-  `reset_ports` release every reset case at ten offsets spread over that pattern, but no other ratio of the two
-  clocks is simulated.
+- The bench's clocks keep a near 2:3 ratio (clk_smp at 13.334 ns, since its half period rounds at 1 ps), so
+  their relative phase repeats every 40 ns and drifts about 2 ps per repeat. `reset_access` and `reset_ports`
+  release every reset case at ten offsets spread over that pattern, but no other ratio of the two clocks is
+  simulated.
 - The global route of the rebuild needed 44 extra rounds to end without overflow and sent some pattern input
   nets at the north-west corner on detours of up to 1.2 mm (-4.88 ns of setup before A's ECO). The ECO routes such
   nets again on fresh guides. The cause is that the west pattern chains, with two hold buffers each, are not laid
