@@ -241,6 +241,23 @@ Clock checks on the routed base, before A's ECO:
   odb=6_final.odb -j 2`` (543 s, a partial run): 16 of 16 items pass, register clock pins at 123.67 ps at tt
   against 150 ps, port skew 0.342 ns at ss against 0.5 ns, clk_smp latency 6.477 ns at ss.
 
+A partial sign-off run on the routed base, beside A's ECO (``signoff run signoff/oruro_rdc.toml --only
+logic,drc,lvs,gatesim,antenna,routing -D results=build/flow/results/sky130hd/oruro_rdc/base -j 6``, 30 min), shows
+what the ECO does not touch. It is not a sign-off of A, whose ECO changes the netlist and the wires:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   FAIL  antenna      0 of 1 items passed   (126 nets, before A's ECO)
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+
 A's ECO
 -------
 
@@ -273,15 +290,44 @@ ended with 0 at 05:46 (2,364,476 um, 297,498 vias). The antenna check then found
 first antenna round put 763 diodes on them and routed again.
 
 The reroute after that round came down to 2 router violations at 07:08, and the script took the wires of their
-two nets off for another route (``FLW-0983``). That is where the pass stood when this record was last written,
-2 h 40 min into it. Its remaining antenna rounds, its check, any further pass, B's ECO, both sign-off runs, the
-own scripts on A and B, ``eco_count`` and the hand-off views had not run. A later run starts ``make eco-a`` again
-from its first pass, since the loop restarts only at a whole pass.
+two nets off for another route (``FLW-0983``). The session ended there, and the pass was lost with it, since the
+loop restarts only at a whole pass.
+
+``make eco-a`` was started again at 07:43 the next day on the same base and scripts, and went down the same path:
+the same repairs, 69 nets to fresh guides, 1,400 nets routed again, and the detailed route at 0 violations by
+09:03. Its antenna rounds then left router violations that the clean-up rounds could not remove:
+
+.. code-block:: text
+
+   [INFO FLW-0985] Antenna round 1: 155 nets over the ratio.      763 diodes
+   [INFO FLW-0983] 2 router violations left; wires of 2 nets taken off: net514 net9637
+   [INFO FLW-0983] 3 router violations left; wires of 30 nets taken off: ...
+   [INFO FLW-0983] 4 router violations left; wires of 78 nets taken off: ...
+   [INFO FLW-0985] Antenna round 2: 43 nets over the ratio.       302 diodes
+   [INFO FLW-0983] 4 router violations left; wires of 3, 35 and 78 nets taken off
+   [INFO FLW-0985] Antenna round 3: 21 nets over the ratio.       173 diodes
+
+The four violations are met1 shorts to VSS at x 51 to 57 um, y 2,458 to 2,465 um, beside the west-margin VSS strap
+in the north-west corner, on the pattern-input nets ``net514``, ``net9637`` and ``net7288``:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net514 net:VSS
+           bbox = (56.7400, 2464.0800) - (56.8800, 2464.5600) on Layer met1
+
+That is the patch that the section *North-west corner congestion* finds full, now with the ECO's diodes in it. At
+14:15 the third antenna round's route was running, six and a half hours into the pass. With router violations
+left the pass will count misses, and the loop will go on to a second pass, so A could not be finished, nor B or
+any sign-off started, before this record was written. Each antenna round with its clean-up routes took 1 h 30 min
+to 2 h here, because each ``detailed_route`` call works over the whole die.
 
 Not done
 --------
 
 * A and B of this RTL are not signed, so the README's targets table gives the routed base's figures for them.
+* A's ECO has not finished a pass: its antenna rounds leave 4 met1 shorts in the north-west corner that the
+  clean-up routes do not remove.
 * The north-west congestion that sends the pattern inputs on detours was not mended at its cause (section
   *North-west corner congestion*).
 * The base's worst clock pin sits at the 0.2 ns clock-path limit at ss, with no margin left for the ECO's

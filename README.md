@@ -31,10 +31,13 @@ been signed yet:
 - On the routed base, before A's ECO, the own clock-tree check passes in every corner and mode (0.200 ns worst at
   ss, at the 0.2 ns limit, on the flow's extraction), and sign-off's clock check passes (`signoff run --only
   clocks`: register clock pins 123.67 ps at tt, port skew 0.342 ns at ss).
-- A's ECO loop (`make eco-a`, scripts of commit 5525ff2) was in its first pass when this landed: repairs done
-  (setup +0.052 ns on the session's parasitics), detailed route at 0 violations, first antenna round (155 nets,
-  763 diodes) rerouted to 2 violations. B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the
-  hand-off views and release 1.0 have not run on the rebuild.
+- A partial sign-off run on the routed base passes `size`, `structure`, `equiv`, `crossings`, `gatesim`,
+  `routing`, `rtl`, `lvs` and `drc`, and fails `antenna` (126 nets, before A's ECO).
+- A's ECO loop (`make eco-a`, scripts of commit 5525ff2) has not finished its first pass in two starts. The second
+  reached 0 router violations after its repairs, but its antenna rounds left 4 met1 shorts to VSS in the
+  north-west corner that the clean-up routes did not remove, so the pass will count misses. B's ECO, both
+  sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0 have not run on the
+  rebuild.
 
 The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
 clock tree), whose A and B are no longer at hand:
