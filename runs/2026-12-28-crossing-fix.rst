@@ -319,7 +319,7 @@ in the north-west corner, on the pattern-input nets ``net514``, ``net9637`` and 
 That is the patch that the section *North-west corner congestion* finds full, now with the ECO's diodes in it. At
 14:15 the third antenna round's route was running, six and a half hours into the pass. With router violations
 left the pass will count misses, and the loop will go on to a second pass, so A could not be finished, nor B or
-any sign-off started, before this record was written. Each antenna round with its clean-up routes took 1 h 30 min
+any sign-off started, before this record was written. The run was stopped at 14:57 in that route, and its pass is lost. Each antenna round with its clean-up routes took 1 h 30 min
 to 2 h here, because each ``detailed_route`` call works over the whole die.
 
 Not done
