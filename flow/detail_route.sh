@@ -6,15 +6,31 @@
 # wires from an earlier route (DRT-1231). The wires of that pin's net are then
 # taken off the globally routed database and the route starts again, up to
 # eight times.
+#
+# With RDC_ECO_RESUME=1 the route goes on from its latest checkpoint
+# (flow/eco_detail.tcl), and its logs are eco_route_rN.log, so that they sort
+# after those of the interrupted session. Wires are taken off the globally
+# routed database only, so a resumed route that stops on DRT-1231 starts
+# again from the global routes.
 set -euo pipefail
 threads="$1"
 logs="$2"
 flow="$(cd "$(dirname "$0")" && pwd)"
-
-: > "$RDC_ECO_REPORTS/eco_access.txt"
+resume="${RDC_ECO_RESUME:-0}"
+prefix=""
+if [ "$resume" = 1 ]; then
+  prefix=r
+  if [ -f "$RDC_ECO_RESULTS/6_1_fill.odb" ]; then
+    echo "ECO detailed route had ended before the restart"
+    exit 0
+  fi
+else
+  : > "$RDC_ECO_REPORTS/eco_access.txt"
+fi
+touch "$RDC_ECO_REPORTS/eco_access.txt"
 for attempt in 1 2 3 4 5 6 7 8; do
-  log="$logs/eco_route_$attempt.log"
-  if openroad -exit -no_init -threads "$threads" -log "$log" "$flow/eco_detail.tcl"; then
+  log="$logs/eco_route_$prefix$attempt.log"
+  if RDC_ECO_RESUME="$resume" openroad -exit -no_init -threads "$threads" -log "$log" "$flow/eco_detail.tcl"; then
     echo "ECO detailed route ended in attempt $attempt"
     exit 0
   fi
@@ -24,6 +40,7 @@ for attempt in 1 2 3 4 5 6 7 8; do
     exit 1
   fi
   echo "$pin" >> "$RDC_ECO_REPORTS/eco_access.txt"
+  resume=0
   echo "ECO detailed route stopped on DRT-1231 at $pin; its net is taken off and routed again"
   RDC_ECO_PINS="$RDC_ECO_REPORTS/eco_access.txt" openroad -exit -no_init -log "$logs/eco_unroute_$attempt.log" \
     "$flow/eco_unroute.tcl"

@@ -8,7 +8,30 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RDC_ECO_RESULTS)
 set reports $::env(RDC_ECO_REPORTS)
 
-read_db $results/eco_groute.odb
+# Checkpoints: the database after the detailed route and its clean-up
+# (eco_droute.odb) and after each antenna round K (eco_antenna_K.odb). A
+# pass's route with its three antenna rounds took 6.5 h on the A of the
+# rebuild after the crossing fix, longer than a working session. With
+# RDC_ECO_RESUME=1 the script starts from the latest checkpoint of the pass
+# and goes on with the step after it.
+set checkpoint ""
+set first_round 1
+if {[info exists ::env(RDC_ECO_RESUME)] && $::env(RDC_ECO_RESUME)} {
+  for {set round 3} {$round >= 1} {incr round -1} {
+    if {[file exists $results/eco_antenna_$round.odb]} {
+      set checkpoint $results/eco_antenna_$round.odb
+      set first_round [expr {$round + 1}]
+      break
+    }
+  }
+  if {$checkpoint eq "" && [file exists $results/eco_droute.odb]} { set checkpoint $results/eco_droute.odb }
+}
+if {$checkpoint ne ""} {
+  utl::info FLW 975 "Resumed from $checkpoint."
+  read_db $checkpoint
+} else {
+  read_db $results/eco_groute.odb
+}
 set block [ord::get_db_block]
 source $root/flow/eco_lib.tcl
 source $results/eco_start.tcl
@@ -19,7 +42,7 @@ source $results/eco_start.tcl
 # violations by its 20th round and then spent rounds of three to four minutes
 # each on 2 shorts; the nets that are left are routed again below instead.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
+if {$checkpoint eq ""} { detailed_route {*}$route_args }
 
 # Violations that the router leaves: the wires of every signal net that the
 # report names come off and the route runs again, three rounds at most. On
@@ -27,6 +50,9 @@ detailed_route {*}$route_args
 # such rounds on the same 10 nets, so each later round also frees the signal
 # nets of every standard cell within 4 um (second round) or 8 um (third) of
 # a violation. Clock nets and nets of over 16 pins are left alone there.
+# These routes stop after 10 rounds: on the A of the rebuild after the
+# crossing fix, each started from 20 to 219 violations, was down to its last
+# 3 or 4 within 5 rounds and spent the other 25 on them.
 proc rdc_drc_nets {report block} {
   set count 0
   set nets {}
@@ -83,10 +109,13 @@ proc rdc_route_clean {report block route_args} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     utl::info FLW 983 "$count router violations left; wires of [llength $nets] nets taken off: [lmap net $nets { $net getName }]"
-    detailed_route {*}$route_args
+    detailed_route {*}[lreplace $route_args 3 3 10]
   }
 }
-rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
+if {$checkpoint eq ""} {
+  rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
+  write_db $results/eco_droute.odb
+}
 
 # Antennas
 #
@@ -97,7 +126,7 @@ rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
 # first detailed route, 3,810 diodes on 918 nets, did not converge in 45
 # minutes; this one starts from the nets that the flow's repair on the global
 # routes left.)
-for {set round 1} {$round <= 3} {incr round} {
+for {set round $first_round} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
   utl::info FLW 985 "Antenna round $round: $violations nets over the ratio."
   if {!$violations} break
@@ -113,6 +142,7 @@ for {set round 1} {$round <= 3} {incr round} {
   check_placement -verbose
   detailed_route {*}$route_args
   rdc_route_clean $reports/eco_route_drc.rpt $block $route_args
+  write_db $results/eco_antenna_$round.odb
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.log]
 utl::info FLW 986 "Antennas after the route: $antennas nets over the ratio."

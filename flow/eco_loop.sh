@@ -23,7 +23,10 @@
 #
 # RDC_ECO_FIRST_PASS=K restarts a loop that stopped during pass K: passes 1 to
 # K-1 are taken from their results and reports as they stand, and are counted
-# and judged as if they had just run.
+# and judged as if they had just run. With RDC_ECO_RESUME=1 as well, pass K
+# itself goes on from where it stopped: its repairs and guides are kept once
+# they are complete, and the detailed route starts from its latest checkpoint
+# (flow/eco_detail.tcl); otherwise pass K runs again from the start.
 set -euo pipefail
 threads="$1"
 work="$(cd "$2" && pwd)"
@@ -64,22 +67,31 @@ count_misses() {
 
 # One pass: repairs, routes and the check of each mode
 run_pass() {
-  rm -rf "$results" "$reports" "$logs"
-  mkdir -p "$results" "$reports" "$logs"
+  local resume="${1:-0}"
+  if [ "$resume" -eq 1 ] && [ -f "$results/eco_guides.done" ]; then
+    echo "pass $pass resumed after its repairs and guides" | tee -a "$summary"
+  else
+    [ "$resume" -eq 1 ] && echo "pass $pass had not finished its repairs and guides; it runs again" | tee -a "$summary"
+    resume=0
+    rm -rf "$results" "$reports" "$logs"
+    mkdir -p "$results" "$reports" "$logs"
 
-  # Repairs and incremental global route
-  start_state=()
-  [ "$pass" -gt 1 ] && start_state=(RDC_ECO_START="$results_root/${name}_p1/eco_start.tcl")
-  env "${start_state[@]}" RDC_ECO_DB="$start_db" RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" \
-    RDC_ECO_SDC="$root/$RDC_ECO_REPAIR_SDC" RDC_ECO_ROUTE=incremental \
-    openroad -exit -no_init -threads "$threads" -log "$logs/eco.log" "$flow/eco.tcl"
+    # Repairs and incremental global route
+    start_state=()
+    [ "$pass" -gt 1 ] && start_state=(RDC_ECO_START="$results_root/${name}_p1/eco_start.tcl")
+    env "${start_state[@]}" RDC_ECO_DB="$start_db" RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" \
+      RDC_ECO_SDC="$root/$RDC_ECO_REPAIR_SDC" RDC_ECO_ROUTE=incremental \
+      openroad -exit -no_init -threads "$threads" -log "$logs/eco.log" "$flow/eco.tcl"
 
-  # Fresh guides for the nets that the repairs left over the limit
-  RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet.txt" \
-    openroad -exit -no_init -threads "$threads" -log "$logs/eco_renet.log" "$flow/eco_renet.tcl"
+    # Fresh guides for the nets that the repairs left over the limit
+    RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet.txt" \
+      openroad -exit -no_init -threads "$threads" -log "$logs/eco_renet.log" "$flow/eco_renet.tcl"
+    touch "$results/eco_guides.done"
+  fi
 
   # Detailed route, antennas, fill and the change count
-  RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" "$flow/detail_route.sh" "$threads" "$logs"
+  RDC_ECO_RESUME="$resume" RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" \
+    "$flow/detail_route.sh" "$threads" "$logs"
 
   # Check on extracted parasitics, each mode
   mkdir -p "$reports/check"
@@ -107,6 +119,8 @@ for pass in $(seq 1 "$passes"); do
   if [ "$pass" -lt "$first" ]; then
     [ -f "$results/6_1_fill.odb" ] || { echo "no database of $variant to restart from" >&2; exit 1; }
     echo "pass $pass taken from its results" | tee -a "$summary"
+  elif [ "$pass" -eq "$first" ] && [ "${RDC_ECO_RESUME:-0}" = 1 ]; then
+    run_pass 1
   else
     run_pass
   fi
