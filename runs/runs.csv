@@ -95,3 +95,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28-crossing-fix,global route and antennas,-4.98,-25.68,0.03,0,,,"commit f02b225 at 8 threads; flow SDC on global-route parasitics (flow report); 44 extra rounds to no overflow; 10994 diodes, 6 on clock nets; detoured pattern inputs"
 2026-12-28-crossing-fix,detailed route and finish,-4.88,-32.40,-0.12,,0,,"commit f02b225 at 8 threads; 0 violations in 44 min 31 s; flow final report (own extraction, flow SDC); 4407 transition misses against 1.0 ns; 126 antenna nets; own clock_slew 0 pins over at every corner (0.200 ns at ss); signoff --only clocks pass (123.67 ps at tt, port skew 0.342 ns)"
 2026-12-28-crossing-fix,A ECO pass 1 (in progress),0.052,,,,2,,"scripts of commit 5525ff2 at 8 threads; session parasitics after setup repair (68 resized, 1 buffer, 6 clones; 26 hold buffers); 79 nets on fresh guides; route 0 violations; antenna round 1: 155 nets, 763 diodes, reroute at 2 violations when landed"
+2026-12-28-chains-in-line,detailed placement,,,,,,333370,"commit cde579f at 8 threads (RTL of fcacc6a); pattern flops in columns under their pins; 20.9 % of the free core; 8 scan chains; floorplan rules hold"
+2026-12-28-chains-in-line,clock tree,,,,,,,"commit cde579f at 8 threads; 428 hold buffers; 0 clock pins over 0.2 ns on placement estimates (0.190 ns); every port register within 0.300 ns of the mean"
+2026-12-28-chains-in-line,global route and antennas,-0.12,-1.16,0.06,0,,,"commit cde579f at 8 threads; flow SDC on global-route parasitics (5_1_grt.log); 19 extra rounds to no overflow; 2797453 um; 9062 diodes"
+2026-12-28-chains-in-line,detailed route and finish,0.38,0.00,,,0,,"commit cde579f at 8 threads; 0 violations in 43 min 6 s; flow final report (flow SDC); 12 hold endpoints below 0; 2878 transition and 67 capacitance misses against the flow SDC; 93 antenna nets"
