@@ -20,24 +20,23 @@ The design is **not signed off**. Commit fcacc6a changed the register crossing a
 *RTL freeze*): a table read cut by `hresetn` while it waited for the prefetch gave its answer to the next transfer,
 and a reset that fell while a transfer of the first hclk cycles waited kept `hreadyout` low at its first edge. The
 bench run `reset_cut` fails on the RTL before it (80 misses) and passes after it. A and B are being rebuilt from
-that RTL (run record *Rebuild after the crossing fix*, run 2026-12-28-crossing-fix), and no database of it has
-been signed yet:
+that RTL, and no database of it has been signed yet:
 
-- Synthesis: 26,135 cells. Placement: 20.9 % of the free core, 8 scan chains, floorplan rules hold.
-- Clock stage: the hclk root drove its eight next buffers at 0.203 ns on placement estimates, so commit f02b225
-  gives such a clkbuf_16 a twin on its input; the stage then ends with 0 pins over 0.2 ns (0.169 ns worst).
-- Global and detailed route: no overflow and 0 router violations, but the global route detoured some pattern
-  input nets (flow's final report: setup -4.88 ns, TNS -32.40 ns, before A's ECO).
-- On the routed base, before A's ECO, the own clock-tree check passes in every corner and mode (0.200 ns worst at
-  ss, at the 0.2 ns limit, on the flow's extraction), and sign-off's clock check passes (`signoff run --only
-  clocks`: register clock pins 123.67 ps at tt, port skew 0.342 ns at ss).
-- A partial sign-off run on the routed base passes `size`, `structure`, `equiv`, `crossings`, `gatesim`,
-  `routing`, `rtl`, `lvs` and `drc`, and fails `antenna` (126 nets, before A's ECO).
-- A's ECO loop (`make eco-a`, scripts of commit 5525ff2) has not finished its first pass in two starts. The second
-  reached 0 router violations after its repairs, but its antenna rounds left 4 met1 shorts to VSS in the
-  north-west corner that the clean-up routes did not remove, so the pass will count misses. B's ECO, both
-  sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0 have not run on the
-  rebuild.
+- Synthesis and floorplan: run 2026-12-28-crossing-fix (record *Rebuild after the crossing fix*), 26,135 cells.
+- Placement to routed base: run 2026-12-28-chains-in-line (record *Rebuild with the pattern chains in line*,
+  commit cde579f), with every pattern flop in a column under its own pin. 20.9 % of the free core, 8 scan chains,
+  floorplan rules hold; the clock stage ends with 0 clock pins over 0.2 ns on placement estimates (0.190 ns).
+- Global route: no overflow after 19 extra rounds (44 in the run before, whose north-west corner ran out of
+  tracks). Detailed route: 0 violations in 43 min.
+- The flow's final report on the routed base, before A's ECO (flow SDC): setup +0.38 ns, TNS 0, 12 hold endpoints
+  below 0, 2,878 pins over the flow's 1.0 ns transition, 93 antenna nets.
+- The routed base of the run before (crossing fix, north-west chains not in line) passed a partial sign-off run
+  (`size`, `structure`, `equiv`, `crossings`, `gatesim`, `routing`, `rtl`, `lvs`, `drc`; `antenna` failed before
+  the ECO), but A's ECO on it did not finish a pass in two starts. That partial run has not been repeated on this
+  base.
+- A's ECO loop (`make eco-a`, scripts of commit 4c9ef1f, which can now resume inside a pass) is running on this
+  base. B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0
+  have not run on the rebuild.
 
 The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
 clock tree), whose A and B are no longer at hand:
@@ -48,20 +47,20 @@ clock tree), whose A and B are no longer at hand:
 Its failures were all on the clock tree, which the flow now lays as a distribution along the channels
 (specification, *Power grid and routing*; commit ebf5cdb).
 
-| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (run 2026-12-28-crossing-fix, commit f02b225) |
+| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (run 2026-12-28-chains-in-line, commit cde579f) |
 |---|---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | **-4.88 ns, TNS -32.40 ns** (flow's report, detoured pattern inputs, before repair) |
-| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | -0.12 ns (flow's report) |
-| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 4,407 pins over the flow's 1.0 ns, before repair |
-| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | 123.67 ps; 0.342 ns (`--only clocks`, 16 of 16 items) |
-| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over; 0.200 ns worst at ss, at the limit |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 126 antenna nets before A's ECO |
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | +0.38 ns, TNS 0 (flow's report, before repair) |
+| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | **12 endpoints below 0** (flow's report) |
+| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 2,878 pins over the flow's 1.0 ns, before repair |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | not run on this base (the base before it: 123.67 ps, 0.342 ns) |
+| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over, 0.190 ns worst on placement estimates; not run on extraction |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 93 antenna nets before A's ECO |
 | static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | not run |
 | psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | not run |
 | beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | 4, 3 and 2 (bench, RTL of fcacc6a) |
 | utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | 20.9 % after placement; 72 % as the tools report it |
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
-| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (507 hold buffers at the clock stage) |
+| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (428 hold buffers at the clock stage) |
 | B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | not run |
 | mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of b5c883d, CI rehearsal) |
 | about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,135 at synthesis |
@@ -98,13 +97,9 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   their relative phase repeats every 40 ns and drifts about 2 ps per repeat. `reset_access` and `reset_ports`
   release every reset case at ten offsets spread over that pattern, but no other ratio of the two clocks is
   simulated.
-- The global route of the rebuild needed 44 extra rounds to end without overflow and sent some pattern input
-  nets at the north-west corner on detours of up to 1.2 mm (-4.88 ns of setup before A's ECO). The ECO routes such
-  nets again on fresh guides. The cause is that the west pattern chains, with two hold buffers each, are not laid
-  out in line in the 60 um margin, so 204 nets must cross a row of 180 tracks there (run record *Rebuild after the
-  crossing fix*, section *North-west corner congestion*). A trial through the global route with the chains in
-  line (`runs/2026-12-28-pattern-chains-in-line.patch`, not in the flow) needed 18 extra rounds and detoured no
-  net there; its detailed route and sign-off have not run.
+- The in-line pattern chains leave the north-west 90 um area fuller (87.5 % in the trial of the run record
+  *Rebuild after the crossing fix*), and whether B's repairs near the pattern stages still fit there has not been
+  checked.
 - The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
   build does and its manual does not state.
 
@@ -132,7 +127,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `python3 tests/physical/change_count.py A_LIST B_LIST` | B's instances added, resized and moved against A |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
-The test command is `make ci`. A clean clone of commit d4ff929 passed its 9 steps in 33.9 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside A's ECO on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 4c9ef1f passed its 9 steps in 37.0 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
