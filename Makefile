@@ -141,9 +141,18 @@ ECO_SCRIPTS = flow/eco_loop.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow
   flow/padding.tcl flow/eco_renet.tcl flow/detail_route.sh flow/eco_detail.tcl flow/eco_unroute.tcl flow/extract.tcl \
   flow/eco_check.tcl flow/eco_nets.tcl
 # Passes at most, and the longest wire (um) that a pass leaves without a
-# repeater on a net that still misses its transition on extracted parasitics
+# repeater on a net that still misses its transition on extracted parasitics.
+# Empty: no such repeaters. At 300 um, A's first pass on the base with the
+# pattern chains in line put 189 repeaters on long wires, 143 of them within
+# 10 um of a macro, where a repeater that falls on a macro is legalized; 44
+# nets then had global-route guides over a macro (6 on the base) and the
+# detailed route ended with 57 shorts against one. Without them, in the same
+# repair session: 74 repeaters (those that repair_design makes by itself), 16
+# nets over a macro, and 26 nets left over 0.95 ns against 23 (run record
+# "Rebuild with the pattern chains in line", section "Cause: repeaters over
+# the macros").
 ECO_PASSES = 4
-ECO_MAX_WIRE = 300
+ECO_MAX_WIRE =
 
 # A: repairs to the A flow's constraints (flow/flow.sdc, whose 1.0 ns
 # transition limit keeps the B change small), checked against A's modes.
