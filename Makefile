@@ -139,7 +139,7 @@ ci:
 # ORFS (final report, DEF, netlist and GDS) as the variant NAME.
 ECO_SCRIPTS = flow/eco_loop.sh flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/route.tcl flow/pdn_tracks.tcl \
   flow/padding.tcl flow/eco_renet.tcl flow/detail_route.sh flow/eco_detail.tcl flow/eco_unroute.tcl flow/extract.tcl \
-  flow/eco_check.tcl flow/eco_nets.tcl
+  flow/eco_check.tcl flow/eco_nets.tcl flow/eco_macro_nets.tcl
 # Passes at most, and the longest wire (um) that a pass leaves without a
 # repeater on a net that still misses its transition on extracted parasitics.
 # Empty: no such repeaters. At 300 um, A's first pass on the base with the

@@ -86,6 +86,14 @@ run_pass() {
     # Fresh guides for the nets that the repairs left over the limit
     RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet.txt" \
       openroad -exit -no_init -threads "$threads" -log "$logs/eco_renet.log" "$flow/eco_renet.tcl"
+
+    # Fresh guides again for the nets whose guides cross a macro (flow/eco_macro_nets.tcl)
+    RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet_macro.txt" \
+      openroad -exit -no_init -log "$logs/eco_macro_nets.log" "$flow/eco_macro_nets.tcl"
+    RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_renet_macro.txt" \
+      openroad -exit -no_init -threads "$threads" -log "$logs/eco_renet_macro.log" "$flow/eco_renet.tcl"
+    RDC_ECO_RESULTS="$results" RDC_RENET_LIST="$reports/eco_macro_left.txt" \
+      openroad -exit -no_init -log "$logs/eco_macro_left.log" "$flow/eco_macro_nets.tcl"
     touch "$results/eco_guides.done"
   fi
 
