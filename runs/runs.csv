@@ -99,3 +99,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28-chains-in-line,clock tree,,,,,,,"commit cde579f at 8 threads; 428 hold buffers; 0 clock pins over 0.2 ns on placement estimates (0.190 ns); every port register within 0.300 ns of the mean"
 2026-12-28-chains-in-line,global route and antennas,-0.12,-1.16,0.06,0,,,"commit cde579f at 8 threads; flow SDC on global-route parasitics (5_1_grt.log); 19 extra rounds to no overflow; 2797453 um; 9062 diodes"
 2026-12-28-chains-in-line,detailed route and finish,0.38,0.00,,,0,,"commit cde579f at 8 threads; 0 violations in 43 min 6 s; flow final report (flow SDC); 12 hold endpoints below 0; 2878 transition and 67 capacitance misses against the flow SDC; 93 antenna nets"
+2026-12-28-chains-in-line,A ECO pass 1 (stopped),,,,,57,,"scripts of commit 4c9ef1f at 8 threads; 189 long-wire repeaters (143 within 10 um of a macro); 44 nets with guides over a macro; detailed route 57 shorts against delay_table[1] after 30 rounds; stopped at 19:53"
+2026-12-28-chains-in-line,A ECO repairs without long-wire repeaters (trial),0.65,0.00,-0.24,,,,"eco.tcl and eco_renet.tcl of commit 4c9ef1f with RDC_ECO_MAX_WIRE unset, 8 threads, global-route estimates; 74 wire repeaters; 16 nets with guides over a macro, 1 after fresh guides"
