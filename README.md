@@ -34,9 +34,16 @@ that RTL, and no database of it has been signed yet:
   (`size`, `structure`, `equiv`, `crossings`, `gatesim`, `routing`, `rtl`, `lvs`, `drc`; `antenna` failed before
   the ECO), but A's ECO on it did not finish a pass in two starts. That partial run has not been repeated on this
   base.
-- A's ECO loop (`make eco-a`, scripts of commit 4c9ef1f, which can now resume inside a pass) is running on this
-  base. B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0
-  have not run on the rebuild.
+- A's first ECO pass on this base (scripts of commit 4c9ef1f) ended its detailed route with 57 shorts, all on five
+  nets whose global-route guides crossed the table macro `delay_table[1]`. Its slew rounds had put 189 repeaters on
+  long wires, 143 of them next to a macro edge, and 44 nets had guides over a macro. Commit 4a47a20 drops that
+  repeater option (16 such nets in the same repair session) and commit c8728e9 gives such nets fresh guides (1
+  left), both judged at global route (run record *Rebuild with the pattern chains in line*, section *Cause:
+  repeaters over the macros*). `make eco-a` runs again with them; its detailed route had not ended at this
+  commit. A pass now writes checkpoints, and `RDC_ECO_FIRST_PASS=1 RDC_ECO_RESUME=1 make eco-a` goes on from the
+  latest.
+- B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0 have
+  not run on the rebuild.
 
 The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
 clock tree), whose A and B are no longer at hand:
@@ -116,7 +123,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 |---|---|
 | `make ci` | the test command: function with mutants and coverage, vectors, the change-count check's own cases, flow through global placement, `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stage by stage; a stage is redone when its inputs' content changes |
-| `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh` |
+| `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh`; with `RDC_ECO_FIRST_PASS=K RDC_ECO_RESUME=1` a stopped pass K goes on from its latest checkpoint |
 | `make signoff` | everything above, then `signoff run` on both steppings and the own scripts |
 | `make handoff`, `make handoff-b`, `make eco-count`, `make layout-picture`, `make layout-picture-b` | hand-off views, B's count estimate on A, the layout pictures of A and B |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
