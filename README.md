@@ -107,6 +107,8 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
 - The in-line pattern chains leave the north-west 90 um area fuller (87.5 % in the trial of the run record
   *Rebuild after the crossing fix*), and whether B's repairs near the pattern stages still fit there has not been
   checked.
+- The ECO's clean-up routes after router leftovers start the router's whole schedule again, so each disturbs far
+  more than the nets it frees (57 violations went to 347 on A's stopped pass); they are bounded at 10 rounds.
 - The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
   build does and its manual does not state.
 
