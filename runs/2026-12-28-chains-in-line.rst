@@ -172,6 +172,12 @@ The 16 nets that still crossed a macro were then given fresh guides on a copy of
 
 Commit c8728e9 makes that a step of every pass (``flow/eco_macro_nets.tcl``, then ``flow/eco_renet.tcl`` on its
 list, and a last listing of what is left), and ``make eco-a`` was started once more at 20:28 with both changes.
+Its repair session gave the trial's figures again (35 nets to fresh guides, 1,009 changed nets routed again, 16
+nets over a macro), the new step left 1 (``net8788``), and the detailed route started at 21:04 with 16,143
+violations after its first round (19,853 on the stopped pass).
+
+A clean clone of commit 3df3fbc, the last to change the Makefile or the flow, passed ``.ci/run`` in the same way
+as above: 9 of 9 steps in 40.3 min, beside this ECO.
 
 Not done
 --------

@@ -136,7 +136,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `python3 tests/physical/change_count.py A_LIST B_LIST` | B's instances added, resized and moved against A |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 
-The test command is `make ci`. A clean clone of commit 4c9ef1f passed its 9 steps in 37.0 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 3df3fbc passed its 9 steps in 40.3 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
