@@ -174,7 +174,10 @@ Commit c8728e9 makes that a step of every pass (``flow/eco_macro_nets.tcl``, the
 list, and a last listing of what is left), and ``make eco-a`` was started once more at 20:28 with both changes.
 Its repair session gave the trial's figures again (35 nets to fresh guides, 1,009 changed nets routed again, 16
 nets over a macro), the new step left 1 (``net8788``), and the detailed route started at 21:04 with 16,143
-violations after its first round (19,853 on the stopped pass).
+violations after its first round (19,853 on the stopped pass). It reached 0 violations in its seventh round
+(16,143, 3,960, 3,239, 760, 118, 45, 0), 23 min 31 s of routing, and the pass wrote its checkpoint
+``eco_droute.odb`` at 21:25. The first antenna round then found 99 nets over the ratio and was running when this
+record was written.
 
 A clean clone of commit 3df3fbc, the last to change the Makefile or the flow, passed ``.ci/run`` in the same way
 as above: 9 of 9 steps in 40.3 min, beside this ECO.
@@ -182,8 +185,8 @@ as above: 9 of 9 steps in 40.3 min, beside this ECO.
 Not done
 --------
 
-* The detailed route of A's ECO with the two changes had not ended when this record was written, so neither its
-  router result nor its antenna rounds are known. The pass writes checkpoints after the detailed route and after
+* A's ECO pass with the two changes had finished its detailed route (0 violations) but not its antenna rounds,
+  fill and check when this record was written. The pass writes checkpoints after the detailed route and after
   each antenna round; ``RDC_ECO_FIRST_PASS=1 RDC_ECO_RESUME=1 make eco-a`` goes on from the latest.
 * B's ECO, both sign-off runs, B's equivalence to the RTL of commit fcacc6a, the own scripts on A and B,
   ``eco_count``, the hand-off views and release 1.0 have not run on this base.

@@ -39,8 +39,8 @@ that RTL, and no database of it has been signed yet:
   long wires, 143 of them next to a macro edge, and 44 nets had guides over a macro. Commit 4a47a20 drops that
   repeater option (16 such nets in the same repair session) and commit c8728e9 gives such nets fresh guides (1
   left), both judged at global route (run record *Rebuild with the pattern chains in line*, section *Cause:
-  repeaters over the macros*). `make eco-a` runs again with them; its detailed route had not ended at this
-  commit. A pass now writes checkpoints, and `RDC_ECO_FIRST_PASS=1 RDC_ECO_RESUME=1 make eco-a` goes on from the
+  repeaters over the macros*). `make eco-a` runs again with them: its detailed route reached 0 violations in
+  its seventh round (checkpoint written), and its first antenna round (99 nets) was running at this commit. A pass now writes checkpoints, and `RDC_ECO_FIRST_PASS=1 RDC_ECO_RESUME=1 make eco-a` goes on from the
   latest.
 - B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0 have
   not run on the rebuild.
