@@ -101,3 +101,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28-chains-in-line,detailed route and finish,0.38,0.00,,,0,,"commit cde579f at 8 threads; 0 violations in 43 min 6 s; flow final report (flow SDC); 12 hold endpoints below 0; 2878 transition and 67 capacitance misses against the flow SDC; 93 antenna nets"
 2026-12-28-chains-in-line,A ECO pass 1 (stopped),,,,,57,,"scripts of commit 4c9ef1f at 8 threads; 189 long-wire repeaters (143 within 10 um of a macro); 44 nets with guides over a macro; detailed route 57 shorts against delay_table[1] after 30 rounds; stopped at 19:53"
 2026-12-28-chains-in-line,A ECO repairs without long-wire repeaters (trial),0.65,0.00,-0.24,,,,"eco.tcl and eco_renet.tcl of commit 4c9ef1f with RDC_ECO_MAX_WIRE unset, 8 threads, global-route estimates; 74 wire repeaters; 16 nets with guides over a macro, 1 after fresh guides"
+2026-12-28-chains-in-line,A ECO pass 1 (in progress),,,,,0,,"scripts of commit c8728e9 at 8 threads; no long-wire repeaters; 16 nets over a macro given fresh guides, 1 left; detailed route 0 violations in round 7 (23 min 31 s); checkpoint eco_droute.odb; antenna round 1: 99 nets, running at landing"
