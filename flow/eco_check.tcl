@@ -8,6 +8,7 @@
 # port skew window at the slow corner, and nets with no wire. flow/eco_loop.sh adds the
 # router's and the antenna check's counts and decides on the next pass.
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/setup.tcl
 source $root/flow/eco_lib.tcl
 source $root/flow/eco_nets.tcl
 

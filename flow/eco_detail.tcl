@@ -33,6 +33,7 @@ if {$checkpoint ne ""} {
   read_db $results/eco_groute.odb
 }
 set block [ord::get_db_block]
+source $root/flow/setup.tcl
 source $root/flow/eco_lib.tcl
 source $results/eco_start.tcl
 

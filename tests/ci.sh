@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, vectors, flow through global placement, early constraints, scan flush, pattern stages,
+# Landing checks: function, vectors, the flow scripts' procedure calls, flow through global placement, early constraints, scan flush, pattern stages,
 # the change-count check's own cases and the reset check on the synthesized and on the stitched netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,9 +44,25 @@ change_count_case() {
   fi
 }
 
+# Every project procedure that a flow or check script calls is defined in what that script sources: the project
+# passes, and the case of a script that calls a library procedure whose definition it does not source fails on
+# that call
+tcl_procs_case() {
+  python3 tests/flow/tcl_procs.py || return 1
+  local out
+  out=$(python3 tests/flow/tcl_procs.py tests/cases/tcl_procs_unsourced)
+  local status=$?
+  echo "$out"
+  if [ $status -eq 0 ] || ! grep -q "^flow/eco_check.tcl: calls rdc::clock_port" <<< "$out"; then
+    echo "TCL PROCS SELF-TEST FAIL: the bad case did not fail on its call"
+    return 1
+  fi
+}
+
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
 step change_count change_count_case
+step tcl_procs tcl_procs_case
 step place make ci-place
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan

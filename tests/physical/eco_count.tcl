@@ -120,6 +120,7 @@ if {[catch {
   if {$routed} { remove_fillers }
   repair_design -match_cell_footprint
   if {$parasitics ne "placement"} {
+    source $root/flow/setup.tcl
     source $root/flow/eco_lib.tcl
     for {set round 1} {$round <= 3} {incr round} {
       if {![rdc_repair_missed_slews $block 0.95 40 300]} break

@@ -1,0 +1,1 @@
+# No ORFS hooks in this case
