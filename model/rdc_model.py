@@ -11,8 +11,9 @@ PSUM_MASK = (1 << 24) - 1
 OWN_SUM_EDGE = 10
 OUTPUT_EDGE = 12
 
-# The drain to READY has no fixed cycle count, so a seq_start or READY write
-# closer than this to the last own sum of a sequence is refused as ambiguous.
+# RUN ends at edge k3(last) + 12 + PSUM_DELAY, two edges after the last own
+# sum is due. This model does not follow those two edges: a seq_start or
+# READY write closer than this to the last own sum of a sequence is refused.
 READY_MARGIN = 8
 
 IDLE, PREFETCH, READY, RUN = range(4)

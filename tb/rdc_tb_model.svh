@@ -5,9 +5,12 @@
   localparam int STATE_READY = 2;
   localparam int STATE_RUN = 3;
 
-  // Own sums are due at k3 + 10 + PSUM_DELAY. The return to READY after the last
-  // one has no fixed cycle, so the model waits this many edges longer.
-  localparam int DRAIN_MARGIN = 8;
+  // Own sums are due at k3 + 10 + PSUM_DELAY, and RUN ends at edge
+  // k3(last) + 12 + PSUM_DELAY (Oruro-RDC ports and registers, seq_start):
+  // a request sampled at that edge finds READY or IDLE, one sampled at the
+  // edge before is ignored. The model judges an edge's request before it
+  // updates the state, so it leaves RUN after the request of edge due + 1.
+  localparam int DRAIN_AFTER_DUE = 1;
 
   // edge count of clk_smp
   int      smp_edge = 0;
@@ -68,6 +71,8 @@
   int run_event;
   int run_offset;
   int drain_edge;
+  int sequence_end_edge;   // k3 of the last frame of the latest sequence
+  int drain_probe;         // > 0: a seq_start at k3(last) + drain_probe of the next sequence end
   int sequences_started;
   int sequence_frames;
 
@@ -167,6 +172,8 @@
     run_event = 0;
     run_offset = 0;
     drain_edge = 0;
+    sequence_end_edge = -1;
+    drain_probe = 0;
     due_queue.delete();
     expect_data.delete();
     expect_input_edge.delete();
@@ -359,7 +366,12 @@
           sequences_started++;
         end else begin
           run_active = 0;
-          drain_edge = due + DRAIN_MARGIN;
+          drain_edge = due + DRAIN_AFTER_DUE;
+          sequence_end_edge = clock_edge;
+          if (drain_probe > 0) begin
+            seq_start_edge = clock_edge + drain_probe;
+            drain_probe = 0;
+          end
         end
       end
     end

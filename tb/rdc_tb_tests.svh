@@ -168,9 +168,41 @@
     pulse_seq_start(smp_edge + 2);
     wait_sequence_end();
     check_status("after one and sixteen events");
+
+    // a seq_start at each edge of the drain after the last frame
+    foreach (drain_delays[i]) begin
+      configure(0, drain_delays[i], 1, 16, 16);
+      for (int offset = 1; offset <= 12 + drain_delays[i]; offset++) drain_probe_at(offset, drain_delays[i]);
+    end
     wait_frames(20);
     report_outputs("sequences");
     print_figures();
+  endtask
+
+  // One sequence, and a seq_start sampled at edge k3(last) + offset of its
+  // last frame. RUN ends at edge k3(last) + 12 + PSUM_DELAY (Oruro-RDC ports
+  // and registers, seq_start): a request sampled before it is ignored and sets
+  // START_IGNORED, one sampled at it starts the next sequence. The model
+  // decides which, and psum_out and STATUS are checked against it; here the
+  // model's decision is checked against that edge.
+  int drain_delays[2] = '{0, 5};
+
+  task automatic drain_probe_at(input int offset, input int delay);
+    int  started_before;
+    bit  expect_start;
+    clear_status();
+    started_before = sequences_started;
+    drain_probe = offset;
+    pulse_seq_start();
+    wait (drain_probe == 0);
+    wait_smp_edge(sequence_end_edge + offset + 1);
+    wait_sequence_end();
+    expect_start = offset >= 12 + delay;
+    if ((sequences_started - started_before == 2) != expect_start || ignored_model == expect_start) begin
+      miss($sformatf("bench: seq_start at k3(last) + %0d with PSUM_DELAY %0d: model started %0d sequences, START_IGNORED %0d",
+                     offset, delay, sequences_started - started_before, ignored_model));
+    end
+    check_status($sformatf("after a seq_start at k3(last) + %0d with PSUM_DELAY %0d", offset, delay));
   endtask
 
   // PREFETCH lasts at least LINES cycles from the ARM write; a write that ends
