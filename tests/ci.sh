@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, vectors, the flow scripts' procedure calls, flow through global placement, early constraints, scan flush, pattern stages,
+# Landing checks: function, vectors, the flow scripts' procedure calls, flow through global placement, a run of the ECO check, early constraints, scan flush, pattern stages,
 # the change-count check's own cases and the reset check on the synthesized and on the stitched netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -59,11 +59,36 @@ tcl_procs_case() {
   fi
 }
 
+# The ECO pass's check script runs to its result line on the global-placement database in the four modes of A and
+# B, read with parasitics of one wireless net (tests/cases/eco_check_no_wires.spef) at every corner. Its figures
+# mean nothing there; the step shows that every query the script makes can run, which otherwise happens only hours
+# into make eco-a.
+eco_check_run() {
+  local work=build/ci/eco_check
+  rm -rf "$work"
+  mkdir -p "$work"
+  for corner in slow typical fast; do cp tests/cases/eco_check_no_wires.spef "$work/eco_start_$corner.spef"; done
+  for sdc in func shift func_b shift_b; do
+    if ! RDC_DB="$results/3_3_place_gp.odb" RDC_SPEF_DIR="$work" RDC_SDC="$PWD/constraints/$sdc.sdc" \
+      RDC_VIEWS=build/flow/views RDC_CHECK_OUT="$work/check.txt" \
+      openroad -exit -no_init -threads "$cores" flow/eco_check.tcl > "$work/$sdc.log" 2>&1; then
+      grep -v "FLW-0943" "$work/$sdc.log" | tail -n 5
+      echo "ECO CHECK RUN FAIL: $sdc"
+      return 1
+    fi
+  done
+  cat "$work/check.txt"
+  local lines
+  lines=$(grep -cE '^(func|shift|func_b|shift_b)\.sdc setup -?[0-9.]+ hold -?[0-9.]+( [a-z]+_misses [0-9]+){7}$' "$work/check.txt")
+  [ "$lines" -eq 4 ] || { echo "ECO CHECK RUN FAIL: $lines of 4 result lines"; return 1; }
+}
+
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function
 step vectors python3 model/check_cases.py
 step change_count change_count_case
 step tcl_procs tcl_procs_case
 step place make ci-place
+step eco_check eco_check_run
 step early signoff_partial build/ci/early.out --early "$results/3_3_place_gp.odb" --out build/ci/early
 step scan tests/scan/run.sh "$results/3_3_place_gp.odb" build/ci/scan
 step pattern python3 tests/pattern/check_pattern.py build/ci/scan/netlist.v
