@@ -50,10 +50,10 @@ change_count_case() {
 tcl_procs_case() {
   python3 tests/flow/tcl_procs.py || return 1
   local out
-  out=$(python3 tests/flow/tcl_procs.py tests/cases/tcl_procs_unsourced)
+  out=$(python3 tests/flow/tcl_procs.py --script tests/cases/tcl_procs_unsourced.tcl)
   local status=$?
   echo "$out"
-  if [ $status -eq 0 ] || ! grep -q "^flow/eco_check.tcl: calls rdc::clock_port" <<< "$out"; then
+  if [ $status -eq 0 ] || ! grep -q "^tests/cases/tcl_procs_unsourced.tcl: calls rdc::clock_port" <<< "$out"; then
     echo "TCL PROCS SELF-TEST FAIL: the bad case did not fail on its call"
     return 1
   fi

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Project procedures that a Tcl script of the flow calls must be defined where it runs.
 
-Usage: tcl_procs.py [ROOT]
+Usage: tcl_procs.py [ROOT] [--script FILE...]
 
 The scripts are the Tcl files that OpenROAD runs in a session of their own:
 those named on a line that calls openroad in the Makefile or a shell script
@@ -14,6 +14,8 @@ call fails only when the session reaches it, which for the ECO and sign-off
 scripts is hours into a build. The check reads no call graph: a library's
 procedure that a script never calls still needs its own definitions sourced.
 The hooks of one ORFS step share a session; SESSIONS below gives those pairs.
+
+With --script, only the FILEs given are checked, as scripts of ROOT.
 
 A script named in the build that does not exist, a source line that the check
 cannot resolve, or no script or call found at all, is an error, not a skip.
@@ -135,10 +137,24 @@ GENERATED = {"write_netlist.tcl"}
 
 
 def main():
-    root = Path(sys.argv[1] if len(sys.argv) > 1 else Path(__file__).resolve().parents[2]).resolve()
+    args = sys.argv[1:]
+    given = []
+    if "--script" in args:
+        given = args[args.index("--script") + 1:]
+        args = args[:args.index("--script")]
+        if not given:
+            print("tcl_procs.py: --script needs a file")
+            print("TCL PROCS FAIL")
+            return 1
+    root = Path(args[0] if args else Path(__file__).resolve().parents[2]).resolve()
     errors = []
     misses = []
-    scripts = entry_scripts(root, errors)
+    if given:
+        scripts = [Path(name).resolve() for name in given]
+        errors += [f"script {name} does not exist" for name, path in zip(given, scripts) if not path.is_file()]
+        scripts = [path for path in scripts if path.is_file()]
+    else:
+        scripts = entry_scripts(root, errors)
     if not scripts:
         errors.append(f"no Tcl script found that {root} runs")
     calls_seen = 0

@@ -1,1 +1,0 @@
-# No ORFS hooks in this case
