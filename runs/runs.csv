@@ -102,3 +102,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28-chains-in-line,A ECO pass 1 (stopped),,,,,57,,"scripts of commit 4c9ef1f at 8 threads; 189 long-wire repeaters (143 within 10 um of a macro); 44 nets with guides over a macro; detailed route 57 shorts against delay_table[1] after 30 rounds; stopped at 19:53"
 2026-12-28-chains-in-line,A ECO repairs without long-wire repeaters (trial),0.65,0.00,-0.24,,,,"eco.tcl and eco_renet.tcl of commit 4c9ef1f with RDC_ECO_MAX_WIRE unset, 8 threads, global-route estimates; 74 wire repeaters; 16 nets with guides over a macro, 1 after fresh guides"
 2026-12-28-chains-in-line,A ECO pass 1 (in progress),,,,,0,,"scripts of commit c8728e9 at 8 threads; no long-wire repeaters; 16 nets over a macro given fresh guides, 1 left; detailed route 0 violations in round 7 (23 min 31 s); checkpoint eco_droute.odb; antenna round 1: 99 nets, running at landing"
+2026-12-29-clean-rebuild,detailed route and finish,0.38,0.00,,,0,,"commit 105dafb at 8 threads from an empty build folder; every figure equal to 2026-12-28-chains-in-line; 0 violations in 28 min 54 s; 2215470 um; flow final report (flow SDC); 2878 transition misses; 93 antenna nets"
+2026-12-29-clean-rebuild,A ECO pass 1,1.590,,-0.027,,0,,"make signoff of commit 540c0bc at 8 threads; check in func and shift: 7 hold, 102 transition, 2 capacitance and 4 clock-net misses, 0 skew, 0 unrouted; 1 antenna net; 223 misses; 3.14 % added or resized, 0.47 % moved; pass 2 followed"

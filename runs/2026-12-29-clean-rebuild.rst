@@ -1,0 +1,72 @@
+Rebuild from an empty build folder
+==================================
+
+The build folder was empty at the start of this run, so every stage ran again from committed files, at the flow's
+8 threads: ``make gds`` on commit 105dafb (flow inputs of every base stage equal to those of commit cde579f), then
+``make signoff NUM_CORES=6`` on commit 540c0bc. The ECO stages' scripts differ from those of the run
+*Rebuild with the pattern chains in line* only in ``flow/eco_check.tcl`` and ``flow/eco_detail.tcl``, which now
+source ``flow/setup.tcl`` (commit 105dafb). Run id 2026-12-29-clean-rebuild.
+
+Routed base
+-----------
+
+``make gds`` took 64 min (03:32 to 04:36), synthesis to GDS. Each figure below equals that of run
+2026-12-28-chains-in-line, which ran the same inputs at the same thread count on an older build folder:
+
+==================================================  ==========================
+figure                                              this run
+==================================================  ==========================
+clock stage, on placement estimates                 0 clock pins over 0.2 ns, 0.190 ns worst
+                                                    (``clkbuf_3_0__f_hclk/A``); port registers within
+                                                    -0.300 ns of the clk_smp mean
+global route (``5_1_grt.log``)                      no overflow; 9,062 antenna diodes
+detailed route (``5_2_route.log``)                  0 violations; 2,215,470 um, 281,592 vias; 28 min 54 s
+antenna check after the route                       93 nets, 100 pins
+flow's final report (``6_finish.rpt``, flow SDC)    worst setup slack +0.38 ns, TNS 0; 2,878 transition
+                                                    misses
+==================================================  ==========================
+
+The detailed route took 28 min 54 s here against 43 min 6 s in the earlier run; the machine differs, the result
+does not.
+
+A's ECO, first pass
+-------------------
+
+``make signoff`` started A's ECO at 04:36. Its first pass repeated the earlier run's figures up to the detailed
+route: 135 nets over 0.95 ns after the first repair round, 26 after the third, 35 nets given fresh guides, 1,009
+changed nets routed again, 16 nets with guides over a foreign macro and 1 after their fresh guides. The detailed
+route reached 0 violations (12,139 in its first round); three antenna rounds followed (99, 14 and 2 nets over the
+ratio), each with a reroute that ended at 0 violations, and 1 antenna net was left after the last.
+
+The pass's check (``flow/eco_check.tcl``) then ran in both of A's modes and wrote its result lines
+(``reports/.../eco_a_p1/check.txt``):
+
+.. code-block:: text
+
+   [INFO FLW-0941] Clock net clknet_0_lanes\[3\].engine.lines\[1\].live_clk at 0.203 ns, over 0.200 ns.
+   [INFO FLW-0941] Clock net clock_delay_0_eco1_net at 0.208 ns, over 0.200 ns.
+   [INFO FLW-0941] Clock net clock_delay_1_eco1_net at 0.257 ns, over 0.200 ns.
+   [INFO FLW-0941] Clock net clock_delay_3_eco1_net at 0.258 ns, over 0.200 ns.
+   func.sdc setup 1.590 hold -0.027 setup_misses 0 hold_misses 7 slew_misses 102 cap_misses 2 clock_misses 4 skew_misses 0 unrouted_misses 0
+   shift.sdc setup 15.055 hold -0.027 setup_misses 0 hold_misses 7 slew_misses 102 cap_misses 2 clock_misses 4 skew_misses 0 unrouted_misses 0
+   pass 1: 223 misses (router 0, antennas 1)
+     changes: added 922 resized 355 moved 192 removed 0 of 40699 instances: 3.14 % added or resized, 0.47 % moved
+
+``flow/eco_check.tcl`` of commit e79dedf, run by hand on this pass's database and parasitics with
+``constraints/func.sdc``, printed the four FLW-0941 lines and stopped with ``eco_check.tcl, 60 invalid command
+name "rdc::clock_port"``, exit 1; in ``make signoff`` that ends the ECO stage and make exits with 2. The transition
+misses at the slow corner include nine antenna diodes of one net at 1.70 ns against the mode's 1.5 ns. The pass
+took 78 min (04:36 to 05:54). The loop went on to a second pass, which was running when this record was written.
+
+CI rehearsal
+------------
+
+A clean clone of commit 540c0bc passed ``.ci/run`` with ``NUM_CORES=4``, an environment holding only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and no home folder: 11 of 11 steps in 25 min 19 s, beside this
+run's base build and A's ECO. The new steps took 1 s (``tcl_procs``) and 62 s (``eco_check``).
+
+Not done
+--------
+
+A's further passes, its final report and GDS, B's ECO, both sign-off runs and the own scripts on A and B had not
+ended when this record was written; the README gives where they stand at its commit.

@@ -16,34 +16,24 @@ How each database was built is in the run records under [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Commit fcacc6a changed the register crossing after the RTL freeze (specification,
-*RTL freeze*): a table read cut by `hresetn` while it waited for the prefetch gave its answer to the next transfer,
-and a reset that fell while a transfer of the first hclk cycles waited kept `hreadyout` low at its first edge. The
-bench run `reset_cut` fails on the RTL before it (80 misses) and passes after it. A and B are being rebuilt from
-that RTL, and no database of it has been signed yet:
+The design is **not signed off**. Commit fcacc6a changed the register crossing after the RTL freeze; the
+specification's *RTL freeze* section names the change and its reason. No A or B of that RTL has been signed yet.
+The build at this commit is run 2026-12-29-clean-rebuild (record *Rebuild from an empty build folder*), made from
+an empty build folder at the flow's 8 threads:
 
-- Synthesis and floorplan: run 2026-12-28-crossing-fix (record *Rebuild after the crossing fix*), 26,135 cells.
-- Placement to routed base: run 2026-12-28-chains-in-line (record *Rebuild with the pattern chains in line*,
-  commit cde579f), with every pattern flop in a column under its own pin. 20.9 % of the free core, 8 scan chains,
-  floorplan rules hold; the clock stage ends with 0 clock pins over 0.2 ns on placement estimates (0.190 ns).
-- Global route: no overflow after 19 extra rounds (44 in the run before, whose north-west corner ran out of
-  tracks). Detailed route: 0 violations in 43 min.
-- The flow's final report on the routed base, before A's ECO (flow SDC): setup +0.38 ns, TNS 0, 12 hold endpoints
-  below 0, 2,878 pins over the flow's 1.0 ns transition, 93 antenna nets.
-- The routed base of the run before (crossing fix, north-west chains not in line) passed a partial sign-off run
-  (`size`, `structure`, `equiv`, `crossings`, `gatesim`, `routing`, `rtl`, `lvs`, `drc`; `antenna` failed before
-  the ECO), but A's ECO on it did not finish a pass in two starts. That partial run has not been repeated on this
-  base.
-- A's first ECO pass on this base (scripts of commit 4c9ef1f) ended its detailed route with 57 shorts, all on five
-  nets whose global-route guides crossed the table macro `delay_table[1]`. Its slew rounds had put 189 repeaters on
-  long wires, 143 of them next to a macro edge, and 44 nets had guides over a macro. Commit 4a47a20 drops that
-  repeater option (16 such nets in the same repair session) and commit c8728e9 gives such nets fresh guides (1
-  left), both judged at global route (run record *Rebuild with the pattern chains in line*, section *Cause:
-  repeaters over the macros*). `make eco-a` runs again with them: its detailed route reached 0 violations in
-  its seventh round (checkpoint written), and its first antenna round (99 nets) was running at this commit. A pass now writes checkpoints, and `RDC_ECO_FIRST_PASS=1 RDC_ECO_RESUME=1 make eco-a` goes on from the
-  latest.
-- B's ECO, both sign-off runs, the own scripts on A and B, `eco_count`, the hand-off views and release 1.0 have
-  not run on the rebuild.
+- Routed base (commit 105dafb, 64 min from synthesis to GDS): every figure equals that of run
+  2026-12-28-chains-in-line (record *Rebuild with the pattern chains in line*), made from the same inputs at the
+  same thread count. 26,135 cells at synthesis, 20.9 % of the free core after placement, 8 scan chains, floorplan
+  rules hold; 0 clock pins over 0.2 ns on placement estimates (0.190 ns); global route without overflow; detailed
+  route 0 violations; flow's final report setup +0.38 ns, TNS 0, 2,878 pins over the flow's 1.0 ns transition; 93
+  antenna nets before A's ECO.
+- `make signoff NUM_CORES=6` (commit 540c0bc) runs A's ECO. Its first pass ended its detailed route and three
+  antenna rounds at 0 router violations and 1 antenna net, and its check found, in both of A's modes: setup
+  +1.590 ns, **7 hold endpoints (-0.027 ns)**, **102 transition and 2 capacitance misses**, **4 clock nets over
+  0.2 ns (0.258 ns worst)**, port skew within 0.5 ns, no unrouted net; 3.14 % of instances added or resized. The
+  loop's second pass was running at this commit.
+- Not run on this RTL: A's final report and GDS, B's ECO, both sign-off runs, B's equivalence to A, the own scripts
+  on A and B, `eco_count`, the hand-off views and release 1.0.
 
 The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
 clock tree), whose A and B are no longer at hand:
@@ -54,7 +44,7 @@ clock tree), whose A and B are no longer at hand:
 Its failures were all on the clock tree, which the flow now lays as a distribution along the channels
 (specification, *Power grid and routing*; commit ebf5cdb).
 
-| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (run 2026-12-28-chains-in-line, commit cde579f) |
+| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (runs 2026-12-28-chains-in-line and 2026-12-29-clean-rebuild, equal figures) |
 |---|---|---|---|
 | clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | +0.38 ns, TNS 0 (flow's report, before repair) |
 | no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | **12 endpoints below 0** (flow's report) |
@@ -69,7 +59,7 @@ Its failures were all on the clock tree, which the flow now lays as a distributi
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
 | hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (428 hold buffers at the clock stage) |
 | B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | not run |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of b5c883d, CI rehearsal) |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of bb43685, CI rehearsal of 540c0bc) |
 | about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,135 at synthesis |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
@@ -86,7 +76,10 @@ Closed: the first AHB transfer after `hresetn` rises is served (R3-1), a transfe
 answer to a later one and `hreadyout` is 1 throughout every reset (commit fcacc6a, run `reset_cut`); the power grid
 keeps its straps and via stacks off the macro edges, and A and B each close with one generic ECO loop with no
 coordinates or net names (R3-2); one thread count for every stage (R3-4); a short README with both utilization
-figures (R3-5). Open: A and B of the rebuild and their sign-off, the clock tree (R3-3) until they are signed with
+figures (R3-5); A's ECO check runs to its result lines (first pass of run 2026-12-29-clean-rebuild), CI checks
+that every flow and check script defines the project procedures it calls and runs the ECO check on its placement
+database, and `test=sequences` drives `seq_start` at every edge of the drain after a sequence, where RUN ends at
+edge `k3(last) + 12 + PSUM_DELAY`. Open: A and B of the rebuild and their sign-off, the clock tree (R3-3) until they are signed with
 the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views from signed databases).
 `signoff/pending` lists the open items with their figures. Weaknesses:
 
@@ -111,6 +104,14 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   more than the nets it frees (57 violations went to 347 on A's stopped pass); they are bounded at 10 rounds.
 - The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
   build does and its manual does not state.
+- CI's run of the ECO check reads the global-placement database, which has no wires, with parasitics of one
+  wireless net, so its figures are not judged; it shows only that each of the check's queries runs. The other ECO
+  scripts, the hand-off script and the own sign-off scripts do not run in CI: for them only the procedure check
+  stands, which reads only calls of procedures named `rdc_*` or `rdc::*` in command position and does not find a
+  misspelt tool command, a wrong argument or a call through a variable.
+- A's first ECO pass leaves 4 clock nets over 0.2 ns and 102 transition misses; nine of the transition misses are
+  antenna diodes of one net at 1.70 ns against A's 1.5 ns. Whether the later passes mend them was not known at
+  this commit.
 
 ## Tools
 
@@ -123,7 +124,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function with mutants and coverage, vectors, the change-count check's own cases, flow through global placement, `--early`, scan flush, pattern stages, reset check |
+| `make ci` | the test command: function with mutants and coverage, vectors, the change-count check's own cases, the flow scripts' procedure check, flow through global placement, a run of the ECO check, `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stage by stage; a stage is redone when its inputs' content changes |
 | `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh`; with `RDC_ECO_FIRST_PASS=K RDC_ECO_RESUME=1` a stopped pass K goes on from its latest checkpoint |
 | `make signoff` | everything above, then `signoff run` on both steppings and the own scripts |
@@ -135,8 +136,9 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `RDC_DB=DB RDC_SPEF=SPEF openroad -exit -no_init tests/physical/psum_paths.tcl` | internal psum path delays at ss against 6.46 ns |
 | `python3 tests/physical/change_count.py A_LIST B_LIST` | B's instances added, resized and moved against A |
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
+| `python3 tests/flow/tcl_procs.py` | every project procedure that a flow or check script calls is defined in what the script sources |
 
-The test command is `make ci`. A clean clone of commit 3df3fbc passed its 9 steps in 40.3 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 540c0bc passed its 11 steps in 25.3 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents and run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
