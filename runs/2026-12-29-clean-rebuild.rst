@@ -56,7 +56,29 @@ The pass's check (``flow/eco_check.tcl``) then ran in both of A's modes and wrot
 ``constraints/func.sdc``, printed the four FLW-0941 lines and stopped with ``eco_check.tcl, 60 invalid command
 name "rdc::clock_port"``, exit 1; in ``make signoff`` that ends the ECO stage and make exits with 2. The transition
 misses at the slow corner include nine antenna diodes of one net at 1.70 ns against the mode's 1.5 ns. The pass
-took 78 min (04:36 to 05:54). The loop went on to a second pass, which was running when this record was written.
+took 78 min (04:36 to 05:54).
+
+A's ECO, second pass and final
+------------------------------
+
+The second pass (05:54 to 07:32) started from the first pass's database: 64 nets over 0.95 ns after its first
+repair round and 27 after the third, all 27 given fresh guides; 3 nets with guides over a foreign macro before
+their fresh guides and 0 after. Its detailed route ended at 0 violations, its antenna rounds found 11, 1 and 1
+nets, and 0 were left after the route. Its check:
+
+.. code-block:: text
+
+   [INFO FLW-0941] Clock net clknet_0_lanes\[3\].engine.lines\[1\].live_clk at 0.201 ns, over 0.200 ns.
+   func.sdc setup 1.682 hold 0.100 setup_misses 0 hold_misses 0 slew_misses 0 cap_misses 0 clock_misses 1 skew_misses 0 unrouted_misses 0
+   shift.sdc setup 15.049 hold 0.100 setup_misses 0 hold_misses 0 slew_misses 0 cap_misses 0 clock_misses 1 skew_misses 0 unrouted_misses 0
+   pass 2: 0 misses (router 0, antennas 0)
+     changes: added 1072 resized 379 moved 210 removed 0 of 40699 instances: 3.57 % added or resized, 0.52 % moved
+   eco_a_p2 chosen, 0 misses
+
+The loop's count leaves the clock nets out (``flow/eco_loop.sh``), so the pass counts as clean with one clock net
+at 0.201 ns over the own 0.2 ns clock-path limit; the own clock check at sign-off judges it. ORFS wrote A's final
+report and GDS at 07:34. The layout picture of this A, metals only, is
+``runs/2026-12-29-clean-rebuild-a-layout.png`` (``make layout-picture``).
 
 CI rehearsal
 ------------
