@@ -80,6 +80,44 @@ at 0.201 ns over the own 0.2 ns clock-path limit; the own clock check at sign-of
 report and GDS at 07:34. The layout picture of this A, metals only, is
 ``runs/2026-12-29-clean-rebuild-a-layout.png`` (``make layout-picture``).
 
+B's ECO
+-------
+
+B's ECO on this A (07:34 to 08:00) made 3 instances, resized 8 and moved 2 of 41,771 (0.03 % and 0.00 %). Its
+first pass's check, in func_b and shift_b: setup +1.682 ns, hold +0.079 ns, 1 transition miss (the SRAM pin
+``lanes[0].datapath.memory.macro/addr0[8]`` at 1.03 ns against B's 1.0 ns) and the clock net at 0.201 ns. The
+second pass left the same 2 misses, so the loop stopped and chose the first.
+
+Sign-off
+--------
+
+``make signoff`` then ran ``tests/signoff.sh`` on both steppings (``signoff run`` with ``--record``, then the own
+scripts) and ended at 08:35 with exit 2. The whole make took 5 h 3 min from the empty build folder.
+
+==========================================  ==================================  ==================================
+check                                       A                                   B
+==========================================  ==================================  ==================================
+verdict                                     SIGNOFF FAIL: 27 passed,            SIGNOFF FAIL: 28 passed,
+                                            ``electrical`` failed, ``goals``    ``electrical`` failed, ``goals``
+                                            open                                open
+electrical, ss, both modes                  capacitance 28.28 fF at             the same, and transition 1.033 ns
+                                            ``lanes[7]`` SRAM ``dout1[7]``,     at ``lanes[0]`` SRAM ``addr0[8]``,
+                                            limit 27.56 fF                      limit 1.0 ns
+setup, hold (worst corner)                  +1.687 ns, +0.099 ns (ff)           +1.687 ns, +0.079 ns (ff)
+clocks: register pins at tt, port skew      114.77 ps, 0.323 ns                 114.84 ps, 0.323 ns
+equivalence to the synthesized netlist      passed                              passed
+own: clock_slew                             FAIL, 4 of 6 sessions: 5 buffer     the same
+                                            pins over 0.2 ns at ss, 0.202 ns
+                                            worst
+own: psum, hold share, floorplan, scan,     pass; psum 3.445 ns in, 2.042 ns    pass; change count 0.03 % and
+pattern, reset, count                       out; hold buffers 2.13 %;           0.00 %
+                                            ``eco_count`` 0.05 % and 0.00 %
+==========================================  ==================================  ==================================
+
+A's own and sign-off steps also ran once by hand (``tests/signoff.sh oruro_rdc``, from 07:45) beside B's ECO, with
+the same verdict and figures; ``make signoff`` ran them again and its results are the ones kept. The layout
+picture of B is ``runs/2026-12-29-clean-rebuild-b-layout.png`` (``make layout-picture-b``).
+
 CI rehearsal
 ------------
 
@@ -90,5 +128,5 @@ run's base build and A's ECO. The new steps took 1 s (``tcl_procs``) and 62 s (`
 Not done
 --------
 
-A's further passes, its final report and GDS, B's ECO, both sign-off runs and the own scripts on A and B had not
-ended when this record was written; the README gives where they stand at its commit.
+The hand-off views and release 1.0 were not made from these databases, since neither is signed off. The cause of
+the SRAM output capacitance that sign-off sees and the ECO loop's check does not was not looked into.

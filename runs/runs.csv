@@ -105,3 +105,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-29-clean-rebuild,detailed route and finish,0.38,0.00,,,0,,"commit 105dafb at 8 threads from an empty build folder; every figure equal to 2026-12-28-chains-in-line; 0 violations in 28 min 54 s; 2215470 um; flow final report (flow SDC); 2878 transition misses; 93 antenna nets"
 2026-12-29-clean-rebuild,A ECO pass 1,1.590,,-0.027,,0,,"make signoff of commit 540c0bc at 8 threads; check in func and shift: 7 hold, 102 transition, 2 capacitance and 4 clock-net misses, 0 skew, 0 unrouted; 1 antenna net; 223 misses; 3.14 % added or resized, 0.47 % moved; pass 2 followed"
 2026-12-29-clean-rebuild,A ECO pass 2 (chosen),1.682,,0.100,,0,,"make signoff of commit 540c0bc at 8 threads; check in func and shift: 0 misses counted; 1 clock net at 0.201 ns over 0.2 ns (not counted by the loop); 0 antenna nets; 3.57 % added or resized, 0.52 % moved; A final GDS at 07:34"
+2026-12-29-clean-rebuild,A sign-off,1.687,,0.099,,0,402270,"make signoff of commit 540c0bc; SIGNOFF FAIL: electrical (lanes[7] SRAM dout1[7] 28.28 fF over 27.56 fF at ss); goals open; own clock_slew FAIL (5 buffer pins over 0.2 ns at ss)"
+2026-12-29-clean-rebuild,B ECO and sign-off,1.687,,0.079,,0,402390,"B ECO pass 1 chosen (2 misses); 3 added 8 resized 2 moved; SIGNOFF FAIL: electrical (the same SRAM output; lanes[0] SRAM addr0[8] 1.033 ns over 1.0 ns); goals open; own clock_slew FAIL"

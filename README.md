@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-<img src="runs/2026-12-26-rebuild-r3-a-layout.png" alt="A of the rebuild after review R3, metals only (run 2026-12-26-rebuild-r3, commit d9aa70f)" width="360">
+<img src="runs/2026-12-29-clean-rebuild-a-layout.png" alt="A, metals only (run 2026-12-29-clean-rebuild, commit 540c0bc)" width="360">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for placing four slices in the chip in
@@ -17,70 +17,61 @@ How each database was built is in the run records under [runs/](runs/).
 ## Status
 
 The design is **not signed off**. Commit fcacc6a changed the register crossing after the RTL freeze; the
-specification's *RTL freeze* section names the change and its reason. No A or B of that RTL has been signed yet.
-The build at this commit is run 2026-12-29-clean-rebuild (record *Rebuild from an empty build folder*), made from
-an empty build folder at the flow's 8 threads:
+specification's *RTL freeze* section names the change and its reason. The A and B of that RTL are those of run
+2026-12-29-clean-rebuild (record *Rebuild from an empty build folder*): `make gds` at commit 105dafb and
+`make signoff NUM_CORES=6` at commit 540c0bc, from an empty build folder at the flow's 8 threads, all stages of
+both steppings and both sign-off runs in 5 h 3 min. `make signoff` exits with 2, since both verdicts fail:
 
-- Routed base (commit 105dafb, 64 min from synthesis to GDS): every figure equals that of run
-  2026-12-28-chains-in-line (record *Rebuild with the pattern chains in line*), made from the same inputs at the
-  same thread count. 26,135 cells at synthesis, 20.9 % of the free core after placement, 8 scan chains, floorplan
-  rules hold; 0 clock pins over 0.2 ns on placement estimates (0.190 ns); global route without overflow; detailed
-  route 0 violations; flow's final report setup +0.38 ns, TNS 0, 2,878 pins over the flow's 1.0 ns transition; 93
-  antenna nets before A's ECO.
-- `make signoff NUM_CORES=6` (commit 540c0bc) runs A's ECO. Its first pass ended its detailed route and three
-  antenna rounds at 0 router violations and 1 antenna net, and its check found, in both of A's modes: setup
-  +1.590 ns, **7 hold endpoints (-0.027 ns)**, **102 transition and 2 capacitance misses**, **4 clock nets over
-  0.2 ns (0.258 ns worst)**, port skew within 0.5 ns, no unrouted net; 3.14 % of instances added or resized. The
-  loop's second pass was running at this commit.
-- Not run on this RTL: A's final report and GDS, B's ECO, both sign-off runs, B's equivalence to A, the own scripts
-  on A and B, `eco_count`, the hand-off views and release 1.0.
+- **A: SIGNOFF FAIL**, 27 checks passed, `electrical` failed, `goals` open (the outline). The one miss is the
+  capacitance on the SRAM output `lanes[7].datapath.memory.macro/dout1[7]`: **28.28 fF against its 27.56 fF at
+  ss**, in both modes.
+- **B: SIGNOFF FAIL**, 28 checks passed (B's netlist proved equal to the synthesized netlist of this RTL),
+  `electrical` failed, `goals` open. Misses: the same SRAM output, 28.28 fF, and **1.033 ns transition on
+  `lanes[0].datapath.memory.macro/addr0[8]` against B's 1.0 ns** at ss, in both modes.
+- Own scripts on A and B: psum paths, hold share, floorplan rules, scan flush through 8 chains, pattern stages,
+  four-state reset, A's `eco_count` and B's change count pass; **`clock_slew` fails on both** (5 clock-tree buffer
+  pins over 0.2 ns at ss, 0.202 ns worst).
+- A's ECO chose its second pass (0 counted misses); B's ECO chose its first (2 misses: the transition above and a
+  clock net at 0.201 ns, which the loop does not count). The hand-off views and release 1.0 have not been made
+  from these databases.
 
-The last complete sign-off is run 2026-12-26-rebuild-r3 (commit d9aa70f, RTL of commit 8b21856, the tree builder's
-clock tree), whose A and B are no longer at hand:
-
-- **A: SIGNOFF FAIL**, 27 checks passed, `clocks` failed, `goals` open (the outline).
-- **B: SIGNOFF FAIL**, 27 checks passed, `clocks` and `electrical` failed, `goals` open (the outline).
-
-Its failures were all on the clock tree, which the flow now lays as a distribution along the channels
-(specification, *Power grid and routing*; commit ebf5cdb).
-
-| target (specification) | A, run 2026-12-26-rebuild-r3, commit d9aa70f | B, same run | routed base of the rebuild, before A's ECO (runs 2026-12-28-chains-in-line and 2026-12-29-clean-rebuild, equal figures) |
-|---|---|---|---|
-| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +0.651 ns, TNS 0 | +0.651 ns, TNS 0 | +0.38 ns, TNS 0 (flow's report, before repair) |
-| no hold violation | +0.233, +0.042 and +0.019 ns at ss, tt and ff | +0.287, +0.130 and +0.071 ns | **12 endpoints below 0** (flow's report) |
-| transition 1.5 ns (B 1.0 ns) | 0.915 ns worst, 0 over | **1.252 ns, 12 clock pins over** | 2,878 pins over the flow's 1.0 ns, before repair |
-| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | **200.8 ps (51 pins over); 0.547 ns (51 port registers over)** | **the same, A's tree** | not run on this base (the base before it: 123.67 ps, 0.342 ns) |
-| clock transition 0.2 ns at every tree pin, every corner (own check) | **446, 340 and 137 pins over at ss, tt and ff; 1.252 ns worst** | **the same pins** | 0 over, 0.190 ns worst on placement estimates; not run on extraction |
-| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS 10 of 10, 0 antenna nets | the same | 0 router violations; 93 antenna nets before A's ECO |
-| static IR drop within 2 % per rail | 0.293 % on VDD, 0.219 % on VSS | 0.293 % | not run |
-| psum in to out: internal paths within 6.46 ns | 2.399 ns in, 1.735 ns out | 2.399 ns, 1.735 ns | not run |
-| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL | 4, 3 and 2 (bench, RTL of fcacc6a) |
-| utilization 45 % of the free core | 25.2 % (402,235 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % | 20.9 % after placement; 72 % as the tools report it |
-| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same | the same outline |
-| hold buffers under 8 % of cell area | 1.50 % (602 cells) | 1.50 % (603 cells) | not run (428 hold buffers at the clock stage) |
-| B: at most 2 % added or resized, 1 % moved | | 1 added, 0 resized, 0 moved: 0.00 % and 0.00 % | not run |
-| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL | 93.3 % and 100 %; 100 % lines, 98.9 % branches (RTL of fcacc6a, bench of bb43685, CI rehearsal of 540c0bc) |
-| about 38,000 cells | 26,146 at synthesis, 42,732 placed instances | 42,733 | 26,135 at synthesis |
+| target (specification) | A, run 2026-12-29-clean-rebuild, commit 540c0bc | B, same run |
+|---|---|---|
+| clk_smp 13.333 ns at ss 1.60 V 100 C | setup +1.687 ns | +1.687 ns |
+| no hold violation | +0.325, +0.155 and +0.099 ns at ss, tt and ff | +0.304, +0.134 and +0.079 ns |
+| transition 1.5 ns (B 1.0 ns) | 0 over; 1.246 ns worst (SRAM `addr0`, held to the SDC's 1.5 ns) | **1 over: 1.033 ns at `lanes[0]` SRAM `addr0[8]`** |
+| capacitance within each pin's limit | **1 over: 28.28 fF at `lanes[7]` SRAM `dout1[7]`, limit 27.56 fF, ss** | **the same pin** |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | 114.77 ps; 0.323 ns | 114.84 ps; 0.323 ns |
+| clock transition 0.2 ns at every tree pin, every corner (own check) | **5 pins over at ss, 0.202 ns worst**; 0.125 ns at tt, 0.094 ns at ff | **the same pins** |
+| routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS passes, 0 antenna nets | the same |
+| static IR drop within 2 % per rail | 0.240 % (4.3 mV) | 0.240 % |
+| psum in to out: internal paths within 6.46 ns | 3.445 ns in, 2.042 ns out | the same |
+| beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL |
+| utilization 45 % of the free core | 25.2 % (402,270 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % |
+| die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same |
+| hold buffers under 8 % of cell area | 2.13 % (856 cells) | 2.13 % (856 cells) |
+| B: at most 2 % added or resized, 1 % moved | A's estimate (`eco_count`): 0.05 % and 0.00 % | 3 added, 8 resized, 2 moved: 0.03 % and 0.00 % |
+| mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL |
+| about 38,000 cells | 26,135 at synthesis, 41,761 placed instances | 41,764 |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
-macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on the A of
-run 2026-12-26-rebuild-r3, because the ten macros take 64 % of the core. The block is macro-dominated and its
-channels are full; it is not a sparse layout. On that A and B the own scripts passed psum paths, hold share,
-floorplan rules, scan flush through all 8 chains, pattern stages and the four-state reset, and B's change count;
-the clock-tree check failed on both, and the pre-freeze estimate of B's count (`eco_count`) on A failed on the
-same 12 clock pins. Those figures come from `runs/signoff.csv` and the run record *Rebuild after review R3*; the
-rebuild's from the run record *Rebuild after the crossing fix*. No ECO or metal change carries the crossing fix
-into an older layout: the rebuild is a new run from synthesis, so no such script is kept.
+macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on this A,
+because the ten macros take 64 % of the core. The block is macro-dominated and its channels are full; it is not a
+sparse layout. The figures above come from `runs/signoff.csv` (written by both sign-off runs with `--record`) and
+the run record *Rebuild from an empty build folder*. No ECO or metal change carries the crossing fix into an older
+layout: the A and B are a new run from synthesis, so no such script is kept.
 
 Closed: the first AHB transfer after `hresetn` rises is served (R3-1), a transfer cut by `hresetn` gives no
 answer to a later one and `hreadyout` is 1 throughout every reset (commit fcacc6a, run `reset_cut`); the power grid
 keeps its straps and via stacks off the macro edges, and A and B each close with one generic ECO loop with no
 coordinates or net names (R3-2); one thread count for every stage (R3-4); a short README with both utilization
-figures (R3-5); A's ECO check runs to its result lines (first pass of run 2026-12-29-clean-rebuild), CI checks
-that every flow and check script defines the project procedures it calls and runs the ECO check on its placement
-database, and `test=sequences` drives `seq_start` at every edge of the drain after a sequence, where RUN ends at
-edge `k3(last) + 12 + PSUM_DELAY`. Open: A and B of the rebuild and their sign-off, the clock tree (R3-3) until they are signed with
-the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views from signed databases).
+figures (R3-5); `make signoff` runs through every stage of A and B and both sign-off runs (run
+2026-12-29-clean-rebuild), CI checks that every flow and check script defines the project procedures it calls and
+runs the ECO check on its placement database, and `test=sequences` drives `seq_start` at every edge of the drain
+after a sequence, where RUN ends at edge `k3(last) + 12 + PSUM_DELAY`; the register clock pins and port skew pass
+sign-off's clocks check on A and B (R3-3). Open: the SRAM output capacitance on A and B and the SRAM address
+transition on B (sign-off's `electrical`), the own clock-transition check at ss, the outline goal, and release 1.0
+(hand-off views from signed databases).
 `signoff/pending` lists the open items with their figures. Weaknesses:
 
 - The two flops that hold a transfer of the first hclk cycles are cleared by the `hresetn` pin and released
@@ -109,9 +100,9 @@ the distribution, the outline goal, `eco_count`, and release 1.0 (hand-off views
   scripts, the hand-off script and the own sign-off scripts do not run in CI: for them only the procedure check
   stands, which reads only calls of procedures named `rdc_*` or `rdc::*` in command position and does not find a
   misspelt tool command, a wrong argument or a call through a variable.
-- A's first ECO pass leaves 4 clock nets over 0.2 ns and 102 transition misses; nine of the transition misses are
-  antenna diodes of one net at 1.70 ns against A's 1.5 ns. Whether the later passes mend them was not known at
-  this commit.
+- The ECO loop's check found no capacitance miss on A and B on its own extraction, while sign-off found the SRAM
+  output `dout1[7]` of `lanes[7]` at 28.28 fF against 27.56 fF; the cause of the difference has not been looked
+  into. The loop's count also leaves out clock nets over 0.2 ns, so A's chosen pass kept one at 0.201 ns.
 
 ## Tools
 
