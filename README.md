@@ -69,7 +69,7 @@ figures (R3-5); `make signoff` runs through every stage of A and B and both sign
 2026-12-29-clean-rebuild), CI checks that every flow and check script defines the project procedures it calls and
 runs the ECO check on its placement database, and `test=sequences` drives `seq_start` at every edge of the drain
 after a sequence, where RUN ends at edge `k3(last) + 12 + PSUM_DELAY`; the register clock pins and port skew pass
-sign-off's clocks check on A and B (R3-3). Open: the SRAM output capacitance on A and B and the SRAM address
+sign-off's clocks check on A and B. Open: the SRAM output capacitance on A and B and the SRAM address
 transition on B (sign-off's `electrical`), the own clock-transition check at ss, the outline goal, and release 1.0
 (hand-off views from signed databases).
 `signoff/pending` lists the open items with their figures. Weaknesses:
