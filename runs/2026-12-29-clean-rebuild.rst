@@ -125,6 +125,9 @@ A clean clone of commit 540c0bc passed ``.ci/run`` with ``NUM_CORES=4``, an envi
 ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and no home folder: 11 of 11 steps in 25 min 19 s, beside this
 run's base build and A's ECO. The new steps took 1 s (``tcl_procs``) and 62 s (``eco_check``).
 
+A clean clone of commit 07cf1d1 (after the sign-off records) passed the same way, 11 of 11 steps in 17 min 54 s on
+an otherwise idle machine.
+
 Not done
 --------
 

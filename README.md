@@ -129,7 +129,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 | `python3 tests/flow/tcl_procs.py` | every project procedure that a flow or check script calls is defined in what the script sources |
 
-The test command is `make ci`. A clean clone of commit 540c0bc passed its 11 steps in 25.3 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside a flow run at 8 threads on the same machine; later commits change only documents, run records, the recorded sign-off figures and the pending list. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 07cf1d1 passed its 11 steps in 17.9 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, on an otherwise idle machine (commit 540c0bc: 25.3 min beside a flow run at 8 threads); later commits change only the README and the run record. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
