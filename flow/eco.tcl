@@ -156,6 +156,10 @@ if {[info exists ::env(RDC_ECO_CLOCK)] && $::env(RDC_ECO_CLOCK)} {
 set macro_span [expr {[info exists ::env(RDC_ECO_MACRO_SPAN)] ? $::env(RDC_ECO_MACRO_SPAN) : 80}]
 rdc_buffer_macro_outputs $block sky130_fd_sc_hd__buf_4 $macro_span
 rdc_buffer_ports $block sky130_fd_sc_hd__buf_2
+# Buffers of SRAM outputs that come over 90 % of their capacitance limit on
+# this session's parasitics move next to the pin (flow/eco_nets.tcl gives the
+# reason); they are legalized with the new cells below.
+set pulled [rdc_pull_macro_buffers $block 0.9]
 
 # The tree's nets and buffers get dont_touch for the repairs only, because
 # antenna repair must be free to put diodes on clock nets. Clock gates stay
@@ -186,6 +190,8 @@ foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 # buffers and a delay cell of the rebuild's third pass had no access point
 # (DRT-0073), and the incremental route stopped.
 set locked [lock_unchanged]
+foreach inst $pulled { $inst setPlacementStatus PLACED }
+set locked [lmap inst $locked { expr {[lsearch -exact $pulled $inst] >= 0 ? [continue] : $inst} }]
 detailed_placement
 unlock $locked
 
@@ -232,6 +238,10 @@ for {set round 1} {$round <= 3} {incr round} {
   rdc_constraints
   if {![rdc_repair_missed_slews $block [expr {0.95 * $slew_limit}] 40 $max_wire]} break
 }
+# Drivers that the rounds leave on a net over the limit (flow/eco_nets.tcl)
+rdc_parasitics
+rdc_constraints
+rdc_upsize_slow_drivers $block $slew_limit
 
 rdc_parasitics
 rdc_constraints
@@ -259,9 +269,6 @@ foreach net [$block getNets] {
 # Drivers still over their capacitance limit too: an SRAM output of the
 # rebuild's first pass drove 0.19 pF for 0.03 pF through a 44 um connection to
 # its buffer, so its route had detoured.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set report [sta::redirect_string_end]
 set drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -277,8 +284,8 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
   dict set drivers [$bterm getName] [$net getName]
 }
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+foreach row [rdc_limit_misses capacitance] {
+  set pin_name [lindex $row 0]
   if {![dict exists $drivers $pin_name]} { utl::error FLW 954 "Capacitance report names $pin_name, which drives no signal net." }
   set name [dict get $drivers $pin_name]
   if {[lsearch -exact $detoured $name] < 0} { lappend detoured $name }

@@ -34,8 +34,20 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-set slew_count [sta::max_slew_violation_count]
-set cap_count [sta::max_capacitance_violation_count]
+# Transition and capacitance misses from the full listing, which judges a
+# slack as sign-off does (flow/eco_nets.tcl gives the reason), each printed
+set slew_misses [rdc_limit_misses slew]
+set cap_misses [rdc_limit_misses capacitance]
+foreach row $slew_misses {
+  lassign $row pin limit value
+  utl::info FLW 924 [format "Transition at %s %.3f ns, over %.3f ns." $pin $value $limit]
+}
+foreach row $cap_misses {
+  lassign $row pin limit value
+  utl::info FLW 925 [format "Capacitance at %s %.2f fF, over %.2f fF." $pin [expr {$value * 1000}] [expr {$limit * 1000}]]
+}
+set slew_count [llength $slew_misses]
+set cap_count [llength $cap_misses]
 set clock_over [rdc_clock_nets_over $block $clock_limit]
 foreach entry $clock_over {
   lassign $entry net worst
@@ -63,7 +75,6 @@ set unrouted [rdc_unrouted_nets $block]
 foreach net $unrouted { utl::info FLW 943 "Net [$net getName] has no wire." }
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
 set line [format "%s setup %.3f hold %.3f setup_misses %d hold_misses %d slew_misses %d cap_misses %d clock_misses %d skew_misses %d unrouted_misses %d" \
   [file tail $::env(RDC_SDC)] $setup $hold $setup_count $hold_count $slew_count $cap_count [llength $clock_over] $skew_count [llength $unrouted]]

@@ -22,8 +22,8 @@
 # and do not stop make: sign-off judges that database.
 #
 # RDC_ECO_FIRST_PASS=K restarts a loop that stopped during pass K: passes 1 to
-# K-1 are taken from their results and reports as they stand, and are counted
-# and judged as if they had just run. With RDC_ECO_RESUME=1 as well, pass K
+# K-1 are taken from their results as they stand, checked again by the present
+# check, and counted and judged as if they had just run. With RDC_ECO_RESUME=1 as well, pass K
 # itself goes on from where it stopped: its repairs and guides are kept once
 # they are complete, and the detailed route starts from its latest checkpoint
 # (flow/eco_detail.tcl); otherwise pass K runs again from the start.
@@ -101,7 +101,11 @@ run_pass() {
   RDC_ECO_RESUME="$resume" RDC_ECO_RESULTS="$results" RDC_ECO_REPORTS="$reports" \
     "$flow/detail_route.sh" "$threads" "$logs"
 
-  # Check on extracted parasitics, each mode
+  check_pass
+}
+
+# Check on extracted parasitics, each mode
+check_pass() {
   mkdir -p "$reports/check"
   RDC_DB="$results/6_1_fill.odb" RDC_SPEF_DIR="$reports/check" \
     openroad -exit -no_init -log "$logs/check_extract.log" "$flow/extract.tcl"
@@ -126,7 +130,8 @@ for pass in $(seq 1 "$passes"); do
   logs="$logs_root/$variant"
   if [ "$pass" -lt "$first" ]; then
     [ -f "$results/6_1_fill.odb" ] || { echo "no database of $variant to restart from" >&2; exit 1; }
-    echo "pass $pass taken from its results" | tee -a "$summary"
+    echo "pass $pass taken from its results and checked again" | tee -a "$summary"
+    check_pass
   elif [ "$pass" -eq "$first" ] && [ "${RDC_ECO_RESUME:-0}" = 1 ]; then
     run_pass 1
   else

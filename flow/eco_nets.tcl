@@ -129,3 +129,128 @@ proc rdc_split_far_clock_sinks {block master_name max_span_um} {
   }
   utl::info FLW 997 "[llength $split] clock nets with far registers got $added buffers: $split"
 }
+
+# Every pin that the max transition (KIND slew) or max capacitance (KIND
+# capacitance) check applies to, as {pin limit value slack flag} at the pin's
+# worst corner, from the full listing of report_check_types. OpenSTA's
+# violator count (sta::max_capacitance_violation_count) and its -violators
+# report take a slack under 1e-15 of the unit (1 fF, 1 fs) for zero, while
+# its listing and sign-off's electrical check do not: the A of run
+# 2026-12-29-clean-rebuild drove 28.28 fF from an SRAM output whose limit is
+# 27.56 fF, which the ECO check counted as no miss and sign-off failed. The
+# listing's own flag decides, so a slack that rounds to -0.000000 still counts.
+proc rdc_limit_checks {kind} {
+  if {$kind ni {slew capacitance}} { utl::error FLW 935 "No limit check of kind $kind." }
+  sta::redirect_string_begin
+  report_check_types -max_$kind -max_count 100000000 -digits 6 -no_line_splits
+  set report [sta::redirect_string_end]
+  set rows {}
+  set header 0
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max $kind" || [regexp {^-+$} $line]} continue
+    if {[regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} { incr header; continue }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack flag]} {
+      utl::error FLW 936 "Unparsed line in the max $kind listing: $line"
+    }
+    lappend rows [list $pin $limit $value $slack $flag]
+  }
+  if {$header != 1} { utl::error FLW 937 "The max $kind listing has $header table headers, not 1." }
+  return $rows
+}
+
+# The pins over their limit, rows as rdc_limit_checks gives them
+proc rdc_limit_misses {kind} {
+  lmap row [rdc_limit_checks $kind] { expr {[lindex $row 4] eq "VIOLATED" ? $row : [continue]} }
+}
+
+# SRAM outputs whose load comes over FRACTION of their capacitance limit get
+# the buffer that they drive, and the antenna diodes on the same net, moved
+# next to the output pin; the caller legalizes them. The flow places that
+# buffer with the rest of the logic, so it can land at the capture register
+# well away from the pin: on the A of run 2026-12-29-clean-rebuild the buffer
+# of lanes[7] dout1[7] stood 121 um from the pin, and 24.76 fF of wire took
+# the output to 28.28 fF against its 27.56 fF, with four more outputs of that
+# A between 92 and 97 % of it. Returns the moved instances.
+proc rdc_pull_macro_buffers {block fraction} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved {}
+  foreach row [rdc_limit_checks capacitance] {
+    lassign $row name limit value
+    if {$value <= $fraction * $limit} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set buffers {}
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      set master [[$other getInst] getMaster]
+      if {[string match sky130_fd_sc_hd__diode_* [$master getName]]} { lappend diodes [$other getInst]; continue }
+      lappend buffers [$other getInst]
+    }
+    if {[llength $buffers] != 1 || ![string match sky130_fd_sc_hd__buf_* [[[lindex $buffers 0] getMaster] getName]]} {
+      utl::warn FLW 938 [format "SRAM output %s at %.2f fF of %.2f fF drives [llength $buffers] cells, not one buffer; left as it is." \
+        $name [expr {$value * 1000}] [expr {$limit * 1000}]]
+      continue
+    }
+    # The point just outside the macro nearest to the pin
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+    foreach inst [concat $buffers $diodes] {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      switch $side {
+        0 { set at [list [expr {[$box xMin] - $width}] [expr {$y - $height / 2}]] }
+        1 { set at [list [$box xMax] [expr {$y - $height / 2}]] }
+        2 { set at [list [expr {$x - $width / 2}] [expr {[$box yMin] - $height}]] }
+        3 { set at [list [expr {$x - $width / 2}] [$box yMax]] }
+      }
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation {*}$at
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+      utl::info FLW 939 [format "%s of SRAM output %s (%.2f fF of %.2f fF) moved %.1f um to the pin." [$inst getName] $name \
+        [expr {$value * 1000}] [expr {$limit * 1000}] [expr {(abs($old_x - [lindex $at 0]) + abs($old_y - [lindex $at 1])) / double($dbu)}]]
+    }
+  }
+  utl::info FLW 948 "[llength $moved] cells moved to SRAM outputs over [expr {round($fraction * 100)}] % of their capacitance limit."
+  if {[llength $moved]} { rdc_refresh }
+  return $moved
+}
+
+# Drivers of nets whose transition is still over LIMIT ns at a load after the
+# repairs, where the driver is a buffer or inverter short of the strongest of
+# its kind, take the strongest (buf_16 or inv_16). The repairs left the
+# buf_8 that drives lanes[0] addr0[8] on the B of run 2026-12-29-clean-rebuild
+# at 1.033 ns against B's 1.0 ns: its 0.23 pF run across the SRAM to a pin on
+# the far edge, where no repeater can stand, and repair_design changed
+# neither the driver nor the wire in two passes. A buf_16 there gives 0.84 ns
+# on the same parasitics. Returns the resized instances.
+proc rdc_upsize_slow_drivers {block limit} {
+  set db [ord::get_db]
+  set resized {}
+  foreach row [rdc_limit_checks slew] {
+    lassign $row name pin_limit value
+    if {$value <= $limit} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set inst [$other getInst]
+      if {[lsearch -exact $resized $inst] >= 0 || [$inst isDoNotTouch]} continue
+      set cell [[$inst getMaster] getName]
+      if {![regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $cell -> kind size] || $size >= 16} continue
+      $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_16]
+      lappend resized $inst
+      utl::info FLW 998 [format "%s (%s) drives %s at %.3f ns; now %s_16." [$inst getName] $cell $name $value $kind]
+    }
+  }
+  utl::info FLW 999 "[llength $resized] drivers of nets over $limit ns taken to the strongest buffer or inverter."
+  if {[llength $resized]} { rdc_refresh }
+  return $resized
+}

@@ -25,7 +25,15 @@ report_worst_slack -min > $out/worst_hold.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 3 > $out/setup_paths.rpt
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $out/setup_ends.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+# Transition and capacitance misses from the full listing (flow/eco_nets.tcl
+# gives the reason), fanout from the violator report
+source $root/flow/eco_nets.tcl
+set report [open $out/electrical.rpt w]
+foreach kind {slew capacitance} {
+  foreach row [rdc_limit_misses $kind] { puts $report "max $kind: [join [lrange $row 0 3] { }]" }
+}
+close $report
+report_check_types -max_fanout -violators >> $out/electrical.rpt
 puts "setup: [sta::format_time [sta::worst_slack_cmd max] 3] ns worst, [sta::format_time [sta::total_negative_slack_cmd max] 3] ns total"
 puts "hold:  [sta::format_time [sta::worst_slack_cmd min] 3] ns worst"
 

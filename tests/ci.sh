@@ -62,7 +62,7 @@ tcl_procs_case() {
 # The ECO pass's check script runs to its result line on the global-placement database in the four modes of A and
 # B, read with parasitics of one wireless net (tests/cases/eco_check_no_wires.spef) at every corner. Its figures
 # mean nothing there; the step shows that every query the script makes can run, which otherwise happens only hours
-# into make eco-a.
+# into make eco-a. A second run reads the capacitance case below.
 eco_check_run() {
   local work=build/ci/eco_check
   rm -rf "$work"
@@ -81,6 +81,30 @@ eco_check_run() {
   local lines
   lines=$(grep -cE '^(func|shift|func_b|shift_b)\.sdc setup -?[0-9.]+ hold -?[0-9.]+( [a-z]+_misses [0-9]+){7}$' "$work/check.txt")
   [ "$lines" -eq 4 ] || { echo "ECO CHECK RUN FAIL: $lines of 4 result lines"; return 1; }
+
+  # An SRAM output over its 27.56 fF limit by less than 1 fF (tests/cases/eco_check_sram_cap.spef: 25.5 fF of wire
+  # and the buffer's input) must be counted and named, as sign-off's electrical check fails it. OpenSTA's violator
+  # count takes such a slack for zero.
+  local cap=build/ci/eco_check_cap
+  rm -rf "$cap"
+  mkdir -p "$cap"
+  for corner in slow typical fast; do cp tests/cases/eco_check_sram_cap.spef "$cap/eco_start_$corner.spef"; done
+  if ! RDC_DB="$results/3_3_place_gp.odb" RDC_SPEF_DIR="$cap" RDC_SDC="$PWD/constraints/func.sdc" \
+    RDC_VIEWS=build/flow/views RDC_CHECK_OUT="$cap/check.txt" \
+    openroad -exit -no_init -threads "$cores" flow/eco_check.tcl > "$cap/func.log" 2>&1; then
+    echo "ECO CHECK RUN FAIL: the SRAM capacitance case did not run"
+    return 1
+  fi
+  if grep -q "STA-16" "$cap/func.log"; then
+    grep "STA-16" "$cap/func.log"
+    echo "ECO CHECK RUN FAIL: the SRAM capacitance case's parasitics were not all read"
+    return 1
+  fi
+  grep "FLW-0925" "$cap/func.log"
+  grep -qF 'FLW-0925] Capacitance at lanes[7].datapath.memory.macro/dout1[7] 28.' "$cap/func.log" || {
+    echo "ECO CHECK RUN FAIL: the SRAM output 0.5 fF over its capacitance limit was not counted"
+    return 1
+  }
 }
 
 step function signoff_partial build/ci/function.out --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/function

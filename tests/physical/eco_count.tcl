@@ -30,8 +30,10 @@ proc hold_endpoints {} {
   return [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
 }
 
+# Transition misses from the full listing (flow/eco_nets.tcl gives the reason)
+source $root/flow/eco_nets.tcl
 proc timing {label} {
-  set slew [sta::max_slew_violation_count]
+  set slew [llength [rdc_limit_misses slew]]
   set hold [hold_endpoints]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "%s: %d slew violations, %d hold endpoints, setup WNS %.3f ns, hold WNS %.3f ns" $label \
@@ -148,7 +150,7 @@ if {[catch {
 
   if {$parasitics eq "placement"} { estimate_parasitics -placement }
   lassign [timing after] slew_after hold_after setup_after
-  if {$slew_after} { report_check_types -max_slew -violators }
+  if {$slew_after} { foreach row [rdc_limit_misses slew] { puts "max slew: [join [lrange $row 0 3] { }]" } }
 
   # Count
   set added 0
