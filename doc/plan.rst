@@ -561,20 +561,27 @@ Delay cells whose nets are over the clock-path limit after these moves are picke
 
 The repairs come next, in both steppings. Each SRAM output whose net reaches 80 um or more from the pin gets a
 buffer at the pin, and so does each signal port that still meets logic directly. The macro allows 27.6 fF on its
-outputs, which is about 80 um of wire, and the resizer does not repair the nets that a macro drives. With the
+outputs, which is about 80 um of wire, and the resizer does not repair the nets that a macro drives. The flow
+places the buffers of SRAM outputs with the rest of the logic, often next to the capture register and over 100 um
+from the pin, so an output whose load comes over 90% of its limit on the extracted parasitics has its buffer and
+the diodes on its net moved next to the pin, and they are legalized with the new cells. With the
 clock tree held, the resizer then repairs transition and capacitance, setup with 50 ps of margin (A only) and
 hold with 100 ps of margin in A. The hold margin is large because the reroute changes the clock wires on which
 the repair was timed. The resizer judges transitions on its own placement estimates, which miss the detours of
 long routes. The nets that still come within 5% of the transition limit on the extracted parasitics are therefore
 repaired again on their own with a 40% margin, every other net held, in up to three rounds, and their wires over
-300 um get repeaters.
+300 um get repeaters. A net still over the transition limit after those rounds whose driver is a buffer or an
+inverter gets the strongest cell of that kind (``buf_16`` or ``inv_16``): an SRAM address net that runs across the
+macro to a pin on its far edge has no site for a repeater on its way.
 
 The global route is incremental. Only the nets that the repairs change lose their wires, and every other net keeps
 its detailed route, so a pass adds no antenna diodes on the nets that it leaves alone. A net still within 5% of
 the transition limit or over its capacitance limit after the repairs has a detoured route that sizing can't mend.
 Such nets, and any net left with neither wire nor guide, are moved to new nets of the same name in a session of
 their own, so that the global route lays their guides afresh. A net whose pins are only connected again would keep
-its old guides.
+its old guides. The nets that get fresh guides lose their antenna diodes, and the antenna repair after the detailed
+route puts back those that the new route needs; otherwise each route of a long net leaves its diodes on it, and
+their load at the far end of the wire raises its transition.
 
 The detailed route runs for up to 30 rounds. When it stops on a pin without an access point (DRT-1231), which
 happens on a net that keeps wires from an earlier route, that net's wires are taken off and the route starts
@@ -590,11 +597,14 @@ with an error if a macro has moved.
 
 Each pass is checked on its extracted parasitics in each mode, for setup, hold, transition and capacitance at
 the three corners, for port registers of either clock outside the 0.5 ns window at ss, and for nets without a
-wire. The router's violations and the nets still over the antenna ratio count as misses too. Clock nets over the
+wire. Transition and capacitance misses are read from the full list of pins with their slack, as sign-off reads
+them; the timer's count of violators takes a slack under 1 fF or 1 fs for zero and would pass an SRAM output
+0.7 fF over its limit. The router's violations and the nets still over the antenna ratio count as misses too. Clock nets over the
 clock-path limit are reported but not counted, because the repairs hold the clock tree. The loop ends after
 the first pass with no miss, after a pass that leaves no fewer misses than the one before, or after four passes.
 The pass with the fewest misses becomes the stepping's database, and any misses left in it are judged at
-sign-off.
+sign-off. A loop restarted at a later pass checks the passes that it takes from their results again with the
+present check.
 
 B runs in passes of ``flow/eco_loop.sh`` (``make eco``) on A's routed database, as A's last repairs do, but without
 their clock and setup steps. Its repairs are timed to B's constraints with 30 ps of hold margin, and every pass is
