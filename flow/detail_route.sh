@@ -34,6 +34,20 @@ for attempt in 1 2 3 4 5 6 7 8; do
     echo "ECO detailed route ended in attempt $attempt"
     exit 0
   fi
+  # The antenna repair with its 30 % ratio margin can crash placing diodes
+  # (signal 11 in grt::RepairAntennas::setDiodeLoc): on B's first pass of run
+  # 2026-12-29-sram-load-eco it did so on an SRAM address net whose pin lies on
+  # the macro's edge, and the same repair without the margin placed 11 diodes
+  # on that database. The round then runs again from the latest checkpoint
+  # without the margin, once.
+  if grep -q "^Signal 11 received" "$log" && grep -q "FLW-0985\] Antenna round" "$log" \
+    && [ "${RDC_ECO_ANTENNA_MARGIN:-30}" != 0 ] && [ -f "$RDC_ECO_RESULTS/eco_droute.odb" ]; then
+    echo "ECO antenna repair crashed in attempt $attempt ($log); the round runs again from the latest checkpoint without the ratio margin"
+    export RDC_ECO_ANTENNA_MARGIN=0
+    resume=1
+    prefix=a
+    continue
+  fi
   pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
   if [ -z "$pin" ]; then
     echo "ECO detailed route failed (attempt $attempt, $log)" >&2

@@ -127,6 +127,11 @@ if {$checkpoint eq ""} {
 # first detailed route, 3,810 diodes on 918 nets, did not converge in 45
 # minutes; this one starts from the nets that the flow's repair on the global
 # routes left.)
+#
+# The ratio margin is 30 % unless RDC_ECO_ANTENNA_MARGIN sets it:
+# flow/detail_route.sh runs a round again without margin when the repair
+# crashes.
+set antenna_margin [expr {[info exists ::env(RDC_ECO_ANTENNA_MARGIN)] ? $::env(RDC_ECO_ANTENNA_MARGIN) : 30}]
 for {set round $first_round} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
   utl::info FLW 985 "Antenna round $round: $violations nets over the ratio."
@@ -138,7 +143,7 @@ for {set round $first_round} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
-  repair_antennas -ratio_margin 30
+  repair_antennas -ratio_margin $antenna_margin
   unlock $locked
   check_placement -verbose
   detailed_route {*}$route_args
