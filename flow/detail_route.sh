@@ -30,7 +30,9 @@ fi
 touch "$RDC_ECO_REPORTS/eco_access.txt"
 for attempt in 1 2 3 4 5 6 7 8; do
   log="$logs/eco_route_$prefix$attempt.log"
-  if RDC_ECO_RESUME="$resume" openroad -exit -no_init -threads "$threads" -log "$log" "$flow/eco_detail.tcl"; then
+  # The console copy keeps what a crash leaves out of the -log file.
+  if RDC_ECO_RESUME="$resume" openroad -exit -no_init -threads "$threads" -log "$log" "$flow/eco_detail.tcl" 2>&1 \
+    | tee "$log.console"; then
     echo "ECO detailed route ended in attempt $attempt"
     exit 0
   fi
@@ -40,7 +42,7 @@ for attempt in 1 2 3 4 5 6 7 8; do
   # the macro's edge, and the same repair without the margin placed 11 diodes
   # on that database. The round then runs again from the latest checkpoint
   # without the margin, once.
-  if grep -q "^Signal 11 received" "$log" && grep -q "FLW-0985\] Antenna round" "$log" \
+  if grep -q "^Signal 11 received" "$log.console" && grep -q "FLW-0985\] Antenna round" "$log.console" \
     && [ "${RDC_ECO_ANTENNA_MARGIN:-30}" != 0 ] && [ -f "$RDC_ECO_RESULTS/eco_droute.odb" ]; then
     echo "ECO antenna repair crashed in attempt $attempt ($log); the round runs again from the latest checkpoint without the ratio margin"
     export RDC_ECO_ANTENNA_MARGIN=0
