@@ -242,6 +242,9 @@ for {set round 1} {$round <= 3} {incr round} {
 rdc_parasitics
 rdc_constraints
 rdc_upsize_slow_drivers $block $slew_limit
+rdc_parasitics
+rdc_constraints
+rdc_repeat_at_macro_inputs $block $slew_limit sky130_fd_sc_hd__buf_16
 
 rdc_parasitics
 rdc_constraints

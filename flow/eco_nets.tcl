@@ -254,3 +254,67 @@ proc rdc_upsize_slow_drivers {block limit} {
   if {[llength $resized]} { rdc_refresh }
   return $resized
 }
+
+# SRAM input pins still over LIMIT ns after the repairs and the driver step,
+# on nets whose driver is already the strongest buffer or inverter, get
+# MASTER_NAME (a buf_16) next to the pin, which takes the pin over; the
+# antenna diodes on the net, which stood at the pin, come off. The long wire
+# then ends at the repeater's gate, whose area is 25 times the 0.06 um2 that
+# the SRAM view gives its inputs, so that wire's antenna ratio needs no
+# diodes and its far end carries a few fF instead of some 50. On B's first
+# pass of run 2026-12-29-sram-load-eco, delay_table[0] addr0[8] kept 1.062 ns
+# at ss against B's 1.0 ns behind a buf_16 with 0.24 pF and 2.4 kOhm of wire
+# across the macro; with its stale diodes off, the antenna repair of the new
+# route asked for more diodes beside the pin than it could place and crashed
+# (flow/detail_route.sh). Returns the new repeaters.
+proc rdc_repeat_at_macro_inputs {block limit master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  set done {}
+  foreach row [rdc_limit_checks slew] {
+    lassign $row name pin_limit value
+    if {$value <= $limit} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $done $net] >= 0} continue
+    lappend done $net
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] } }
+    if {![regexp {^sky130_fd_sc_hd__(buf|inv)_16$} $driver]} {
+      utl::warn FLW 926 "SRAM input $name at $value ns is driven by '$driver', not the strongest buffer; left as it is."
+      continue
+    }
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {[string match sky130_fd_sc_hd__diode_* [[[$other getInst] getMaster] getName]]} { lappend diodes [$other getInst] }
+    }
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+    set base [rdc_free_name $block [regsub -all {[^A-Za-z0-9_]} "macro_input_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]]
+    set inst [odb::dbInst_create $block $master $base]
+    set out [odb::dbNet_create $block ${base}_net]
+    $iterm disconnect
+    $iterm connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    # The point just outside the macro nearest to the pin
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    switch $side {
+      0 { $inst setLocation [expr {[$box xMin] - $width}] [expr {$y - $height / 2}] }
+      1 { $inst setLocation [$box xMax] [expr {$y - $height / 2}] }
+      2 { $inst setLocation [expr {$x - $width / 2}] [expr {[$box yMin] - $height}] }
+      3 { $inst setLocation [expr {$x - $width / 2}] [$box yMax] }
+    }
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    utl::info FLW 927 [format "%s at %s (%.3f ns) takes the pin; %d diodes off the net %s." $base $name $value [llength $diodes] [$net getName]]
+  }
+  utl::info FLW 928 "[llength $added] repeaters next to SRAM inputs over $limit ns."
+  if {[llength $added]} { rdc_refresh }
+  return $added
+}

@@ -115,9 +115,9 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function with mutants and coverage, vectors, the change-count check's own cases, the flow scripts' procedure check, flow through global placement, a run of the ECO check, `--early`, scan flush, pattern stages, reset check |
+| `make ci` | the test command: function with mutants and coverage, vectors, the change-count check's own cases, the flow scripts' procedure check, flow through global placement, a run of the ECO check (with an SRAM output 0.5 fF over its capacitance limit, which it must count), `--early`, scan flush, pattern stages, reset check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stage by stage; a stage is redone when its inputs' content changes |
-| `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh`; with `RDC_ECO_FIRST_PASS=K RDC_ECO_RESUME=1` a stopped pass K goes on from its latest checkpoint |
+| `make eco-a`, `make eco` | A's last repairs on the routed base, then the B stepping on A, each in passes of `flow/eco_loop.sh`; with `RDC_ECO_FIRST_PASS=K` the loop takes passes 1 to K-1 from their results, checks them again and goes on at pass K, and with `RDC_ECO_RESUME=1` as well a stopped pass K goes on from its latest checkpoint |
 | `make signoff` | everything above, then `signoff run` on both steppings and the own scripts |
 | `make handoff`, `make handoff-b`, `make eco-count`, `make layout-picture`, `make layout-picture-b` | hand-off views, B's count estimate on A, the layout pictures of A and B |
 | `tests/reset_x/run.sh NETLIST` | four-state reset simulation of a gate netlist |
