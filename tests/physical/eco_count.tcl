@@ -31,6 +31,8 @@ proc hold_endpoints {} {
 }
 
 # Transition misses from the full listing (flow/eco_nets.tcl gives the reason)
+source $root/flow/setup.tcl
+source $root/flow/eco_lib.tcl
 source $root/flow/eco_nets.tcl
 proc timing {label} {
   set slew [llength [rdc_limit_misses slew]]
@@ -122,8 +124,6 @@ if {[catch {
   if {$routed} { remove_fillers }
   repair_design -match_cell_footprint
   if {$parasitics ne "placement"} {
-    source $root/flow/setup.tcl
-    source $root/flow/eco_lib.tcl
     for {set round 1} {$round <= 3} {incr round} {
       if {![rdc_repair_missed_slews $block 0.95 40 300]} break
     }
