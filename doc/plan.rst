@@ -572,7 +572,10 @@ long routes. The nets that still come within 5% of the transition limit on the e
 repaired again on their own with a 40% margin, every other net held, in up to three rounds, and their wires over
 300 um get repeaters. A net still over the transition limit after those rounds whose driver is a buffer or an
 inverter gets the strongest cell of that kind (``buf_16`` or ``inv_16``): an SRAM address net that runs across the
-macro to a pin on its far edge has no site for a repeater on its way.
+macro to a pin on its far edge has no site for a repeater on its way. Where the driver is already the strongest and
+an SRAM input is still over the limit, a ``buf_16`` next to the pin takes it over and the net's diodes come off: the
+long wire then ends at the repeater's gate, whose area is 25 times the 0.06 um2 that the SRAM view gives its inputs,
+so it needs no diodes, and its far end carries a few fF instead of some 50.
 
 The global route is incremental. Only the nets that the repairs change lose their wires, and every other net keeps
 its detailed route, so a pass adds no antenna diodes on the nets that it leaves alone. A net still within 5% of
@@ -591,7 +594,8 @@ routed again, in up to three rounds. The second round also frees the signal nets
 free only the named nets. Clock nets and nets of more than 16 pins are left alone in these rounds.
 
 Antennas are checked on the detailed routes and repaired with diodes, with a 30% margin on the ratio and every
-placed cell locked so that only the diodes are legalized. The changed nets are then routed again, in up to three
+placed cell locked so that only the diodes are legalized. When the repair crashes, the round runs again once from
+the latest checkpoint without the margin. The changed nets are then routed again, in up to three
 rounds. After fill, the pass counts its changes against the database that the loop started from, and it stops
 with an error if a macro has moved.
 

@@ -107,3 +107,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-29-clean-rebuild,A ECO pass 2 (chosen),1.682,,0.100,,0,,"make signoff of commit 540c0bc at 8 threads; check in func and shift: 0 misses counted; 1 clock net at 0.201 ns over 0.2 ns (not counted by the loop); 0 antenna nets; 3.57 % added or resized, 0.52 % moved; A final GDS at 07:34"
 2026-12-29-clean-rebuild,A sign-off,1.687,,0.099,,0,402270,"make signoff of commit 540c0bc; SIGNOFF FAIL: electrical (lanes[7] SRAM dout1[7] 28.28 fF over 27.56 fF at ss); goals open; own clock_slew FAIL (5 buffer pins over 0.2 ns at ss)"
 2026-12-29-clean-rebuild,B ECO and sign-off,1.687,,0.079,,0,402390,"B ECO pass 1 chosen (2 misses); 3 added 8 resized 2 moved; SIGNOFF FAIL: electrical (the same SRAM output; lanes[0] SRAM addr0[8] 1.033 ns over 1.0 ns); goals open; own clock_slew FAIL"
+2026-12-29-sram-load-eco,A ECO pass 3 (chosen),1.689,,0.101,,0,,"RDC_ECO_FIRST_PASS=3 make eco-a at commit 3f28216, 8 threads; passes 1 and 2 checked again: 229 and 2 misses (capacitance under 1 fF now counted); pass 3 moved 5 SRAM output buffers and 5 diodes to the pins, buf_8 to buf_16 on lanes[0] addr0[8]; 0 misses, 1 clock net at 0.201 ns not counted; 3.67 % added or resized, 0.54 % moved"
+2026-12-29-sram-load-eco,B ECO passes 1 and 2 (2 chosen),1.682,,0.080,,0,,"flow/eco_loop.sh with the Makefile's B settings at commit 8178654, then RDC_ECO_FIRST_PASS=3 make eco; pass 1: buf_16 beside delay_table[0] addr0[8], 45 diodes off, addr0[7] left at 1.027 ns; pass 2: 0 misses; 2 added, 45 removed"
+2026-12-29-sram-load-eco,A sign-off,1.687,,0.100,,0,402490,"make signoff NUM_CORES=6 at commit 5379f1c; SIGNOFF OPEN (goals: die area); own clock_slew FAIL (5 buffer pins over 0.2 ns at ss, pending); other own checks pass"
+2026-12-29-sram-load-eco,B sign-off,1.687,,0.080,,0,402432,"same make; SIGNOFF OPEN (goals: die area), equivalence passes; own change count 0.11 % (removed counted) and 0.00 % moved; own clock_slew FAIL as A"

@@ -7,7 +7,7 @@ coming from the slice above. One beam sample leaves every four cycles of `clk_sm
 the delay tables of the two transmit roles, an AHB-Lite slave on `hclk` configures it, and the transmit pattern bus
 crosses it in exactly two register stages. The chip carries four slices stacked north to south.
 
-<img src="runs/2026-12-29-clean-rebuild-a-layout.png" alt="A, metals only (run 2026-12-29-clean-rebuild, commit 540c0bc)" width="360">
+<img src="runs/2026-12-29-sram-load-eco-a-layout.png" alt="A, metals only (run 2026-12-29-sram-load-eco)" width="360">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for placing four slices in the chip in
@@ -16,63 +16,64 @@ How each database was built is in the run records under [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. Commit fcacc6a changed the register crossing after the RTL freeze; the
-specification's *RTL freeze* section names the change and its reason. The A and B of that RTL are those of run
-2026-12-29-clean-rebuild (record *Rebuild from an empty build folder*): `make gds` at commit 105dafb and
-`make signoff NUM_CORES=6` at commit 540c0bc, from an empty build folder at the flow's 8 threads, all stages of
-both steppings and both sign-off runs in 5 h 3 min. `make signoff` exits with 2, since both verdicts fail:
+The design is **not signed off**. Sign-off gives SIGNOFF OPEN on both steppings: every check passes except the
+outline goal, which is on the pending list. The own clock-transition check fails at ss, also pending. Commit fcacc6a changed the register crossing after the RTL freeze; the specification's *RTL
+freeze* section names the change and its reason. The A and B of that RTL are those of run
+2026-12-29-sram-load-eco (record *ECO for the SRAM output load and B's address transitions*). Its routed base
+(`make gds` at commit 105dafb) and A's ECO passes 1 and 2 (commit 540c0bc) come from run
+2026-12-29-clean-rebuild. A's third ECO pass ran at commit 3f28216 and B's two passes at commit 8178654, and
+`make signoff NUM_CORES=6` ran at commit 5379f1c. All flow and ECO stages ran at the flow's 8 threads.
 
-- **A: SIGNOFF FAIL**, 27 checks passed, `electrical` failed, `goals` open (the outline). The one miss is the
-  capacitance on the SRAM output `lanes[7].datapath.memory.macro/dout1[7]`: **28.28 fF against its 27.56 fF at
-  ss**, in both modes.
-- **B: SIGNOFF FAIL**, 28 checks passed (B's netlist proved equal to the synthesized netlist of this RTL),
-  `electrical` failed, `goals` open. Misses: the same SRAM output, 28.28 fF, and **1.033 ns transition on
-  `lanes[0].datapath.memory.macro/addr0[8]` against B's 1.0 ns** at ss, in both modes.
+- **A: SIGNOFF OPEN**, 28 checks passed, `goals` open (the outline, pending). No check fails.
+- **B: SIGNOFF OPEN**, 29 checks passed (B's netlist proved equal to the synthesized netlist of this RTL),
+  `goals` open (the outline, pending). No check fails.
 - Own scripts on A and B: psum paths, hold share, floorplan rules, scan flush through 8 chains, pattern stages,
-  four-state reset, A's `eco_count` and B's change count pass; **`clock_slew` fails on both** (5 clock-tree buffer
-  pins over 0.2 ns at ss, 0.202 ns worst).
-- A's ECO chose its second pass (0 counted misses); B's ECO chose its first (2 misses: the transition above and a
-  clock net at 0.201 ns, which the loop does not count). The hand-off views and release 1.0 have not been made
-  from these databases.
+  four-state reset, A's `eco_count` and B's change count pass. **`clock_slew` fails on both** (5 clock-tree buffer
+  pins over 0.2 ns at ss, 0.202 ns worst), as pending.
+- A's ECO chose its third pass and B's ECO its second, each with 0 counted misses and one clock net at 0.201 ns,
+  which the loop does not count. The hand-off views and release 1.0 have not been made from these databases.
 
-| target (specification) | A, run 2026-12-29-clean-rebuild, commit 540c0bc | B, same run |
+| target (specification) | A, run 2026-12-29-sram-load-eco | B, same run |
 |---|---|---|
 | clk_smp 13.333 ns at ss 1.60 V 100 C | setup +1.687 ns | +1.687 ns |
-| no hold violation | +0.325, +0.155 and +0.099 ns at ss, tt and ff | +0.304, +0.134 and +0.079 ns |
-| transition 1.5 ns (B 1.0 ns) | 0 over; 1.246 ns worst (SRAM `addr0`, held to the SDC's 1.5 ns) | **1 over: 1.033 ns at `lanes[0]` SRAM `addr0[8]`** |
-| capacitance within each pin's limit | **1 over: 28.28 fF at `lanes[7]` SRAM `dout1[7]`, limit 27.56 fF, ss** | **the same pin** |
-| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | 114.77 ps; 0.323 ns | 114.84 ps; 0.323 ns |
+| no hold violation | +0.324, +0.154 and +0.100 ns at ss, tt and ff | +0.304, +0.134 and +0.080 ns |
+| transition 1.5 ns (B 1.0 ns) | 0 over; 1.065 ns worst (SRAM `addr0`) | 0 over; 0.937 ns worst (SRAM `addr0`) |
+| capacitance within each pin's limit | 0 over; 24.58 fF worst (SRAM `dout1`, limit 27.56 fF) | 0 over; 24.58 fF worst |
+| register clock pins 150 ps at tt, port skew 0.5 ns at ss (sign-off) | 114.90 ps; 0.324 ns | 114.90 ps; 0.324 ns |
 | clock transition 0.2 ns at every tree pin, every corner (own check) | **5 pins over at ss, 0.202 ns worst**; 0.125 ns at tt, 0.094 ns at ff | **the same pins** |
 | routable on met1 to met4, DRC and LVS clean, antenna rule | 0 router violations, 0 DRC markers, LVS passes, 0 antenna nets | the same |
 | static IR drop within 2 % per rail | 0.240 % (4.3 mV) | 0.240 % |
 | psum in to out: internal paths within 6.46 ns | 3.445 ns in, 2.042 ns out | the same |
 | beam sample every 4 cycles; psum latency at most 3; pattern exactly 2 | 4, 3 and 2 (bench) | the same RTL |
-| utilization 45 % of the free core | 25.2 % (402,270 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % |
+| utilization 45 % of the free core | 25.2 % (402,490 um2 over 1.595 mm2); 73.7 % as the tools report it | 25.2 %; 73.7 % |
 | die area at most 3,510,000 um2 (outline goal) | 4,528,100 um2, open | the same |
-| hold buffers under 8 % of cell area | 2.13 % (856 cells) | 2.13 % (856 cells) |
-| B: at most 2 % added or resized, 1 % moved | A's estimate (`eco_count`): 0.05 % and 0.00 % | 3 added, 8 resized, 2 moved: 0.03 % and 0.00 % |
+| hold buffers under 8 % of cell area | 2.13 % (857 cells) | 2.13 % (857 cells) |
+| B: at most 2 % added or resized, 1 % moved | A's estimate (`eco_count`): 0.00 % and 0.00 % | 2 added, 45 removed (antenna diodes), 0 resized, 0 moved: 0.11 % and 0.00 % (own count, which takes a removed cell as changed) |
 | mutants 85 % of 30, 70 % of 20 control; coverage 90 % | 93.3 % and 100 %; 100 % lines, 98.9 % branches | the same RTL |
-| about 38,000 cells | 26,135 at synthesis, 41,761 placed instances | 41,764 |
+| about 38,000 cells | 26,135 at synthesis, 41,791 placed instances | 41,748 |
 
 Utilization has two meanings here. The specification's figure is the standard-cell area over the core less the
 macros. Placement and routing tools report cells and macros together over the whole core, 73.7 % on this A,
 because the ten macros take 64 % of the core. The block is macro-dominated and its channels are full; it is not a
 sparse layout. The figures above come from `runs/signoff.csv` (written by both sign-off runs with `--record`) and
-the run record *Rebuild from an empty build folder*. No ECO or metal change carries the crossing fix into an older
-layout: the A and B are a new run from synthesis, so no such script is kept.
+the run record *ECO for the SRAM output load and B's address transitions*. No ECO or metal change carries the
+crossing fix into an older layout: the base is a new run from synthesis, so no such script is kept. A's third pass
+and B were made by the ECO scripts of commits 3f28216 and 8178654 on passes that older scripts made; a rebuild
+from an empty build folder at the present commit, which would run every pass with the present scripts, has not
+been run.
 
 Closed: the first AHB transfer after `hresetn` rises is served (R3-1), a transfer cut by `hresetn` gives no
 answer to a later one and `hreadyout` is 1 throughout every reset (commit fcacc6a, run `reset_cut`); the power grid
 keeps its straps and via stacks off the macro edges, and A and B each close with one generic ECO loop with no
 coordinates or net names (R3-2); one thread count for every stage (R3-4); a short README with both utilization
-figures (R3-5); `make signoff` runs through every stage of A and B and both sign-off runs (run
-2026-12-29-clean-rebuild), CI checks that every flow and check script defines the project procedures it calls and
-runs the ECO check on its placement database, and `test=sequences` drives `seq_start` at every edge of the drain
-after a sequence, where RUN ends at edge `k3(last) + 12 + PSUM_DELAY`; the register clock pins and port skew pass
-sign-off's clocks check on A and B. Open: the SRAM output capacitance on A and B and the SRAM address
-transition on B (sign-off's `electrical`), the own clock-transition check at ss, the outline goal, and release 1.0
-(hand-off views from signed databases).
-`signoff/pending` lists the open items with their figures. Weaknesses:
+figures (R3-5); `make signoff` runs through every stage of A and B and both sign-off runs, CI checks that every
+flow and check script defines the project procedures it calls and runs the ECO check on its placement database,
+and `test=sequences` drives `seq_start` at every edge of the drain after a sequence, where RUN ends at edge
+`k3(last) + 12 + PSUM_DELAY`; the register clock pins and port skew pass sign-off's clocks check on A and B. The
+ECO check now counts transition and capacitance misses as sign-off does (commit 3f28216; CI's `eco_check` step
+fails with the earlier script), and sign-off's `electrical` check passes on A and B (run 2026-12-29-sram-load-eco).
+Open: the own clock-transition check at ss, the outline goal, and release 1.0 (hand-off views from signed
+databases). `signoff/pending` lists the open items with their figures. Weaknesses:
 
 - The two flops that hold a transfer of the first hclk cycles are cleared by the `hresetn` pin and released
   without retiming. That is safe only because masters drive IDLE in reset, as AMBA requires and *Oruro-RDC
@@ -96,13 +97,26 @@ transition on B (sign-off's `electrical`), the own clock-transition check at ss,
 - The antenna repair of clock nets relies on `repair_antennas` skipping nets marked special, which this OpenROAD
   build does and its manual does not state.
 - CI's run of the ECO check reads the global-placement database, which has no wires, with parasitics of one
-  wireless net, so its figures are not judged; it shows only that each of the check's queries runs. The other ECO
+  wireless net, so its figures are not judged; it shows that each of the check's queries runs, and a second run
+  with the parasitics of one SRAM output net shows that a capacitance miss under 1 fF is counted. The other ECO
   scripts, the hand-off script and the own sign-off scripts do not run in CI: for them only the procedure check
   stands, which reads only calls of procedures named `rdc_*` or `rdc::*` in command position and does not find a
   misspelt tool command, a wrong argument or a call through a variable.
-- The ECO loop's check found no capacitance miss on A and B on its own extraction, while sign-off found the SRAM
-  output `dout1[7]` of `lanes[7]` at 28.28 fF against 27.56 fF; the cause of the difference has not been looked
-  into. The loop's count also leaves out clock nets over 0.2 ns, so A's chosen pass kept one at 0.201 ns.
+- The ECO loop's count leaves out clock nets over 0.2 ns, so the chosen A and B passes each kept one at 0.201 ns;
+  the own clock check at sign-off judges them.
+- The SRAM address nets whose pins lie on the far edge of their macro run across it with no site for a repeater.
+  B's repairs keep them under 1.0 ns with buf_16 drivers and a buf_16 beside the pin, but a reroute of one moves its
+  neighbours: B's first pass left `delay_table[0]` `addr0[7]` at 1.027 ns, which had been at 0.949 ns or less
+  before its neighbour was routed again.
+- The antenna repair crashed (signal 11 in its diode placement) on the address net of `delay_table[0]` `addr0[8]`
+  once its stale diodes were off: with the 30 % ratio margin at once, and without it in the next round after placing
+  11. The ECO route runs a crashed round again once without the margin; the cause inside the repair is not known.
+  B's repeater beside the pin took away the need for diodes on that net.
+- `tests/physical/eco_count.tcl` estimates B's change on A with the repair steps of B's first pass, but not with
+  the newer steps that move SRAM output buffers, upsize drivers, add repeaters at SRAM inputs and take diodes off
+  rerouted nets.
+- The procedure check does not see the order in which scripts are sourced: `eco_count.tcl` of commit 3f28216
+  sourced `eco_nets.tcl` before `eco_lib.tcl` and stopped in `make signoff` (fixed in commit 18886b5).
 
 ## Tools
 
@@ -129,7 +143,7 @@ The project needs the tools of this machine: Yosys (with `read_slang`), OpenROAD
 | `python3 tests/pattern/check_pattern.py NETLIST` | two register stages on every pattern bit |
 | `python3 tests/flow/tcl_procs.py` | every project procedure that a flow or check script calls is defined in what the script sources |
 
-The test command is `make ci`. A clean clone of commit 07cf1d1 passed its 11 steps in 17.9 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, on an otherwise idle machine (commit 540c0bc: 25.3 min beside a flow run at 8 threads); later commits change only the README and the run record. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
+The test command is `make ci`. A clean clone of commit 8178654 passed its 11 steps in 22.1 min with `NUM_CORES=4`, an environment holding only `PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, and no home folder, beside sign-off runs (commit 07cf1d1: 17.9 min on an otherwise idle machine); later commits change `tests/physical/eco_count.tcl`, which CI reads only in its procedure check, the pending list, the README and the run records. `NUM_CORES` sets the threads of sign-off and the checks. Every flow and ECO stage
 runs at `THREADS` (8), which is set once in the Makefile, since a stage repeats exactly only at its own count.
 Make `build/` a link to a folder outside the clone to keep results between checkouts.
 
