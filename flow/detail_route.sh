@@ -37,11 +37,10 @@ for attempt in 1 2 3 4 5 6 7 8; do
     exit 0
   fi
   # The antenna repair with its 30 % ratio margin can crash placing diodes
-  # (signal 11 in grt::RepairAntennas::setDiodeLoc): on B's first pass of run
-  # 2026-12-29-sram-load-eco it did so on an SRAM address net whose pin lies on
-  # the macro's edge, and the same repair without the margin placed 11 diodes
-  # on that database. The round then runs again from the latest checkpoint
-  # without the margin, once.
+  # (signal 11 in grt::RepairAntennas::setDiodeLoc) on an SRAM address net whose
+  # pin lies on the macro's edge, where the same repair without the margin
+  # places them. The round then runs again from the latest checkpoint without
+  # the margin, once.
   if grep -q "^Signal 11 received" "$log.console" && grep -q "FLW-0985\] Antenna round" "$log.console" \
     && [ "${RDC_ECO_ANTENNA_MARGIN:-30}" != 0 ] && [ -f "$RDC_ECO_RESULTS/eco_droute.odb" ]; then
     echo "ECO antenna repair crashed in attempt $attempt ($log); the round runs again from the latest checkpoint without the ratio margin"

@@ -296,11 +296,9 @@ foreach row [rdc_limit_misses capacitance] {
 utl::info FLW 953 "[llength $detoured] nets still over [expr {0.95 * $slew_limit}] ns or over their capacitance limit get fresh guides: $detoured"
 # Those nets lose their antenna diodes; the antenna repair after the detailed
 # route (flow/eco_detail.tcl) puts back the ones that the new route needs.
-# Each route of a net had added diodes for itself and none were taken away:
-# the address net of delay_table[0] addr0[8], a buf_16 driving 0.24 pF across
-# the SRAM to its far edge, carried 45 diode_2 (about 43 fF at that far end)
-# after A's third pass of run 2026-12-29-sram-load-eco, 11 from that pass's
-# route, and reached 1.062 ns at ss against B's 1.0 ns.
+# Otherwise each route of a net leaves its own diodes on it, and on a long
+# SRAM address net their load at the far end of the wire raises its
+# transition.
 set stale {}
 foreach name $detoured {
   set net [$block findNet $name]

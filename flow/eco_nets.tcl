@@ -135,10 +135,9 @@ proc rdc_split_far_clock_sinks {block master_name max_span_um} {
 # worst corner, from the full listing of report_check_types. OpenSTA's
 # violator count (sta::max_capacitance_violation_count) and its -violators
 # report take a slack under 1e-15 of the unit (1 fF, 1 fs) for zero, while
-# its listing and sign-off's electrical check do not: the A of run
-# 2026-12-29-clean-rebuild drove 28.28 fF from an SRAM output whose limit is
-# 27.56 fF, which the ECO check counted as no miss and sign-off failed. The
-# listing's own flag decides, so a slack that rounds to -0.000000 still counts.
+# its listing and sign-off's electrical check do not, so an SRAM output 0.7 fF
+# over its 27.56 fF passes the first and fails the second. The listing's own
+# flag decides, so a slack that rounds to -0.000000 still counts.
 proc rdc_limit_checks {kind} {
   if {$kind ni {slew capacitance}} { utl::error FLW 935 "No limit check of kind $kind." }
   sta::redirect_string_begin
@@ -168,10 +167,8 @@ proc rdc_limit_misses {kind} {
 # the buffer that they drive, and the antenna diodes on the same net, moved
 # next to the output pin; the caller legalizes them. The flow places that
 # buffer with the rest of the logic, so it can land at the capture register
-# well away from the pin: on the A of run 2026-12-29-clean-rebuild the buffer
-# of lanes[7] dout1[7] stood 121 um from the pin, and 24.76 fF of wire took
-# the output to 28.28 fF against its 27.56 fF, with four more outputs of that
-# A between 92 and 97 % of it. Returns the moved instances.
+# over 100 um from the pin, and that much wire alone comes near the 27.56 fF
+# that an output may drive. Returns the moved instances.
 proc rdc_pull_macro_buffers {block fraction} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved {}
@@ -223,12 +220,10 @@ proc rdc_pull_macro_buffers {block fraction} {
 
 # Drivers of nets whose transition is still over LIMIT ns at a load after the
 # repairs, where the driver is a buffer or inverter short of the strongest of
-# its kind, take the strongest (buf_16 or inv_16). The repairs left the
-# buf_8 that drives lanes[0] addr0[8] on the B of run 2026-12-29-clean-rebuild
-# at 1.033 ns against B's 1.0 ns: its 0.23 pF run across the SRAM to a pin on
-# the far edge, where no repeater can stand, and repair_design changed
-# neither the driver nor the wire in two passes. A buf_16 there gives 0.84 ns
-# on the same parasitics. Returns the resized instances.
+# its kind, take the strongest (buf_16 or inv_16). An SRAM address net that
+# runs across the macro to a pin on its far edge has no site for a repeater,
+# and repair_design leaves such a driver as it is. Returns the resized
+# instances.
 proc rdc_upsize_slow_drivers {block limit} {
   set db [ord::get_db]
   set resized {}
@@ -261,11 +256,9 @@ proc rdc_upsize_slow_drivers {block limit} {
 # antenna diodes on the net, which stood at the pin, come off. The long wire
 # then ends at the repeater's gate, whose area is 25 times the 0.06 um2 that
 # the SRAM view gives its inputs, so that wire's antenna ratio needs no
-# diodes and its far end carries a few fF instead of some 50. On B's first
-# pass of run 2026-12-29-sram-load-eco, delay_table[0] addr0[8] kept 1.062 ns
-# at ss against B's 1.0 ns behind a buf_16 with 0.24 pF and 2.4 kOhm of wire
-# across the macro; with its stale diodes off, the antenna repair of the new
-# route asked for more diodes beside the pin than it could place and crashed
+# diodes and its far end carries a few fF instead of some 50. Such a net has
+# 0.2 pF or more and kOhms of wire across the macro, and the antenna repair
+# can crash placing the many diodes that the SRAM pin would need
 # (flow/detail_route.sh). Returns the new repeaters.
 proc rdc_repeat_at_macro_inputs {block limit master_name} {
   set master [[ord::get_db] findMaster $master_name]
