@@ -105,18 +105,16 @@ databases). `signoff/pending` lists the open items with their figures. Weaknesse
 - The ECO loop's count leaves out clock nets over 0.2 ns, so the chosen A and B passes each kept one at 0.201 ns;
   the own clock check at sign-off judges them.
 - The SRAM address nets whose pins lie on the far edge of their macro run across it with no site for a repeater.
-  B's repairs keep them under 1.0 ns with buf_16 drivers and a buf_16 beside the pin, but a reroute of one moves its
-  neighbours: B's first pass left `delay_table[0]` `addr0[7]` at 1.027 ns, which had been at 0.949 ns or less
-  before its neighbour was routed again.
-- The antenna repair crashed (signal 11 in its diode placement) on the address net of `delay_table[0]` `addr0[8]`
-  once its stale diodes were off: with the 30 % ratio margin at once, and without it in the next round after placing
-  11. The ECO route runs a crashed round again once without the margin; the cause inside the repair is not known.
-  B's repeater beside the pin took away the need for diodes on that net.
+  B's repairs keep them under 1.0 ns (0.937 ns worst) with buf_16 drivers and a buf_16 beside the pin, but a
+  reroute of one of them changes the transition of its neighbours by several tens of ps.
+- The antenna repair can crash (signal 11 in its diode placement) on such a net. The ECO route runs a crashed round
+  again once without the 30 % ratio margin; the cause inside the repair is not known, and the repeater beside the
+  pin is what took away the need for diodes on the one net where it happened.
 - `tests/physical/eco_count.tcl` estimates B's change on A with the repair steps of B's first pass, but not with
   the newer steps that move SRAM output buffers, upsize drivers, add repeaters at SRAM inputs and take diodes off
   rerouted nets.
-- The procedure check does not see the order in which scripts are sourced: `eco_count.tcl` of commit 3f28216
-  sourced `eco_nets.tcl` before `eco_lib.tcl` and stopped in `make signoff` (fixed in commit 18886b5).
+- The procedure check does not see the order in which a script sources others, so a file that wraps a procedure
+  of another file sourced after it passes the check and fails at run time.
 
 ## Tools
 
