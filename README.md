@@ -58,7 +58,8 @@ because the ten macros take 64 % of the core. The block is macro-dominated and i
 sparse layout. The figures above come from `runs/signoff.csv` (written by both sign-off runs with `--record`) and
 the run record *ECO for the SRAM output load and B's address transitions*. No ECO or metal change carries the
 crossing fix into an older layout: the base is a new run from synthesis, so no such script is kept. A's third pass
-and B were made by the ECO scripts of commits 3f28216 and 8178654 on passes that older scripts made; a rebuild
+and B were made by the ECO scripts of commits 3f28216 and 8178654 (later commits change only comments in them) on
+passes that older scripts made; a rebuild
 from an empty build folder at the present commit, which would run every pass with the present scripts, has not
 been run.
 
